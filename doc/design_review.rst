@@ -1,0 +1,185 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and covering tests
+.. ----------------------------------------------------------------------------
+
+=======================
+RLM block design review
+=======================
+
+1. Design review
+================
+
+The architecture was reviewed against the requirements before any design
+work, by working concrete cases through it for three kinds of failure:
+ordinary operation (O), limits, errors and mode changes (L), and the budgets
+(B). A second review of the architecture then added five cases (R). Each finding below gives
+the failing case, its severity, the fix now in the RLM block specification
+and the bench run (``+test=NAME``) or flow check that covers it. No finding
+eased a requirement.
+
+2. Findings
+===========
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Indications were evaluated at every 10 ms frame. With a 20 ms RS
+       period and N310 = 4, two bad occasions gave four OOS indications and
+       started T310 after 40 ms instead of 80 ms, and far earlier with DRX.
+     - high
+     - Indication period per group in frames, one evaluation per period.
+     - review
+   * - O2
+     - The real part of the correlation rotates with a timing offset (0.5 us
+       on FR2 turns -4 dB into -16 dB) and goes negative at low SINR, where
+       it read as a high SINR and gave in-sync.
+     - high
+     - Real and imaginary sums, magnitude, floor before the logarithm, zero
+       power out of sync.
+     - traffic, review
+   * - O3
+     - The Gold generator started from c_init alone, so a CSI-RS resource
+       above CRB 0 was de-scrambled wrongly and SSB resources were not
+       served. Six SSB resources need 18 runs, more than 16 descriptors.
+     - medium
+     - Sequence type, ID, SSB index and m0 per resource, PBCH DMRS running
+       across symbols, 24 descriptors.
+     - traffic
+   * - O4
+     - A port workload cannot measure the estimator time per grid, because
+       the groups' occasions drift apart and the ports deliver under two
+       pilots per core cycle.
+     - low
+     - The workload aligns both groups' last beats and takes the spacing of
+       their reports. The port-limited rate is stated.
+     - workload
+   * - O5
+     - Noise as total minus signal counted n pilots against n - r pairs,
+       which capped the SINR near 18.5 dB for 72 pilots.
+     - low
+     - Separate pilot and pair counts, each power normalized by its own
+       count.
+     - review
+   * - L1
+     - A front-end reset during a handover let the ingest write a buffer
+       that the core still read, a core reset just after the acknowledge let
+       the core read a buffer being rewritten, and ring reads cut by a reset
+       returned zero without error.
+     - high
+     - Reset levels cross both ways, ready stays low until the core is idle,
+       requests count only after both resets, the group's occasion is
+       discarded, cut ring accesses give ERROR, minimum reset lengths.
+     - reset_core, reset_fe, reset_ring, reset_min
+   * - L2
+     - A zero or negative signal reached the logarithm and read as in-sync,
+       and all-zero pilots gave 0/0.
+     - high
+     - Floor clamp and the zero-power rule, as O2.
+     - review, noise
+   * - L3
+     - A reset of either side could turn the frame toggle into a false
+       frame boundary and an extra indication.
+     - medium
+     - The reference reloads without a strobe during and just after either
+       reset, and no indication comes before a new decision.
+     - reset_core, reset_fe
+   * - L4
+     - Registers behind clock gates never saw the synchronous reset, because
+       their enables were low in reset.
+     - medium
+     - The clock gate wrapper ORs the domain reset into the enable.
+     - reset_core, reset_random, four-state reset simulation
+   * - L5
+     - Symbol tags going back were accepted, a 17th run overwrote descriptor
+       0, and an error on the ``last`` beat also dropped the next good
+       occasion.
+     - medium
+     - Slot or symbol going back and a 25th run are errors, the run index
+       saturates, the drop ends at the next ``last`` including the erroring
+       beat.
+     - errors
+   * - B1
+     - The first outline (95 x 152 um) started near 41% utilization, and a
+       52% outline from the architecture's area (84 x 135 um) was shorter than a
+       column of four macros with a channel (148 um).
+     - high
+     - Core sized from the netlist, macros as two columns of two (67.2 um)
+       per group, outline wider than tall.
+     - placement check script
+   * - B2
+     - Clocking the macros 30 to 60 ps early could not meet fast-corner hold
+       at their inputs within the 80 ps window. At 30 ps, hold failed by
+       about 34 ps on all 576 write inputs.
+     - high
+     - No offset. Macro clock pins count in the window and share a leaf
+       buffer with the registers that drive them.
+     - sign-off timing check, skew and hold buffer scripts
+   * - B3
+     - M7 bands written as full routing blockages covered every macro pin
+       and the channel logic.
+     - medium
+     - The bands block M7 only, and M1 to M6 route freely inside them.
+     - placement check script, sign-off routing check
+   * - B4
+     - In shift mode every functional crossing is a hold path between trees
+       on one clock, and the scan flop keeps a D hold arc that case analysis
+       does not remove. At 160 ps between trees each crossing endpoint
+       needed about six hold buffers, over the 8% budget.
+     - medium
+     - Shift-mode exceptions remove hold on the listed crossing registers
+       only, because scan_en at 1 captures no functional D input. Lockup
+       latches stay on the chains.
+     - sign-off timing check (shift mode), hold buffer script
+   * - R1
+     - On a dead link the noise correlation of a 48-pilot CSI-RS resource
+       still sums to about 0.13 N per pair, so noise read as 0.87 N and
+       SINR as about -9 dB, above Qout. T310 never started. A model built
+       from the same formula agreed with the RTL.
+     - high
+     - The noise's expected share T^2/m is subtracted from the squared
+       correlation per pair before the root, clamped at zero.
+     - noise
+   * - R2
+     - With resources of different periods, an occasion holding only the
+       weak resource decided out of sync although the strong one was good.
+       The architecture stated neither the choice nor how resources combine.
+     - medium
+     - The latest filtered result of every enabled resource is kept. Out of
+       sync needs all below Qout, in sync any above Qin.
+     - traffic, review
+   * - R3
+     - After a front-end reset alone, the sender's held beat of a cut
+       256-beat run was stored as beat 0 of a new occasion. The run was
+       de-scrambled from m0 instead of m0 + 200 and read as noise, which
+       could give a false out of sync.
+     - high
+     - After its reset the ingest unit discards beats up to and including
+       the first ``last``.
+     - reset_fe
+   * - R4
+     - Nothing said what happens while an indication stream is stalled.
+       A lossless stream stalls the shared mapper and breaks the 19-cycle
+       bound, and a lossy one can lose a T310 expiry behind reports.
+     - medium
+     - Mapping never stalls. Reports go to their own queue and are dropped
+       and counted when it is full. Events have a separate queue of depth 8
+       with priority and a sticky overflow flag.
+     - stall
+   * - R5
+     - Cycle 8 held magnitude, squaring, root and count normalization of
+       48-bit sums, about six cycles of work, which moved the decision to
+       cycle 22. A cheap magnitude is 4% off and makes noise negative at
+       15 dB.
+     - high
+     - Pipeline re-planned in the log domain with no root or division, and
+       split into at most five estimator stages and twelve mapper stages.
+     - decision-bound assertion in every run, sign-off timing check

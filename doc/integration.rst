@@ -1,0 +1,176 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : notes for placing the RLM block in a chip
+.. ----------------------------------------------------------------------------
+
+===========================
+RLM block integration notes
+===========================
+
+1. Design
+=========
+
+The RLM block is delivered as one hard macro, ``rlm_top``, in ASAP7. It holds
+eight ``fakeregfile_128x64`` macros and about 50,000 placed cells, and it runs
+on four functional clocks and one scan clock. The outline is a 1.6:1
+rectangle, wider than tall, whose size is fixed from the synthesized netlist
+(about 144 x 90 um on the first estimate). Its ports, registers and protocols
+are specified in the RLM block interface, and its design in the RLM block
+specification.
+
+2. Clocks
+=========
+
+The top must provide the clocks listed below. The clocks are mutually
+asynchronous, and the block needs no phase relation between them.
+
+=========  ==========  ==================================  ==================
+Clock      Frequency   Source                              Pin edge
+=========  ==========  ==================================  ==================
+core_clk   1.0 GHz     baseband PLL                        south
+fe1_clk    491.52 MHz  FR1 front end, with its pilots      west
+fe2_clk    737.28 MHz  FR2 front end, with its pilots      east
+ring_clk   100 MHz     register ring                       south
+scan_clk   100 MHz     tester, shift mode only             south
+=========  ==========  ==================================  ==================
+
+The frequencies are the highest at which the block is timed. Each functional
+clock enters a clock mux at its root that selects scan_clk in test mode, and
+its tree inside the block has at most 350 ps insertion delay and 80 ps skew.
+The pilot ports are timed against fe1_clk and fe2_clk as they arrive at the
+block, so each front end must send its clock with its data. Every clock must
+run while its domain's reset is asserted, because the registers reset
+synchronously.
+
+3. Resets
+=========
+
+Each domain has its own active-low asynchronous reset port: ``core_rst_n``,
+``fe1_rst_n``, ``fe2_rst_n`` and ``ring_rst_n``. The block synchronizes each
+one in its own domain, so the top needs no reset synchronizer. Each reset can
+be asserted alone or with others, at any time, and released in any order. It
+must be held low for at least its minimum length (RLM block interface,
+section 7.2), which ranges from 13 ns for core_rst_n to 23 ns for
+ring_rst_n, with the clocks running.
+
+A reset of the core domain returns every core setting to its reset value, so
+software must write the core bank again afterwards. Both groups are then
+disabled until ``CTRL`` is written. A front-end reset likewise disables its
+group until that bank's ``CTRL.enable`` is set. A ring reset keeps every
+setting.
+
+4. Scan and modes
+=================
+
+The scan ports are listed below.
+
+==========  ====  =====  ====================================================
+Port        Dir   Width  Use
+==========  ====  =====  ====================================================
+scan_clk    in    1      shift clock, reaches all four functional trees
+test_mode   in    1      static, 1 selects scan_clk at the four clock muxes
+scan_en     in    1      shift enable and test enable of every clock gate
+scan_in     in    8      chain inputs
+scan_out    out   8      chain outputs
+==========  ====  =====  ====================================================
+
+The block is timed in two modes. In func mode test_mode and scan_en are 0. In
+shift mode both are 1 and scan_clk drives every flop at up to 100 MHz. A
+capture cycle (test_mode 1, scan_en 0) is not a timed mode, because the hold
+of paths between the four trees is only removed with scan_en at 1.
+
+The eight chains are stitched by location after placement, balanced to
+within one flop, and ordered by clock domain with a lockup latch at each
+change of domain. ASAP7's scan flop has only an inverted output, so data
+inverts at each flop along a chain. The chain list written by the layout flow
+gives the flops of each chain in order and is handed over with the netlist.
+
+5. Register ring
+================
+
+The block is one node of the 8-bit register ring. Its node number is 1
+(``RING_NODE``), and its ID register (space 3, register 0) reads 0x524C4D01.
+Every byte passes the node with a latency of 7 ring_clk cycles. The ring
+master must send each packet as six contiguous bytes and repeat a request
+until it is answered with ACK or ERROR. The node serves one master at a time.
+After ``ring_rst_n`` the node takes no byte until ``ring_in_valid`` has been
+low for one cycle.
+
+6. Pins
+=======
+
+The pins lie on three edges, on M4 at the west and east edges and on M5 at
+the south edge. The north edge has no pins. The order along each edge is set
+by ``flow/pin_order.cfg`` and is listed below.
+
+=====  =====  ===============================================================
+Edge   Pins   Order
+=====  =====  ===============================================================
+west   84     from south to north: fe1_rst_n, fe1_clk, fe1_pilot_data,
+              resource, slot and symbol tags, last, valid, ready,
+              fe1_frame_start
+east   84     as west, for fe2
+south  109    from west to east: scan_in, test_mode, scan_en, scan_clk,
+              ``ind1_*``, core_rst_n, core_clk, ``ind2_*``, ring_rst_n,
+              ring_clk, ``ring_in_*``, ``ring_out_*``, scan_out
+=====  =====  ===============================================================
+
+Each front end's pilot bus therefore enters at the block's edge nearest its
+source, and the indication streams and the ring leave on the south edge.
+
+7. Routing and power above the block
+====================================
+
+The block routes signals on M1 to M7 and leaves one third of the M7 tracks to
+the top. Two vertical M7 bands, each one sixth of the core width (about
+23 um), run the full height of the block over its two macro blocks, near the
+west and east edges. The block has no M7 wire or via inside them, so the top
+can route north-south front-end buses there on M7. Each band is centred on its
+macro block, which is flush with the core edge, so its position follows from
+the final outline (RLM block specification, section 10.4). M8 and M9 carry
+the block's power only.
+
+The block's supply pins VDD and VSS are its M9 straps, 1.6 um wide at a
+21.6 um pitch. The top's grid must reach them on M9 or above. The block keeps
+its own static IR drop within 3% of the supply, measured from those pins at
+the typical corner with 2.5 mW for each macro. The top's drop to the pins adds
+to it, so the top's share must be budgeted separately.
+
+8. Views
+========
+
+The views handed over are listed below. They are built from the routed
+database by the project's Makefile.
+
+=========  ==================================================================
+View       Content
+=========  ==================================================================
+GDS        layout, macros merged
+LEF        outline, pins and routing obstructions
+Liberty    timing views at the slow (SS, 0.63 V, 100 C), typical and fast
+           corners, one corner a file
+netlist    routed Verilog netlist with scan stitched
+SPEF       extracted parasitics of the routed block
+SDC        constraints for func and shift modes
+=========  ==================================================================
+
+Figures that rest on the macros' timing view are estimates, because the
+``fakeregfile_128x64`` macro has a typical view only and is derated by 10%.
+
+9. What the top provides
+========================
+
+The top must provide the following:
+
+* the five clocks of section 2, each front-end clock sent with its pilots,
+  and every clock running during its reset
+* the four reset ports, each held low for at least its minimum length
+* ``test_mode`` held static, and ``scan_en`` and the chain ports driven from
+  the tester
+* front ends that hold a beat while ready is low and pulse
+  ``feN_frame_start`` for one cycle at each frame boundary
+* indication stream users that take words on valid and ready, and may hold
+  ready low at any time
+* the ring neighbours, with node numbers other than 1 on every other node
+* the port budgets of the RLM block interface, section 2.2, met at the
+  block's pins
+* the supply on M9, with the top's IR drop budgeted on top of the block's 3%

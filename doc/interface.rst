@@ -1,0 +1,773 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : RLM block ports, registers and protocols
+.. ----------------------------------------------------------------------------
+
+===================
+RLM block interface
+===================
+
+1. Design
+=========
+
+The RLM block ``rlm_top`` takes de-mapped reference-signal pilots from two
+receive front ends, one stream per cell group, and reports in-sync and
+out-of-sync indications, T310 events and measurement reports on one output
+stream per group. Group 1 is the FR1 master cell group on fe1_clk, and group 2
+is the FR2 PSCell on fe2_clk. Settings and status are reached over an 8-bit
+register ring on ring_clk. This document gives what is seen at the ports and
+in the registers. The algorithms behind it are given in the RLM block
+specification.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+Every port of ``rlm_top`` is listed below. Widths are in bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 6 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - fe1_clk
+     - in
+     - 1
+     -
+     - group 1 front-end clock, 491.52 MHz
+   * - fe2_clk
+     - in
+     - 1
+     -
+     - group 2 front-end clock, 737.28 MHz
+   * - ring_clk
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz
+   * - scan_clk
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - core_rst_n, fe1_rst_n, fe2_rst_n, ring_rst_n
+     - in
+     - 1
+     - async
+     - active-low reset of each domain
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 1 selects scan_clk at all four clock muxes
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - scan shift enable and test enable of every clock gate
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - scan chain outputs
+   * - fe1_pilot_valid
+     - in
+     - 1
+     - fe1_clk
+     - beat valid
+   * - fe1_pilot_ready
+     - out
+     - 1
+     - fe1_clk
+     - beat accepted when valid and ready are both high
+   * - fe1_pilot_data
+     - in
+     - 64
+     - fe1_clk
+     - two pilots, {q1, i1, q0, i0}, 16-bit signed each
+   * - fe1_pilot_resource
+     - in
+     - 3
+     - fe1_clk
+     - resource tag, 0 to 7
+   * - fe1_pilot_slot
+     - in
+     - 7
+     - fe1_clk
+     - slot tag, 0 to 79
+   * - fe1_pilot_symbol
+     - in
+     - 4
+     - fe1_clk
+     - symbol tag, 0 to 13
+   * - fe1_pilot_last
+     - in
+     - 1
+     - fe1_clk
+     - last beat of an occasion
+   * - fe1_frame_start
+     - in
+     - 1
+     - fe1_clk
+     - one-cycle pulse at each radio frame boundary
+   * - ``fe2_*``
+     -
+     -
+     - fe2_clk
+     - as ``fe1_*``, for group 2
+   * - ind1_valid
+     - out
+     - 1
+     - core_clk
+     - group 1 indication word valid
+   * - ind1_ready
+     - in
+     - 1
+     - core_clk
+     - word taken when valid and ready are both high
+   * - ind1_data
+     - out
+     - 32
+     - core_clk
+     - indication word
+   * - ``ind2_*``
+     -
+     -
+     - core_clk
+     - as ``ind1_*``, for group 2
+   * - ring_in_valid
+     - in
+     - 1
+     - ring_clk
+     - ring byte valid
+   * - ring_in_data
+     - in
+     - 8
+     - ring_clk
+     - ring byte
+   * - ring_out_valid
+     - out
+     - 1
+     - ring_clk
+     - ring byte valid
+   * - ring_out_data
+     - out
+     - 8
+     - ring_clk
+     - ring byte
+
+The block has 277 signal ports. The clock frequencies are the highest at which
+the block is timed. The clocks are mutually asynchronous and must run while
+their resets are asserted, because every register resets synchronously.
+
+2.2 Port timing
+---------------
+
+Input and output budgets count from the mean clock arrival at the block's
+registers and apply each way, as listed below. Every port is timed with a
+``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+
+========================================  ==========  ===============
+Ports                                     Clock       Budget
+========================================  ==========  ===============
+``fe1_pilot_*``, ``fe1_frame_start``      fe1_clk     0.814 ns
+``fe2_pilot_*``, ``fe2_frame_start``      fe2_clk     0.542 ns
+``ind1_*``, ``ind2_*``                    core_clk    0.450 ns
+``ring_in_*``, ``ring_out_*``             ring_clk    4.0 ns
+========================================  ==========  ===============
+
+The resets are asynchronous and the reset ports carry no budget. The scan
+ports are timed in shift mode only, with the budgets stated in the shift-mode
+constraints.
+
+3. Pilot streams
+================
+
+3.1 Beat format
+---------------
+
+A beat carries two pilots. The fields of ``feN_pilot_data`` are listed below.
+
+=======  ======  ===============================
+Bits     Field   Content
+=======  ======  ===============================
+15:0     i0      pilot 0, in-phase, signed
+31:16    q0      pilot 0, quadrature, signed
+47:32    i1      pilot 1, in-phase, signed
+63:48    q1      pilot 1, quadrature, signed
+=======  ======  ===============================
+
+Pilot 0 of a beat comes before pilot 1 in sequence order. The resource, slot
+and symbol tags and ``last`` belong to both pilots of the beat.
+
+3.2 Occasions and runs
+----------------------
+
+A beat is transferred in a cycle in which ``feN_pilot_valid`` and
+``feN_pilot_ready`` are both high. The sender may hold valid high while ready
+is low, and the block never takes a beat in a cycle with ready low. An
+occasion is a sequence of at most 512 beats that ends with the beat flagged
+``last``.
+
+Pilots arrive resource-major, and within a resource in slot and symbol order.
+A run is a maximal sequence of beats with equal resource, slot and symbol
+tags, and an occasion holds at most 24 runs. A new run starts when any tag
+changes. Runs of one resource need not be adjacent in slot or symbol, and a
+resource may be absent from an occasion.
+
+3.3 Protocol errors
+-------------------
+
+The four protocol errors are listed below with their flag bit in the
+front-end bank's ``STATUS`` register.
+
+===  ==================================================================
+Bit  Error
+===  ==================================================================
+0    resource tag lower than that of the current run
+1    same resource, with (slot, symbol) lower than that of the current
+     run, compared slot first
+2    a 25th run in one occasion
+3    a 513th beat in one occasion
+===  ==================================================================
+
+On an error the occasion is dropped, the error's sticky flag is set and the
+saturating 16-bit error count is incremented. Beats are then discarded up to
+and including the next beat flagged ``last``, which may be the erroring beat
+itself, and the next beat starts a new occasion. A dropped occasion produces
+no measurement report and no decision.
+
+3.4 Ready
+---------
+
+While the group is enabled, ready is low in the cases below and high
+otherwise:
+
+* while the front-end domain is in reset
+* after its reset, until the core is out of reset, the buffer handshake is
+  idle and the core neither holds nor reads the buffer
+* in the cycle after a beat flagged ``last`` is accepted, while that beat is
+  checked
+* after a beat flagged ``last`` has completed an occasion without error,
+  until the core has acknowledged the occasion
+
+While the group's ``CTRL.enable`` bit is 0, ready is high outside reset and
+every beat is discarded. Discarded beats are counted in ``COUNTS[31:16]``:
+beats taken while disabled, beats skipped after a reset or an error, and the
+erroring beat itself. Beats of a dropped occasion that came before its error
+are not counted. Every handover to the core is counted in ``COUNTS[15:0]``.
+An occasion that completes while the core is in reset is dropped and not
+counted.
+
+3.5 Frame start
+---------------
+
+``feN_frame_start`` is a one-cycle pulse at each radio frame boundary of the
+group's cell, at any spacing and at any offset from the other group's. It is
+sampled in every cycle outside the front-end reset, whatever the state of
+ready. A pulse reaches the indication unit about five core cycles later.
+
+4. Indication streams
+=====================
+
+4.1 Transfer rules
+------------------
+
+A word is transferred in a cycle in which ``indN_valid`` and ``indN_ready``
+are both high. Once valid is shown, the word and valid are held until the word
+is taken, and no word is lost, except through a core reset. Valid is low
+while the core domain is in reset. The user may hold ready low for any time.
+
+4.2 Word formats
+----------------
+
+The word type is in bits 31:28, as listed below.
+
+====  ===================  ===================================
+Type  Name                 Issued
+====  ===================  ===================================
+1     ``IND_IN_SYNC``      IS indication at a period boundary
+2     ``IND_OUT_OF_SYNC``  OOS indication at a period boundary
+3     ``IND_T310_START``   T310 started
+4     ``IND_T310_STOP``    T310 stopped by N311 IS indications
+5     ``IND_T310_EXPIRY``  T310 expired
+8     ``IND_REPORT``       measurement report of one resource
+====  ===================  ===================================
+
+The fields of an event word (types 1 to 5) are listed below.
+
+=======  ===========================================================
+Bits     Content
+=======  ===========================================================
+31:28    type
+27:24    0
+23:16    for OOS the N310 count and for IS the N311 count, including
+         this indication and before a T310 start or stop clears it,
+         0 for T310 words
+15:0     frame counter, counting this strobe
+=======  ===========================================================
+
+The fields of a report word (type 8) are listed below.
+
+=======  ===========================================================
+Bits     Content
+=======  ===========================================================
+31:28    8
+27:25    resource
+24       below Qout
+23       above Qin
+22       floor, set when the measurement fell to the floor (zero power
+         or zero signal)
+21:16    occasion sequence number of the group mod 64, counting the
+         group's completed occasions from reset
+15:0     filtered SINR, signed Q8.8 dB
+=======  ===========================================================
+
+The flags and the SINR of a report are those of the resource's filtered value
+after this measurement. A group sends one report per resource present in an
+occasion, in resource order.
+
+4.3 Queues and order
+--------------------
+
+Each stream has an event queue and a report queue, each 8 words deep, and the
+stream register behind them. Events are sent ahead of reports, and each queue
+keeps its own order. A strobe can issue up to three events, which enter the
+event queue in the order T310 expiry, IS or OOS, then T310 start or stop. The
+space in a queue is taken at the start of a cycle, so a word that leaves in
+the same cycle makes no room for a new one.
+
+An event that finds the event queue full is dropped, and the group's sticky
+event overflow flag is set (``Gn_STATUS[1]``). When several events of one
+strobe meet a nearly full queue, the earliest in the order above are kept. A
+report that finds the report queue full is dropped, and the group's saturating
+drop count is incremented (``Gn_DROPS``). Measurement never stalls, whatever
+the state of the stream.
+
+5. Register ring
+================
+
+5.1 Packets
+-----------
+
+The ring carries packets of six bytes, with valid high on all six bytes in
+consecutive cycles. Valid may be low between packets. The bytes are listed
+below in the order of transfer.
+
+====  =====  =========================================================
+Byte  Name   Content
+====  =====  =========================================================
+0     H      [7:6] command, [5:4] status, [3:0] node
+1     A      [7:6] space, [5:0] register
+2     D0     data [7:0]
+3     D1     data [15:8]
+4     D2     data [23:16]
+5     D3     data [31:24]
+====  =====  =========================================================
+
+The codes are listed below.
+
+=============  ======  ======  =================================
+Field          Code    Name    Meaning
+=============  ======  ======  =================================
+command        0       NOP     no request
+command        1       WRITE   write D0 to D3
+command        2       READ    read into D0 to D3
+command        3               not used, answered with ERROR
+status         0       NONE    request not yet answered
+status         1       ACK     done, read data in D0 to D3
+status         2       RETRY   not done, send the request again
+status         3       ERROR   refused or cut, no data
+space          0       core    core bank
+space          1       fe1     group 1 front-end bank
+space          2       fe2     group 2 front-end bank
+space          3       node    the node's own registers
+=============  ======  ======  =================================
+
+The block's node number is 1.
+
+5.2 Forwarding
+--------------
+
+Every byte passes from ``ring_in`` to ``ring_out`` with the same fixed
+latency of 7 ring_clk cycles, so a packet leaves as it arrived, contiguous. The
+node holds a whole packet before its header leaves. A packet passes unchanged
+if its node differs from 1, its command is NOP or its status is not NONE. A
+request to node 1 with status NONE is answered in place by rewriting the
+status and, for a read answered with ACK, D0 to D3. A write keeps its data
+bytes.
+
+If valid falls inside a packet, the partial packet is discarded. The node
+emits valid low for its bytes, and no access starts. After its reset the node
+takes no byte until it has seen ``ring_in_valid`` low for one cycle, so that
+the tail of a packet is never read as a header. Bytes before that gap are not
+forwarded.
+
+5.3 Requests
+------------
+
+The node has one mailbox. A request is answered as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mailbox state when the request arrives
+     - Answer
+   * - access in flight
+     - RETRY. The request is not taken.
+   * - result held, same command and A byte
+     - The result, ACK (with the read data for a read) or ERROR. The
+       mailbox becomes idle.
+   * - idle, or result held for another command or A byte
+     - A held result is dropped. A request to space 0 to 2 starts its access
+       and leaves with RETRY. A request to space 3 is answered at once, and
+       starts no access.
+
+A request ends with ERROR when its register is not mapped, when it writes a
+read-only register, or when the target domain is in reset when the request
+arrives or while the access is in flight. A cut access returns no data, and a
+write cut by a reset may or may not have taken effect. A request that meets
+the previous access's handshake still returning to idle gets RETRY without
+starting. The master repeats a request until it gets ACK or ERROR. Only one
+master can use the node at a time, because a different request drops the
+held result.
+
+6. Registers
+============
+
+6.1 Core bank
+-------------
+
+The core bank is space 0. Its registers are 32 bits wide and are listed below
+with their reset values. Bits that are not listed read 0 and ignore writes.
+Any access to an unmapped address, and a write to a read-only register,
+returns ERROR and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 48 20
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - CTRL
+     - RW
+     - [0] group 1 enable, [1] group 2 enable
+     - 0
+   * - 0x01
+     - G1_BUDGET
+     - RW
+     - [19:0] deadline budget in core cycles
+     - 1000
+   * - 0x02
+     - G2_BUDGET
+     - RW
+     - [19:0] deadline budget in core cycles
+     - 1000
+   * - 0x03
+     - G1_IND
+     - RW
+     - [7:0] indication period in frames, [15:8] N310, [23:16] N311,
+       [26:24] filter k
+     - period 1, N310 1, N311 1, k 0
+   * - 0x04
+     - G1_T310
+     - RW
+     - [15:0] T310 in frames
+     - 100
+   * - 0x05
+     - G2_IND
+     - RW
+     - as G1_IND
+     - as G1_IND
+   * - 0x06
+     - G2_T310
+     - RW
+     - as G1_T310
+     - 100
+   * - 0x07
+     - QLEVEL
+     - RW
+     - [15:0] Qout, [31:16] Qin, BLER in Q0.16
+     - Qout 6554, Qin 1311
+   * - 0x08 to 0x0F
+     - G1_RES0 to G1_RES7
+     - RW
+     - resource settings of group 1 (section 6.2)
+     - 0
+   * - 0x10 to 0x17
+     - G2_RES0 to G2_RES7
+     - RW
+     - resource settings of group 2
+     - 0
+   * - 0x18 to 0x27
+     - BLER0 to BLER15
+     - RW
+     - BLERi holds table entry 2i in [15:0] and entry 2i + 1 in [31:16]
+       (section 6.3)
+     - default table
+   * - 0x28
+     - G1_STATUS
+     - RO
+     - [0] T310 running, [1] event overflow (sticky), [15:8] N310
+       count, [23:16] N311 count
+     - 0
+   * - 0x29
+     - G1_DROPS
+     - RO
+     - [15:0] dropped reports, saturating
+     - 0
+   * - 0x2A
+     - G2_STATUS
+     - RO
+     - as G1_STATUS
+     - 0
+   * - 0x2B
+     - G2_DROPS
+     - RO
+     - as G1_DROPS
+     - 0
+   * - 0x2C
+     - CLEAR
+     - WO
+     - writing 1 to [0] clears group 1's overflow flag and drop count,
+       [1] likewise for group 2; reads 0
+     - 0
+   * - 0x2D
+     - TIMEBASE
+     - RO
+     - [19:0] arbiter timebase
+     - 0
+   * - 0x2E
+     - ID
+     - RO
+     - block identifier
+     - 0x524C4D01
+
+A zero period, N310 or N311 is taken as 1. A T310 of 0 expires at the next
+frame strobe.
+
+6.2 Resource settings
+---------------------
+
+Each ``Gn_RESk`` register holds the settings of resource k of group n, as
+listed below.
+
+=======  ==========  =====================================================
+Bits     Field       Content
+=======  ==========  =====================================================
+9:0      ID          CSI-RS scrambling ID, or physical cell ID for SSB
+12:10    SSB index   PBCH DMRS SSB index
+13       type        0 CSI-RS, 1 SSB PBCH DMRS
+14       enable      the resource takes part in the group decision
+26:16    m0          sequence index of the resource's first pilot
+=======  ==========  =====================================================
+
+Setting the enable bit restarts the resource's layer-1 filter at its next
+measurement. A resource that is present in an occasion is measured and
+reported whether or not it is enabled.
+
+6.3 BLER table
+--------------
+
+Entry i of the BLER table is the BLER in Q0.16 at (i - 20) dB. The reset
+values are listed below. They form a logistic curve with 50% at -12 dB that
+software replaces.
+
+===  =======  ======  ===  =======  ======  ===  =======  ======
+i    SINR dB  Value   i    SINR dB  Value   i    SINR dB  Value
+===  =======  ======  ===  =======  ======  ===  =======  ======
+0    -20      65513   7    -13      47910   14   -6       162
+1    -19      65475   8    -12      32768   15   -5       60
+2    -18      65373   9    -11      17625   16   -4       22
+3    -17      65096   10   -10      7812    17   -3       8
+4    -16      64356   11   -9       3108    18   -2       3
+5    -15      62427   12   -8       1179    19   -1       1
+6    -14      57723   13   -7       439     20+  0 to 11  0
+===  =======  ======  ===  =======  ======  ===  =======  ======
+
+6.4 Front-end banks
+-------------------
+
+The front-end banks are space 1 (group 1, on fe1_clk) and space 2 (group 2, on
+fe2_clk). Their registers are listed below. The same access rules apply as in
+the core bank.
+
+====  ======  ======  ========================================================  =====
+Addr  Name    Access  Fields                                                    Reset
+====  ======  ======  ========================================================  =====
+0x00  CTRL    RW      [0] enable                                                0
+0x01  STATUS  RO      [3:0] sticky error flags (section 3.3), [31:16] error     0
+                      count, saturating
+0x02  COUNTS  RO      [15:0] occasions handed over, wrapping, [31:16]           0
+                      discarded beats, saturating
+0x03  CLEAR   WO      writing 1 to [0] clears the flags and both counts of      0
+                      this bank, reads 0
+====  ======  ======  ========================================================  =====
+
+6.5 Node register
+-----------------
+
+Space 3 holds one register. Register 0 is ID, read-only, and reads
+0x524C4D01. Every other register of space 3 is unmapped.
+
+7. Resets
+=========
+
+7.1 Reset of one domain
+-----------------------
+
+A reset of one clock domain alone has the effects at the ports listed below.
+A reset takes effect about two cycles of its domain after the port falls
+(three on core_clk) and ends as long after the port rises.
+
+core_rst_n
+   Both indication streams show valid low, and any queued or offered word is
+   lost. Every core register returns to its reset value, so both groups are
+   disabled in ``CTRL`` and every setting of the core bank must be written
+   again. Occasions that the core held or that were being handed over are
+   not measured. The pilot ports keep the ready rules of section 3.4, and an
+   occasion that completes while the core is in reset is dropped. Ring
+   requests to space 0 end with ERROR. After the reset no indication is
+   issued until the group has made a new decision.
+
+fe1_rst_n, fe2_rst_n
+   The group's ready is low, and the front-end bank returns to its reset
+   values, so the group is disabled in its ``CTRL`` until software sets it.
+   The group's occasion held by the core is dropped without a report or a
+   decision, and the group's layer-1 filter states are cleared. After the
+   reset, beats are discarded up to and including the first beat flagged
+   ``last``, because the sender may still hold the rest of a cut occasion.
+   Frame strobes are not counted during the reset, and no indication is
+   issued until the group has made a new decision. The N310 and N311 counts
+   and T310 keep their state, and T310 does not advance while no strobes
+   arrive. Ring requests to that space end with ERROR. The other group is not
+   affected.
+
+ring_rst_n
+   ``ring_out_valid`` is low, and packets inside the node are lost. A mailbox
+   access in flight is withdrawn and its result is never reported. A write
+   that had already reached its bank takes effect, and one that had not is
+   lost. The register banks keep
+   their contents, and pilots and indications go on.
+
+7.2 Minimum reset lengths
+-------------------------
+
+Each reset port must be held low for at least the time listed below, with its
+clock and the clocks of the domains that watch it running. The derivation is
+given in the RLM block specification, section 9.5. Shorter pulses may be
+missed by a watching domain and can leave a handshake waiting.
+
+============  =========
+Reset         Minimum
+============  =========
+core_rst_n    13 ns
+fe1_rst_n     15 ns
+fe2_rst_n     13 ns
+ring_rst_n    23 ns
+============  =========
+
+The same lengths hold when resets overlap, and the resets can be released in
+any order.
+
+7.3 First access after a reset
+------------------------------
+
+No port accepts a transfer while the logic behind it is in reset, and none
+accepts one in the first cycle after its reset port rises, because the reset
+synchronizer still holds the domain in reset. A beat offered then waits for
+ready (section 3.4). Ring bytes that reach the node before its own reset has
+ended, or before the first gap after it (section 5.2), are not forwarded, and
+such a packet must be sent again. A request to a bank whose
+domain has just left reset is served normally. ``indN_ready`` may be high at
+any time, and a word is offered only after the core has left reset and the
+group has issued one.
+
+8. Concurrent requests
+======================
+
+Where two requests meet on one register, queue or resource, the outcome is
+listed below. Where the order is free, either outcome may be seen, and a test
+must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Both groups' handovers complete in the same core cycle
+     - Both become pending with their own deadlines. The earlier deadline is
+       granted first, and group 2 on equal deadlines. The other is granted
+       when the estimator is free again.
+   * - A handover completes while the estimator is busy or granting
+     - The occasion waits as pending and takes part in the next grant. A
+       running grid is never pre-empted.
+   * - A group decision and a frame strobe in the same core cycle
+     - The decision is taken first, and the strobe's period boundary
+       evaluates it.
+   * - Two decisions of one group before a period boundary
+     - The newer replaces the older, and only the newer is evaluated.
+   * - A T310 expiry and an indication at the same strobe
+     - The timer step comes first. The expiry clears both counts and stops
+       T310, and the indication then counts from zero.
+   * - Events or a report while the stream is not ready
+     - They are queued (section 4.3). A full queue drops the new word, sets
+       the overflow flag for events and counts the drop for reports.
+   * - A report dropped in the cycle in which CLEAR clears the drop count
+     - The count becomes 1.
+   * - An event dropped in the cycle in which CLEAR clears the overflow flag
+     - The flag stays set.
+   * - A front-end error, handover or discarded beat in the cycle in which
+       the front-end CLEAR takes effect
+     - The clear wins, and the event of that cycle is neither flagged nor
+       counted.
+   * - A ring read of a counter, flag or TIMEBASE that changes in that cycle
+     - Order free. The read returns the old or the new value, never a mix.
+   * - A ring write to CTRL, a budget, IND, T310, QLEVEL or BLER while the
+       core uses it
+     - The new value takes effect from the next cycle. A budget applies to
+       the next deadline, a T310 setting to the next start, and a lower
+       N310, N311 or period to the next indication or strobe.
+   * - A ring write to a resource register while its group's occasion is
+       measured
+     - Order free. That occasion may be measured with the old or the new
+       settings of the resource. Software changes resource settings with the
+       group disabled where it needs a clean switch.
+   * - Disabling a group in the core CTRL while its occasion is pending or
+       read
+     - A pending occasion is acknowledged without a grant. A grid being read
+       completes and is reported.
+   * - A reset of one domain during a pilot beat, a buffer handover in any
+       phase, a frame strobe, an indication word or a ring access in any
+       phase
+     - The outcomes of section 7.1. No transfer is taken by logic in reset,
+       and no handshake is left waiting once the reset has been held for its
+       minimum length.
+   * - A request from a second master while the mailbox holds the first
+       master's result
+     - The first result is dropped and the second request starts. The
+       first master's repeat then starts its access again.
+   * - A request to a bank whose previous access completes in the same cycle
+       as a reset of that bank
+     - The reset wins, and the access ends with ERROR.
