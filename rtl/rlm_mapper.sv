@@ -40,9 +40,9 @@ module rlm_mapper
   // Sizes
   // ---------------------------------------------------------------------------
   localparam int COUNT_W    = ACC_W + PILOT_COUNT_W;   // count times a sum
-  localparam int MANT_W     = 28;                      // product operand
+  localparam int MANT_W     = 26;                      // product operand
   localparam int HALF_W     = MANT_W / 2;
-  localparam int TOTAL_W    = 20;                      // operand of the total square
+  localparam int TOTAL_W    = 18;                      // operand of the total square
   localparam int TERM_W     = 64;
   localparam int DB_W       = 26;                      // Q.16 dB sums
   localparam int STAGES     = 10;                      // control stages before the outputs
@@ -116,7 +116,7 @@ module rlm_mapper
                             + COUNT_W'(corr_im_negative ? res_pilots : '0);
   assign power_pairs_next   = COUNT_W'(res_pairs) * COUNT_W'(res_power);
 
-  assign degenerate_next = (res_power == '0) | (res_pilots == '0) | (res_pairs == '0);
+  assign degenerate_next = (res_power == '0) | (res_pilots == '0) | (res_pairs < PILOT_COUNT_W'(2));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,16 +239,19 @@ module rlm_mapper
   // With X = n |C|, Y = m P and all terms scaled alike:
   //   corr_square  = X^2           = n^2 |C|^2
   //   cross_term   = 4 Y P         = 4 m P^2
-  //   total_square = 4 Y^2         = 4 m^2 P^2     (T^2)
+  //   total_square = 4 Y^2         = 4 m^2 P^2
   //   signal_term  = corr_square - cross_term      (S^2)
-  //   noise_term   = total_square - signal_term    (T^2 - S^2)
-  // Near the floor the two terms of signal_term agree in about 19 leading bits,
-  // and near the ceiling those of noise_term in about 9, so both subtractions
-  // run on exact products of the windows.
+  //   total_term   = total_square - cross_term     (T^2)
+  //   noise_term   = total_square - corr_square    (T^2 - S^2)
+  // Near the floor the two terms of signal_term agree in up to 20 leading bits
+  // (m = 2), and near the ceiling those of noise_term in about 9, so both
+  // subtractions run on exact products of the windows. Windows narrower than
+  // 26 bits miss 0.5 dB at -30 dB with m = 2.
   logic [TERM_W-1:0]    corr_square;
   logic [TERM_W-1:0]    cross_term;
   logic [TERM_W-1:0]    total_square;
   logic [TERM_W-1:0]    signal_next;
+  logic [TERM_W-1:0]    total_next;
   logic [TERM_W-1:0]    noise_next;
 
   logic signed [TERM_W-1:0] signal_term;
@@ -268,7 +271,8 @@ module rlm_mapper
                       + TERM_W'(total_low)) << (2 * (MANT_W - TOTAL_W) + 2);
 
   assign signal_next = corr_square - cross_term;
-  assign noise_next  = total_square + cross_term - corr_square;
+  assign total_next  = total_square - cross_term;
+  assign noise_next  = total_square - corr_square;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,7 +283,7 @@ module rlm_mapper
     end else begin
       signal_term   <= signal_next;
       noise_term    <= noise_next;
-      total_term    <= total_square;
+      total_term    <= total_next;
       degenerate_s4 <= degenerate_s3;
     end
   end
@@ -288,7 +292,7 @@ module rlm_mapper
   // Stage 5: exponents and mantissas
   // ---------------------------------------------------------------------------
   localparam int LOG_W  = TERM_W - 1;
-  localparam int FRAC_W = 8;
+  localparam int FRAC_W = 7;
 
   logic [5:0]           signal_zeros;
   logic [5:0]           noise_zeros;
@@ -353,9 +357,9 @@ module rlm_mapper
   // SINR = (sqrt(signal * total) + signal) / noise, taken in dB as
   //   base = (dB(signal) + dB(total)) / 2 - dB(noise)
   //   gap  = (dB(total) - dB(signal)) / 2,  SINR = base + dB(1 + 10^(-gap/10))
-  logic [13:0]              signal_db;
-  logic [13:0]              noise_db;
-  logic [13:0]              total_db;
+  logic [11:0]              signal_db;
+  logic [11:0]              noise_db;
+  logic [11:0]              total_db;
   logic signed [DB_W-1:0]   base_next;
   logic signed [DB_W-1:0]   gap_next;
 
@@ -389,10 +393,10 @@ module rlm_mapper
 
   // The 128 rounds the final Q8.8 result to nearest.
   assign base_next = HALF_DB_PER_OCTAVE * DB_W'(base_octaves)
-                   + (signal_level <<< 3) + (total_level <<< 3) - (noise_level <<< 4)
+                   + (signal_level <<< 5) + (total_level <<< 5) - (noise_level <<< 6)
                    + DB_W'(128);
   assign gap_next  = HALF_DB_PER_OCTAVE * DB_W'(gap_octaves)
-                   + (total_level <<< 3) - (signal_level <<< 3);
+                   + (total_level <<< 5) - (signal_level <<< 5);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -411,8 +415,8 @@ module rlm_mapper
   // ---------------------------------------------------------------------------
   // Stage 7: SINR in Q8.8
   // ---------------------------------------------------------------------------
-  logic [9:0]               gap_index;
-  logic [13:0]              correction_db;
+  logic [8:0]               gap_index;
+  logic [11:0]              correction_db;
   logic signed [DB_W-1:0]   sinr_sum;
   logic signed [DB_W-9:0]   sinr_rounded;
   logic signed [SINR_W-1:0] sinr_next;
@@ -421,14 +425,14 @@ module rlm_mapper
   logic signed [SINR_W-1:0] sinr;
   logic                     floor_s7;
 
-  // Table rows step 1/32 dB below 16 dB and 1/2 dB below 128 dB
+  // Table rows step 1/32 dB below 8 dB and 1/4 dB below 64 dB
   always_comb begin
     if (gap_db < 0) begin
       gap_index = '0;
-    end else if (gap_db < DB_W'(16 << 16)) begin
-      gap_index = {1'b0, gap_db[19:11]};
-    end else if (gap_db < DB_W'(128 << 16)) begin
-      gap_index = {2'b10, gap_db[22:15]};
+    end else if (gap_db < DB_W'(8 << 16)) begin
+      gap_index = {1'b0, gap_db[18:11]};
+    end else if (gap_db < DB_W'(64 << 16)) begin
+      gap_index = {1'b1, gap_db[21:14]};
     end else begin
       gap_index = '1;
     end
@@ -439,7 +443,7 @@ module rlm_mapper
     .correction (correction_db)
   );
 
-  assign sinr_sum     = base_db + (signed'(DB_W'(correction_db)) <<< 4);
+  assign sinr_sum     = base_db + (signed'(DB_W'(correction_db)) <<< 6);
   assign sinr_rounded = (DB_W-8)'(sinr_sum >>> 8);
 
   always_comb begin
@@ -560,12 +564,17 @@ module rlm_mapper
   // ---------------------------------------------------------------------------
   // Stage 9: BLER table points
   // ---------------------------------------------------------------------------
-  // The points are listed from -20 dB, so the integer dB bits index rotated
-  // copies of the table without an adder.
+  // T[i] and T[i+1] are one even and one odd point, so each comes from a 16:1
+  // select. The copies are rotated by the 20 dB offset, so the integer dB bits
+  // index them directly, with one increment for the even point.
   logic [BLER_W-1:0]    bler_points [BLER_POINTS];
-  logic [BLER_W-1:0]    low_points  [BLER_POINTS];
-  logic [BLER_W-1:0]    high_points [BLER_POINTS];
-  logic [4:0]           point_index;
+  logic [BLER_W-1:0]    even_points [BLER_POINTS/2];
+  logic [BLER_W-1:0]    odd_points  [BLER_POINTS/2];
+  logic [3:0]           odd_index;
+  logic [3:0]           even_index;
+  logic [BLER_W-1:0]    even_point;
+  logic [BLER_W-1:0]    odd_point;
+  logic                 point_odd;
 
   logic [BLER_W-1:0]    bler_low;
   logic [BLER_W-1:0]    bler_high;
@@ -575,11 +584,18 @@ module rlm_mapper
 
   for (genvar point = 0; point < BLER_POINTS; point++) begin : g_points
     assign bler_points[point] = bler_table[point*BLER_W +: BLER_W];
-    assign low_points[point]  = bler_table[((point + 20) % BLER_POINTS)*BLER_W +: BLER_W];
-    assign high_points[point] = bler_table[((point + 21) % BLER_POINTS)*BLER_W +: BLER_W];
   end
 
-  assign point_index = filtered_s8[12:8];
+  for (genvar pair = 0; pair < BLER_POINTS / 2; pair++) begin : g_pairs
+    assign even_points[pair] = bler_points[2 * ((pair + 10) % (BLER_POINTS / 2))];
+    assign odd_points[pair]  = bler_points[2 * ((pair + 10) % (BLER_POINTS / 2)) + 1];
+  end
+
+  assign point_odd  = filtered_s8[8];
+  assign odd_index  = filtered_s8[12:9];
+  assign even_index = filtered_s8[12:9] + 4'(point_odd);
+  assign even_point = even_points[even_index];
+  assign odd_point  = odd_points[odd_index];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -595,9 +611,12 @@ module rlm_mapper
       end else if (filtered_s8 >= BLER_HIGH_END) begin
         bler_low  <= bler_points[BLER_POINTS-1];
         bler_high <= bler_points[BLER_POINTS-1];
+      end else if (point_odd) begin
+        bler_low  <= odd_point;
+        bler_high <= even_point;
       end else begin
-        bler_low  <= low_points[point_index];
-        bler_high <= high_points[point_index];
+        bler_low  <= even_point;
+        bler_high <= odd_point;
       end
       bler_fraction <= filtered_s8[7:4];
       filtered_s9   <= filtered_s8;

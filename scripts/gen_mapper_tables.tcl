@@ -10,9 +10,9 @@ if {[llength $argv] > 0} {
   set rtl_dir [lindex $argv 0]
 }
 
-# Table values are Q.12 dB
-set value_scale 4096.0
-set value_bits  14
+# Table values are Q.10 dB
+set value_scale 1024.0
+set value_bits  12
 
 proc db {ratio} {
   return [expr {10.0 * log10($ratio)}]
@@ -47,36 +47,37 @@ proc write_table {path module banner input_name input_bits output_name entries} 
 # ------------------------------------------------------------------------------
 # Mantissa table
 # ------------------------------------------------------------------------------
-# Entry f holds 10 log10(1 + f/256) at the middle of its interval, so the
+# Entry f holds 10 log10(1 + f/128) at the middle of its interval, so the
 # truncated mantissa is off by at most half a step.
 set entries {}
-for {set index 0} {$index < 256} {incr index} {
-  set value [db [expr {1.0 + ($index + 0.5) / 256.0}]]
+for {set index 0} {$index < 128} {incr index} {
+  set value [db [expr {1.0 + ($index + 0.5) / 128.0}]]
   lappend entries $index [expr {round($value * $value_scale)}]
 }
 write_table [file join $rtl_dir rlm_db_table.sv] rlm_db_table \
-  "mantissa to dB, from gen_mapper_tables.tcl" mantissa 8 decibel $entries
+  "mantissa to dB, from gen_mapper_tables.tcl" mantissa 7 decibel $entries
 
 # ------------------------------------------------------------------------------
 # Power sum correction
 # ------------------------------------------------------------------------------
 # 10 log10(1 + 10^(-h/10)) for a gap h >= 0 dB between two powers. Entries 0 to
-# 511 step 1/32 dB up to 16 dB, entries 512 to 767 step 1/2 dB up to 128 dB,
-# and the rest read 0.
+# 255 step 1/32 dB up to 8 dB, entries 256 to 511 step 1/4 dB up to 64 dB, and
+# the rest read 0. The slope is below 0.14 past 8 dB, which allows the coarser
+# step.
 proc correction {gap} {
   return [db [expr {1.0 + pow(10.0, -$gap / 10.0)}]]
 }
 
 set entries {}
-for {set index 0} {$index < 512} {incr index} {
+for {set index 0} {$index < 256} {incr index} {
   set value [correction [expr {($index + 0.5) / 32.0}]]
   lappend entries $index [expr {round($value * $value_scale)}]
 }
 for {set index 32} {$index < 256} {incr index} {
-  set value [expr {round([correction [expr {($index + 0.5) / 2.0}]] * $value_scale)}]
+  set value [expr {round([correction [expr {($index + 0.5) / 4.0}]] * $value_scale)}]
   if {$value > 0} {
-    lappend entries [expr {512 + $index}] $value
+    lappend entries [expr {256 + $index}] $value
   }
 }
 write_table [file join $rtl_dir rlm_db_sum_table.sv] rlm_db_sum_table \
-  "power sum correction in dB, from gen_mapper_tables.tcl" gap_index 10 correction $entries
+  "power sum correction in dB, from gen_mapper_tables.tcl" gap_index 9 correction $entries
