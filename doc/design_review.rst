@@ -67,7 +67,7 @@ The findings are listed below.
        which capped the SINR near 18.5 dB for 72 pilots.
      - low
      - Separate pilot and pair counts, each power normalized by its own
-       count.
+       count, and the unbiased estimate of R1.
      - review
    * - L1
      - A front-end reset during a handover let the ingest write a buffer
@@ -77,8 +77,9 @@ The findings are listed below.
      - high
      - Reset levels cross both ways, ready stays low until the core is idle,
        requests count only after both resets, the group's occasion is
-       discarded, cut ring accesses give ERROR, minimum reset lengths.
-     - reset_core, reset_fe, reset_ring, reset_min
+       discarded, cut ring accesses give ERROR, minimum reset lengths of
+       50 ns (20 ns for the ring).
+     - reset_core, reset_fe, reset_ring, reset_min, ring
    * - L2
      - A zero or negative signal reached the logarithm and read as in-sync,
        and all-zero pilots gave 0/0.
@@ -145,9 +146,10 @@ The findings are listed below.
        SINR as about -9 dB, above Qout. T310 never started. A model built
        from the same formula agreed with the RTL.
      - high
-     - The noise's expected share T^2/m is subtracted from the squared
-       correlation per pair before the root, clamped at zero.
-     - noise
+     - Unbiased estimate S^2 = max(0, (m Q - T^2)/(m - 1)), which gives 0
+       for noise alone and T^2 for a clean signal. Out of sync on a dead
+       link needs filter k >= 2 or N310 above 1.
+     - noise, review
    * - R2
      - With resources of different periods, an occasion holding only the
        weak resource decided out of sync although the strong one was good.
@@ -180,6 +182,8 @@ The findings are listed below.
        cycle 22. A cheap magnitude is 4% off and makes noise negative at
        15 dB.
      - high
-     - Pipeline re-planned in the log domain with no root or division, and
-       split into at most five estimator stages and twelve mapper stages.
-     - decision-bound assertion in every run, sign-off timing check
+     - Integer terms of a common 26-bit window, then dB tables, with no
+       root or division. The result reaches the mapper in cycle 6 and the
+       decision is registered in cycle 17, two cycles inside the bound.
+     - pipeline table (RLM block specification, section 6), decision-bound assertion
+       in every run, sign-off timing check

@@ -49,8 +49,8 @@ Each domain has its own active-low asynchronous reset port: ``core_rst_n``,
 one in its own domain, so the top needs no reset synchronizer. Each reset can
 be asserted alone or with others, at any time, and released in any order. It
 must be held low for at least its minimum length (RLM block interface,
-section 7.2), which ranges from 13 ns for core_rst_n to 23 ns for
-ring_rst_n, with the clocks running.
+section 7.2), 50 ns for core_rst_n, fe1_rst_n and fe2_rst_n and 20 ns for
+ring_rst_n, with every clock running.
 
 A reset of the core domain returns every core setting to its reset value, so
 software must write the core bank again afterwards. Both groups are then
@@ -93,7 +93,8 @@ Every byte passes the node with a latency of 7 ring_clk cycles. The ring
 master must send each packet as six contiguous bytes and repeat a request
 until it is answered with ACK or ERROR. The node serves one master at a time.
 After ``ring_rst_n`` the node takes no byte until ``ring_in_valid`` has been
-low for one cycle.
+low for one cycle. The mailbox has no timeout, so a request to a bank whose
+clock has stopped without a reset gets RETRY until the ring is reset.
 
 6. Pins
 =======

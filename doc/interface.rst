@@ -247,10 +247,11 @@ Bit  Error
 ===  ==================================================================
 
 On an error the occasion is dropped, the error's sticky flag is set and the
-saturating 16-bit error count is incremented. Beats are then discarded up to
-and including the next beat flagged ``last``, which may be the erroring beat
-itself, and the next beat starts a new occasion. A dropped occasion produces
-no measurement report and no decision.
+saturating 16-bit error count is incremented. A beat with several errors sets
+every flag that applies and increments the count once. Beats are then
+discarded up to and including the next beat flagged ``last``, which may be the
+erroring beat itself, and the next beat starts a new occasion. A dropped
+occasion produces no measurement report and no decision.
 
 3.4 Ready
 ---------
@@ -262,17 +263,30 @@ otherwise:
 * after its reset, until the core is out of reset, the buffer handshake is
   idle and the core neither holds nor reads the buffer
 * in the cycle after a beat flagged ``last`` is accepted, while that beat is
-  checked
+  checked, whether or not the beat completes an occasion
 * after a beat flagged ``last`` has completed an occasion without error,
-  until the core has acknowledged the occasion
+  until the core has acknowledged the occasion, or until the occasion is
+  dropped because the core is seen in reset
 
 While the group's ``CTRL.enable`` bit is 0, ready is high outside reset and
-every beat is discarded. Discarded beats are counted in ``COUNTS[31:16]``:
-beats taken while disabled, beats skipped after a reset or an error, and the
-erroring beat itself. Beats of a dropped occasion that came before its error
-are not counted. Every handover to the core is counted in ``COUNTS[15:0]``.
-An occasion that completes while the core is in reset is dropped and not
-counted.
+every beat is discarded. Since ``CTRL.enable`` resets to 0, this is the state
+after a front-end reset. The front-end bank counts as listed below.
+
+=================  ===========================================================
+Counter            Counts
+=================  ===========================================================
+``COUNTS[15:0]``   handovers to the core (requests raised), wrapping
+``COUNTS[31:16]``  discarded beats, saturating: beats taken while disabled,
+                   beats skipped after a reset or an error, and the erroring
+                   beat itself
+``STATUS[31:16]``  protocol errors, saturating
+=================  ===========================================================
+
+Beats of a dropped occasion that came before its error are not counted as
+discarded. An occasion that completes while the core is seen in reset is
+dropped and not counted as a handover. A CLEAR that takes effect in the same
+cycle as an error, a handover or a discarded beat wins, and that event is
+neither flagged nor counted.
 
 3.5 Frame start
 ---------------
@@ -280,7 +294,11 @@ counted.
 ``feN_frame_start`` is a one-cycle pulse at each radio frame boundary of the
 group's cell, at any spacing and at any offset from the other group's. It is
 sampled in every cycle outside the front-end reset, whatever the state of
-ready. A pulse reaches the indication unit about five core cycles later.
+ready. A pulse becomes a frame strobe in the core about five core cycles after
+the front-end edge that sampled it. Strobes are not counted while the core is
+in reset or the group's front-end reset is seen in the core, nor for 6 core
+cycles after either ends, so a pulse within about 10 ns of the end of a
+front-end reset may be missed.
 
 4. Indication streams
 =====================
@@ -316,10 +334,10 @@ Bits     Content
 =======  ===========================================================
 31:28    type
 27:24    0
-23:16    for OOS the N310 count and for IS the N311 count, including
-         this indication and before a T310 start or stop clears it,
-         0 for T310 words
-15:0     frame counter, counting this strobe
+23:16    for OOS the N310 count and for IS the N311 count, after this
+         indication's increment and before a T310 start or stop clears
+         it (N310 = 3: the third OOS word shows 3), 0 for T310 words
+15:0     frame counter, including the strobe that caused the event
 =======  ===========================================================
 
 The fields of a report word (type 8) are listed below.
@@ -331,10 +349,11 @@ Bits     Content
 27:25    resource
 24       below Qout
 23       above Qin
-22       floor, set when the measurement fell to the floor (zero power
-         or zero signal)
+22       floor, set when this measurement fell to the floor (zero power,
+         fewer than two pairs or zero signal), not set by the clamp at
+         -30 dB
 21:16    occasion sequence number of the group mod 64, counting the
-         group's completed occasions from reset
+         group's mapped occasions from 0 after the core reset
 15:0     filtered SINR, signed Q8.8 dB
 =======  ===========================================================
 
@@ -345,12 +364,13 @@ occasion, in resource order.
 4.3 Queues and order
 --------------------
 
-Each stream has an event queue and a report queue, each 8 words deep, and the
-stream register behind them. Events are sent ahead of reports, and each queue
-keeps its own order. A strobe can issue up to three events, which enter the
-event queue in the order T310 expiry, IS or OOS, then T310 start or stop. The
-space in a queue is taken at the start of a cycle, so a word that leaves in
-the same cycle makes no room for a new one.
+Each stream has an event queue and a report queue, each holding 8 words
+behind the word shown on the stream. Events are sent ahead of reports, and
+each queue keeps its own order. A strobe can issue up to three events, which
+enter the event queue one cycle after the strobe in the order T310 expiry, IS
+or OOS, then T310 start or stop. The space in a queue is taken at the start of
+a cycle, so a queue that is full then drops an arriving word even if a word
+leaves in the same cycle.
 
 An event that finds the event queue full is dropped, and the group's sticky
 event overflow flag is set (``Gn_STATUS[1]``). When several events of one
@@ -421,32 +441,48 @@ forwarded.
 5.3 Requests
 ------------
 
-The node has one mailbox. A request is answered as listed below.
+The node has one mailbox, which is idle, busy with an access in flight, or
+holding the result of a completed access. A request to node 1 with status NONE
+is answered as listed below, in order of precedence.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 36 64
 
-   * - Mailbox state when the request arrives
+   * - Request and mailbox state
      - Answer
+   * - command 3, in any state
+     - ERROR. The mailbox is unchanged.
    * - access in flight
      - RETRY. The request is not taken.
    * - result held, same command and A byte
-     - The result, ACK (with the read data for a read) or ERROR. The
+     - The held result, ACK (with the read data for a read) or ERROR. The
        mailbox becomes idle.
-   * - idle, or result held for another command or A byte
-     - A held result is dropped. A request to space 0 to 2 starts its access
-       and leaves with RETRY. A request to space 3 is answered at once, and
-       starts no access.
+   * - space 3, mailbox idle or holding another result
+     - Answered at once: ACK with 0x524C4D01 for a read of register 0, ERROR
+       for any other register or a write. A held result is dropped.
+   * - space 0 to 2, target domain seen in reset
+     - ERROR at once, and no access starts. A held result is dropped.
+   * - space 0 to 2, the target's handshake still returning to idle from the
+       previous access
+     - RETRY without starting. A held result is dropped.
+   * - space 0 to 2, otherwise
+     - The access starts and the packet leaves with RETRY. A held result is
+       dropped.
 
-A request ends with ERROR when its register is not mapped, when it writes a
-read-only register, or when the target domain is in reset when the request
-arrives or while the access is in flight. A cut access returns no data, and a
-write cut by a reset may or may not have taken effect. A request that meets
-the previous access's handshake still returning to idle gets RETRY without
-starting. The master repeats a request until it gets ACK or ERROR. Only one
-master can use the node at a time, because a different request drops the
-held result.
+An access in flight ends with ERROR if the target domain is reset before it
+completes, and a reset seen in the same cycle as the completion wins. It also
+ends with ERROR if its register is not mapped or if it writes a read-only
+register. A cut access returns no data, and a write cut by a reset may or may
+not have taken effect. D0 to D3 are rewritten only for a read answered with
+ACK. The node learns of a bank's reset up to about three ring_clk periods
+after the reset begins and after it ends, and answers by its own view.
+
+The master repeats a request until it gets ACK or ERROR. Only one master can
+use the node at a time, because a different request drops the held result.
+The mailbox has no timeout. An access to a bank whose clock stops without a
+reset holds the mailbox, and every request then gets RETRY until the ring is
+reset.
 
 6. Registers
 ============
@@ -458,6 +494,9 @@ The core bank is space 0. Its registers are 32 bits wide and are listed below
 with their reset values. Bits that are not listed read 0 and ignore writes.
 Any access to an unmapped address, and a write to a read-only register,
 returns ERROR and changes nothing.
+Settings are written only from the ring and status registers only by the
+block, so no register has two writers. A write takes effect in the cycle
+after the bank performs it, and so does a CLEAR.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +602,12 @@ returns ERROR and changes nothing.
      - block identifier
      - 0x524C4D01
 
-A zero period, N310 or N311 is taken as 1. A T310 of 0 expires at the next
-frame strobe.
+A zero period, N310 or N311 is taken as 1. A T310 of 0 or 1 expires at the
+next frame strobe. The filter setting k decides whether a dead link is
+reliably declared out of sync. A noise-only resource of 48 pilots gives in
+sync in about 16% of single decisions at k = 0, so out of sync on a
+noise-only link needs k >= 2 or N310 above 1 (RLM block specification,
+section 5.4).
 
 6.2 Resource settings
 ---------------------
@@ -583,7 +626,7 @@ Bits     Field       Content
 =======  ==========  =====================================================
 
 Setting the enable bit restarts the resource's layer-1 filter at its next
-measurement. A resource that is present in an occasion is measured and
+measurement and clears its kept flags. A resource that is present in an occasion is measured and
 reported whether or not it is enabled.
 
 6.3 BLER table
@@ -610,7 +653,7 @@ i    SINR dB  Value   i    SINR dB  Value   i    SINR dB  Value
 
 The front-end banks are space 1 (group 1, on fe1_clk) and space 2 (group 2, on
 fe2_clk). Their registers are listed below. The same access rules apply as in
-the core bank.
+the core bank, and the counting rules are given in section 3.4.
 
 ====  ======  ======  ========================================================  =====
 Addr  Name    Access  Fields                                                    Reset
@@ -645,10 +688,14 @@ core_rst_n
    lost. Every core register returns to its reset value, so both groups are
    disabled in ``CTRL`` and every setting of the core bank must be written
    again. Occasions that the core held or that were being handed over are
-   not measured. The pilot ports keep the ready rules of section 3.4, and an
-   occasion that completes while the core is in reset is dropped. Ring
-   requests to space 0 end with ERROR. After the reset no indication is
-   issued until the group has made a new decision.
+   not measured. Handovers of a disabled group are acknowledged at once. The
+   pilot ports keep the ready rules of section 3.4, and an occasion that
+   completes while the core is seen in reset is dropped. Frame strobes are
+   not counted during the reset and for 6 core cycles after it. Frame
+   counters, period phases, N310, N311 and T310 restart from zero, and
+   occasion numbers from 0. Ring requests to space 0 end with ERROR. After
+   the reset no indication is issued until the group has made a new
+   decision.
 
 fe1_rst_n, fe2_rst_n
    The group's ready is low, and the front-end bank returns to its reset
@@ -657,34 +704,36 @@ fe1_rst_n, fe2_rst_n
    decision, and the group's layer-1 filter states are cleared. After the
    reset, beats are discarded up to and including the first beat flagged
    ``last``, because the sender may still hold the rest of a cut occasion.
-   Frame strobes are not counted during the reset, and no indication is
-   issued until the group has made a new decision. The N310 and N311 counts
-   and T310 keep their state, and T310 does not advance while no strobes
-   arrive. Ring requests to that space end with ERROR. The other group is not
-   affected.
+   While the reset is seen in the core, frame strobes are not counted, the
+   held decision is discarded and new decisions are ignored, so no indication
+   is issued until the group has made a new decision. The N310 and N311
+   counts, T310, the frame counter, the period phase and the occasion number
+   carry on, and T310 does not advance while no strobes arrive. Ring requests
+   to that space end with ERROR. The other group is not affected.
 
 ring_rst_n
-   ``ring_out_valid`` is low, and packets inside the node are lost. A mailbox
-   access in flight is withdrawn and its result is never reported. A write
-   that had already reached its bank takes effect, and one that had not is
-   lost. The register banks keep
-   their contents, and pilots and indications go on.
+   ``ring_out_valid`` is low, and packets inside the node are lost. After the
+   reset the node forwards nothing until ``ring_in_valid`` has been low for
+   one cycle. A mailbox access in flight is withdrawn and its result is never
+   reported. A write cut this way may or may not take effect. The register
+   banks keep their contents, and pilots and indications go on.
 
 7.2 Minimum reset lengths
 -------------------------
 
-Each reset port must be held low for at least the time listed below, with its
-clock and the clocks of the domains that watch it running. The derivation is
-given in the RLM block specification, section 9.5. Shorter pulses may be
-missed by a watching domain and can leave a handshake waiting.
+Each reset port must be held low for at least the time listed below, with
+every clock running. The derivation is given in the RLM block specification,
+section 9.5. A shorter pulse at a bank's reset can let a ring write take
+effect after the node has answered it with ERROR, and a shorter ring reset
+may be missed.
 
 ============  =========
 Reset         Minimum
 ============  =========
-core_rst_n    13 ns
-fe1_rst_n     15 ns
-fe2_rst_n     13 ns
-ring_rst_n    23 ns
+core_rst_n    50 ns
+fe1_rst_n     50 ns
+fe2_rst_n     50 ns
+ring_rst_n    20 ns
 ============  =========
 
 The same lengths hold when resets overlap, and the resets can be released in
@@ -698,10 +747,11 @@ accepts one in the first cycle after its reset port rises, because the reset
 synchronizer still holds the domain in reset. A beat offered then waits for
 ready (section 3.4). Ring bytes that reach the node before its own reset has
 ended, or before the first gap after it (section 5.2), are not forwarded, and
-such a packet must be sent again. A request to a bank whose
-domain has just left reset is served normally. ``indN_ready`` may be high at
-any time, and a word is offered only after the core has left reset and the
-group has issued one.
+such a packet must be sent again. A request to a bank whose domain has just
+left reset ends with ERROR until the node has seen the reset end (section
+5.3), and is served normally after that. ``indN_ready`` may be high at any
+time, and a word is offered only after the core has left reset and the group
+has issued one.
 
 8. Concurrent requests
 ======================
@@ -730,7 +780,10 @@ must accept both.
      - The newer replaces the older, and only the newer is evaluated.
    * - A T310 expiry and an indication at the same strobe
      - The timer step comes first. The expiry clears both counts and stops
-       T310, and the indication then counts from zero.
+       T310, and the indication then counts from zero and may start T310
+       again. The words are queued as expiry, indication, start.
+   * - The strobe that starts T310
+     - It does not decrement the timer.
    * - Events or a report while the stream is not ready
      - They are queued (section 4.3). A full queue drops the new word, sets
        the overflow flag for events and counts the drop for reports.
@@ -744,20 +797,26 @@ must accept both.
        counted.
    * - A ring read of a counter, flag or TIMEBASE that changes in that cycle
      - Order free. The read returns the old or the new value, never a mix.
-   * - A ring write to CTRL, a budget, IND, T310, QLEVEL or BLER while the
-       core uses it
+   * - A ring write to CTRL, a budget, IND, T310 or QLEVEL while the core
+       uses it
      - The new value takes effect from the next cycle. A budget applies to
        the next deadline, a T310 setting to the next start, and a lower
        N310, N311 or period to the next indication or strobe.
-   * - A ring write to a resource register while its group's occasion is
-       measured
-     - Order free. That occasion may be measured with the old or the new
-       settings of the resource. Software changes resource settings with the
-       group disabled where it needs a clean switch.
+   * - A ring write to a resource register or the BLER table while its
+       group's occasion is measured
+     - Order free. That occasion may be measured or mapped with the old or
+       the new settings. Software changes these settings with the group
+       disabled where it needs a clean switch.
+   * - A resource's enable bit set, or the group's front-end reset seen,
+       while a result of that group is inside the mapping pipeline
+     - Order free. The result may count before or after the change.
    * - Disabling a group in the core CTRL while its occasion is pending or
        read
      - A pending occasion is acknowledged without a grant. A grid being read
        completes and is reported.
+   * - A ``feN_frame_start`` within about 10 ns of the end of that group's
+       front-end reset
+     - Order free. The strobe may be counted or missed.
    * - A reset of one domain during a pilot beat, a buffer handover in any
        phase, a frame strobe, an indication word or a ring access in any
        phase
@@ -768,6 +827,7 @@ must accept both.
        master's result
      - The first result is dropped and the second request starts. The
        first master's repeat then starts its access again.
-   * - A request to a bank whose previous access completes in the same cycle
-       as a reset of that bank
+   * - A bank's access completes in the same cycle as the node sees that
+       bank's reset
      - The reset wins, and the access ends with ERROR.
+

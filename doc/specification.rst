@@ -135,6 +135,11 @@ symbols need 18. Because a run holds whole beats, every run holds at least two
 pilots. On a protocol error the occasion is dropped, and beats are discarded up
 to and including the next ``last``.
 
+The ingest unit registers each beat before it checks the tags, and the buffer
+is written from that register one cycle after the beat is taken. A beat that
+fails a tag check is still written, and its occasion is dropped. The 513th
+beat is not written, because its row would wrap onto beat 0.
+
 After its own reset, the ingest unit discards beats up to and including the
 first ``last``. A sender that is not reset can still hold the remainder of a
 cut occasion, and its first beat would otherwise be stored as beat 0 of a new
@@ -180,22 +185,27 @@ A buffer and its descriptors are owned by one side at a time. When the beat
 flagged ``last`` is accepted without error, the ingest unit hands the occasion
 to the core through the four-phase handshake ``u_handN`` and holds
 ``feN_pilot_ready`` low until the acknowledge returns. The core acknowledges
-after the estimator has read the grid for the last time. The read port
-therefore never addresses a row that the write port can write, and no
-read-during-write case exists. Descriptor registers carry no reset, because
-the handshake qualifies them and they are held stable while the core owns the
-buffer.
+once the estimator has read the grid for the last time (``est_done``). The
+read port therefore never addresses a row that the write port can write, and
+no read-during-write case exists.
+
+Descriptor registers carry no reset, because the handshake qualifies them and
+they are held stable while the core owns the buffer. Their clock gates take no
+reset either, so that a front-end reset leaves the descriptors intact while
+the core may still read them until it sees that reset.
 
 Each side's reset level crosses to the other side. After its own reset the
 ingest unit holds ready low until the core is out of reset, the handshake is
 idle and the core reports that it neither holds nor reads the buffer. The core
 takes a handover only on a request that rises after both sides are out of
 reset, and it discards a pending or running occasion of a group whose
-front-end domain is reset or whose request falls.
+front-end domain is reset or whose request falls. An occasion completed while
+the ingest unit sees the core in reset is dropped without a handover, because
+the handshake would cancel it in any case.
 
 The sustained port rate is set by the ingest units. A group cannot fill its
 buffer while the core holds it. One occasion of 1,024 pilots takes 1.04 us to
-fill on FR1 and 0.69 us on FR2, and the handover, arbitration and 256-cycle
+fill on FR1 and 0.69 us on FR2, and the handover, arbitration and 265-cycle
 read add about 0.28 us. Both groups together then deliver about 1.8 pilots
 per core cycle, well below the four that the estimator takes.
 
@@ -216,24 +226,46 @@ pre-empted.
 
 When the estimator reports the end of the granted grid (``est_done``), the
 arbiter pulses that group's acknowledge and the buffer returns to its ingest
-unit. A group that is disabled in ``CTRL`` has its handovers acknowledged at
-once, without a grant. If the group's front-end reset is seen or its request
-falls while the occasion is pending or active, the occasion is discarded. A
-pending occasion is simply cleared. An active one is aborted, so the
-estimator stops reading within two cycles and no result or decision of that
-grid reaches the mapper. No acknowledge is sent, since the source has already left
-the transfer.
+unit. A group that is disabled in ``CTRL`` has its handovers, and an occasion
+already pending, acknowledged without a grant. A grid that is already being
+read when its group is disabled is finished and reported.
+
+If the group's front-end reset is seen or its request falls while the
+occasion is pending or active, the occasion is discarded and no acknowledge is
+sent, since the source has already left the transfer. A pending occasion is
+simply cleared. An active one is aborted (``abort[g]``), which can coincide
+with that group's grant. An abort cancels only the group's latest grid. It
+suppresses ``res_valid``, ``est_done`` and ``last_read`` of that grid from
+the abort's own cycle on, and the read sequencer stops within two cycles, so
+no result or decision of the grid reaches the mapper.
 
 4.2 Read sequence
 -----------------
 
 On a grant the estimator takes the granted group's descriptors, run count and
-beat count, and reads the buffer run by run, ``LANES`` pilots per cycle. A read
-never mixes two runs. The last read of a run may be partial, and its unused
-lanes are masked. One grid of 1,024 pilots takes 1,024/``LANES`` cycles plus
-the pipeline and any stalls for short runs, and it is held to at most 272 core
-cycles at four lanes. The estimator can accept the next grant as soon as
-its read sequencer is free.
+beat count, and reads the buffer run by run, ``LANES`` pilots (``LANES``/2
+beats) per read. A read never mixes two runs. The last read of a run may be
+partial, and its unused lanes are zeroed, which also zeroes their pairs. A run
+with a beat count that is not a multiple of ``LANES``/2 therefore wastes part
+of its last read. The first read follows the grant by 9 cycles.
+
+The estimator reports idle (``est_idle``) when it is neither reading nor
+receiving a grant. The flag rises in the cycle in which the grid's last read
+is presented, so the next grant can start while that grid is still in the
+pipeline. The grid times below were measured on the estimator's unit
+testbench with a grid of 1,024 pilots in 16 runs of 32 beats.
+
+=====  =====================  =====================
+Lanes  Cycles per grid        Pilots per cycle
+=====  =====================  =====================
+2      521                    1.97
+4      265                    3.86
+6      185                    5.54
+=====  =====================  =====================
+
+Each figure is the read count of the grid plus the 9 cycles from grant to
+first read. At six lanes a run of 32 beats takes 11 reads, the last of them
+partial. Shorter runs can add stalls (section 4.3).
 
 4.3 Gold sequences
 ------------------
@@ -264,18 +296,48 @@ SSB PBCH DMRS (type 1)  2^11 (i + 1)(floor(ID/4) + 1) + 2^6 (i + 1)     m0 + j, 
 These follow TS 38.211, sections 7.4.1.5.2 and 7.4.1.4.1. Pilot j is counted
 in beat order, pilot 0 of a beat first. The CSI-RS sequence restarts at each
 run, while the PBCH DMRS sequence runs on from one run of the resource to the
-next. The generator ``rlm_gold`` delivers 2 x ``LANES`` sequence bits per
-cycle. The initial state of the next run is prepared during the current run by
-a jump ahead of 1600 + 2 m0 steps with constant GF(2) matrices. A run too short
-to hide the preparation stalls the read, and the result never depends on run
-length.
+next.
+
+The generator ``rlm_gold`` holds a 31-bit window of each of x1 and x2 and
+delivers 2 x ``LANES`` sequence bits per read as the XOR of the two windows.
+After each read both windows advance by four bits for every beat read.
+
+A CSI-RS run, and the first run of a PBCH DMRS resource, needs a new start
+state. It is prepared while the run before it is read, by a jump ahead of
+K = 1600 + 2 m0 steps. The preparation computes R = z^K mod p(z) in GF(2)
+for the x1 and the x2 polynomial by square-and-multiply, two exponent bits
+per cycle. Constant functions derive the squaring and reduction steps from the
+polynomials. Since x(n + K + i) is the sum over k of R[k] x(n + k + i), a
+31 x 31 AND and XOR product of R with the first 61 bits of the start sequence
+gives the jumped window. The x1 start window is fixed, and the x2 start window
+is c_init, which is computed alongside. The six cycles of a preparation are
+listed below.
+
+=====  ======================================================================
+Cycle  Work
+=====  ======================================================================
+1      operands registered: K (13 bits), the c_init factors
+2      z^(K[12:8]) reduced, then square-and-multiply for K[7:6], c_init
+       partial products
+3      square-and-multiply for K[5:4], c_init product sums
+4      square-and-multiply for K[3:2], c_init registered
+5      square-and-multiply for K[1:0]
+6      jump product of both windows, new state ready for the next cycle
+=====  ======================================================================
+
+A later PBCH DMRS run of the same resource continues the running windows and
+needs no preparation. A run that needs a preparation is read without a stall
+when the run before it takes at least 8 reads (16 beats at four lanes). A PBCH
+DMRS continuation run needs at least 2 reads in the run before it, the time to
+fetch its descriptor. After a shorter run the read waits until the new state
+is ready, so the result never depends on run length.
 
 4.4 De-scrambling and accumulation
 ----------------------------------
 
 For received pilot y and its symbol u, the de-scrambled pilot is
-z = y conj(u). The lanes accumulate four sums per resource, and the counts,
-in 48-bit registers:
+z = y conj(u). The lanes accumulate three sums per resource in 48-bit
+registers, and two 11-bit counts:
 
 * total power P, the sum of \|y\|^2 over the resource's pilots (unsigned)
 * correlation C, the sum of z_k conj(z_(k+1)) over neighbouring pilots of
@@ -303,21 +365,29 @@ while the next one accumulates.
 -------------------
 
 The estimate uses the magnitude of the correlation, which a timing offset
-cannot rotate away. For a channel of signal power S per pilot the expected
-correlation per pair is 2S, and for noise of power N per pilot E\|C\|^2 = 4 m
-N^2. The noise's share is removed before the root, so that a noise-only
-resource reads a signal of zero and falls to the floor. The exact definition
-per resource is given below, in real arithmetic.
+cannot rotate away. Each pair term z_k conj(z_(k+1)) has a mean of
+magnitude 2S, where S is the signal power per pilot. The mean square per pair, Q = \|C\|^2 / (4 m^2), is therefore S^2 plus
+a noise share of (T^2 - S^2)/m, where T is the total power per pilot. The
+signal power is taken from Q with that share removed, which gives the
+unbiased form below. The definition per resource is given in real
+arithmetic.
 
-===========================================  ===================================
+===========================================  ======================================
 Quantity                                     Definition
-===========================================  ===================================
+===========================================  ======================================
 total power per pilot                        T = P / n
-signal power, noise bias removed             S^2 = max(0, \|C\|^2 / (4 m^2) - T^2 / m)
-signal                                       S = sqrt(S^2)
-noise                                        N = T - S
+mean square correlation per pair             Q = \|C\|^2 / (4 m^2)
+signal power squared, unbiased               S^2 = max(0, (m Q - T^2) / (m - 1))
+signal power per pilot                       S = sqrt(S^2)
+noise power per pilot                        N = T - S
 SINR                                         10 log10(S / N) dB
-===========================================  ===================================
+===========================================  ======================================
+
+Noise alone gives S^2 = 0 on average, and a clean signal gives S^2 = T^2. A
+noise-only resource therefore falls to the floor instead of reading about
+-9 dB (48 pilots), which would lie above Qout. A clean resource reaches the
+ceiling instead of being held near an SINR of 2m, which is where the simpler
+correction Q - T^2/m caps it.
 
 5.2 Floor and ceiling
 ---------------------
@@ -325,30 +395,61 @@ SINR                                         10 log10(S / N) dB
 The reported SINR lies in [-30, +30] dB. The floor and ceiling apply in this
 order:
 
-* P = 0 or S = 0 gives the floor, -30.0 dB, and sets the floor flag.
+* P = 0, n = 0, m < 2 or S^2 = 0 gives the floor, -30.0 dB, and sets the floor
+  flag. Two pairs are the least that the division by m - 1 allows, so a
+  resource of one run of one beat always reads the floor.
 * N <= 0 or an SINR above 30 dB gives the ceiling, +30.0 dB.
-* Any other value is clamped to [-30, +30] dB.
+* Any other value is clamped to [-30, +30] dB. A value clamped at -30 dB does
+  not set the floor flag.
 
 5.3 Fixed-point method
 ----------------------
 
-The mapper works in the log domain, because a root and a division of 48-bit
-values do not fit a 1 ns stage. With A = \|C\|^2 / (4 m^2) and B = T^2 / m, the
-signal power is S^2 = A (1 - 2^-d) with d = log2 A - log2 B, and d <= 0 means
-S = 0. The steps are:
+The mapper removes the root and the division by forming three integer terms
+whose ratios give the SINR, and takes them into dB. With X = n \|C\|
+(X_re and X_im for the two parts) and Y = m P, the terms below share the
+factor 4 m (m - 1) n^2.
 
-#. Normalize the correlation parts and the power by their leading one.
-#. Square the correlation mantissas and add them.
-#. Take log2 of \|C\|^2 and P by table, and subtract log2 m and log2 n, also by
-   table, to form log2 A, log2 B and log2 T.
-#. Add log2(1 - 2^-d) from a table to log2 A, which gives log2 S^2.
-#. Halve it and subtract log2 T, which gives log2 (S/T). A value at or
-   above 0 means N <= 0.
-#. Look up SINR = 10 log10(r / (1 - r)) with r = S/T in dB by table.
+======  ===================================================  ==============
+Term    Integer form                                         Proportional
+======  ===================================================  ==============
+E       X^2 - 4 Y P = n^2 \|C\|^2 - 4 m P^2                  S^2
+F       4 Y^2 - 4 Y P = 4 m (m - 1) P^2                      T^2
+D       4 Y^2 - X^2 = F - E                                  T^2 - S^2
+======  ===================================================  ==============
 
-The SINR is a signed Q8.8 value in dB and lies within 0.1 dB of the exact
-definition over the whole range. The table sizes and the width of each stage
-are chosen for that accuracy within the split of section 6.
+Since S / (T - S) = (S T + S^2) / (T^2 - S^2), the SINR is
+(sqrt(E F) + E) / D. In dB it is base + 10 log10(1 + 10^(-g/10)), with
+base = (dB E + dB F)/2 - dB D and gap g = (dB F - dB E)/2. E <= 0 gives the
+floor and D <= 0 the ceiling. The steps are:
+
+#. X_re, X_im and Y are formed as 59-bit products of an 11-bit count and a
+   48-bit sum. A negative part enters as n (~C) + n, which keeps the negation
+   inside the multiplier.
+#. One leading-one count over X_re, X_im and Y sets a common shift, which
+   takes X_re, X_im, Y and P into 26-bit windows. The shift is the same for
+   all four values, so it drops out of the SINR.
+#. X^2 and 4 Y P are exact products of the windows, because near the floor
+   (m = 2) the two terms of E agree in up to 20 leading bits. 4 Y^2 takes the
+   upper 18 bits of the Y window, because near the ceiling the terms of D
+   agree in about 9 bits. Windows narrower than 26 bits miss 0.5 dB at
+   -30 dB with m = 2.
+#. E, F and D are formed in 64 bits. Their leading ones give the octaves, and
+   the seven bits below each leading one index a 128-entry table of the
+   mantissa in dB (Q.10).
+#. base and g are summed in Q.16 dB. The correction 10 log10(1 + 10^(-g/10))
+   comes from a 512-row table in steps of 1/32 dB up to 8 dB and 1/4 dB up
+   to 64 dB, and its last row serves every larger gap.
+#. The sum is rounded to nearest in signed Q8.8 and clamped.
+
+The SINR must lie within 0.1 dB of the exact definition inside [-20, +11] dB,
+the span of the BLER table, and within 0.5 dB elsewhere in [-30, +30] dB. On
+the mapping unit's own testbench, against the exact definition over 2.35
+million results, the worst errors were 0.044 dB inside [-20, +11] dB and
+0.197 dB outside it (m = 2 near -30 dB). The results covered noise only,
+signals with a timing offset, m <= 8 near the floor and the ceiling, and n
+and m chosen independently. The tables are generated by
+``scripts/gen_mapper_tables.tcl``.
 
 5.4 Layer-1 filter
 ------------------
@@ -359,6 +460,13 @@ after the resource's enable bit was set loads F = x. Every later measurement x
 updates F = F + ((x - F) >>> k), an arithmetic shift that rounds toward minus
 infinity, with k the group's filter setting (0 to 7). The state is held behind
 a clock gate.
+
+The filter setting decides whether a dead link is reliably declared out of
+sync. On a noise-only resource of 48 pilots, the estimate itself scatters.
+With k = 2, 99.7% of the group decisions were out of sync and none were in
+sync on the mapping unit's testbench. With k = 0, about 16% of single
+decisions were in sync. Out of sync on a noise-only link therefore needs
+k >= 2 or an N310 setting above 1.
 
 5.5 BLER and the quality levels
 -------------------------------
@@ -391,19 +499,24 @@ kept results of the enabled resources that have a filter state:
 * No decision otherwise.
 
 A resource whose result arrives while it is not enabled is measured and
-reported but takes no part in the decision. A resource with zero power counts
-with the floor value. The mapper never stalls and takes results in
-consecutive cycles. While a group's front-end reset is seen in the core domain
-(``clear_group``), the group's filter states are cleared and any partial
-occasion of that group is suppressed.
+reported but takes no part in the decision. The last resource of the
+occasion counts with the flags of its new result. A resource with zero power
+counts with the floor value. The mapper never stalls and takes results in
+consecutive cycles. Setting a resource's enable bit clears its kept flags and
+its filter state. While a group's front-end reset is seen in the core domain
+(``clear_group``), the group's filter states and flags are cleared and the
+group's results in the pipeline are dropped, so a partial occasion of that
+group gives no decision.
 
 5.7 Measurement reports
 -----------------------
 
 For every resource result the mapper forms a report word with the resource,
-the two flags, the floor flag, the occasion sequence number of the group and
-the filtered SINR. The word format is given in the RLM block interface,
-section 4.
+the two flags, the floor flag of this measurement, the occasion sequence
+number of the group and the filtered SINR. The occasion number counts the
+group's occasions whose last resource has been mapped, from 0 after the core
+reset. A front-end reset does not restart it. The word format is given in the
+RLM block interface, section 4.
 
 6. Decision budget
 ==================
@@ -411,53 +524,123 @@ section 4.
 The requirements allow at most 19 core cycles from the last pilot read to the
 group's decision. Cycles are counted from the last read. Cycle 0 is the cycle
 right after the clock edge at which the macros sample the grid's last read
-address, so ``rd_en`` of that read was high in cycle -1. Only the last resource
-of an occasion lies on this path.
+address, so ``rd_en`` of that read was high in cycle -1. Only the last
+resource of an occasion lies on this path.
 
-The pipeline is split between the estimator and the mapper as shown below. The
-split is binding, and each unit plans its own stages within its share.
+The pipeline as built is listed below, one core cycle a row. For each cycle
+the table gives what the registers hold and the logic that runs between them
+and the next edge. L is ``LANES``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 76
+   :widths: 8 12 38 42
 
    * - Cycle
      - Unit
-     - Work
+     - Registers hold
+     - Logic in the cycle
    * - -1
      - estimator
-     - The last read address and enable leave their registers.
+     - ``rd_en``, ``rd_beat`` (9 b), read tag, Gold windows x1 and x2
+       (31 b each)
+     - bank and row decode to the macro pins, 2L sequence bits as x1 XOR x2
    * - 0
      - buffer
-     - The macros sample the address, and ``last_read`` is high.
+     - address-stage tag and sequence bits, ``last_read`` high, the macros
+       sample the address at the edge that starts the cycle
+     - macro read, data valid about 0.22 ns after the edge
    * - 1
      - buffer
-     - The read registers at the macro pins hold the data, and the bank
-       mux rotates it.
+     - read registers at the macro pins, data-stage tag
+     - bank rotation, group select of L x 32 b, lane mask
    * - 2
      - estimator
-     - The lane input registers hold the pilots.
-   * - 3 to 7
+     - lane inputs L x (32 b + 2 b), previous pilot (34 b), ``est_done``
+     - six sums of two 16 x 8 products per lane (26 b), pair rotation decode
+   * - 3
      - estimator
-     - Correlation products with the de-scrambling folded in, 16 x 16
-       multiplies in two stages, lane reduction and accumulation. The result
-       registers hold the resource result (``res_valid``) in cycle 7 at the
-       latest.
-   * - 8 to 19
+     - L x (6 x 26 b + 3 b)
+     - join of the halves (34 b add), doubling, re and im swap, one's
+       complement
+   * - 4
+     - estimator
+     - L x (power 32 b, correlation re and im 34 b, 2 negate flags)
+     - lane sum of L terms plus the negate count (37 b)
+   * - 5
+     - estimator
+     - sums 3 x 37 b
+     - 48-bit accumulate, loaded at a resource's first read, pilot and pair
+       counts
+   * - 6
+     - estimator, mapper
+     - accumulators 3 x 48 b, counts 2 x 11 b, ``res_valid``
+     - X_re, X_im = n \|C\| and Y = m P (11 x 48 to 59 b), zero and m < 2
+       flags
+   * - 7
      - mapper
-     - At most 12 register stages after ``res_valid`` for the steps of
-       section 5.3, the layer-1 filter, BLER lookup and interpolation, the
-       Qout and Qin compare and the group decision. ``decision_valid`` is
-       high in cycle 19 at the latest.
+     - X_re, X_im, Y (59 b), P (48 b)
+     - one leading-one count over X_re, X_im and Y, 26-bit windows of X_re,
+       X_im, Y and P
+   * - 8
+     - mapper
+     - four windows of 26 b
+     - partial products: 13 x 13 squares and cross terms, Y P in 26 x 13
+       halves, total square 18 x 9
+   * - 9
+     - mapper
+     - partial products
+     - E = X^2 - 4 Y P, F = 4 Y^2 - 4 Y P, D = 4 Y^2 - X^2 (64 b)
+   * - 10
+     - mapper
+     - E, F, D (64 b)
+     - leading ones, 7-bit fractions, octave differences, floor and ceiling
+       flags
+   * - 11
+     - mapper
+     - fractions 3 x 7 b, octaves, flags
+     - three 128-entry dB tables (Q.10), base and gap (Q.16)
+   * - 12
+     - mapper
+     - base, gap (26 b)
+     - correction table on the gap, sum, rounding to Q8.8, clamp to
+       [-30, +30] dB
+   * - 13
+     - mapper
+     - SINR (Q8.8), floor flag
+     - layer-1 filter read-modify-write
+   * - 14
+     - mapper
+     - filter state, filtered SINR
+     - BLER points T[i] and T[i+1] from even and odd 16:1 selects
+   * - 15
+     - mapper
+     - T[i], T[i+1], fraction f
+     - interpolation (T[i] (16 - f) + T[i+1] f) >> 4, equal to the formula
+       of section 5.5
+   * - 16
+     - mapper
+     - BLER (16 b)
+     - compare with Qout and Qin, resource flags, group decision
+   * - 17
+     - mapper
+     - ``decision_valid``, ``decision_oos``, ``decision_is``,
+       ``report_valid``, ``report_data``
+     -
+   * - 18, 19
+     -
+     - spare
+     -
 
-Each stage closes at 1 ns at the slow corner with margin. That allows about 25
-gate levels, a 16 x 16 multiply takes two stages, and no 48-bit carry chain
-follows another wide operation in the same stage.
+The estimator's share ends with ``res_valid`` in cycle 6, one cycle inside its
+limit of cycle 7, and the mapper takes 11 stages of its 12. The decision is
+registered in cycle 17, which leaves two cycles of margin. Each stage closes
+at 1 ns at the slow corner with margin. That allows about 25 gate levels, and
+no 48-bit carry chain follows another wide operation in the same stage.
 
 The estimator outputs ``last_read`` with ``last_read_group`` in cycle 0 of each
 grid's last read. An assertion in ``rlm_top`` checks in every simulation that
 ``last_read`` of group g is followed by ``decision_valid[g]`` within 19 cycles,
-unless that grid was aborted.
+unless that grid was aborted or the group's front-end reset was seen.
 
 7. Indications
 ==============
@@ -466,28 +649,33 @@ unless that grid was aborted.
 ------------------------------
 
 Each indication unit synchronizes its ingest unit's ``frame_toggle`` with three
-stages, delays it by two more cycles so that a change caused by a front-end
-reset arrives behind that reset's level, and takes every change as a frame
-strobe. During a core reset, and
-while the group's front-end reset is seen, the reference is reloaded from the
-synchronized toggle without a strobe, so that a reset never creates a false
-frame boundary. For six core cycles after either reset the reference keeps
-following the toggle, so a frame boundary that arrives in that window is not
-counted. A 16-bit frame counter counts the strobes and wraps.
+stages and delays it by two more cycles, so that a change caused by a
+front-end reset arrives behind that reset's level. Every change of the delayed
+toggle is a frame strobe, about five core cycles after the front-end edge that
+took the pulse. Strobes are not counted while the core is in reset or the
+group's front-end reset is seen, nor for 6 core cycles after either ends.
+During that time the reference follows the toggle, so a reset never creates a
+false frame boundary, and a ``feN_frame_start`` within about 10 ns of the end
+of a front-end reset may be missed. A 16-bit frame counter counts the strobes
+and wraps.
 
 The indication period P is a per-group setting in frames (0 is taken as 1).
 It is the larger of the shortest RLM-RS period and 10 ms, or the DRX-based
 period. Counting the first strobe after the core reset as strobe 1, strobes P,
-2P, 3P and so on are period boundaries. A lower period written while the count
-has passed it ends the period at the next strobe.
+2P, 3P and so on are period boundaries. The phase within the period is
+compared with P as "greater or equal", so a lower period written while the
+phase has passed it ends the period at the next strobe. A front-end reset
+leaves the frame counter and the period phase as they are.
 
-The newest group decision since the last evaluation is held in one slot, and a
-newer decision replaces an older one. At a period boundary the held decision
-is evaluated and consumed. Out of sync issues an OOS indication and in sync an
-IS indication. No decision, or a held decision of none, issues nothing. No
+The newest group decision since the last boundary is held in one slot, and a
+newer decision replaces an older one. A decision and a frame strobe in the
+same cycle are taken decision first, so the strobe's boundary evaluates it. At
+a period boundary the held decision is evaluated and consumed. Out of sync
+issues an OOS indication and in sync an IS indication. No decision, or a held
+decision of none, issues nothing. While the group's front-end reset is seen,
+the held decision is discarded and new decisions are ignored, so no
 indication is issued until a decision has been made after the last core reset
-or front-end reset of the group. A decision and a frame strobe in the same
-cycle are taken decision first.
+or front-end reset of the group.
 
 7.2 N310, N311 and T310
 -----------------------
@@ -502,42 +690,78 @@ and the timer react to the indications as follows:
 * An IS indication clears the N310 counter. If T310 is running, the N311
   counter is incremented, and when it reaches the N311 setting, T310 stops, a
   T310 stop event is issued and the N311 counter is cleared.
-* Every strobe while T310 runs decrements the timer, except the strobe that
-  started it. When the timer reaches 0 on a strobe, a T310 expiry event is
-  issued, T310 stops and both counters are cleared.
+* Every strobe while T310 runs steps the timer, except the strobe that
+  started it. A strobe that finds the timer at 1 or below issues a T310
+  expiry event, stops T310 and clears both counters. Any other strobe
+  decrements the timer.
 
-A T310 setting of 0 therefore expires at the next strobe. N310 and N311
-settings of 0 are taken as 1, and a count that has reached or passed its
-setting acts. Within one strobe the timer step comes first and the
-indication second, so an expiry and an indication at the same strobe issue
-the expiry, then the indication counted from zero. A front-end reset of the
-group leaves the counters and T310 as they are.
+A T310 setting of 0 or 1 therefore expires at the next strobe, and a setting
+of t at the t-th strobe after the start. N310 and N311 settings of 0 are taken
+as 1, and the counters are compared with their settings as "greater or
+equal". A front-end reset of the group leaves the counters and T310 as they
+are, and T310 does not advance while no strobes arrive.
+
+One strobe is processed in the order below:
+
+#. a decision in the same cycle is taken into the held slot
+#. the T310 timer steps, on the state from before the strobe, and may expire
+#. the period boundary's indication is evaluated, on the counters after any
+   expiry
+#. T310 starts or stops
+
+A strobe can therefore issue up to three events, which are queued in the order
+T310 expiry, IS or OOS, T310 start or stop, one cycle after the strobe. The
+count field of an IS or OOS word holds the counter after this indication's
+increment and before a T310 start or stop clears it, so with N310 = 3 the
+third OOS word shows 3. An OOS while T310 runs and an IS while it does not
+leave their counter as it is, and the word shows that value. The frame field
+holds the frame counter including the strobe that caused the event.
 
 7.3 Queues
 ----------
 
 Mapping never stalls, so the indication unit never back-pressures it. Each
-unit has two queues of depth 8 in front of its output stream. The event queue
-holds IS, OOS and the three T310 events, and a full event queue drops the new
-event and sets a sticky overflow flag. The report queue holds measurement
-reports, and a full report queue drops the new report and increments a
-saturating 16-bit drop counter. Events are sent ahead of reports. With eight
-resources a group produces at most eight reports per occasion, so the report
-queue drops only while the stream is held not ready. Indications and T310
-events are kept apart from the reports, so that a stalled stream cannot lose
-a T310 expiry behind measurement reports.
+unit has two queues in front of its output stream register, and each holds 8
+words behind the word shown on the stream. The event queue holds IS, OOS and
+the three T310 events, and the report queue holds measurement reports. Events
+are sent ahead of reports, and each queue keeps its own order.
+
+The space in a queue is taken at the start of a cycle, so a queue that is full
+then drops an arriving word even if a word leaves in the same cycle. When the
+events of one strobe meet a nearly full event queue, the earliest in the order
+of section 7.2 are kept. A dropped event sets the group's sticky overflow
+flag, and a dropped report increments its saturating 16-bit drop counter. A
+CLEAR in the same cycle as a drop loses to it, leaving the flag set or the
+count at 1.
+
+With eight resources a group produces at most eight reports per occasion, so
+the report queue drops only while the stream is held not ready. Indications
+and T310 events are kept apart from the reports, so that a stalled stream
+cannot lose a T310 expiry behind measurement reports.
 
 8. Register ring
 ================
 
-The ring node ``u_ring`` passes every packet with a fixed latency and answers
-requests addressed to its node number in place. It has one mailbox, which
-reaches the core bank and the two front-end banks through four-phase
-handshakes. A request is answered with RETRY while its access runs, and the
-same request repeated later collects the result. An access to a bank whose
-domain is in reset, or one cut by such a reset, ends with ERROR and never
-returns data. Packet formats, the register map and the access rules are given
-in the RLM block interface, sections 5 and 6.
+The ring node ``u_ring`` passes every byte with a latency of 7 ring_clk
+cycles, a six-stage byte pipeline and the output register. A header leaves
+only when its whole packet is inside the node, so a packet cut by a framing
+error is dropped before any of it is forwarded. Requests addressed to the
+node's number are answered in place by rewriting the header's status and, for
+a read answered with ACK, the data bytes.
+
+The node has one mailbox with three states: idle, busy (an access in flight)
+and held (a result waiting for the repeated request). It reaches the core bank
+and the two front-end banks through the four-phase handshakes ``u_mb_core``,
+``u_mb_fe1`` and ``u_mb_fe2``. Address, write flag and write data are held in
+registers without reset while the access is in flight, and the bank answers
+with read data and an error flag that it holds until its next access. Every
+bank reads the mailbox word only in its start cycle. Packet formats, the
+register map and the answer to every request are given in the RLM block
+interface, sections 5 and 6.
+
+Each setting register is written by the ring only and each status register by
+the core or front-end logic only, so no register has two writers. A setting
+takes effect in the cycle after its write.
 
 9. Clocks, resets and modes
 ===========================
@@ -560,8 +784,10 @@ scan_clk      100 MHz     10.0 ns    every flop in shift mode only
 
 The functional clocks are mutually asynchronous. Each one enters through an
 ``rlm_clock_mux`` at its root (``u_core_clk_mux``, ``u_fe1_clk_mux``,
-``u_fe2_clk_mux``, ``u_ring_clk_mux``), built from kit cells so that the
-constraints can name it, which selects scan_clk when ``test_mode`` is 1.
+``u_fe2_clk_mux``, ``u_ring_clk_mux``), which selects scan_clk when
+``test_mode`` is 1. The mux is built from kit cells, an inverter
+``u_select_inv`` driving an AO22 ``u_select``, so that the constraints can
+name it.
 
 9.2 Modes
 ---------
@@ -598,7 +824,21 @@ reset levels                   ``rlm_handshake``   none
 
 Qualified data is held stable while the handshake request or acknowledge
 covers it, so it is sampled without a synchronizer. Each handshake also passes
-each side's reset level and the destination's busy level across.
+each side's reset level and the destination's busy level across, from launch
+registers so that no crossing level can glitch. The handshake follows three
+rules at a reset:
+
+* The destination's request synchronizer and edge reference reset high, so a
+  request raised before a destination reset never gives a start. A start
+  needs a request that rises after both sides are out of reset.
+* The reset level sent back to the source is held after the destination's
+  reset until the request is seen low. A source that missed a short reset
+  still sees it and withdraws its request, so no request is left without an
+  acknowledge.
+* The source ignores a start while it sees the destination in reset, and
+  drops a waiting request when it sees that reset. The acknowledge and peer
+  levels on the source side reset high, so a source leaving reset reports
+  busy until it has seen the true levels.
 
 9.4 Resets
 ----------
@@ -618,35 +858,42 @@ at the ports is given in the RLM block interface, section 7.
 core_rst_n
    Every core register returns to its reset value, the core bank settings
    included, so both groups are disabled until software writes ``CTRL``
-   again. Pending and active occasions, filter states, held decisions,
-   counters, T310 and both queues are cleared, and the indication streams
-   show no valid word. Each ingest unit sees the core reset and withdraws a
-   handover request in flight. It goes on taking beats, and drops an
-   occasion that completes while the core is in reset. A ring access to the
+   again. Handovers of a disabled group are acknowledged at once. Pending and
+   active occasions, filter states, held decisions, counters, T310, frame
+   counters, period phases, occasion numbers and both queues are cleared, and
+   the indication streams show no valid word. Each ingest unit sees the core
+   reset through its handshake. A handover request in flight is withdrawn,
+   the ingest unit goes on taking beats, and an occasion that completes while
+   the core is seen in reset is dropped and not counted. A ring access to the
    core bank ends with ERROR.
 
 fe1_rst_n, fe2_rst_n
    The ingest unit and the front-end bank of that group return to their reset
    values, so the group's ``CTRL.enable`` is 0 until software sets it. The
    core side discards the group's pending occasion, or aborts the grid being
-   read, and sends no acknowledge. The mapper clears the group's filter states.
-   The indication unit reloads its frame reference without a strobe and issues
-   no indication until a new decision has been made. After the reset the
-   ingest unit discards the rest of a cut occasion (section 3.1). The other
-   group is not affected. A ring access to that bank ends with ERROR.
+   read, and sends no acknowledge. The mapper drops the group's results in its
+   pipeline and clears the group's filter states and flags. The indication
+   unit counts no strobes, discards the held decision and ignores new
+   decisions while the reset is seen. Its N310 and N311 counters, T310, frame
+   counter and period phase carry on. After the reset the ingest unit discards
+   the rest of a cut occasion (section 3.1). The other group is not affected.
+   A ring access to that bank ends with ERROR.
 
 ring_rst_n
-   The ring node and its mailbox return to idle, and packets inside the node
-   are lost. A mailbox access in flight is withdrawn. A write that the bank
-   had already started completes, and its result is not reported. The
-   register banks keep their contents, and measurement and indications go on.
+   The ring node and the source side of the three mailboxes return to idle,
+   and packets inside the node are lost. After the reset the node forwards
+   nothing until ``ring_in_valid`` has been low for one cycle. A mailbox
+   access in flight is withdrawn and its result is never reported, and a
+   write cut this way may or may not take effect. The register banks keep
+   their contents, and measurement and indications go on.
 
 9.5 Minimum reset lengths
 -------------------------
 
-A reset must reach its own domain and be seen by every other domain that
-watches it, or a handshake can be left waiting for a partner that has
-forgotten the transfer. The watchers are listed below.
+Every clock must run while its reset is asserted. A reset must be captured by
+its own synchronizer and seen by every domain that watches it, or a handshake
+can be left waiting for a partner that has forgotten the transfer. The
+watchers are listed below.
 
 =============  ===========================================================
 Reset          Seen by
@@ -656,29 +903,41 @@ core_rst_n     fe1 and fe2 ingest through ``u_hand1`` and ``u_hand2``, ring
 fe1_rst_n      core (arbiter, mapper, indication) through ``u_hand1``, ring
                node through ``u_mb_fe1``
 fe2_rst_n      core through ``u_hand2``, ring node through ``u_mb_fe2``
-ring_rst_n     core, fe1 and fe2 banks through ``u_mb_core``, ``u_mb_fe1``
-               and ``u_mb_fe2``
+ring_rst_n     core, fe1 and fe2 banks through the request level of
+               ``u_mb_core``, ``u_mb_fe1`` and ``u_mb_fe2``
 =============  ===========================================================
 
-The port pulse of width W is sampled by the first stage of the domain's reset
-synchronizer with period T. The sampling edge at each end of the pulse can
-fall inside the transition, so the domain's reset level ``rst`` lasts at
-least W - 2T. A watcher with period Tw sees that level only if it is high for
-at least one of its periods plus the setup and hold window of its first
-stage, for which 0.2 ns is allowed. So W >= 2T + Tw + 0.2 ns, with Tw the
-slowest watcher. The synchronizer depths set the latency of the reset, not
-its length, because a level captured by the first stage always reaches the
-last. Every register clears on the first edge at which its domain's reset is
-high, so no pipeline needs a longer pulse.
+The first stage of each reset synchronizer samples the port, and a level that
+it has captured always reaches the last stage, so the synchronizer depth sets
+the latency of the reset and not its length. A port pulse is captured when it
+spans one period of its clock plus the sampling window. Every register clears
+on the first edge at which its domain's reset is high, so no pipeline needs a
+longer pulse. The core sees a front-end reset through a front-end launch
+register, whose level lasts at least one front-end period (1.36 ns or more),
+longer than the core's period and sampling window.
 
-============  ========  ===============  =============  =========
-Reset         T (ns)    Slowest watcher  2T + Tw + 0.2  Minimum
-============  ========  ===============  =============  =========
-core_rst_n    1.0       ring_clk, 10.0   12.2           13 ns
-fe1_rst_n     2.0345    ring_clk, 10.0   14.3           15 ns
-fe2_rst_n     1.3563    ring_clk, 10.0   12.9           13 ns
-ring_rst_n    10.0      fe1_clk, 2.0345  22.2           23 ns
-============  ========  ===============  =============  =========
+The longest need comes from the ring. The node learns of a bank's reset
+through a launch register in the bank domain and the node's two-stage
+synchronizer, which takes up to about three ring_clk periods after the bank's
+reset begins. A request that the node raises in that time must reach the bank
+while the bank is still in reset. A bank that has already left reset takes it
+as a new access and can complete a write that the node then answers with
+ERROR. That needs a bank reset of about 33 ns, and the minimum is set at five
+ring_clk periods.
+
+A ring reset of one ring_clk cycle clears the node and the source side of the
+mailboxes, and every bank, at a period of 2.04 ns or less, sees the mailbox
+request fall. The minimum of two ring_clk periods ensures that the ring's
+synchronizer captures the pulse. The minimum lengths are listed below.
+
+============  ===========  ================================  ========
+Reset         Own stages   Governing need                    Minimum
+============  ===========  ================================  ========
+core_rst_n    3 x 1.0 ns   ring node cuts a core access      50 ns
+fe1_rst_n     2 x 2.03 ns  ring node cuts an fe1 access      50 ns
+fe2_rst_n     2 x 1.36 ns  ring node cuts an fe2 access      50 ns
+ring_rst_n    2 x 10 ns    ring synchronizer captures it     20 ns
+============  ===========  ================================  ========
 
 The minimum holds for each reset alone and for any overlap of resets. The
 resets can be released in any order, because every handshake waits until both
@@ -887,7 +1146,8 @@ reset_min         every reset at its minimum length, alone and together, started
 reset_random      resets from a random start state
 ring              reset values, every register, errors, RETRY, framing error
 review            indication period, -12 dB, high SINR, zero power
-noise             noise-only resources that must give out of sync
+noise             noise-only and silent resources, which must give out of sync
+                  and start T310
 ================  ==============================================================
 
 The workload measures the estimator time per grid from the ports. It holds
