@@ -1,0 +1,31 @@
+# -----------------------------------------------------------------------------
+# tools.mk : tool commands behind each flow step
+# -----------------------------------------------------------------------------
+SYNTH_TOOL     := gatesyn
+PNR_TOOL       := laypnr
+EQUIV_TOOL     := eqcheck
+SIM_TOOL       := poppy
+
+TOOL_VERSIONS   = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; \
+                  $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The script takes DESIGN, RTL_FILES, LIB_FILES, SDC_FILE, SIGNOFF_SDC_DIR
+# and SYNTH_DIR from the environment.
+SYNTH_SCRIPT    = tools/synth.tcl
+SYNTHESIZE      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# -----------------------------------------------------------------------------
+# Place and route
+# -----------------------------------------------------------------------------
+# One stage script a session. Eight threads at most, as other jobs share
+# the machine.
+PNR_THREADS    ?= 8
+PNR_RUN         = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -no_splash -exit
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+include tools/equivalence.mk
