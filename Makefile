@@ -1,0 +1,239 @@
+# -----------------------------------------------------------------------------
+# Makefile : RTL to placed layout of the RLM block
+# -----------------------------------------------------------------------------
+DESIGN        := rlm_top
+BUILD         ?= build
+FLOW_HOME     ?= /opt/orfs/flow
+SHELL         := /bin/bash
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.PHONY: ci ci-function ci-flow ci-check ci-equivalence ci-early ci-documents \
+        all synth floorplan scan_swap global_place scan_stitch place check \
+        ci-flow equivalence early test versions clean FORCE
+
+all: place check equivalence
+
+# -----------------------------------------------------------------------------
+# Platform
+# -----------------------------------------------------------------------------
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+
+# Slow corner only. Sequential cells are read in LVT alone, so every flop,
+# latch and clock gate is LVT, and the logic may mix LVT, RVT and SLVT.
+SEQ_LIB       := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+LOGIC_LIBS    := $(foreach vt,LVT RVT SLVT, \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIB     := $(LIB_DIR)/fakeregfile_128x64.lib
+LIB_FILES     := $(SEQ_LIB) $(strip $(LOGIC_LIBS)) $(MACRO_LIB)
+
+TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF     := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+RTL_FILES     ?= rtl/rlm_pkg.sv $(filter-out rtl/rlm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE      ?= constraints/rlm_top_func.sdc
+SDC_SHIFT     ?= constraints/rlm_top_shift.sdc
+SDC_SOURCES   := $(wildcard constraints/*.tcl)
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+export DESIGN BUILD PLATFORM_DIR LIB_FILES TECH_LEF CELL_LEFS MACRO_LEF \
+       RTL_FILES SDC_FILE SIGNOFF_SDC_DIR
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage depends on the stamp of its inputs, not on their dates. The stamp
+# is rewritten only when the hashes or the settings given as $(1) change.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } > $@.next
+	@cmp -s $@.next $@ || mv $@.next $@
+	@rm -f $@.next
+endef
+
+# Runs one place-and-route stage script and keeps its log.
+define pnr_stage
+	@mkdir -p $(BUILD)/$(1)
+	@echo "$(1): flow/$(1).tcl, log in $(BUILD)/$(1)/$(1).log"
+	@$(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+FLOW_COMMON   := flow/common.tcl flow/clock_domains.tcl
+PNR_SETTINGS   = $(PLATFORM_DIR) $(LIB_FILES) $(CELL_LEFS)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(RTL_FILES) $(LIB_FILES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synth: $(SYNTH_SCRIPT), log in $(SYNTH_DIR)/synth.log"
+	@SYNTH_DIR=$(SYNTH_DIR) $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/cell_summary.rpt
+
+# -----------------------------------------------------------------------------
+# Floorplan, power grid and scan flops
+# -----------------------------------------------------------------------------
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+scan_swap: $(BUILD)/scan_swap/$(DESIGN).odb
+
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl \
+                               flow/pdn.tcl flow/pin_order.cfg FORCE
+	$(call stamp,$(PNR_SETTINGS))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
+	$(call pnr_stage,floorplan)
+
+$(BUILD)/scan_swap/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_COMMON) \
+                               flow/scan_swap.tcl FORCE
+	$(call stamp,$(PNR_SETTINGS))
+
+$(BUILD)/scan_swap/$(DESIGN).odb: $(BUILD)/scan_swap/inputs.sha
+	$(call pnr_stage,scan_swap)
+
+# -----------------------------------------------------------------------------
+# Placement and scan chains
+# -----------------------------------------------------------------------------
+global_place: $(BUILD)/global_place/$(DESIGN).odb
+scan_stitch:  $(BUILD)/scan_stitch/$(DESIGN).odb
+place:        $(BUILD)/place/$(DESIGN).png
+
+$(BUILD)/global_place/inputs.sha: $(BUILD)/scan_swap/$(DESIGN).odb $(FLOW_COMMON) \
+                                  flow/global_place.tcl FORCE
+	$(call stamp,$(PNR_SETTINGS))
+
+$(BUILD)/global_place/$(DESIGN).odb: $(BUILD)/global_place/inputs.sha
+	$(call pnr_stage,global_place)
+
+$(BUILD)/scan_stitch/inputs.sha: $(BUILD)/global_place/$(DESIGN).odb $(FLOW_COMMON) \
+                                 flow/scan_stitch.tcl FORCE
+	$(call stamp,$(PNR_SETTINGS))
+
+$(BUILD)/scan_stitch/$(DESIGN).odb: $(BUILD)/scan_stitch/inputs.sha
+	$(call pnr_stage,scan_stitch)
+
+$(BUILD)/place/inputs.sha: $(BUILD)/scan_stitch/$(DESIGN).odb $(SDC_FILE) $(SDC_SOURCES) \
+                           $(FLOW_COMMON) flow/place.tcl FORCE
+	$(call stamp,$(PNR_SETTINGS))
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	$(call pnr_stage,place)
+
+# The router draws no picture, so openroad renders the placed DEF.
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
+	@IMAGE_DEF=$(BUILD)/place/$(DESIGN).def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/place/image.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+# CHECK_STAGE is the placed stage held to the floorplan and scan targets.
+CHECK_STAGE   ?= place
+CHECK_DEF      = $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def
+
+check: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check
+	@status=0; \
+	for sdc in $(SDC_FILE) $(SDC_SHIFT); do \
+	  log=$(BUILD)/check/$(CHECK_STAGE)_$$(basename $$sdc .sdc).log; \
+	  CHECK_DEF=$(CHECK_DEF) FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def CHECK_SDC=$$sdc \
+	    CHECK_LAYOUT=$$([ $$sdc = $(SDC_FILE) ] && echo 1 || echo 0) \
+	    CHECK_LEGAL=$(if $(filter place,$(CHECK_STAGE)),1,0) \
+	    openroad -no_init -no_splash -exit scripts/check_placement.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|Error)' $$log; \
+	done; \
+	exit $$status
+
+equivalence: $(BUILD)/equivalence/equivalent
+
+$(BUILD)/equivalence/inputs.sha: $(BUILD)/scan_stitch/$(DESIGN).odb $(RTL_FILES) tools/equivalence.mk FORCE
+	$(call stamp,$(RTL_FILES) $(LIB_FILES))
+
+$(BUILD)/equivalence/equivalent: $(BUILD)/equivalence/inputs.sha
+	@echo "equivalence: log in $(BUILD)/equivalence/run.log"
+	@$(EQUIVALENCE)
+
+EARLY_DEF     ?= $(BUILD)/place/$(DESIGN).def
+
+early: $(EARLY_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) -j 4
+
+$(BUILD)/place/$(DESIGN).def: $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/scan_stitch/$(DESIGN).def: $(BUILD)/scan_stitch/$(DESIGN).odb
+
+# -----------------------------------------------------------------------------
+# Testbench
+# -----------------------------------------------------------------------------
+test:
+	bash tests/run_bench.sh $(BUILD)/bench
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# Each step runs even when an earlier one fails, and the last line counts
+# them. Sign-off's function checks run on the sources alone, the early run
+# on the placed DEF.
+CI_FUNCTION   ?= lock,design,bench
+CI_STEPS      := function flow check equivalence early documents
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    echo "PASS  $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$step (log $(BUILD)/ci/$$step.log)"; tail -n 30 $(BUILD)/ci/$$step.log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j 4 --out $(BUILD)/signoff/function
+
+ci-flow: $(BUILD)/place/$(DESIGN).png
+
+ci-check:
+	$(MAKE) check CHECK_STAGE=place
+
+ci-equivalence: equivalence
+
+ci-early: $(EARLY_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) -j 4 --out $(BUILD)/signoff/early
+
+ci-documents:
+	@for file in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
+	  python3 -m docutils --halt=warning $$file /dev/null || { echo "$$file does not parse"; exit 1; }; \
+	done
+
+# -----------------------------------------------------------------------------
+# Housekeeping
+# -----------------------------------------------------------------------------
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/global_place \
+	       $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/check $(BUILD)/equivalence
+
+FORCE:

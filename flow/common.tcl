@@ -1,0 +1,34 @@
+# -----------------------------------------------------------------------------
+# common.tcl : loading and saving of layout stages
+# -----------------------------------------------------------------------------
+set design $::env(DESIGN)
+set build  $::env(BUILD)
+
+proc read_libraries {} {
+  foreach liberty $::env(LIB_FILES) {
+    read_liberty $liberty
+  }
+}
+
+proc load_stage {stage {timing 1}} {
+  read_libraries
+  read_db $::build/$stage/$::design.odb
+  if {$timing} {
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+}
+
+proc save_stage {stage} {
+  file mkdir $::build/$stage
+  write_db  $::build/$stage/$::design.odb
+  write_def $::build/$stage/$::design.def
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

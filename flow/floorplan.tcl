@@ -1,0 +1,216 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl : outline, macros, rows, pins and M7 bands
+# -----------------------------------------------------------------------------
+source flow/common.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(MACRO_LEF)
+read_libraries
+read_verilog $build/synth/$design.v
+link_design $design
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+set macro_master fakeregfile_128x64
+set cell_area    0.0
+set macro_area   0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getName] eq $macro_master} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# The core holds the synthesized cells and the macros at the starting
+# utilization. The die is a 1.6:1 rectangle around it with a fixed margin,
+# so (1.6 h - 2 m)(h - 2 m) = core area is solved for the die height h.
+set utilization 0.52
+set aspect      1.6
+set margin      2.16
+set site_width  0.054
+set row_height  0.27
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set linear   [expr {-2.0 * $margin * ($aspect + 1.0)}]
+set constant [expr {4.0 * $margin * $margin - $core_area}]
+set die_height [expr {(-$linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
+set core_width  [expr {$site_width * round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
+set core_height [expr {$row_height * round(($die_height - 2.0 * $margin) / $row_height)}]
+set die_width   [expr {$core_width + 2.0 * $margin}]
+set die_height  [expr {$core_height + 2.0 * $margin}]
+
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+        $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_llx [microns [$core xMin]]
+set core_lly [microns [$core yMin]]
+set core_urx [microns [$core xMax]]
+set core_ury [microns [$core yMax]]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# Each group's four banks stand as two columns of two. The pins lie on the
+# west edge of the macro, so the west column is mirrored and both pin edges
+# face the channel between the columns. Group 1 is flush with the west core
+# edge and group 2 with the east core edge. A y on the 2.16 um grid puts the
+# macro pins on M4 tracks and the macro on a row boundary.
+set macro        [[ord::get_db] findMaster $macro_master]
+set macro_width  [microns [$macro getWidth]]
+set macro_height [microns [$macro getHeight]]
+set channel      10.0
+set macro_grid   2.16
+
+if {$core_height < 2 * $macro_height + 8.0} {
+  error "core height $core_height um leaves no rows above and below the macro blocks"
+}
+
+set block_width [expr {2 * $macro_width + $channel}]
+set block_y [expr {$macro_grid * round(($core_lly + ($core_height - 2 * $macro_height) / 2) / $macro_grid)}]
+set block_x(u_buffer1) $core_llx
+set block_x(u_buffer2) [expr {$site_width * floor(($core_urx - $block_width) / $site_width)}]
+
+foreach group {u_buffer1 u_buffer2} {
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master && [string match "$group.*" [$inst getName]]} {
+      lappend banks [$inst getName]
+    }
+  }
+  set banks [lsort -dictionary $banks]
+  if {[llength $banks] != 4} {
+    error "expected four $macro_master instances under $group, found [llength $banks]"
+  }
+
+  set west_x $block_x($group)
+  set east_x [expr {$west_x + $macro_width + $channel}]
+  foreach bank $banks column {west west east east} row {0 1 0 1} {
+    set y [expr {$block_y + $row * $macro_height}]
+    if {$column eq "west"} {
+      place_macro -macro_name $bank -location [list $west_x $y] -orientation MY -exact
+    } else {
+      place_macro -macro_name $bank -location [list $east_x $y] -orientation R0 -exact
+    }
+    [$block findInst $bank] setPlacementStatus FIRM
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Rows and taps
+# -----------------------------------------------------------------------------
+# The rows stop 2 um short of every macro, which keeps the pin edges free
+# for access on M4.
+set macro_halo 2.0
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# Each line of the pin order file names an edge and port patterns. Ports go
+# along the edge in file order, south to north on the west and east edges and
+# west to east on the south edge, spread evenly over the core span.
+set pin_layer(west)  M4
+set pin_layer(east)  M4
+set pin_layer(south) M5
+
+set placed_ports {}
+set order [open flow/pin_order.cfg]
+while {[gets $order line] >= 0} {
+  set line [string trim [regsub {#.*} $line ""]]
+  if {$line eq ""} {
+    continue
+  }
+  set side [lindex $line 0]
+  if {![info exists pin_layer($side)]} {
+    error "pin_order.cfg: unknown edge $side"
+  }
+  foreach pattern [lrange $line 1 end] {
+    set matched {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    if {$matched eq {}} {
+      error "pin_order.cfg: $pattern matches no port"
+    }
+    foreach port [lsort -dictionary $matched] {
+      if {[lsearch -exact $placed_ports $port] >= 0} {
+        error "pin_order.cfg: $port is listed twice"
+      }
+      lappend placed_ports $port
+      lappend side_ports($side) $port
+    }
+  }
+}
+close $order
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $placed_ports $name] < 0} {
+    error "pin_order.cfg: port $name has no edge"
+  }
+}
+
+foreach side [array names side_ports] {
+  set ports $side_ports($side)
+  set count [llength $ports]
+  if {$side eq "south"} {
+    set step [expr {$core_width / ($count + 1)}]
+  } else {
+    set step [expr {$core_height / ($count + 1)}]
+  }
+  set index 1
+  foreach port $ports {
+    switch $side {
+      west  { set location [list 0 [expr {$core_lly + $index * $step}]] }
+      east  { set location [list $die_width [expr {$core_lly + $index * $step}]] }
+      south { set location [list [expr {$core_llx + $index * $step}] 0] }
+    }
+    place_pin -pin_name $port -layer $pin_layer($side) -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# -----------------------------------------------------------------------------
+# M7 bands
+# -----------------------------------------------------------------------------
+# A vertical band of one sixth of the core width is kept free of M7 over each
+# macro block, for the buses that the parent routes north to south. The grid
+# and the signal routes both stay out of it.
+set band_width [expr {$core_width / 6.0}]
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach group {u_buffer1 u_buffer2} {
+  set center [expr {$block_x($group) + $block_width / 2.0}]
+  set band_llx [expr {max($core_llx, $center - $band_width / 2.0)}]
+  set band_urx [expr {min($core_urx, $band_llx + $band_width)}]
+  set band_llx [expr {$band_urx - $band_width}]
+  odb::dbObstruction_create $block $m7 [dbu $band_llx] 0 [dbu $band_urx] [dbu $die_height]
+}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+source flow/pdn.tcl
+
+save_stage floorplan

@@ -1,0 +1,12 @@
+# -----------------------------------------------------------------------------
+# global_place.tcl : first global placement, before the chains
+# -----------------------------------------------------------------------------
+source flow/common.tcl
+
+load_stage scan_swap 0
+
+# Only the flops' places matter here, so no timing is read. The chains are
+# stitched by these places and placement is redone with them.
+global_placement -density 0.65
+
+save_stage global_place

@@ -1,0 +1,589 @@
+# -----------------------------------------------------------------------------
+# check_placement.tcl : placed design against floorplan and scan targets
+# -----------------------------------------------------------------------------
+source flow/clock_domains.tcl
+
+foreach liberty $::env(LIB_FILES) {
+  read_liberty $liberty
+}
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(MACRO_LEF)
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set failures 0
+
+proc microns {dbu} {
+  return [expr {double($dbu) / $::units}]
+}
+
+proc verdict {name pass text} {
+  if {$pass} {
+    puts [format "PASS  %-22s %s" $name $text]
+  } else {
+    puts [format "FAIL  %-22s %s" $name $text]
+    incr ::failures
+  }
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_width   [microns [$die dx]]
+set die_height  [microns [$die dy]]
+set core_width  [microns [$core dx]]
+set core_height [microns [$core dy]]
+
+set macro_master fakeregfile_128x64
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend macros $inst
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# Every name in the mode's constraints must match, and no endpoint may be
+# left unconstrained. Lookups are counted where they come back empty. One
+# session reads one mode, so make runs this script once for each SDC.
+set unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $command unchecked_$command
+  proc $command {args} [string map [list @ $command] {
+    set result [unchecked_@ {*}$args]
+    if {$result eq "" && "-quiet" ni $args} {
+      lappend ::unmatched "@ $args"
+    }
+    return $result
+  }]
+}
+
+set sdc [file tail $::env(CHECK_SDC)]
+read_sdc $::env(CHECK_SDC)
+verdict "names $sdc" [expr {[llength $unmatched] == 0}] \
+  [expr {[llength $unmatched] == 0 ? "every name matches" : "[llength $unmatched] lookups match nothing, such as [lindex $unmatched 0]"}]
+
+# An endpoint that a set_max_delay bounds counts as constrained, although
+# check_setup lists it. SI pins are scan data and belong to the shift mode.
+# In shift mode OpenSTA passes no clock edge through a clock gate whose test
+# enable is held at 1, so every gated register reads as unclocked there. The
+# shift constraints are therefore held to their names alone, and sign-off
+# times that mode.
+if {$::env(CHECK_LAYOUT)} {
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints -verbose
+  set text [sta::redirect_string_end]
+  set open_endpoints {}
+  foreach line [split $text "\n"] {
+    set endpoint [string trim $line]
+    if {$endpoint eq "" || [string match Warning* $endpoint] || [string match */SI $endpoint]} {
+      continue
+    }
+    if {[string first / $endpoint] >= 0} {
+      set object [unchecked_get_pins $endpoint]
+    } else {
+      set object [unchecked_get_ports $endpoint]
+    }
+    sta::redirect_string_begin
+    report_checks -to $object -path_delay max -format end
+    set path [sta::redirect_string_end]
+    if {![regexp {\((MET|VIOLATED)\)} $path]} {
+      lappend open_endpoints $endpoint
+    }
+  }
+  verdict "endpoints $sdc" [expr {[llength $open_endpoints] == 0}] \
+    [expr {[llength $open_endpoints] == 0 ? "no unconstrained endpoint" : "[llength $open_endpoints] unconstrained endpoints, such as [lrange $open_endpoints 0 2]"}]
+}
+
+proc finish {} {
+  if {$::failures > 0} {
+    puts "PLACEMENT CHECK FAILED: $::failures items"
+    exit 1
+  }
+  puts "PLACEMENT CHECK PASSED"
+  exit 0
+}
+
+if {!$::env(CHECK_LAYOUT)} {
+  finish
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+# The starting utilization is that of the floorplan: the synthesized cells
+# and the macros over the core, taps left out.
+set cell_area 0.0
+set floorplan [open $::env(FLOORPLAN_DEF)]
+set in_components 0
+while {[gets $floorplan line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      continue
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+close $floorplan
+
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+verdict utilization [expr {abs($utilization - 52.0) <= 2.0}] \
+  [format "%.1f %% at the floorplan, target 52 +- 2" $utilization]
+
+set aspect [expr {$die_width / $die_height}]
+verdict aspect_ratio [expr {abs($aspect - 1.6) <= 0.016}] \
+  [format "%.3f (%.2f x %.2f um), target 1.6 wider than tall" $aspect $die_width $die_height]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# Each group is two columns of two, the west column mirrored so that both
+# pin edges face the channel. Group 1 is flush with the west core edge and
+# group 2 with the east one.
+set macro_ok 1
+set notes {}
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach group {u_buffer1 u_buffer2} {
+  set members {}
+  foreach inst $macros {
+    if {[string match "$group.*" [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] != 4} {
+    set macro_ok 0
+    lappend notes "$group has [llength $members] macros"
+    continue
+  }
+
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    set box [$inst getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      set macro_ok 0
+      lappend notes "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      set macro_ok 0
+      lappend notes "[$inst getName] is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+        [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      set macro_ok 0
+      lappend notes "[$inst getName] lies outside the core"
+    }
+  }
+  set columns [lsort -integer -unique $xs]
+  set rows    [lsort -integer -unique $ys]
+  if {[llength $columns] != 2 || [llength $rows] != 2} {
+    set macro_ok 0
+    lappend notes "$group is not two columns of two"
+    continue
+  }
+  lassign $columns west_x east_x
+
+  foreach inst $members {
+    set box [$inst getBBox]
+    set column [expr {[$box xMin] == $west_x ? "west" : "east"}]
+    set orient [$inst getOrient]
+    if {($column eq "west" && $orient ne "MY") || ($column eq "east" && $orient ne "R0")} {
+      set macro_ok 0
+      lappend notes "[$inst getName] in the $column column is $orient"
+    }
+    set pin [[$inst findITerm wclk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set facing [expr {$column eq "west" ? [$box xMax] - $pin_x : $pin_x - [$box xMin]}]
+    if {$facing > [expr {$units / 2}]} {
+      set macro_ok 0
+      lappend notes "[$inst getName] has its pins away from the channel"
+    }
+  }
+
+  set rows_gap [microns [expr {[lindex $rows 1] - [lindex $rows 0]}]]
+  set channel  [expr {[microns [expr {$east_x - $west_x}]] - [microns [[[lindex $members 0] getMaster] getWidth]]}]
+  if {abs($rows_gap - 33.6) > 0.01} {
+    set macro_ok 0
+    lappend notes "$group rows are [format %.2f $rows_gap] um apart"
+  }
+  if {$channel < 9.0 || $channel > 11.0} {
+    set macro_ok 0
+    lappend notes "$group channel is [format %.2f $channel] um"
+  }
+  set block_llx [microns $west_x]
+  set block_urx [expr {[microns $east_x] + [microns [[[lindex $members 0] getMaster] getWidth]]}]
+  set group_box($group) [list $block_llx $block_urx]
+  if {$group eq "u_buffer1" && abs($block_llx - [microns [$core xMin]]) > 0.1} {
+    set macro_ok 0
+    lappend notes "group 1 is not at the west core edge"
+  }
+  if {$group eq "u_buffer2" && abs($block_urx - [microns [$core xMax]]) > 0.1} {
+    set macro_ok 0
+    lappend notes "group 2 is not at the east core edge"
+  }
+}
+
+foreach first $macros {
+  foreach second $macros {
+    if {$first eq $second} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      set macro_ok 0
+      lappend notes "[$first getName] overlaps [$second getName]"
+    }
+  }
+}
+verdict macros $macro_ok [expr {$macro_ok ? "8 macros, two blocks of 2 x 2 at the west and east edges" : [join $notes "; "]}]
+
+# -----------------------------------------------------------------------------
+# Keep-outs
+# -----------------------------------------------------------------------------
+# No row may come within 2 um of a macro. Cells are held to the same ring
+# once they are legalized, because global placement may still overlap it.
+set halo [expr {round(2.0 * $units)}]
+
+proc gap {first second} {
+  set dx [expr {max([$first xMin] - [$second xMax], [$second xMin] - [$first xMax])}]
+  set dy [expr {max([$first yMin] - [$second yMax], [$second yMin] - [$first yMax])}]
+  return [list $dx $dy]
+}
+
+set intruders 0
+set example ""
+foreach row [$block getRows] {
+  foreach macro $macros {
+    lassign [gap [$row getBBox] [$macro getBBox]] dx dy
+    if {$dx < $halo && $dy < $halo} {
+      incr intruders
+      set example "row [$row getName]"
+    }
+  }
+}
+if {$::env(CHECK_LEGAL)} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    foreach macro $macros {
+      lassign [gap [$inst getBBox] [$macro getBBox]] dx dy
+      if {$dx < $halo && $dy < $halo} {
+        incr intruders
+        set example [$inst getName]
+      }
+    }
+  }
+}
+set scope [expr {$::env(CHECK_LEGAL) ? "row or cell" : "row"}]
+verdict keep_outs [expr {$intruders == 0}] \
+  [expr {$intruders == 0 ? "no $scope within 2 um of a macro" : "$intruders within 2 um of a macro, such as $example"}]
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# FR1 west, FR2 east, indications, ring, scan, core and ring clocks and
+# resets south, nothing north.
+set pin_edges {
+  fe1_*       west
+  fe2_*       east
+  ind1_*      south
+  ind2_*      south
+  ring_*      south
+  scan_*      south
+  test_mode   south
+  core_*      south
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set wanted ""
+  foreach {pattern edge} $pin_edges {
+    if {[string match $pattern $name]} {
+      set wanted $edge
+      break
+    }
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    west  [expr {$x - [$die xMin]}] \
+    east  [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] \
+    north [expr {[$die yMax] - $y}]]
+  set edge ""
+  set nearest ""
+  foreach {side distance} $distances {
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set edge $side
+    }
+  }
+  if {$wanted eq "" || $edge ne $wanted} {
+    lappend misplaced "$name ($edge)"
+  }
+}
+verdict pin_edges [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] == 0 ? "every port on its edge, none north" : "[llength $misplaced] ports off their edge: [lrange $misplaced 0 4]"}]
+
+# -----------------------------------------------------------------------------
+# Layers
+# -----------------------------------------------------------------------------
+# Two M7 bands, each a sixth of the core width, over the macro blocks.
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend bands [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box getDY]]]
+  }
+}
+set bands_ok [expr {[llength $bands] == 2}]
+foreach group {u_buffer1 u_buffer2} {
+  if {![info exists group_box($group)]} {
+    set bands_ok 0
+    continue
+  }
+  set center [expr {([lindex $group_box($group) 0] + [lindex $group_box($group) 1]) / 2.0}]
+  set covered 0
+  foreach band $bands {
+    lassign $band llx urx height
+    if {$llx <= $center && $center <= $urx &&
+        abs(($urx - $llx) - $core_width / 6.0) <= 0.01 * $core_width / 6.0 &&
+        $height >= $core_height} {
+      set covered 1
+    }
+  }
+  set bands_ok [expr {$bands_ok && $covered}]
+}
+verdict m7_bands $bands_ok "[llength $bands] M7 blockages: [lmap band $bands {format {%.1f-%.1f um} [lindex $band 0] [lindex $band 1]}]"
+
+set supply_layers {}
+set signal_layers {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend supply_layers $layer
+      } else {
+        lappend signal_layers $layer
+      }
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+set signal_layers [lsort -unique $signal_layers]
+verdict supply_pins [expr {$supply_layers eq "M9"}] "supply pins on [join $supply_layers {, }]"
+
+set signal_ok 1
+foreach layer $signal_layers {
+  if {![regexp {^M[1-7]$} $layer]} {
+    set signal_ok 0
+  }
+}
+set band_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [odb::dbWire_getShapes $wire] {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    if {![regexp {^M[1-7]$} $layer]} {
+      set signal_ok 0
+    }
+    if {$layer eq "M7"} {
+      foreach band $bands {
+        if {[microns [$shape xMax]] > [lindex $band 0] && [microns [$shape xMin]] < [lindex $band 1]} {
+          incr band_wires
+        }
+      }
+    }
+  }
+}
+verdict signal_layers [expr {$signal_ok && $band_wires == 0}] \
+  "signal pins on [join $signal_layers {, }], $band_wires M7 wires in the bands"
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+        lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [llength [$net getSWires]] == 0 || [llength [$net getBTerms]] == 0} {
+    lappend unconnected "$net_name has no grid or pin"
+  }
+}
+verdict supplies [expr {[llength $unconnected] == 0}] \
+  [expr {[llength $unconnected] == 0 ? "every supply pin on VDD or VSS, both with a grid and pins" : "[llength $unconnected] open: [lrange $unconnected 0 4]"}]
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# Each chain is traced from scan_in through the SI pins, across repair
+# buffers and lockup latches, to scan_out.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc next_elements {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {[is_scan_flop $inst] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[is_lockup_latch $inst] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+  }
+}
+
+set chain_ok 1
+set notes {}
+set lengths {}
+set latch_count 0
+set stitched 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set previous ""
+  set pending_latch ""
+  set last_flop ""
+  set steps 0
+  while {1} {
+    set found [next_elements $net]
+    if {[llength $found] != 1} {
+      set chain_ok 0
+      lappend notes "chain $chain forks or stops after $length flops ([llength $found] next elements)"
+      break
+    }
+    lassign [lindex $found 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        set chain_ok 0
+        lappend notes "chain $chain ends at $object"
+      }
+      break
+    }
+    if {$kind eq "latch"} {
+      if {$previous eq "" || [[$object findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+        set chain_ok 0
+        lappend notes "latch [$object getName] is not clocked by the flop before it"
+      }
+      set pending_latch $object
+      incr latch_count
+      set net [[$object findITerm Q] getNet]
+      continue
+    }
+    if {$previous ne ""} {
+      set changed [expr {[clock_domain $previous] ne [clock_domain $object]}]
+      if {$changed && $pending_latch eq ""} {
+        set chain_ok 0
+        lappend notes "chain $chain changes domain at [$object getName] without a lockup latch"
+      }
+      if {!$changed && $pending_latch ne ""} {
+        set chain_ok 0
+        lappend notes "chain $chain has a lockup latch inside one domain at [$object getName]"
+      }
+    }
+    set pending_latch ""
+    set previous $object
+    incr length
+    set net [[$object findITerm QN] getNet]
+    if {[incr steps] > $scan_flops} {
+      set chain_ok 0
+      lappend notes "chain $chain loops"
+      break
+    }
+  }
+  if {$previous ne "" && [crosses_domain $previous]} {
+    set chain_ok 0
+    lappend notes "chain $chain ends on the crossing register [$previous getName]"
+  }
+  lappend lengths $length
+  incr stitched $length
+}
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+  set chain_ok 0
+  lappend notes "chain lengths $shortest to $longest"
+}
+if {$stitched != $scan_flops} {
+  set chain_ok 0
+  lappend notes "$stitched of $scan_flops scan flops on the chains"
+}
+verdict scan_chains $chain_ok \
+  [expr {$chain_ok ? "8 chains of $shortest to $longest flops, $latch_count lockup latches" : [join [lrange $notes 0 5] "; "]}]
+
+# -----------------------------------------------------------------------------
+# Legal placement
+# -----------------------------------------------------------------------------
+if {$::env(CHECK_LEGAL)} {
+  set legal [expr {![catch {check_placement} message]}]
+  verdict legal_placement $legal [expr {$legal ? "check_placement clean" : $message}]
+}
+
+finish
