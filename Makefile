@@ -9,7 +9,7 @@ SHELL         := /bin/bash
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: ci ci-function ci-flow ci-check ci-equivalence ci-early ci-documents \
+.PHONY: ci ci-function ci-flow ci-check ci-exceptions ci-equivalence ci-early ci-documents \
         all synth floorplan scan_swap global_place scan_stitch place check \
         ci-flow equivalence early test versions clean FORCE
 
@@ -192,7 +192,7 @@ test:
 # them. Sign-off's function checks run on the sources alone, the early run
 # on the placed DEF.
 CI_FUNCTION   ?= lock,design,bench
-CI_STEPS      := function flow check equivalence early documents
+CI_STEPS      := function flow check exceptions equivalence early documents
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -217,6 +217,15 @@ ci-check:
 	$(MAKE) check CHECK_STAGE=place
 
 ci-equivalence: equivalence
+
+# Proof that the shift-mode hold exceptions cover capture pins that scan_en
+# blocks, on the placed netlist
+ci-exceptions: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check
+	CHECK_DEF=$(BUILD)/place/$(DESIGN).def CHECK_SDC=$(SDC_SHIFT) \
+	  openroad -no_init -no_splash -exit scripts/check_shift_exceptions.tcl \
+	  > $(BUILD)/check/shift_exceptions.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SHIFT)' $(BUILD)/check/shift_exceptions.log; exit $$status
 
 ci-early: $(EARLY_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) -j 4 --out $(BUILD)/signoff/early

@@ -70,6 +70,8 @@ set_false_path -hold    -to   $functional_outputs
 # In shift the functional crossings become paths between the four trees on
 # one clock. With scan_en at 1 no functional D input is captured, so hold is
 # removed at the first synchronizer stages and at the held-data captures.
+# scripts/check_shift_exceptions.tcl proves on the placed netlist that every
+# pin below is a scan flop's D or a clock gate's ENA with SE from scan_en.
 set_false_path -hold -to [concat $first_stages_core $first_stages_fe1 $first_stages_fe2 $first_stages_ring]
 set_false_path -hold -from $occasion_words -to [get_pins u_estimator.*/D]
 set_false_path -hold -from $mailbox_requests -to [get_pins {

@@ -9,7 +9,7 @@ read_lef $::env(MACRO_LEF)
 read_def $::env(IMAGE_DEF)
 
 # Cells, macros, pins and the M7 bands, without the supply mesh
-save_image -width 1600 \
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} \
