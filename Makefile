@@ -7,6 +7,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 SHELL         := /bin/bash
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: ci ci-function ci-flow ci-check ci-exceptions ci-equivalence ci-early ci-documents \
