@@ -26,6 +26,15 @@ PNR_THREADS    ?= 8
 PNR_RUN         = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -no_splash -exit
 
 # -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+# $(call simulate,TOP,FILE_LIST) compiles and runs in four states, and exits
+# non-zero on an error or a failed assertion.
+SIM_THREADS    ?= 4
+simulate        = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+                  --seed 1 --top $(1) -f $(2)
+
+# -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
 include tools/equivalence.mk
