@@ -10,7 +10,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: ci ci-function ci-flow ci-check ci-exceptions ci-equivalence ci-early ci-documents \
+.PHONY: ci ci-function ci-flow ci-check ci-exceptions ci-scan ci-xreset ci-equivalence ci-early ci-documents \
         all synth floorplan scan_swap global_place scan_stitch place check \
         ci-flow equivalence early test versions clean FORCE
 
@@ -193,7 +193,7 @@ test:
 # them. Sign-off's function checks run on the sources alone, the early run
 # on the placed DEF.
 CI_FUNCTION   ?= lock,design,bench
-CI_STEPS      := function flow check exceptions equivalence early documents
+CI_STEPS      := function flow check exceptions scan xreset equivalence early documents
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -218,6 +218,10 @@ ci-check:
 	$(MAKE) check CHECK_STAGE=place
 
 ci-equivalence: equivalence
+
+ci-scan: check-scan
+
+ci-xreset: check-xreset
 
 # Proof that the shift-mode hold exceptions cover capture pins that scan_en
 # blocks, on the placed netlist
