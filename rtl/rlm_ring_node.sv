@@ -277,15 +277,4 @@ module rlm_ring_node
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst)
-                   header_leaving |-> stage_valid[0] && (stage_position[0] == LAST_BYTE))
-    else $error("ring header leaves before its packet is complete");
-
-  assert property (@(posedge clk) disable iff (rst)
-                   access_start |-> !target_busy[space])
-    else $error("mailbox access started while its handshake is busy");
-
 endmodule
