@@ -29,7 +29,7 @@
     {"port": "fe1_clk", "period_ns": 2.034505, "target_ns": 2.034505},
     {"port": "fe2_clk", "period_ns": 1.356337, "target_ns": 1.356337},
     {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
