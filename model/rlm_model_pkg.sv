@@ -243,7 +243,7 @@ package rlm_model_pkg;
       if (beats.size() > 0) beats[beats.size() - 1].last = 1'b1;
     endfunction
 
-    // Accumulators of contract section 4.4, exact integers
+    // Accumulators, exact integers
     function void accumulate(input resource_cfg_t cfg[RESOURCES], ref accum_t acc[RESOURCES]);
       int     u_re[];
       int     u_im[];
@@ -282,7 +282,7 @@ package rlm_model_pkg;
   endclass
 
   // ---------------------------------------------------------------------------
-  // Per-resource estimate, contract section 4.5, in real arithmetic
+  // Per-resource estimate in real arithmetic
   // ---------------------------------------------------------------------------
   function automatic estimate_t estimate(accum_t acc);
     estimate_t result;
@@ -424,7 +424,7 @@ package rlm_model_pkg;
   endclass
 
   // ---------------------------------------------------------------------------
-  // Indication unit of one group, contract section 6
+  // Indication unit of one group
   // ---------------------------------------------------------------------------
   function automatic logic [31:0] event_word(logic [3:0] kind, int count, int frame);
     return {kind, 4'd0, 8'(count), 16'(frame)};
@@ -526,7 +526,7 @@ package rlm_model_pkg;
   endclass
 
   // ---------------------------------------------------------------------------
-  // Report word, contract section 6
+  // Report word
   // ---------------------------------------------------------------------------
   function automatic logic [31:0] report_word(int resource, bit out_flag, bit in_flag,
                                               bit floor, int occasion_number, int filtered);
