@@ -123,7 +123,8 @@ The findings are listed below.
      - high
      - No offset. Macro clock pins count in the window and share a leaf
        buffer with the registers that drive them.
-     - sign-off timing check, skew and hold buffer scripts
+     - sign-off timing check at FF and the skew and hold buffer scripts,
+       none run yet (the clock trees are not built)
    * - B3
      - M7 bands written as full routing blockages covered every macro pin
        and the channel logic.
@@ -139,7 +140,8 @@ The findings are listed below.
      - Shift-mode exceptions remove hold on the listed crossing registers
        only, because scan_en at 1 captures no functional D input. Lockup
        latches stay on the chains.
-     - sign-off timing check (shift mode), hold buffer script
+     - shift exception proof (``scripts/check_shift_exceptions.tcl``, in CI);
+       shift-mode hold at FF and the hold buffer script not run yet
    * - R1
      - On a dead link the noise correlation of a 48-pilot CSI-RS resource
        still sums to about 0.13 N per pair, so noise read as 0.87 N and
@@ -185,5 +187,5 @@ The findings are listed below.
      - Integer terms of a common 26-bit window, then dB tables, with no
        root or division. The result reaches the mapper in cycle 6 and the
        decision is registered in cycle 17, two cycles inside the bound.
-     - pipeline table (RLM block specification, section 6), decision-bound assertion
-       in every run, sign-off timing check
+     - pipeline table (RLM block specification, section 6), decision-bound
+       assertion in every run, setup slack at placement (run 2)
