@@ -84,7 +84,6 @@ module rlm_estimator
   // ---------------------------------------------------------------------------
   // Grid and run fetch
   // ---------------------------------------------------------------------------
-  logic                         reading;
   logic                         grid_group;
   logic [1:0]                   grid_parity;
   logic [BEAT_COUNT_W-1:0]      beat_total;
@@ -114,6 +113,8 @@ module rlm_estimator
 
   logic                         grant_accept;
   logic                         flush;
+  logic                         drop_next;
+  logic                         drop_read;
   logic                         fetch;
   logic                         fetch_last_run;
   logic [BEAT_COUNT_W-1:0]      fetch_end_beat;
@@ -150,14 +151,21 @@ module rlm_estimator
 
   // An abort only clears the valid and state bits. Data registers load as
   // if nothing happened, which keeps the abort input off their enables.
+  // The fetch stage, the next run and the read in flight can belong to two
+  // grids. Each is cancelled by its own group and parity.
   assign grant_accept = grant_valid && !abort[grant_group];
   assign flush        = abort[grid_group];
+  assign drop_next    = cancelled(next_group, next_parity, abort, grid_parity);
+  assign drop_read    = cancelled(read_tag.group, read_tag.parity, abort, grid_parity);
   assign read_valid   = |read_en;
   assign continue_run = read_valid && !read_last_of_run;
-  assign transition   = !continue_run && next_valid && (!next_needs_init || prep_ready);
+  assign transition   = !continue_run && next_valid && !drop_next && (!next_needs_init || prep_ready);
   assign advance      = continue_run || transition;
   assign fetch        = (runs_left != '0) && (!next_valid || transition);
-  assign est_idle     = !reading && !grant_valid;
+
+  // The next grid is granted once the last run of this one has been
+  // fetched, and its first run is prepared while that last run is read.
+  assign est_idle     = (runs_left == '0) && !grant_valid;
 
   // The look-ahead holds the next run to fetch and the one after it, so the
   // run length comes from registers and the indexed select only refills.
@@ -178,7 +186,6 @@ module rlm_estimator
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reading            <= 1'b0;
       grid_group         <= 1'b0;
       grid_parity        <= '0;
       beat_total         <= '0;
@@ -189,9 +196,6 @@ module rlm_estimator
       look_following     <= '0;
     end
     else begin
-      if (flush || (advance && advance_tag.last_of_grid)) begin
-        reading <= 1'b0;
-      end
       if (flush) begin
         runs_left <= '0;
       end
@@ -213,7 +217,6 @@ module rlm_estimator
         pick_index     <= RUN_W'(2);
       end
       if (grant_accept) begin
-        reading                  <= 1'b1;
         grid_group               <= grant_group;
         grid_parity[grant_group] <= !grid_parity[grant_group];
         runs_left                <= grant_group ? run_count2 : run_count1;
@@ -244,13 +247,10 @@ module rlm_estimator
     end
     else begin
       next_fresh <= fetch && !flush;
-      if (flush) begin
-        next_valid <= 1'b0;
-      end
-      else if (fetch) begin
+      if (fetch && !flush) begin
         next_valid <= 1'b1;
       end
-      else if (transition) begin
+      else if (transition || drop_next) begin
         next_valid <= 1'b0;
       end
       if (fetch) begin
@@ -296,7 +296,7 @@ module rlm_estimator
     if (rst) begin
       read_en <= '0;
     end
-    else if (advance && !flush) begin
+    else if (transition || (continue_run && !drop_read)) begin
       read_en <= advance_tag.group ? 2'b10 : 2'b01;
     end
     else begin
@@ -341,8 +341,8 @@ module rlm_estimator
   rlm_gold u_gold (
     .clk            (clk),
     .rst            (rst),
-    .prep_start     (next_fresh && next_needs_init && !flush),
-    .prep_flush     (flush),
+    .prep_start     (next_fresh && next_needs_init && !drop_next),
+    .prep_flush     (drop_next),
     .prep_seq_type  (next_seq_type),
     .prep_id        (next_id),
     .prep_ssb_index (next_ssb_index),
@@ -382,7 +382,6 @@ module rlm_estimator
   logic [2*LANES-1:0] bits_address;
   logic [2*LANES-1:0] bits_data;
 
-  logic               drop_read;
   logic               drop_address;
   logic               drop_data;
   logic               drop_input;
@@ -391,7 +390,6 @@ module rlm_estimator
   logic               drop_sum;
   logic               drop_total;
 
-  assign drop_read    = cancelled(read_tag.group, read_tag.parity, abort, grid_parity);
   assign drop_address = cancelled(tag_address.group, tag_address.parity, abort, grid_parity);
   assign drop_data    = cancelled(tag_data.group, tag_data.parity, abort, grid_parity);
   assign drop_input   = cancelled(tag_input.group, tag_input.parity, abort, grid_parity);
@@ -638,7 +636,7 @@ module rlm_estimator
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  a_grant_when_idle : assert property (@(posedge clk) disable iff (rst) grant_valid |-> !reading)
-    else $error("grant while a grid is being read");
+  a_grant_when_idle : assert property (@(posedge clk) disable iff (rst) grant_valid |-> (runs_left == '0))
+    else $error("grant while runs of a grid are still to be fetched");
 
 endmodule
