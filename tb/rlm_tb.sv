@@ -770,9 +770,14 @@ module rlm_tb;
             occ[g].add_run(r, 2 * iteration, 9, 64);
           end
           foreach (channel[r]) channel[r] = link(2.0 + 4.0 * r + iteration, 0.02 * r);
-          if (g == follower) set_hold_last(g, 1'b1);
+          set_hold_last(g, 1'b1);
           send_occasion(g, occ[g], channel);
         end
+
+        // both occasions stored up to their last beat before the leader goes
+        while (u_source1.pending.size() > 1 || u_source1.valid === 1'b1
+               || u_source2.pending.size() > 1 || u_source2.valid === 1'b1) @(posedge core_clk);
+        set_hold_last(leader, 1'b0);
 
         // release the follower once the leader has handed over
         accepted = lasts_accepted(leader);
