@@ -205,8 +205,8 @@ the handshake would cancel it in any case.
 
 The sustained port rate is set by the ingest units. A group cannot fill its
 buffer while the core holds it. One occasion of 1,024 pilots takes 1.04 us to
-fill on FR1 and 0.69 us on FR2, and the handover, arbitration and 265-cycle
-read add about 0.28 us. Both groups together then deliver about 1.8 pilots
+fill on FR1 and 0.69 us on FR2, and the handover, arbitration and 256-cycle
+read add about 0.27 us. Both groups together then deliver about 1.8 pilots
 per core cycle, well below the four that the estimator takes.
 
 4. Estimator
@@ -247,25 +247,29 @@ beat count, and reads the buffer run by run, ``LANES`` pilots (``LANES``/2
 beats) per read. A read never mixes two runs. The last read of a run may be
 partial, and its unused lanes are zeroed, which also zeroes their pairs. A run
 with a beat count that is not a multiple of ``LANES``/2 therefore wastes part
-of its last read. The first read follows the grant by 9 cycles.
+of its last read. From an idle estimator the first read follows the grant by
+9 cycles.
 
-The estimator reports idle (``est_idle``) when it is neither reading nor
-receiving a grant. The flag rises in the cycle in which the grid's last read
-is presented, so the next grant can start while that grid is still in the
-pipeline. The grid times below were measured on the estimator's unit
-testbench with a grid of 1,024 pilots in 16 runs of 32 beats.
+The estimator reports idle (``est_idle``) once the grid's last run has been
+fetched and no grant is arriving. The next grid can therefore be granted while
+that last run is still read, and its first run is fetched and its Gold state
+prepared behind it, so consecutive grids follow each other without a gap when
+the last run is long enough. The grid times below were measured on the
+estimator's unit testbench with back-to-back grids of 1,024 pilots in 16 runs
+of 32 beats.
 
 =====  =====================  =====================
 Lanes  Cycles per grid        Pilots per cycle
 =====  =====================  =====================
-2      521                    1.97
-4      265                    3.86
-6      185                    5.54
+2      512                    2.00
+4      256                    4.00
+6      176                    5.82
 =====  =====================  =====================
 
-Each figure is the read count of the grid plus the 9 cycles from grant to
-first read. At six lanes a run of 32 beats takes 11 reads, the last of them
-partial. Shorter runs can add stalls (section 4.3).
+At six lanes a run of 32 beats takes 11 reads, the last of them partial.
+Shorter runs can add stalls (section 4.3). The testbench's sustained workload
+measures the same figure at the ports (``FIGURE grid_cycles``, 256 at four
+lanes).
 
 4.3 Gold sequences
 ------------------
