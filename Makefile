@@ -165,7 +165,7 @@ check: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 
 equivalence: $(BUILD)/equivalence/equivalent
 
-$(BUILD)/equivalence/inputs.sha: $(BUILD)/scan_stitch/$(DESIGN).odb $(RTL_FILES) tools/equivalence.mk FORCE
+$(BUILD)/equivalence/inputs.sha: $(BUILD)/place/$(DESIGN).odb $(RTL_FILES) tools/equivalence.mk FORCE
 	$(call stamp,$(RTL_FILES) $(LIB_FILES))
 
 $(BUILD)/equivalence/equivalent: $(BUILD)/equivalence/inputs.sha

@@ -39,3 +39,4 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 report_design_area > $reports/utilization.rpt
 
 save_stage place
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build/place/$design.v
