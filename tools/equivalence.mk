@@ -1,11 +1,11 @@
 # -----------------------------------------------------------------------------
-# equivalence.mk : equivalence of the stitched netlist and the RTL
+# equivalence.mk : equivalence of the placed netlist and the RTL
 # -----------------------------------------------------------------------------
-# The candidate is the last netlist of the CI flow (scan chains stitched).
+# The candidate is the last netlist of the CI flow, after placement.
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real build folder with its inputs one folder below.
 EQ_DIR         = $(BUILD)/equivalence
-EQ_NETLIST     = $(BUILD)/scan_stitch/$(DESIGN).v
+EQ_NETLIST     = $(BUILD)/place/$(DESIGN).v
 EQ_CLOCKS      = core_clk, fe1_clk, fe2_clk, ring_clk, scan_clk
 EQ_WALL_S     ?= 1800
 EQ_THREADS    ?= 4
