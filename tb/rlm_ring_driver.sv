@@ -38,6 +38,7 @@ module rlm_ring_driver (
   longint     sent_cycle;
   int         latency;
   bit         judge;
+  bit         judge_cuts;
   int         partial_count;
   packet_t    partial;
   logic [8:0] transmit[$];
@@ -52,6 +53,7 @@ module rlm_ring_driver (
     sent_cycle    = 0;
     latency       = -1;
     judge         = 1'b0;
+    judge_cuts    = 1'b0;
     partial_count = 0;
     sending       = 1'b0;
   end
@@ -70,7 +72,7 @@ module rlm_ring_driver (
         partial_count = 0;
       end
     end else begin
-      if (partial_count != 0 && judge) fail($sformatf("ring_out packet cut after %0d bytes", partial_count));
+      if (partial_count != 0 && (judge || judge_cuts)) fail($sformatf("ring_out packet cut after %0d bytes", partial_count));
       partial_count = 0;
     end
   end

@@ -298,6 +298,25 @@ module rlm_tb;
     if (fe_reset_cycles[1] >= 4 && fe2_pilot_ready === 1'b1) fail("fe2_pilot_ready high in reset");
   end
 
+  // Within an occasion ready stays high after a beat not flagged last
+  bit [1:0] beat_followed;
+
+  initial beat_followed = '0;
+
+  always @(posedge fe1_clk) begin
+    if (beat_followed[0] && fe1_rst_n === 1'b1 && fe1_pilot_ready !== 1'b1)
+      fail("fe1_pilot_ready fell after a beat not flagged last");
+    beat_followed[0] = fe1_rst_n === 1'b1 && fe_reset_cycles[0] == 0 && fe1_pilot_valid === 1'b1
+                       && fe1_pilot_ready === 1'b1 && fe1_pilot_last === 1'b0;
+  end
+
+  always @(posedge fe2_clk) begin
+    if (beat_followed[1] && fe2_rst_n === 1'b1 && fe2_pilot_ready !== 1'b1)
+      fail("fe2_pilot_ready fell after a beat not flagged last");
+    beat_followed[1] = fe2_rst_n === 1'b1 && fe_reset_cycles[1] == 0 && fe2_pilot_valid === 1'b1
+                       && fe2_pilot_ready === 1'b1 && fe2_pilot_last === 1'b0;
+  end
+
   always @(posedge ring_clk) begin
     ring_reset_cycles = (ring_rst_n === 1'b0) ? ring_reset_cycles + 1 : 0;
     if (ring_reset_cycles >= 4 && ring_out_valid === 1'b1) fail("ring_out_valid high in reset");
@@ -615,7 +634,8 @@ module rlm_tb;
         fe2_rst_n = 1'b0;
       end
       if (ring) begin
-        u_ring_driver.judge = 1'b0;
+        u_ring_driver.judge      = 1'b0;
+        u_ring_driver.judge_cuts = 1'b0;
         ring_rst_n = 1'b0;
       end
     endtask
@@ -841,6 +861,21 @@ module rlm_tb;
       end
     endtask
 
+    // 24 runs of 1, 3 and 5 beats, so reads start on odd beats
+    task automatic full_runs(int g, int resources[$], int pass);
+      occasion  occ;
+      channel_t channel[RESOURCES];
+      occ = new();
+      foreach (channel[r]) channel[r] = link(-4.0 + 3.0 * r + pass, 0.05 * r);
+      foreach (resources[i]) begin
+        for (int k = 0; k < 6; k++)
+          occ.add_run(resources[i], 5 + 7 * pass + i, 2 * k + pass, 1 + 2 * ((k + i + pass) % 3));
+      end
+      send_occasion(g, occ, channel);
+      wait_resolved(g);
+      frame_strobe(g);
+    endtask
+
     task automatic run_traffic();
       set_group(0, 1, 2, 1, 1, 4, 400);
       set_group(1, 1, 1, 2, 2, 3, 900);
@@ -861,6 +896,14 @@ module rlm_tb;
         traffic_group(1, 12);
       join
       drain();
+
+      // every descriptor written, twice with other layouts
+      for (int pass = 0; pass < 2; pass++) begin
+        fork
+          full_runs(0, '{0, 1, 2, 3}, pass);
+          full_runs(1, '{0, 1, 4, 7}, pass);
+        join
+      end
       set_gap(0, 0);
       set_gap(1, 0);
 
@@ -941,6 +984,7 @@ module rlm_tb;
       set_group(1, 2, 4, 2, 0, 8);
       set_resource(1, 3, csirs(250, 7));
       enable_all();
+      ready_percent = '{60, 40};
 
       fork
         begin
@@ -1011,7 +1055,42 @@ module rlm_tb;
           end
         end
       join
+
+      fork
+        weak_links(0, '{0, 5});
+        weak_links(1, '{2, 6});
+      join
+      fork
+        in_sync_count(0, '{0, 5});
+        in_sync_count(1, '{2, 6});
+      join
       drain();
+    endtask
+
+    // Links near -8 dB, where the correction table steps by 1/4 dB
+    task automatic weak_links(int g, int resources[$]);
+      for (int n = 0; n < 8; n++) begin
+        occasion  occ;
+        channel_t channel[RESOURCES];
+        foreach (channel[r]) channel[r] = link(-8.4 + 0.15 * n);
+        occ = simple_occasion(resources, 64, 20 + n);
+        send_occasion(g, occ, channel);
+        frame_strobe(g);
+      end
+    endtask
+
+    // T310 stopped by exactly N311 = 3 in-sync indications
+    task automatic in_sync_count(int g, int resources[$]);
+      set_group(g, 1, 1, 3, 0, 50);
+      for (int n = 0; n < 5; n++) begin
+        occasion  occ;
+        channel_t channel[RESOURCES];
+        foreach (channel[r]) channel[r] = (n == 0) ? silent() : link(15.0);
+        occ = simple_occasion(resources, 12, 40 + n);
+        send_occasion(g, occ, channel);
+        frame_strobe(g);
+      end
+      wait_events(g);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1245,6 +1324,34 @@ module rlm_tb;
         send_occasion(0, occ, channel);
         frame_strobe(0);
       end
+      drain();
+
+      // group 2 held not ready with group 1 idle
+      ready_hold[1]     = 1'b1;
+      groups[1].predict = 1'b1;
+      reports           = 0;
+      for (int n = 0; n < 7; n++) begin
+        occasion  occ;
+        channel_t channel[RESOURCES];
+        foreach (channel[r]) channel[r] = link(9.0 + r);
+        occ = simple_occasion('{0, 2}, 6, 40 + n);
+        send_occasion(1, occ, channel);
+        source_wait_idle(1);
+        core_cycles(400);
+        groups[1].resolve_without_reports(core_cycle);
+        reports += 2;
+        frame_strobe(1, 1'b0);
+      end
+      core_cycles(100);
+      ready_hold[1] = 1'b0;
+      core_cycles(400);
+      kept = reports - groups[1].predicted_reports.size();
+      if (kept != REPORT_DEPTH && kept != REPORT_DEPTH + 1)
+        fail($sformatf("stall: group 2 kept %0d of %0d reports", kept, reports));
+      check_register(SPACE_CORE, CORE_G2_DROPS, 32'(reports - kept), 32'h0000FFFF, "group 2 dropped reports");
+      groups[1].predicted_reports.delete();
+      groups[1].predicted_floor.delete();
+      groups[1].predict = 1'b0;
       drain();
     endtask
 
@@ -1490,6 +1597,12 @@ module rlm_tb;
                 assert_resets(1'b0, 1'b0, 1'b0, 1'b1);
                 #(RING_RESET_MIN);
                 release_resets(1'b0, 1'b0, 1'b0, 1'b1);
+
+                // No byte of a packet caught inside the node may leave. The
+                // check waits three edges, because ring_out may still fall
+                // that late after a two-cycle reset pulse.
+                repeat (3) @(posedge ring_clk);
+                u_ring_driver.judge_cuts = 1'b1;
               end
             join
             // first ring cycle after the release: the node's own register
@@ -1793,9 +1906,9 @@ module rlm_tb;
     endcase
 
     for (int g = 0; g < 2; g++) begin
-      note($sformatf("group %0d: %0d reports, %0d decisions, %0d events checked, %0d reports in resets",
+      note($sformatf("group %0d: %0d reports, %0d decisions, %0d events checked, %0d reports in resets, worst sample error %0d LSB",
                      g + 1, groups[g].reports_checked, groups[g].decisions,
-                     groups[g].events_checked, groups[g].flushed_reports));
+                     groups[g].events_checked, groups[g].flushed_reports, groups[g].worst_sample_error));
       if (groups[g].got_events.size() > 0)
         fail($sformatf("group %0d: %0d events left over", g + 1, groups[g].got_events.size()));
     end

@@ -35,6 +35,11 @@ package rlm_tb_pkg;
   // Outside the BLER table's span the block need only be within 0.5 dB.
   localparam int SINR_TOLERANCE_OUTSIDE = 154;
 
+  // With a filter setting of 0 the report carries the sample itself, which
+  // must lie within 0.1 dB of the exact value inside the table's span. The
+  // model's own rounding adds half an LSB.
+  localparam int SINR_TOLERANCE_SAMPLE = 26;
+
   function automatic bit inside_span(int value);
     return value >= -20 * 256 && value <= 11 * 256;
   endfunction
@@ -96,6 +101,7 @@ package rlm_tb_pkg;
     int     early_events;
     int     late_events;
     int     flushed_reports;
+    int     worst_sample_error;
 
     function new(int index);
       this.index = index;
@@ -163,6 +169,8 @@ package rlm_tb_pkg;
       tolerance = SINR_TOLERANCE;
       if (!inside_span(sample) || (mapper.has_state[resource] && !inside_span(mapper.filtered[resource])))
         tolerance = SINR_TOLERANCE_OUTSIDE;
+      else if (mapper.shift == 0 && est.sinr_db > -20.0 && est.sinr_db < 11.0)
+        tolerance = SINR_TOLERANCE_SAMPLE;
       model_f   = mapper.update(resource, sample);
       out_flag  = below_qout(model_f, bler_table, qout);
       in_flag   = above_qin(model_f, bler_table, qin);
@@ -175,6 +183,11 @@ package rlm_tb_pkg;
         block_f = int'($signed(word[15:0]));
         if (word[31:28] != IND_REPORT || int'(word[27:25]) != resource)
           fail($sformatf("%s report %08h, expected resource %0d", name(), word, resource));
+        if (tolerance == SINR_TOLERANCE_SAMPLE) begin
+          int error;
+          error = (block_f > model_f) ? block_f - model_f : model_f - block_f;
+          if (error > worst_sample_error) worst_sample_error = error;
+        end
         if (block_f - model_f > tolerance || model_f - block_f > tolerance)
           fail($sformatf("%s resource %0d filtered SINR %0.3f dB, model %0.3f dB (sample %0.3f dB)",
                          name(), resource, from_q88(block_f), from_q88(model_f), est.sinr_db));
