@@ -1128,10 +1128,13 @@ period.
 The reference model and the self-checking testbench are written from this
 specification, independently of the RTL. The bench configures the
 block only through the register ring, compares measurement reports with the
-model within 0.25 dB, and compares decisions and indications exactly. A
-resource whose model SINR lies within 0.3 dB of a BLER threshold crossing may
-take either decision. Its runs are selected by ``+test=NAME`` and are listed
-below.
+model within 0.25 dB inside [-20, +11] dB and within 0.6 dB outside it, and
+compares decisions and indications exactly. With filter setting 0 a report is
+the sample itself and is held to the 0.1 dB of section 5.3 inside
+[-20, +11] dB. A resource whose model SINR lies within 0.3 dB of a BLER
+threshold crossing may take either decision. In every front-end domain ready
+must stay high in the cycle after a beat that is not flagged ``last``. The
+runs are selected by ``+test=NAME`` and are listed below.
 
 ================  ==============================================================
 Run               Coverage
@@ -1139,24 +1142,38 @@ Run               Coverage
 workload          sustained traffic on both groups, estimator cycles per grid
                   (``FIGURE grid_cycles``), activity for power
 traffic           sliding frame offsets, both handovers in one cycle, CSI-RS
-                  with nonzero m0, SSB resources, timing offset, unequal periods
+                  with nonzero m0, SSB resources, timing offset, unequal
+                  periods, 24-run occasions with runs of 1, 3 and 5 beats
 errors            each protocol error and the next occasion
-stall             indication streams held not ready, drops and overflow
+stall             indication streams held not ready, exact drop counts on both
+                  groups, overflow
 reset_core        core reset alone in mid-traffic, first access after it
 reset_fe          front-end resets alone, in each handover phase and mid-run
-reset_ring        ring reset alone, in each phase of a mailbox access
+reset_ring        ring reset alone, in each phase of a mailbox access, no
+                  partial packet after it
 reset_min         every reset at its minimum length, alone and together, started
                   in each cycle of a transfer
 reset_random      resets from a random start state
 ring              reset values, every register, errors, RETRY, framing error
-review            indication period, -12 dB, high SINR, zero power
+review            indication period, -12 dB, high SINR, zero power, random
+                  ready on both streams
 noise             noise-only and silent resources, which must give out of sync
-                  and start T310
+                  and start T310, links near the quality levels, T310 stopped
+                  by exactly N311 in-sync indications
 ================  ==============================================================
 
 The workload measures the estimator time per grid from the ports. It holds
-one group's ``last`` beat until the other group's ready has fallen, then
-releases it, and takes the spacing of the two groups' measurement reports.
+both groups' ``last`` beats until both occasions are stored, releases one
+group, releases the other once the first group's ready has fallen, and takes
+the spacing of the two groups' last measurement reports.
+
+The sign-off command's mutation check draws 30 mutants over all modules and
+20 more in control logic. The bench catches 26 and 16 of them. The survivors
+are a read address of an idle bank, a repeated mailbox access with the same
+word, the last bit of a dB table entry, an abort parity that an abort cannot
+meet, abort paths that the front-end reset also covers, and two reset values
+that no port can observe. These were judged by reading the RTL against this
+specification, and no proof was run for them.
 
 14. Sign-off
 ============
