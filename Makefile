@@ -192,7 +192,7 @@ test:
 # Each step runs even when an earlier one fails, and the last line counts
 # them. Sign-off's function checks run on the sources alone, the early run
 # on the placed DEF.
-CI_FUNCTION   ?= lock,design,bench
+CI_FUNCTION   ?= lock,design,bench,mutants
 CI_STEPS      := function flow check exceptions scan xreset equivalence early documents
 
 ci:
