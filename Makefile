@@ -144,6 +144,79 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
 	  || { tail -n 20 $(BUILD)/place/image.log; exit 1; }
 
 # -----------------------------------------------------------------------------
+# Clock trees, routing and final views
+# -----------------------------------------------------------------------------
+.PHONY: cts route final layout
+
+# From the clock tree on, both modes are timed at the slow, typical and fast
+# corners, each with the same Vt mix and the macro's one view.
+corner_libs    = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+                 $(foreach vt,LVT RVT SLVT, \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+                 $(MACRO_LIB)
+LIB_FILES_TT  := $(strip $(call corner_libs,TT))
+LIB_FILES_FF  := $(strip $(call corner_libs,FF))
+CORNER_LIBS    = $(LIB_FILES_TT) $(LIB_FILES_FF)
+SDC_ALL       := $(SDC_FILE) $(SDC_SHIFT) $(SDC_SOURCES)
+
+# The cell GDS are merged into the routed DEF by KLayout. The register file
+# macro has no layout, so its empty cell is allowed.
+CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fakeregfile_128x64
+
+export LIB_FILES_TT LIB_FILES_FF SDC_SHIFT GDS_ALLOW_EMPTY
+
+cts:    $(BUILD)/cts/$(DESIGN).odb
+route:  $(BUILD)/route/$(DESIGN).odb
+final:  $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
+layout: final
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) \
+                         flow/corners.tcl flow/cts.tcl FORCE
+	$(call stamp,$(PNR_SETTINGS) $(CORNER_LIBS))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	$(call pnr_stage,cts)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) \
+                           flow/corners.tcl flow/route.tcl FORCE
+	$(call stamp,$(PNR_SETTINGS) $(CORNER_LIBS))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	$(call pnr_stage,route)
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) flow/final.tcl FORCE
+	$(call stamp,$(PNR_SETTINGS))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	$(call pnr_stage,final)
+
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
+
+# The technology file names its LEFs relative to the DEF's folder, or the
+# streamed GDS loses its vias with a warning only.
+$(BUILD)/final/klayout.lyt: $(KLAYOUT_TECH) $(BUILD)/final/$(DESIGN).odb
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --reference-dir $(BUILD)/final
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/klayout.lyt $(CELL_GDS)
+	@echo "gds: log in $(BUILD)/final/gds.log"
+	@klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(BUILD)/final/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(BUILD)/final/gds.log; exit 1; }
+
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/image.tcl
+	@IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/final/image.log; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 # CHECK_STAGE is the placed stage held to the floorplan and scan targets.
@@ -248,6 +321,7 @@ versions:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/global_place \
-	       $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/check $(BUILD)/equivalence
+	       $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/check $(BUILD)/equivalence \
+	       $(BUILD)/cts $(BUILD)/route $(BUILD)/final
 
 FORCE:

@@ -1,0 +1,234 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : clock trees, then setup and hold repair
+# -----------------------------------------------------------------------------
+source flow/common.tcl
+source flow/corners.tcl
+source flow/clock_domains.tcl
+
+load_scenes place
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block   [ord::get_db_block]
+set reports $build/cts
+file mkdir $reports
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own. Clock ports and ports
+# held by case analysis are left out.
+buffer_ports
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Macro clock pins off the trees
+# -----------------------------------------------------------------------------
+# Left on, the tree builder gives the eight macros a tree of their own. Each
+# clock pin is cut before the trees are built and hung afterwards on a leaf
+# net of its own domain. The registers that launch into the macro are found
+# now, while the pins still share the root net. Registers behind a clock
+# gate are left out, since a gated leaf would change when the macro writes
+# or reads.
+set macro_master fakeregfile_128x64
+set macro_inputs(wclk) {wen_in waddr_in* wdata_in*}
+set macro_inputs(rclk) {ren_in raddr_in*}
+
+set hung_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  foreach clock_pin {wclk rclk} {
+    set iterm [$inst findITerm $clock_pin]
+    set root  [$iterm getNet]
+    set launch {}
+    foreach pattern $macro_inputs($clock_pin) {
+      foreach pin [get_pins [$inst getName]/$pattern] {
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+          set register [sta::sta_to_db_inst [get_cells -of_objects $start]]
+          set register_clock [$register findITerm CLK]
+          if {$register_clock ne "NULL" && [$register_clock getNet] eq $root} {
+            lappend launch [$register getName]
+          }
+        }
+      }
+    }
+    set root_driver [[driver_iterm $root] getInst]
+    lappend hung_pins [list [$inst getName] $clock_pin [$root_driver getName] [lsort -unique $launch]]
+    $iterm disconnect
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+# The clock wires are estimated on M5, the layer that the trees mostly take,
+# in place of the platform's average of all layers. With the shift mode
+# loaded, scan_clk gets a tree of its own whose sinks are the four clock
+# muxes, balanced against the functional trees behind them.
+set_wire_rc -clock -layer M5
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew 70
+
+# -----------------------------------------------------------------------------
+# Macro clock pins on their leaf nets
+# -----------------------------------------------------------------------------
+# A macro clock pin loads 25 fF, as much as 40 register clock pins, so a long
+# wire to it costs over 200 ps at SS and turns into hold buffers on every
+# data pin. The macro takes the leaf of its launching registers when that
+# leaf's buffer stands within reach, else the nearest ungated leaf of the
+# same domain. Both have the register latency of the balanced tree. A leaf
+# takes one macro at most, and its buffer is raised to BUFx16f, which keeps
+# the register pins on that leaf near the tree's slew.
+set macro_reach 30.0
+
+# First cell above a clock net that is neither buffer nor inverter: the
+# domain's clock mux for an ungated net, a clock gate for a gated one
+proc tree_source {net} {
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {[info exists leaf_source($name)]} {
+    continue
+  }
+  set leaf_source($name) [[tree_source $net] getName]
+  lappend leaves($leaf_source($name)) $name
+}
+
+set macro_leaves [dict create]
+set hang_report [open $reports/macro_clocks.rpt w]
+foreach entry $hung_pins {
+  lassign $entry inst_name clock_pin mux launch
+  set inst [$block findInst $inst_name]
+  lassign [[$inst findITerm $clock_pin] getAvgXY] found pin_x pin_y
+
+  set launch_nets {}
+  foreach name $launch {
+    lappend launch_nets [[[$block findInst $name] findITerm CLK] getNet]
+  }
+
+  set best ""
+  foreach choice {launch any} {
+    set nets [expr {$choice eq "launch" ? [lsort -unique $launch_nets] : [lmap name $leaves($mux) {$block findNet $name}]}]
+    foreach net $nets {
+      if {[dict exists $macro_leaves [$net getName]]} {
+        continue
+      }
+      lassign [[[driver_iterm $net] getInst] getLocation] x y
+      set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+        set best_choice $choice
+      }
+    }
+    if {$best ne "" && $best_distance <= $macro_reach} {
+      break
+    }
+  }
+  [$inst findITerm $clock_pin] connect $best
+  dict set macro_leaves [$best getName] $inst_name
+  replace_cell [[[driver_iterm $best] getInst] getName] BUFx16f_ASAP7_75t_L
+  puts $hang_report [format "%-40s %-5s %-28s %-7s %5.1f um" \
+    $inst_name $clock_pin [$best getName] $best_choice $best_distance]
+}
+close $hang_report
+
+report_cts -out_file $reports/cts.rpt
+
+# -----------------------------------------------------------------------------
+# Timing with the trees
+# -----------------------------------------------------------------------------
+reread_constraints
+estimate_parasitics -placement
+report_scenes $reports/slack_tree.rpt
+
+repair_timing -setup
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+# The delay cells are freed for hold alone. The 10 ps margin on top of the
+# constraints' hold uncertainty covers the step from these wire estimates to
+# routed wires, and hold is repaired again on the global routes.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
+
+# Hold cells dropped between far pins can break the slew limit.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+# The repair names its hold cells hold<N>.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    lappend hold_cells([$master getName]) $area
+  }
+}
+set hold_report [open $reports/hold_cells.rpt w]
+set hold_count 0
+set hold_area  0.0
+foreach master [lsort [array names hold_cells]] {
+  puts $hold_report [format "%-24s %6d" $master [llength $hold_cells($master)]]
+  incr hold_count [llength $hold_cells($master)]
+  set hold_area [expr {$hold_area + [tcl::mathop::+ {*}$hold_cells($master)]}]
+}
+puts $hold_report [format "%-24s %6d %8.1f um2, %.2f%% of %.1f um2" total $hold_count $hold_area \
+  [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+close $hold_report
+
+estimate_parasitics -placement
+report_scenes $reports/slack.rpt
+foreach scene {ss_func tt_func ff_func} {
+  report_clock_latency -scenes $scene > $reports/latency_$scene.rpt
+  report_clock_skew -scenes $scene > $reports/skew_$scene.rpt
+}
+foreach scene {ss_shift tt_shift ff_shift} {
+  report_clock_latency -scenes $scene > $reports/latency_$scene.rpt
+}
+set scan_report [open $reports/scan_clock.rpt w]
+foreach mux {u_core_clk_mux u_fe1_clk_mux u_fe2_clk_mux u_ring_clk_mux} {
+  puts $scan_report [format "%-16s B1 %8.2f ps" $mux [get_property [get_pins $mux.u_select/B1] arrival_max_rise]]
+}
+close $scan_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $reports/hold_paths.rpt
+report_design_area > $reports/utilization.rpt
+
+save_stage cts

@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# route.tcl : global and detailed routing, then fill
+# -----------------------------------------------------------------------------
+source flow/common.tcl
+source flow/corners.tcl
+
+load_scenes cts
+reread_constraints
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+set block   [ord::get_db_block]
+set reports $build/route
+file mkdir $reports
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+# The platform's flat reduction of every layer's capacity. Signal routing
+# stops at M7, whose bands over the macro blocks are blockages, and M1 only
+# reaches the cell pins. A gcell edge short of real tracks stops the stage.
+# An edge over the reduced capacity that still has free tracks is accepted.
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The macro pins are 24 nm squares at the edge that faces the channel, with
+# the macro's own supply shapes 48 nm further in. Left to itself the router
+# lands M5 stubs on the pins right at that edge, where the stubs of
+# neighbouring pins and the supply shapes collide. An M5 blockage along
+# each pin edge, taken out again after routing, makes every pin take an M4
+# stub into the channel and its via on a free M5 track there.
+set pin_keepout {}
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x_low  [expr {[$box xMax] - [dbu 0.1]}]
+    set x_high [expr {[$box xMax] + [dbu 0.036]}]
+  } else {
+    set x_low  [expr {[$box xMin] - [dbu 0.036]}]
+    set x_high [expr {[$box xMin] + [dbu 0.1]}]
+  }
+  lappend pin_keepout [odb::dbObstruction_create $block $m5 $x_low [$box yMin] $x_high [$box yMax]]
+}
+
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_scenes $reports/slack_global.rpt
+
+# -----------------------------------------------------------------------------
+# Repair on the global routes
+# -----------------------------------------------------------------------------
+# Hold is repaired again with the same 10 ps margin and the delay cells freed
+# for it alone, now that the wires have their routed lengths.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 10
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_scenes $reports/slack_global_repaired.rpt
+
+# Detailed routing is started only on a route that nearly meets setup at SS.
+set setup_floor -20.0
+set worst [worst_slack -max -scene ss_func]
+if {$worst < $setup_floor} {
+  error "setup at SS is $worst ps after repair on the global routes, below $setup_floor ps"
+}
+
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+
+foreach obstruction $pin_keepout {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# ASAP7 has no antenna rules, so the count is a check on the deck only.
+check_antennas -report_file $reports/antenna.rpt
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires. Each gap takes the filler of its neighbours' Vt.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+save_stage route
+
+# -----------------------------------------------------------------------------
+# Reports on extracted wires
+# -----------------------------------------------------------------------------
+# Extraction drops the router's patches, so it runs after the stage is saved.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_scenes $reports/slack.rpt
+foreach scene {ss_func tt_func ff_func ss_shift} {
+  report_clock_latency -scenes $scene > $reports/latency_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $reports/hold_paths.rpt
