@@ -8,8 +8,10 @@ Runs
 
 Each run below decided something. Its record gives the cause, the fix and the
 figures before and after. Slack is setup slack at SS with 5% OCV and the
-specification's uncertainty, from the flow's own timer, in picoseconds.
-Overflow, DRC and hold stay empty until the design is routed.
+specification's uncertainty in picoseconds, from the flow's own timer before
+routing and from the sign-off command after it. Hold is the worst hold slack
+over all modes and corners, DRC counts the router's violations, and area is
+the standard-cell and macro area.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
@@ -17,7 +19,11 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 1     synthesis            +7 (est.)  0         n/a     n/a     n/a         52049  9680        `001_first_synthesis.rst`_
 2     detailed placement   +31.4      0         n/a     n/a     n/a         52857  10411       `002_first_placement.rst`_
+3     GDS, timing checks   +27.6      0         +8.0    0       0           57751  10749       `003_first_route.rst`_
+4     whole sign-off       +20.2      0         +8.3    0       0           57583  10720       `004_first_signoff.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 .. _001_first_synthesis.rst: 001_first_synthesis.rst
 .. _002_first_placement.rst: 002_first_placement.rst
+.. _003_first_route.rst: 003_first_route.rst
+.. _004_first_signoff.rst: 004_first_signoff.rst
