@@ -24,6 +24,9 @@ run took 20 minutes.
    FAIL  record runs/signoff.csv did not exist yet
    SIGNOFF FAIL rlm_top (not signed off): 27 passed; failed: ir, record
 
+A second whole run with ``--record`` (20 minutes, the same figures) wrote
+``runs/signoff.csv``, against which later runs are compared.
+
 The main figures of the run are listed below.
 
 ==================================  ==========================================
