@@ -68,9 +68,11 @@ set core_ury [microns [$core yMax]]
 # -----------------------------------------------------------------------------
 # Each group's four banks stand as two columns of two. The pins lie on the
 # west edge of the macro, so the west column is mirrored and both pin edges
-# face the channel between the columns. Group 1 is flush with the west core
-# edge and group 2 with the east core edge. A y on the 2.16 um grid puts the
-# macro pins on M4 tracks and the macro on a row boundary.
+# face the channel between the columns. Group 1's block lies at the west
+# core edge and group 2's at the east one, each inside its M7 band and flush
+# with the band's inner edge.
+# A y on the 2.16 um grid puts the macro pins on M4 tracks and the macro on
+# a row boundary.
 set macro        [[ord::get_db] findMaster $macro_master]
 set macro_width  [microns [$macro getWidth]]
 set macro_height [microns [$macro getHeight]]
@@ -81,10 +83,18 @@ if {$core_height < 2 * $macro_height + 8.0} {
   error "core height $core_height um leaves no rows above and below the macro blocks"
 }
 
+# The bands stand back from the core edges by one pair of M7 power straps
+# and its spacing, so that straps flank both sides of each band and every
+# macro column is fed from the nearer side.
+set band_width [expr {$core_width / 6.0}]
+set band_inset 2.1
+set band_llx(u_buffer1) [expr {$core_llx + $band_inset}]
+set band_llx(u_buffer2) [expr {$core_urx - $band_inset - $band_width}]
+
 set block_width [expr {2 * $macro_width + $channel}]
 set block_y [expr {$macro_grid * round(($core_lly + ($core_height - 2 * $macro_height) / 2) / $macro_grid)}]
-set block_x(u_buffer1) $core_llx
-set block_x(u_buffer2) [expr {$site_width * floor(($core_urx - $block_width) / $site_width)}]
+set block_x(u_buffer1) [expr {$site_width * floor(($band_llx(u_buffer1) + $band_width - $block_width) / $site_width)}]
+set block_x(u_buffer2) [expr {$site_width * ceil($band_llx(u_buffer2) / $site_width)}]
 
 foreach group {u_buffer1 u_buffer2} {
   set banks {}
@@ -122,6 +132,36 @@ tapcell -distance 25 \
   -endcap_master  TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
+
+# The strips between the core edges and the blocks' outer columns are about
+# 2 um wide, too narrow for logic. Their rows and tap cells are removed, so
+# that the macro grid can reach over them to the M7 pair beside the band.
+set strip_lly [dbu [expr {$block_y - $macro_halo}]]
+set strip_ury [dbu [expr {$block_y + 2 * $macro_height + $macro_halo}]]
+set strips [list [list [dbu $core_llx] [dbu $block_x(u_buffer1)]] \
+                 [list [dbu [expr {$block_x(u_buffer2) + $block_width}]] [dbu $core_urx]]]
+proc in_strip {box strips lly ury} {
+  foreach strip $strips {
+    lassign $strip llx urx
+    if {[$box xMin] >= $llx && [$box xMax] <= $urx && [$box yMin] >= $lly && [$box yMax] <= $ury} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed 0
+foreach row [$block getRows] {
+  if {[in_strip [$row getBBox] $strips $strip_lly $strip_ury]} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [in_strip [$inst getBBox] $strips $strip_lly $strip_ury]} {
+    odb::dbInst_destroy $inst
+  }
+}
+puts "Floorplan: $removed rows removed beside the outer macro columns"
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -195,17 +235,13 @@ foreach side [array names side_ports] {
 # -----------------------------------------------------------------------------
 # M7 bands
 # -----------------------------------------------------------------------------
-# A vertical band of one sixth of the core width is kept free of M7 over each
-# macro block, for the buses that the parent routes north to south. The grid
-# and the signal routes both stay out of it.
-set band_width [expr {$core_width / 6.0}]
+# The band over each macro block is kept free of M7 for the buses that the
+# parent routes north to south. The grid and the signal routes both stay out
+# of it.
 set m7 [[ord::get_db_tech] findLayer M7]
 foreach group {u_buffer1 u_buffer2} {
-  set center [expr {$block_x($group) + $block_width / 2.0}]
-  set band_llx [expr {max($core_llx, $center - $band_width / 2.0)}]
-  set band_urx [expr {min($core_urx, $band_llx + $band_width)}]
-  set band_llx [expr {$band_urx - $band_width}]
-  odb::dbObstruction_create $block $m7 [dbu $band_llx] 0 [dbu $band_urx] [dbu $die_height]
+  set band_urx($group) [expr {$band_llx($group) + $band_width}]
+  odb::dbObstruction_create $block $m7 [dbu $band_llx($group)] 0 [dbu $band_urx($group)] [dbu $die_height]
 }
 
 # -----------------------------------------------------------------------------

@@ -148,8 +148,10 @@ verdict aspect_ratio [expr {abs($aspect - 1.6) <= 0.016}] \
 # Macros
 # -----------------------------------------------------------------------------
 # Each group is two columns of two, the west column mirrored so that both
-# pin edges face the channel. Group 1 is flush with the west core edge and
-# group 2 with the east one.
+# pin edges face the channel. Group 1 lies at the west core edge and group 2
+# at the east one, each at most 5 um in, which leaves room for the M7 pair
+# beside the band and the band's spare width.
+set edge_reach 5.0
 set macro_ok 1
 set notes {}
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -225,11 +227,11 @@ foreach group {u_buffer1 u_buffer2} {
   set block_llx [microns $west_x]
   set block_urx [expr {[microns $east_x] + [microns [[[lindex $members 0] getMaster] getWidth]]}]
   set group_box($group) [list $block_llx $block_urx]
-  if {$group eq "u_buffer1" && abs($block_llx - [microns [$core xMin]]) > 0.1} {
+  if {$group eq "u_buffer1" && $block_llx - [microns [$core xMin]] > $edge_reach} {
     set macro_ok 0
     lappend notes "group 1 is not at the west core edge"
   }
-  if {$group eq "u_buffer2" && abs($block_urx - [microns [$core xMax]]) > 0.1} {
+  if {$group eq "u_buffer2" && [microns [$core xMax]] - $block_urx > $edge_reach} {
     set macro_ok 0
     lappend notes "group 2 is not at the east core edge"
   }
@@ -346,7 +348,7 @@ verdict pin_edges [expr {[llength $misplaced] == 0}] \
 # -----------------------------------------------------------------------------
 # Layers
 # -----------------------------------------------------------------------------
-# Two M7 bands, each a sixth of the core width, over the macro blocks.
+# Two M7 bands, each a sixth of the core width, each holding a macro block.
 set bands {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -360,11 +362,11 @@ foreach group {u_buffer1 u_buffer2} {
     set bands_ok 0
     continue
   }
-  set center [expr {([lindex $group_box($group) 0] + [lindex $group_box($group) 1]) / 2.0}]
+  lassign $group_box($group) block_llx block_urx
   set covered 0
   foreach band $bands {
     lassign $band llx urx height
-    if {$llx <= $center && $center <= $urx &&
+    if {$llx <= $block_llx && $block_urx <= $urx &&
         abs(($urx - $llx) - $core_width / 6.0) <= 0.01 * $core_width / 6.0 &&
         $height >= $core_height} {
       set covered 1
