@@ -49,22 +49,38 @@ foreach inst [$block getInsts] {
 # Constraints
 # -----------------------------------------------------------------------------
 # Every name in the mode's constraints must match, and no endpoint may be
-# left unconstrained. Lookups are counted where they come back empty. One
-# session reads one mode, so make runs this script once for each SDC.
+# left unconstrained. Each pattern of a lookup is tried alone, so one wrong
+# name in a list is counted too. One session reads one mode, so make runs
+# this script once for each SDC.
 set unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   rename $command unchecked_$command
   proc $command {args} [string map [list @ $command] {
     set result [unchecked_@ {*}$args]
-    if {$result eq "" && "-quiet" ni $args} {
-      lappend ::unmatched "@ $args"
+    if {"-quiet" in $args} {
+      return $result
+    }
+    set options  [lrange $args 0 end-1]
+    set patterns [lindex $args end]
+    if {[string match -* $patterns] || [lindex $options end] in {-of_objects -filter}} {
+      if {$result eq ""} {
+        lappend ::unmatched "@ $args"
+      }
+      return $result
+    }
+    foreach pattern $patterns {
+      if {[unchecked_@ {*}$options -quiet $pattern] eq ""} {
+        lappend ::unmatched "@ $pattern"
+      }
     }
     return $result
   }]
 }
 
 set sdc [file tail $::env(CHECK_SDC)]
-read_sdc $::env(CHECK_SDC)
+if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
+  lappend unmatched "read_sdc stopped: $message"
+}
 verdict "names $sdc" [expr {[llength $unmatched] == 0}] \
   [expr {[llength $unmatched] == 0 ? "every name matches" : "[llength $unmatched] lookups match nothing, such as [lindex $unmatched 0]"}]
 
@@ -409,18 +425,25 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [odb::dbWire_getShapes $wire] {
-    if {[$shape isVia]} {
-      continue
-    }
-    set layer [[$shape getTechLayer] getName]
-    if {![regexp {^M[1-7]$} $layer]} {
-      set signal_ok 0
-    }
-    if {$layer eq "M7"} {
-      foreach band $bands {
-        if {[microns [$shape xMax]] > [lindex $band 0] && [microns [$shape xMin]] < [lindex $band 1]} {
-          incr band_wires
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {![regexp {^M[1-7]$} $layer]} {
+        set signal_ok 0
+      }
+      if {$layer eq "M7"} {
+        foreach band $bands {
+          if {[microns [$shape xMax]] > [lindex $band 0] && [microns [$shape xMin]] < [lindex $band 1]} {
+            incr band_wires
+          }
         }
       }
     }
@@ -529,9 +552,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     if {$kind eq "latch"} {
-      if {$previous eq "" || [[$object findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+      set domain [clock_domain $object]
+      if {$previous eq "" || $domain eq "" || $domain ne [clock_domain $previous]} {
         set chain_ok 0
-        lappend notes "latch [$object getName] is not clocked by the flop before it"
+        lappend notes "latch [$object getName] is not clocked in the domain of the flop before it"
       }
       set pending_latch $object
       incr latch_count
