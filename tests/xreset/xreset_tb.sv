@@ -66,6 +66,8 @@ module xreset_tb;
   logic        ring_out_valid;
   logic [7:0]  ring_out_data;
 
+  // The indication streams are held not ready, so a valid register that
+  // misses its reset stays unknown instead of reloading itself.
   rlm_top dut (
     .core_clk           (core_clk),
     .fe1_clk            (fe1_clk),
@@ -97,10 +99,10 @@ module xreset_tb;
     .fe2_pilot_last     (1'b0),
     .fe2_frame_start    (1'b0),
     .ind1_valid         (ind1_valid),
-    .ind1_ready         (1'b1),
+    .ind1_ready         (1'b0),
     .ind1_data          (ind1_data),
     .ind2_valid         (ind2_valid),
-    .ind2_ready         (1'b1),
+    .ind2_ready         (1'b0),
     .ind2_data          (ind2_data),
     .ring_in_valid      (ring_in_valid),
     .ring_in_data       (ring_in_data),
