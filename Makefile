@@ -140,7 +140,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 # The router draws no picture, so openroad renders the placed DEF.
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
 	@IMAGE_DEF=$(BUILD)/place/$(DESIGN).def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1 \
+	  openroad -threads 4 -no_init -no_splash -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/place/image.log; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -172,7 +172,7 @@ export LIB_FILES_TT LIB_FILES_FF SDC_SHIFT GDS_ALLOW_EMPTY
 
 cts:    $(BUILD)/cts/$(DESIGN).odb
 route:  $(BUILD)/route/$(DESIGN).odb
-final:  $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
+final:  $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png $(BUILD)/final/$(DESIGN).spef
 layout: final
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) \
@@ -197,6 +197,12 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
 
+# Parasitics for the project's own checks and the hand-off views
+$(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).odb flow/extract.tcl
+	@echo "extract: flow/extract.tcl, log in $(BUILD)/final/extract.log"
+	@$(PNR_RUN) flow/extract.tcl > $(BUILD)/final/extract.log 2>&1 \
+	  || { rm -f $@; tail -n 40 $(BUILD)/final/extract.log; exit 1; }
+
 # The technology file names its LEFs relative to the DEF's folder, or the
 # streamed GDS loses its vias with a warning only.
 $(BUILD)/final/klayout.lyt: $(KLAYOUT_TECH) $(BUILD)/final/$(DESIGN).odb
@@ -213,7 +219,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/klayou
 
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/image.tcl
 	@IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1 \
+	  openroad -threads 4 -no_init -no_splash -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/image.log; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -231,7 +237,7 @@ check: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 	  CHECK_DEF=$(CHECK_DEF) FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def CHECK_SDC=$$sdc \
 	    CHECK_LAYOUT=$$([ $$sdc = $(SDC_FILE) ] && echo 1 || echo 0) \
 	    CHECK_LEGAL=$(if $(filter place,$(CHECK_STAGE)),1,0) \
-	    openroad -no_init -no_splash -exit scripts/check_placement.tcl > $$log 2>&1 || status=1; \
+	    openroad -threads 4 -no_init -no_splash -exit scripts/check_placement.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|Error)' $$log; \
 	done; \
 	exit $$status
@@ -301,7 +307,7 @@ ci-xreset: check-xreset
 ci-exceptions: $(BUILD)/place/$(DESIGN).odb
 	@mkdir -p $(BUILD)/check
 	CHECK_DEF=$(BUILD)/place/$(DESIGN).def CHECK_SDC=$(SDC_SHIFT) \
-	  openroad -no_init -no_splash -exit scripts/check_shift_exceptions.tcl \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/check_shift_exceptions.tcl \
 	  > $(BUILD)/check/shift_exceptions.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SHIFT)' $(BUILD)/check/shift_exceptions.log; exit $$status
 

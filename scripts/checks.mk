@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # checks.mk : own checks beyond the sign-off command
 # -----------------------------------------------------------------------------
-.PHONY: check-scan check-xreset
+.PHONY: check-scan check-xreset check-clocks check-cells
 
 # -----------------------------------------------------------------------------
 # Scan shift
@@ -31,3 +31,59 @@ check-xreset:
 	@echo "check-xreset: RTL, log in $(XRESET_WORK)/sim.log"
 	@SIMULATE="$(call simulate,xreset_tb,$(XRESET_WORK)/files.f)" \
 	  scripts/check_xreset.sh $(XRESET_WORK) $(XRESET_FILES)
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+# Each corner is timed in a session of its own with only its own Liberty,
+# because corners loaded together mix their latencies. The functional mode
+# is judged, and the shift mode is reported for information.
+CLOCK_STAGE        ?= final
+CLOCK_DB            = $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
+CLOCK_SPEF         ?= $(BUILD)/final/$(DESIGN).spef
+CLOCK_WORK          = $(BUILD)/check_clocks
+CLOCK_INSERTION_PS := 350
+CLOCK_SKEW_PS      := 80
+CLOCK_CORNERS      := ss tt ff
+clock_libs_ss       = $(LIB_FILES)
+clock_libs_tt       = $(LIB_FILES_TT)
+clock_libs_ff       = $(LIB_FILES_FF)
+
+check-clocks: private PNR_THREADS = 4
+check-clocks: $(CLOCK_DB) $(CLOCK_SPEF)
+	@mkdir -p $(CLOCK_WORK)
+	@echo "check-clocks: $(CLOCK_DB) with $(CLOCK_SPEF), tables in $(CLOCK_WORK)"
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS), \
+	  rm -f $(CLOCK_WORK)/$(corner).rpt; \
+	  for mode in func shift; do \
+	    log=$(CLOCK_WORK)/$(corner)_$$mode.log; \
+	    CLOCK_CORNER=$(corner) CLOCK_MODE=$$mode CLOCK_LIBS="$(clock_libs_$(corner))" \
+	      CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(CLOCK_WORK)/$(corner).rpt \
+	      CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) \
+	      $(PNR_RUN) scripts/check_clocks.tcl > $$log 2>&1 || status=1; \
+	  done; \
+	  [ -f $(CLOCK_WORK)/$(corner).rpt ] && cat $(CLOCK_WORK)/$(corner).rpt && echo; \
+	  grep -hE '^(PASS|FAIL|INFO|Error)' $(CLOCK_WORK)/$(corner)_func.log $(CLOCK_WORK)/$(corner)_shift.log; \
+	  echo;) \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Hold cells and SLVT share
+# -----------------------------------------------------------------------------
+# Counted on the database that check-clocks reads
+HOLD_AREA_PCT      := 8
+SLVT_CELL_PCT      := 32
+CELLS_WORK          = $(BUILD)/check_cells
+
+check-cells: private PNR_THREADS = 4
+check-cells: $(CLOCK_DB)
+	@mkdir -p $(CELLS_WORK)
+	@echo "check-cells: $(CLOCK_DB), log in $(CELLS_WORK)/cells.log"
+	@rm -f $(CELLS_WORK)/cells.rpt
+	@CELLS_DB=$(CLOCK_DB) CELLS_REPORT=$(CELLS_WORK)/cells.rpt \
+	  HOLD_AREA_PCT=$(HOLD_AREA_PCT) SLVT_CELL_PCT=$(SLVT_CELL_PCT) \
+	  $(PNR_RUN) scripts/check_cells.tcl > $(CELLS_WORK)/cells.log 2>&1; status=$$?; \
+	  [ -f $(CELLS_WORK)/cells.rpt ] && cat $(CELLS_WORK)/cells.rpt && echo; \
+	  grep -E '^(PASS|FAIL|Error)' $(CELLS_WORK)/cells.log; \
+	  exit $$status
