@@ -8,6 +8,7 @@ SHELL         := /bin/bash
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 .DEFAULT_GOAL := all
 .PHONY: ci ci-function ci-flow ci-check ci-exceptions ci-scan ci-xreset ci-equivalence ci-early ci-documents \

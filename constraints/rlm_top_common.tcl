@@ -18,7 +18,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # -----------------------------------------------------------------------------
 # Port drive and load
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing view sessions leave the driving cell out, so that no arc of the
+# block's model holds the delay of a cell outside the block.
+if {![info exists ::without_driving_cell] || !$::without_driving_cell} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_inputs]
 set_load 5.0 [all_outputs]
 

@@ -1,0 +1,178 @@
+# -----------------------------------------------------------------------------
+# views.tcl : abstract, pin list and constraints of the routed block
+# -----------------------------------------------------------------------------
+source flow/common.tcl
+source flow/corners.tcl
+
+load_scenes final
+read_spef $build/final/$design.spef
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set views $build/views
+file mkdir $views
+
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+# The M7 bands over the macro blocks are obstructions in the database, which
+# kept the block's own grid and routes out of them. They are taken out here,
+# because the abstract must leave the bands open for the parent's buses.
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    lappend bands [list [microns [$box xMin]] [microns [$box xMax]]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+if {[llength $bands] != 2} {
+  error "expected two M7 bands in the database, found [llength $bands]"
+}
+set bands [lsort -real -index 0 $bands]
+
+# The detailed abstract shows every shape of the block, bloated. None on M7
+# may reach into a band.
+file mkdir $views/logs
+write_abstract_lef $views/logs/${design}_shapes.lef
+
+set lef [open $views/logs/${design}_shapes.lef]
+set section ""
+set layer   ""
+set blocked 0
+while {[gets $lef line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    OBS     { set section obs }
+    PIN     { set section pin }
+    LAYER   { set layer [lindex $words 1] }
+    RECT {
+      if {$section eq "obs" && $layer eq "M7"} {
+        lassign [lrange $words 1 4] x_low y_low x_high y_high
+        foreach band $bands {
+          lassign $band band_low band_high
+          if {$x_high > $band_low && $x_low < $band_high} {
+            puts "M7 shape $x_low $y_low $x_high $y_high lies in the band $band_low to $band_high"
+            incr blocked
+          }
+        }
+      }
+    }
+  }
+}
+close $lef
+if {$blocked} {
+  error "$blocked M7 shapes of the block lie in the bands"
+}
+
+# The detailed abstract covers each pin with its own wire, and OpenROAD's
+# router then finds no access to the pins (DRT-0073). The hand-off abstract
+# therefore blocks every layer in use over the whole die, and the bands are
+# cut out of the M7 blockage.
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+set lef [open $views/$design.lef]
+set lines [split [read -nonewline $lef] \n]
+close $lef
+
+set section ""
+set layer   ""
+set cut     0
+set abstract [open $views/$design.lef w]
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    OBS   { set section obs }
+    PIN   { set section pin }
+    LAYER { set layer [lindex $words 1] }
+  }
+  if {$section ne "obs" || $layer ne "M7" || [lindex $words 0] ne "RECT"} {
+    puts $abstract $line
+    continue
+  }
+  set pieces [list [lrange $words 1 4]]
+  foreach band $bands {
+    lassign $band band_low band_high
+    set remaining {}
+    foreach piece $pieces {
+      lassign $piece x_low y_low x_high y_high
+      if {$x_high <= $band_low || $x_low >= $band_high} {
+        lappend remaining $piece
+        continue
+      }
+      if {$x_low < $band_low} {
+        lappend remaining [list $x_low $y_low $band_low $y_high]
+      }
+      if {$x_high > $band_high} {
+        lappend remaining [list $band_high $y_low $x_high $y_high]
+      }
+      incr cut
+    }
+    set pieces $remaining
+  }
+  foreach piece $pieces {
+    puts $abstract [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
+  }
+}
+close $abstract
+if {$cut != [llength $bands]} {
+  error "the M7 blockage of the abstract was cut $cut times, not once for each band"
+}
+puts [format "M7 bands open in the abstract: %s" \
+  [join [lmap band $bands {format "%.3f to %.3f um" {*}$band}] ", "]]
+
+# -----------------------------------------------------------------------------
+# Pin list
+# -----------------------------------------------------------------------------
+# Signal pins are listed by edge in the order of the pin order file, south to
+# north on the west and east edges and west to east on the south edge. The
+# supply pins are straps over the whole block, one line each.
+set rows {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+      set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        set edge    over
+        set station $x
+      } elseif {[$box xMin] <= [$die xMin]} {
+        set edge    west
+        set station $y
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set edge    east
+        set station $y
+      } elseif {[$box yMin] <= [$die yMin]} {
+        set edge    south
+        set station $x
+      } elseif {[$box yMax] >= [$die yMax]} {
+        set edge    north
+        set station $x
+      } else {
+        error "port [$bterm getName] has a pin away from the die edge"
+      }
+      lappend rows [list [lsearch {west east south north over} $edge] $station \
+        [$bterm getName] [string tolower [$bterm getIoType]] $edge \
+        [[$box getTechLayer] getName] $x $y]
+    }
+  }
+}
+
+set pins [open $views/${design}_pins.txt w]
+puts $pins "# $design ports from the final database, die [format {%.3f x %.3f} \
+  [microns [$die xMax]] [microns [$die yMax]]] um, pin centres in um"
+puts $pins [format "# %-26s %-9s %-6s %-6s %10s %10s" port direction edge layer x y]
+foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
+  puts $pins [format "  %-26s %-9s %-6s %-6s %10.3f %10.3f" {*}[lrange $row 2 end]]
+}
+close $pins
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# Both modes are read again with the trees built, at all three corners and
+# with the routed parasitics, so the port budgets stand against the routed
+# clock arrivals.
+reread_constraints
+write_sdc -mode func  $views/${design}_func.sdc
+write_sdc -mode shift $views/${design}_shift.sdc
