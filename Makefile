@@ -272,7 +272,7 @@ test:
 # Each step runs even when an earlier one fails, and the last line counts
 # them. Sign-off's function checks run on the sources alone, the early run
 # on the placed DEF.
-CI_FUNCTION   ?= lock,design,bench,mutants
+CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_STEPS      := function flow check exceptions scan xreset equivalence early documents
 
 ci:
@@ -321,6 +321,62 @@ ci-documents:
 	done
 
 # -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# The level is built through the final stage, then judged by the sign-off
+# command and the project's own checks on the final layout. Each step runs
+# even when an earlier one fails, and the last line counts them. The run
+# passes only with the verdict SIGNOFF PASS, since the command also exits 0
+# when every miss is pending.
+SIGNOFF_OUT   := $(BUILD)/signoff/full
+SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells
+
+.PHONY: signoff signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
+        signoff-exceptions signoff-clocks signoff-cells
+
+signoff:
+	@mkdir -p $(BUILD)/signoff/steps
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory signoff-$$step > $(BUILD)/signoff/steps/$$step.log 2>&1; then \
+	    echo "PASS  $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$step (log $(BUILD)/signoff/steps/$$step.log)"; tail -n 30 $(BUILD)/signoff/steps/$$step.log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-layout: final $(BUILD)/final/$(DESIGN).spef
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT)
+	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json \
+	  || { echo "verdict is not PASS"; exit 1; }
+
+signoff-check:
+	$(MAKE) check CHECK_STAGE=final
+
+signoff-scan:
+	$(MAKE) check-scan SCAN_STAGE=final
+
+signoff-xreset: check-xreset
+
+# The shift-mode hold exceptions proved again on the final netlist, whose
+# hold and repair buffers may stand between scan_en and the enables
+signoff-exceptions: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check
+	CHECK_DEF=$(BUILD)/final/$(DESIGN).def CHECK_SDC=$(SDC_SHIFT) \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/check_shift_exceptions.tcl \
+	  > $(BUILD)/check/final_shift_exceptions.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SHIFT)' $(BUILD)/check/final_shift_exceptions.log; exit $$status
+
+signoff-clocks: check-clocks
+
+signoff-cells: check-cells
+
+# -----------------------------------------------------------------------------
 # Housekeeping
 # -----------------------------------------------------------------------------
 versions:
@@ -329,6 +385,6 @@ versions:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/global_place \
 	       $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/check $(BUILD)/equivalence \
-	       $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+	       $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views
 
 FORCE:
