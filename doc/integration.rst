@@ -13,7 +13,7 @@ The RLM block is delivered as one hard macro, ``rlm_top``, in ASAP7. It holds
 eight ``fakeregfile_128x64`` macros and about 50,000 placed cells, and it runs
 on four functional clocks and one scan clock. The outline is a 1.6:1
 rectangle, wider than tall, whose size is fixed from the synthesized netlist
-(about 144 x 90 um on the first estimate). Its ports, registers and protocols
+(176.7 x 110.4 um in the final layout). Its ports, registers and protocols
 are specified in the RLM block interface, and its design in the RLM block
 specification.
 
@@ -121,41 +121,88 @@ source, and the indication streams and the ring leave on the south edge.
 7. Routing and power above the block
 ====================================
 
-The block routes signals on M1 to M7 and leaves one third of the M7 tracks to
-the top. Two vertical M7 bands, each one sixth of the core width (about
-23 um), run the full height of the block over its two macro blocks, near the
-west and east edges. The block has no M7 wire or via inside them, so the top
-can route north-south front-end buses there on M7. Each band is centred on its
-macro block, which is flush with the core edge, so its position follows from
-the final outline (RLM block specification, section 10.4). M8 and M9 carry
-the block's power only.
+The block routes signals on M2 to M7 and leaves one third of the M7 tracks
+to the top. Two vertical M7 bands, each one sixth of the core width
+(28.7 um), run the full height of the block over its two macro blocks, near
+the west and east edges. The block has no M7 wire or via inside them, so the
+top can route north-south front-end buses there on M7. Each band stands
+2.1 um in from its core edge. In the final layout the bands lie at 4.3 to
+33.0 um and 143.7 to 172.5 um from the block's west edge, and the LEF view
+leaves them open in its M7 blockage. M8 and M9 carry the block's power only.
 
 The block's supply pins VDD and VSS are its M9 straps, 1.6 um wide at a
-21.6 um pitch. The top's grid must reach them on M9 or above. The block keeps
-its own static IR drop within 3% of the supply, measured from those pins at
-the typical corner with 2.5 mW for each macro. The top's drop to the pins adds
-to it, so the top's share must be budgeted separately.
+10.8 um pitch, 16 for each net. The top's grid must reach them on M9 or
+above. The block keeps its own static IR drop within 3% of the supply,
+measured from those pins at the typical corner with 2.5 mW for each macro
+(1.6% in the current layout). The top's drop to the pins adds to it, so the
+top's share must be budgeted separately.
 
-8. Views
-========
+8. Hand-off views
+=================
 
-The views handed over are listed below. They are built from the routed
-database by the project's Makefile.
+The hand-off views are written by ``make views`` into ``build/views/`` from
+the final stage of the layout. The GDS, the netlist and the parasitics are
+copies of the final stage's own files. The abstract, the pin list, the
+constraints and the timing models are written from the final database. The
+views are listed below.
 
-=========  ==================================================================
-View       Content
-=========  ==================================================================
-GDS        layout, macros merged
-LEF        outline, pins and routing obstructions
-Liberty    timing views at the slow (SS, 0.63 V, 100 C), typical and fast
-           corners, one corner a file
-netlist    routed Verilog netlist with scan stitched
-SPEF       extracted parasitics of the routed block
-SDC        constraints for func and shift modes
-=========  ==================================================================
+============  ===========================  ===================================
+View          File                         Content
+============  ===========================  ===================================
+GDS           ``rlm_top.gds``              layout streamed from the final DEF
+                                           with the cell layouts merged, and
+                                           the register file macros as empty
+                                           cells
+netlist       ``rlm_top.v``                routed netlist with scan stitched,
+                                           clock, hold and repair buffers, and
+                                           without tap and filler cells
+SPEF          ``rlm_top.spef``             parasitics extracted from the final
+                                           database with the kit's rule file,
+                                           one file for every corner
+LEF           ``rlm_top.lef``              outline, pins and blockages
+Liberty       ``rlm_top_ss.lib``,          timing model of the routed block in
+              ``rlm_top_tt.lib``,          func mode, one corner a file
+              ``rlm_top_ff.lib``
+SDC           ``rlm_top_func.sdc``,        constraints of each mode as the
+              ``rlm_top_shift.sdc``        routed block is timed
+pins          ``rlm_top_pins.txt``,        every port with its direction, edge,
+              ``pin_order.cfg``            layer and pin centre, and the pin
+                                           order file of the layout
+============  ===========================  ===================================
 
-Figures that rest on the macros' timing view are estimates, because the
-``fakeregfile_128x64`` macro has a typical view only and is derated by 10%.
+The LEF gives every signal pin on its edge layer (M4 on the west and east
+edges, M5 on the south edge) and the VDD and VSS straps on M9 as pins. Every
+layer that the block uses, M1 to M9, is blocked over the whole outline,
+except the two M7 bands, which are left open for the top's north-south
+buses. The abstract is written this way because a detailed abstract covers
+each pin with the block's own wire on that layer, and OpenROAD's router then
+finds no access to the pin.
+
+Each Liberty view is written in a session that reads only that corner's
+Liberty files, the routed parasitics and the func constraints with the
+propagated clock trees. The driving cell of the input ports is left out, so
+that no arc of the model holds the delay of a cell outside the block. The
+model holds the setup and hold checks at the inputs, the clock-to-output
+arcs, the insertion delay of each clock tree, and the pin loads and limits.
+The four functional clocks are clock pins. Shift mode is not modelled, so
+shift timing across the block's edge must be checked flat with the netlist
+and the SPEF. The model writer leaves out path exceptions with ``-through``
+or ``-to``, so an arc through such an exception is as tight as the
+unexcepted path. Every figure of the models rests on the typical-only view of
+the ``fakeregfile_128x64`` macro and is therefore an estimate.
+
+The SDC files are written from a layout session in which both modes are read
+with the trees built and the routed parasitics. They are flat lists of the
+project's constraints, in which each port budget is placed against the clock
+arrival of one register clock pin inside the block (``-reference_pin``), as
+in the block's own sign-off. At the top, the Liberty views stand in for the
+block.
+
+``make views`` ends with a check of the views. It fails unless every Liberty
+view has all 277 signal ports and exactly the four functional clocks as clock
+pins, the three views differ, the clock-to-output of ``ind1_valid`` falls from
+SS through TT to FF, and the LEF has every port of the pin list on its layer
+with VDD and VSS on M9.
 
 9. What the top provides
 ========================

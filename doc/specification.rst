@@ -982,9 +982,13 @@ Each group's four macros form a block of two columns of two, 67.2 um tall and
 macros' pins all lie on one edge, so the west column of each pair is mirrored
 and both columns face the channel. The channel holds the write-side registers,
 the 256 read registers of the group (about 93 um2 as scan flops) and the hold
-buffers at the macro inputs, well under half of its 672 um2. Group 1's block
-is flush with the west core edge and group 2's with the east core edge, each
-centred vertically with about 9 um above and below it. The pilot bus crosses the outer column on M5 and M6, above
+buffers at the macro inputs, well under half of its 672 um2. Each block lies
+inside its M7 band (section 10.4), flush with the band's inner edge, so group
+1's block starts 4.1 um in from the west core edge and group 2's ends 4.1 um
+short of the east core edge. The rows in these two strips beside the outer
+columns are removed, since they are only about 2 um wide, and the macro grid
+reaches over them (section 10.5). Each block is centred vertically with about
+19 um above and below it. The pilot bus crosses the outer column on M5 and M6, above
 the macros' M1 to M4 obstructions, into its group's channel, where the input
 registers and the ingest logic sit. The estimator lanes fill the 86 um between
 the blocks. The mapping unit, arbiter, indication units, ring node and core
@@ -1017,58 +1021,57 @@ the middle of each edge in the order of the pin order file.
 
 The top keeps one third of the M7 tracks for front-end buses that cross the
 block from north to south. Two vertical bands, each one sixth of the core
-width (23.2 um, about 360 tracks at the 0.064 um M7 pitch), are centred over
-the macro blocks and run the full height of the die. They are M7 routing
-blockages for the block's signal wires and for its power via stacks alike,
-and together hold about 730 of the 2,180 M7 tracks over the core.
-M1 to M6 route freely inside them, and the block routes M7 outside them. No
-pin lies under a band on the north or south edge.
+width (28.7 um, about 450 tracks at the 0.064 um M7 pitch), run the full
+height of the die, each over one macro block. They are M7 routing blockages
+for the block's signal wires and for its power via stacks alike, and
+together hold about 900 of the 2,690 M7 tracks over the core. M1 to M6 route
+freely inside them, and the block routes M7 outside them. Each band stands
+2.1 um in from its core edge, which leaves room for a pair of M7 power straps
+between the band and the edge. In the final layout the bands lie at 4.3 to
+33.0 um and 143.7 to 172.5 um from the die's west edge. No pin lies under a
+band on the north or south edge.
 
 10.5 Power grid and IR drop
 ---------------------------
 
-The grid has M1 and M2 rails on every row, M5 and M6 straps over the whole core
-and the macros, via stacks through M7 outside the bands, and an M8 and M9
-mesh. The block's supply pins VDD and VSS are the M9 straps. The macros'
-supply pins are M4 bars, which the M5 straps cross and connect. The layers are
-listed below, with one VDD and one VSS strap in each pitch.
+The grid has M1 and M2 rails on every row, M5 and M6 straps, M7 straps
+outside the bands, and an M8 and M9 mesh. The block's supply pins VDD and VSS
+are the M9 straps. The macros' supply pins are M4 bars, which the macros' own
+M5 straps cross and connect. The layers are listed below, with one VDD and
+one VSS strap in each pitch.
 
-=====  ===========  =========  =========  ==================================
+=====  ===========  =========  =========  =========================================
 Layer  Direction    Width      Pitch      Use
-=====  ===========  =========  =========  ==================================
+=====  ===========  =========  =========  =========================================
 M1     horizontal   0.018 um   0.54 um    rails on the cell rows
 M2     horizontal   0.018 um   0.54 um    rails on the cell rows
-M5     vertical     0.12 um    5.4 um     straps, also over the macros
-M6     horizontal   0.288 um   5.4 um     straps
-M7     vertical     0.544 um   10.8 um    straps, cut inside the bands
-M8     horizontal   1.6 um     21.6 um    mesh
-M9     vertical     1.6 um     21.6 um    mesh and supply pins
-=====  ===========  =========  =========  ==================================
+M5     vertical     0.12 um    5.4 um     straps over the cells
+M5     vertical     0.12 um    1.08 um    straps over each macro, on its M4 bars
+M6     horizontal   0.288 um   2.7 um     straps over the whole core
+M7     vertical     0.544 um   10.9 um    a pair beside each edge of each band,
+                                          spread evenly between the bands
+M8     horizontal   1.2 um     5.4 um     mesh
+M9     vertical     1.6 um     10.8 um    mesh and supply pins
+=====  ===========  =========  =========  =========================================
 
 Static IR drop is at most 3% per rail at the typical corner, 21 mV of 0.70 V,
-measured from the M9 pins with 2.5 mW for each macro. The budget was split
-using the first power estimate below.
+measured from the M9 pins with 2.5 mW for each macro. No via stack may stand
+inside a band, so each macro is fed sideways on M6 from the M7 pair beside
+its band. That pair stands 0.3 to 1.6 um from an inner column and about
+3.7 um from an outer column, over the strip whose rows were removed. On the
+workload a macro draws 6.6 mW, the stated 2.5 mW and 4.1 mW of clock-pin power
+from its Liberty view, which is 9.5 mA. About twelve VDD straps of M6 cross
+each macro, at 1.3 ohm per um (0.38 ohm per square), so the sideways feed of
+4 um costs about (9.5 mA / 12) x 5.3 ohm / 2 = 2 mV, and the macro's own M5
+straps spread the current over its M4 bars. M8 at a 5.4 um pitch feeds each
+M7 strap at short intervals, which keeps the drop along the strap small.
 
-==============================  =========  ==================================
-Part of the path                Share      Estimate
-==============================  =========  ==================================
-M1 and M2 rails between straps  1 mV       0.1 mV
-M5 and M6 across a band         6 mV       4.4 mV
-via stacks, M7, M8 and M9       14 mV      set by the M9 mesh and the top
-==============================  =========  ==================================
-
-The rail estimate takes 15 mW of standard-cell power spread over the
-9,700 um2 outside the macros (1.2 uA per um of VDD rail) and rails of 5.4 um
-between VDD straps. The macro blocks lie under the bands, where no via stack
-reaches M5, so their 10 mW per block is fed sideways along the M6 straps. A
-block covers about 12 VDD straps of 0.288 um at a 5.4 um pitch, each carrying
-1.15 mA over 30 ohm across the band. Fed from both sides of the band, the
-drop is I R / 8 = 4.4 mV. Fed from the inner side only, it is up to
-I R / 2 = 17 mV, most of the budget, less what the macros' own M4 bars carry
-(ignored here). The floorplan therefore keeps a column of M7 via stacks
-between each band and the core edge, or the sign-off IR check must show the
-one-sided feed within the budget. The cell power is replaced by the
-workload's figure once the netlist exists.
+The first layout fed the macros from the east side of each band only, over
+M6 straps at 5.4 um, and its drop was 11.0%. With the grid above, the whole
+sign-off run (run 5) gives 1.58% on VSS (11.1 mV) and 1.54% on VDD (10.7 mV),
+both worst in group 1's channel, which the grid builder leaves without M6
+straps between the two macro grids. These figures rest on the macros' Liberty power and
+the stated 2.5 mW, and are therefore estimates.
 
 11. Clock trees and scan
 ========================
@@ -1184,3 +1187,43 @@ scripts measure what the sign-off command does not: skew and insertion delay
 per domain, hold buffer area, SLVT share, starting utilization, pin edges, M7
 bands, chain balance, a shift simulation through every chain, and a
 four-state simulation in which no control output is unknown after reset.
+``make signoff`` runs the command and these checks on the final layout.
+
+Each check was seen to fail once on a damaged copy of its input, as listed
+below. The damaged copies were made in a scratch folder and are not kept.
+
+=====================  ==================================  ==========================================
+Make target            Holds                               Damage seen to fail
+=====================  ==================================  ==========================================
+``check``              utilization, aspect ratio, macros,  cells doubled (104% utilization), a taller
+                       keep-outs, pin edges, M7 bands,     die, a macro turned or moved, a cell beside
+                       supply and signal layers, supply    a macro, a pin on the north edge, a band
+                       connections, chains, legal          narrowed or removed, a supply pin on M8,
+                       placement, names and endpoints of   a signal pin on M8, an M7 wire in a band,
+                       each mode's constraints             an open VDD pin, a flop moved between
+                                                           chains (1,049 flops), overlapping cells,
+                                                           a misspelt port alone or in a list, a
+                                                           missing clock, dropped output delays
+``check-scan``         shift through all eight chains      a flop skipped in chain 2, an inverter
+                       of the chosen stage's netlist       added to chain 3
+``check-xreset``       no control output unknown after     a ring or indication valid register
+                       the resets at their minimum         without its reset
+                       length
+``ci-exceptions``      shift-mode hold exceptions only on  an exception that also names the
+                       pins that scan_en blocks            estimator's SI pins (2,120 pins)
+``check-clocks``       350 ps insertion delay and 80 ps    eight register clock pins moved to the
+                       skew in each functional domain at   clock root (210 ps skew), a leaf wire
+                       SS, TT and FF                       made 40 times longer (1,039 ps), a cut or
+                                                           empty SPEF, a missing Liberty file
+``check-cells``        hold cells under 8% of standard-    6,000 cells renamed as hold cells
+                       cell area, SLVT at most 32% of      (9.4%), 19,000 cells swapped to SLVT
+                       cells                               (40.0%)
+=====================  ==================================  ==========================================
+
+Two weaknesses were found this way. The utilization item takes the cells of
+the floorplan DEF and the core of the checked layout, so a floorplan DEF
+whose die alone was enlarged passes, and the check holds the outline only
+on the checked layout. The reset simulation missed an
+indication valid register without its reset while the streams were held
+ready, because the register reloaded itself at the first clock, so the
+streams are now held not ready there.
