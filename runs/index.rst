@@ -21,9 +21,11 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 2     detailed placement   +31.4      0         n/a     n/a     n/a         52857  10411       `002_first_placement.rst`_
 3     GDS, timing checks   +27.6      0         +8.0    0       0           57751  10749       `003_first_route.rst`_
 4     whole sign-off       +20.2      0         +8.3    0       0           57583  10720       `004_first_signoff.rst`_
+5     whole sign-off       +24.7      0         +7.5    0       0           57589  10712       `005_power_grid.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 .. _001_first_synthesis.rst: 001_first_synthesis.rst
 .. _002_first_placement.rst: 002_first_placement.rst
 .. _003_first_route.rst: 003_first_route.rst
 .. _004_first_signoff.rst: 004_first_signoff.rst
+.. _005_power_grid.rst: 005_power_grid.rst
