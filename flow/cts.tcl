@@ -62,12 +62,43 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Scan clock trunk
+# -----------------------------------------------------------------------------
+# Left to the tree builder, scan_clk gets a tree whose sinks are the four
+# clock muxes, skewed on purpose to balance the trees behind them, so the
+# B1 pins end up 40 to 115 ps apart. The trunk is built by hand instead: one
+# BUFx12 midway between the outermost muxes drives all four B1 pins on one
+# net. It is marked dont_touch, which keeps the tree builder and every later
+# repair off it.
+set scan_muxes {
+  core_clk u_core_clk_mux
+  fe1_clk  u_fe1_clk_mux
+  fe2_clk  u_fe2_clk_mux
+  ring_clk u_ring_clk_mux
+}
+
+set mux_x {}
+set mux_y {}
+foreach {domain mux} $scan_muxes {
+  lassign [[[$block findInst $mux.u_select] findITerm B1] getAvgXY] found x y
+  lappend mux_x $x
+  lappend mux_y $y
+}
+set trunk_x [microns [expr {([tcl::mathfunc::min {*}$mux_x] + [tcl::mathfunc::max {*}$mux_x]) / 2}]]
+set trunk_y [microns [expr {([tcl::mathfunc::min {*}$mux_y] + [tcl::mathfunc::max {*}$mux_y]) / 2}]]
+
+set scan_trunk [insert_buffer -net $scan_clock_port -buffer_cell BUFx12_ASAP7_75t_L \
+  -location [list $trunk_x $trunk_y] -buffer_name scan_trunk -net_name scan_trunk]
+set trunk_net [get_nets -of_objects [get_pins [get_full_name $scan_trunk]/Y]]
+set_dont_touch $scan_trunk
+set_dont_touch [list [get_nets $scan_clock_port] $trunk_net]
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 # The clock wires are estimated on M5, the layer that the trees mostly take,
-# in place of the platform's average of all layers. With the shift mode
-# loaded, scan_clk gets a tree of its own whose sinks are the four clock
-# muxes, balanced against the functional trees behind them.
+# in place of the platform's average of all layers.
 set_wire_rc -clock -layer M5
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -156,6 +187,85 @@ close $hang_report
 report_cts -out_file $reports/cts.rpt
 
 # -----------------------------------------------------------------------------
+# Tree padding
+# -----------------------------------------------------------------------------
+# With the mux inputs matched, the shift-mode skew between domains is the
+# difference of their trees. A tree whose mean register latency from B1 at
+# SS falls short of the longest is lengthened at its root, one BUFx4 at a
+# time between the mux and the root buffer, as long as each pad brings it
+# closer to the longest. A pad adds 15 to 25 ps at SS. The padding adds the
+# same latency in the functional mode.
+set pad_limit 8
+
+# Pin properties give the worst arrival over all six scenes, so the arrival
+# in one scene is read from report_arrival instead.
+proc late_arrival {scene pin} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising arrival at $pin in $scene"
+  }
+  return $late
+}
+
+proc tree_latency {domain scene} {
+  set mux [dict get $::scan_muxes $domain]
+  set total 0.0
+  foreach pin $::domain_clock_pins($domain) {
+    set total [expr {$total + [late_arrival $scene $pin]}]
+  }
+  set mean [expr {$total / [llength $::domain_clock_pins($domain)]}]
+  return [expr {$mean - [late_arrival $scene $mux.u_select/B1]}]
+}
+
+# Register clock pins by domain
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    lappend domain_clock_pins([clock_domain $inst]) [$inst getName]/CLK
+  }
+}
+
+reread_constraints
+estimate_parasitics -placement
+foreach {domain mux} $scan_muxes {
+  set latency($domain) [tree_latency $domain ss_shift]
+}
+set longest [tcl::mathfunc::max {*}[lmap {domain mux} $scan_muxes {set latency($domain)}]]
+
+# Pads at the roots of the short trees
+set pad_report [open $reports/tree_padding.rpt w]
+puts $pad_report [format "%-9s %9s %5s %9s" domain before pads after]
+foreach {domain mux} $scan_muxes {
+  set before $latency($domain)
+  set pads {}
+  lassign [[$block findInst $mux.u_select] getLocation] x y
+  while {$latency($domain) < $longest} {
+    if {[llength $pads] == $pad_limit} {
+      error "$domain is still [format %.1f [expr {$longest - $latency($domain)}]] ps short after $pad_limit pads"
+    }
+    set root [get_nets -of_objects [get_pins $mux.u_select/Y]]
+    set pad [insert_buffer -net [get_full_name $root] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [microns $x] [microns $y]] -buffer_name ${domain}_pad -net_name ${domain}_pad]
+    estimate_parasitics -placement
+    set padded [tree_latency $domain ss_shift]
+    if {abs($padded - $longest) >= $longest - $latency($domain)} {
+      remove_buffers $pad
+      estimate_parasitics -placement
+      break
+    }
+    lappend pads $pad
+    set latency($domain) $padded
+  }
+  if {[llength $pads]} {
+    set_dont_touch $pads
+  }
+  puts $pad_report [format "%-9s %9.1f %5d %9.1f" $domain $before [llength $pads] $latency($domain)]
+}
+close $pad_report
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Timing with the trees
 # -----------------------------------------------------------------------------
 reread_constraints
@@ -221,14 +331,36 @@ foreach scene {ss_func tt_func ff_func} {
 foreach scene {ss_shift tt_shift ff_shift} {
   report_clock_latency -scenes $scene > $reports/latency_$scene.rpt
 }
+# B1 arrivals and tree latencies from B1, by shift scene
 set scan_report [open $reports/scan_clock.rpt w]
-foreach mux {u_core_clk_mux u_fe1_clk_mux u_fe2_clk_mux u_ring_clk_mux} {
-  puts $scan_report [format "%-16s B1 %8.2f ps" $mux [get_property [get_pins $mux.u_select/B1] arrival_max_rise]]
+puts $scan_report [format "%-16s %27s   %27s" "" "B1 arrival (ps)" "tree latency from B1 (ps)"]
+puts $scan_report [format "%-16s %9s%9s%9s   %9s%9s%9s" mux ss tt ff ss tt ff]
+foreach {domain mux} $scan_muxes {
+  set trees {}
+  foreach scene {ss_shift tt_shift ff_shift} {
+    lappend arrivals($scene) [late_arrival $scene $mux.u_select/B1]
+    lappend trees [tree_latency $domain $scene]
+  }
+  puts $scan_report [format "%-16s %9.2f%9.2f%9.2f   %9.2f%9.2f%9.2f" $mux \
+    [lindex $arrivals(ss_shift) end] [lindex $arrivals(tt_shift) end] [lindex $arrivals(ff_shift) end] {*}$trees]
 }
+set spreads [lmap scene {ss_shift tt_shift ff_shift} {
+  expr {[tcl::mathfunc::max {*}$arrivals($scene)] - [tcl::mathfunc::min {*}$arrivals($scene)]}
+}]
+puts $scan_report [format "%-16s %9.2f%9.2f%9.2f" spread {*}$spreads]
 close $scan_report
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $reports/hold_paths.rpt
 report_design_area > $reports/utilization.rpt
+
+# The stage fails where the four B1 arrivals lie more than 15 ps apart.
+set mux_spread_limit 15.0
+foreach scene {ss_shift tt_shift ff_shift} spread $spreads {
+  if {$spread > $mux_spread_limit} {
+    error "scan_clk reaches the clock muxes [format %.1f $spread] ps apart in $scene, over $mux_spread_limit ps"
+  }
+}
 
 save_stage cts
