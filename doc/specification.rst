@@ -1171,12 +1171,36 @@ group, releases the other once the first group's ready has fallen, and takes
 the spacing of the two groups' last measurement reports.
 
 The sign-off command's mutation check draws 30 mutants over all modules and
-20 more in control logic. The bench catches 26 and 16 of them. The survivors
-are a read address of an idle bank, a repeated mailbox access with the same
-word, the last bit of a dB table entry, an abort parity that an abort cannot
-meet, abort paths that the front-end reset also covers, and two reset values
-that no port can observe. These were judged by reading the RTL against this
-specification, and no proof was run for them.
+20 more in control logic. The bench catches 28 and 16 of them. A report that
+is checked on arrival has its floor flag compared with a fixed-point model of
+section 5.3, and with filter setting 0 its sample too, bit for bit. The ring
+run clears and reads the group 2 bank while that group discards a beat in
+every cycle, and each access must take effect once, within six fe2_clk periods
+of the node's first reply. The six survivors cannot be observed at any port,
+for the reasons below.
+
+* The carry into the read row of bank 2, stuck at 0, changes the row only for
+  a read that starts at a beat of bank 3, and that read does not enable
+  bank 2.
+* The grant parity compare in the estimator's address stage, stuck at 1,
+  matters only for an older grid of the aborted group. That grid has left the
+  pipeline long before the group's next grid can be granted, because a grant
+  needs a whole handover.
+* The grant parity of the product stage stuck at 1, and the cancel of the
+  data stage removed, let results and the end of an aborted grid through.
+  Every abort comes from the group's front-end reset, which the arbiter and
+  the mapper (``clear_group``) see in the same cycle, so the mapper drops
+  those results and the arbiter no longer holds the occasion.
+* The ring node's input position reset to 1 lasts one cycle after the
+  node's reset. The node is not aligned in that cycle, so it accepts no byte,
+  and the framing error meets an empty pipeline.
+* ``u_ingest1`` opening without its own handshake's acknowledge level differs
+  only while that level is still high after the front-end reset. At the
+  minimum reset length of 50 ns the acknowledge has fallen long before the
+  reset ends, so it clears in the same cycle as the core's levels.
+
+These were judged by reading the RTL against this specification, and no proof
+was run for them.
 
 14. Sign-off
 ============

@@ -324,6 +324,122 @@ package rlm_model_pkg;
     return result;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Per-resource estimate by the fixed-point method, bit for bit
+  // ---------------------------------------------------------------------------
+  localparam int        COUNT_BITS         = 59;
+  localparam int        WINDOW_BITS        = 26;
+  localparam int        TOTAL_BITS         = 18;
+  localparam longint    HALF_DB_PER_OCTAVE = 98642;
+  localparam int        SINR_LIMIT_Q88     = 7680;
+
+  function automatic int round_q10(real db);
+    return $rtoi(db * 1024.0 + 0.5);
+  endfunction
+
+  // Table entries sit at the middle of their interval
+  function automatic longint mantissa_db(int index);
+    return longint'(round_q10(10.0 * $log10(1.0 + (real'(index) + 0.5) / 128.0)));
+  endfunction
+
+  function automatic longint correction_db(int row);
+    real gap;
+    if (row < 256) gap = (real'(row) + 0.5) / 32.0;
+    else if (row < 256 + 32) return 0;
+    else gap = (real'(row - 256) + 0.5) / 4.0;
+    return longint'(round_q10(10.0 * $log10(1.0 + $pow(10.0, -gap / 10.0))));
+  endfunction
+
+  function automatic int leading_one(longint unsigned value);
+    for (int position = 63; position >= 0; position--) begin
+      if (value[position]) return position;
+    end
+    return -1;
+  endfunction
+
+  // Octave (position of the leading one in bits 62:0) and the seven bits below it
+  function automatic void term_log(longint term, output int octave, output int mantissa);
+    longint unsigned bits;
+    bits     = longint'(term) & 64'h7FFF_FFFF_FFFF_FFFF;
+    octave   = leading_one(bits);
+    mantissa = int'(((bits << (62 - octave)) >> 55) & 64'h7F);
+  endfunction
+
+  function automatic int fixed_point_sinr(accum_t acc, output bit floor);
+    longint unsigned corr_re_count;
+    longint unsigned corr_im_count;
+    longint unsigned power_pairs;
+    longint unsigned re_window;
+    longint unsigned im_window;
+    longint unsigned pairs_window;
+    longint unsigned power_window;
+    longint unsigned total_operand;
+    longint          corr_square;
+    longint          cross_term;
+    longint          total_square;
+    longint          signal_term;
+    longint          total_term;
+    longint          noise_term;
+    int              shift;
+    int              signal_octave;
+    int              total_octave;
+    int              noise_octave;
+    int              signal_index;
+    int              total_index;
+    int              noise_index;
+    longint          base;
+    longint          gap;
+    int              row;
+    longint          rounded;
+
+    floor = 1'b1;
+    if (acc.power == 0 || acc.pilots == 0 || acc.pairs < 2) return -SINR_LIMIT_Q88;
+
+    // Counts times sums
+    corr_re_count = longint'(acc.pilots) * (acc.corr_re < 0 ? -acc.corr_re : acc.corr_re);
+    corr_im_count = longint'(acc.pilots) * (acc.corr_im < 0 ? -acc.corr_im : acc.corr_im);
+    power_pairs   = longint'(acc.pairs) * acc.power;
+
+    // Common normalization
+    shift = COUNT_BITS - 1 - leading_one(corr_re_count | corr_im_count | power_pairs);
+    re_window     = (corr_re_count << shift) >> (COUNT_BITS - WINDOW_BITS);
+    im_window     = (corr_im_count << shift) >> (COUNT_BITS - WINDOW_BITS);
+    pairs_window  = (power_pairs << shift) >> (COUNT_BITS - WINDOW_BITS);
+    power_window  = (longint'(acc.power) << shift) >> (COUNT_BITS - WINDOW_BITS);
+    total_operand = pairs_window >> (WINDOW_BITS - TOTAL_BITS);
+
+    // Signal, total and noise terms
+    corr_square  = re_window * re_window + im_window * im_window;
+    cross_term   = 4 * pairs_window * power_window;
+    total_square = (total_operand * total_operand) << (2 * (WINDOW_BITS - TOTAL_BITS) + 2);
+    signal_term  = corr_square - cross_term;
+    total_term   = total_square - cross_term;
+    noise_term   = total_square - corr_square;
+    if (signal_term <= 0) return -SINR_LIMIT_Q88;
+    floor = 1'b0;
+    if (noise_term <= 0) return SINR_LIMIT_Q88;
+
+    // Logarithms in Q.16 dB
+    term_log(signal_term, signal_octave, signal_index);
+    term_log(total_term, total_octave, total_index);
+    term_log(noise_term, noise_octave, noise_index);
+    base = HALF_DB_PER_OCTAVE * (signal_octave + total_octave - 2 * noise_octave)
+         + 32 * (mantissa_db(signal_index) + mantissa_db(total_index))
+         - 64 * mantissa_db(noise_index) + 128;
+    gap  = HALF_DB_PER_OCTAVE * (total_octave - signal_octave)
+         + 32 * (mantissa_db(total_index) - mantissa_db(signal_index));
+
+    // Power sum correction and rounding to Q8.8
+    if (gap < 0) row = 0;
+    else if (gap < (64'd8 << 16)) row = int'(gap >>> 11);
+    else if (gap < (64'd64 << 16)) row = 256 + int'(gap >>> 14);
+    else row = 511;
+    rounded = (base + 64 * correction_db(row)) >>> 8;
+    if (rounded < -SINR_LIMIT_Q88) return -SINR_LIMIT_Q88;
+    if (rounded > SINR_LIMIT_Q88) return SINR_LIMIT_Q88;
+    return int'(rounded);
+  endfunction
+
   function automatic int to_q88(real db);
     return $rtoi(db >= 0.0 ? db * Q88_ONE + 0.5 : db * Q88_ONE - 0.5);
   endfunction

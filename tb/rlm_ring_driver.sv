@@ -34,8 +34,13 @@ module rlm_ring_driver (
 
   packet_t    received[$];
   longint     received_cycle[$];
+  realtime    received_time[$];
   longint     cycle;
   longint     sent_cycle;
+  realtime    sent_time;
+  realtime    header_time;
+  realtime    access_sent_time;
+  realtime    access_reply_time;
   int         latency;
   bit         judge;
   bit         judge_cuts;
@@ -64,11 +69,13 @@ module rlm_ring_driver (
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (out_valid === 1'b1) begin
+      if (partial_count == 0) header_time = $realtime;
       partial[partial_count] = out_data;
       partial_count++;
       if (partial_count == 6) begin
         received.push_back(partial);
         received_cycle.push_back(cycle - 5);
+        received_time.push_back(header_time);
         partial_count = 0;
       end
     end else begin
@@ -84,7 +91,10 @@ module rlm_ring_driver (
     if (transmit.size() > 0) begin
       logic [8:0] item;
       item = transmit.pop_front();
-      if (item[8] && !sending) sent_cycle = cycle;
+      if (item[8] && !sending) begin
+        sent_cycle = cycle;
+        sent_time  = $realtime;
+      end
       sending = item[8];
       in_valid <= #(DRIVE_DELAY) item[8];
       in_data  <= #(DRIVE_DELAY) item[7:0];
@@ -107,17 +117,20 @@ module rlm_ring_driver (
   endtask
 
   // One packet out and its reply back, with the node's latency held constant
-  task automatic exchange(input packet_t request, output packet_t reply, output bit ok);
+  task automatic exchange(input packet_t request, output packet_t reply, output bit ok,
+                          output realtime reply_time);
     longint start;
     int     delay;
     received.delete();
     received_cycle.delete();
+    received_time.delete();
     send_bytes(request, 6);
     start = cycle;
     ok    = 1'b0;
     while (received.size() == 0 && cycle - start < 64) @(posedge clk);
     if (received.size() == 0) return;
-    reply = received.pop_front();
+    reply      = received.pop_front();
+    reply_time = received_time.pop_front();
     delay = int'(received_cycle.pop_front() - sent_cycle);
     if (latency < 0) latency = delay;
     else if (judge && delay != latency) fail($sformatf("ring latency %0d, was %0d", delay, latency));
@@ -128,6 +141,7 @@ module rlm_ring_driver (
     forever begin
       request_t request;
       result_t  result;
+      realtime  reply_time;
       wait (requests.size() > 0);
       request       = requests[0];
       result.ok     = 1'b0;
@@ -137,15 +151,21 @@ module rlm_ring_driver (
         KIND_PARTIAL: begin
           received.delete();
           received_cycle.delete();
+          received_time.delete();
           send_bytes(request.packet, request.bytes);
           result.ok = 1'b1;
         end
         KIND_TRANSACT: begin
-          exchange(request.packet, result.reply, result.ok);
+          exchange(request.packet, result.reply, result.ok, reply_time);
         end
         default: begin
           for (int attempt = 0; attempt < request.tries; attempt++) begin
-            exchange(request.packet, result.reply, result.ok);
+            exchange(request.packet, result.reply, result.ok, reply_time);
+            // The first attempt starts an access to an idle mailbox
+            if (attempt == 0) begin
+              access_sent_time  = sent_time;
+              access_reply_time = reply_time;
+            end
             if (!result.ok) begin
               if (judge) fail($sformatf("no ring reply to %02h %02h", request.packet[0], request.packet[1]));
               break;

@@ -323,6 +323,19 @@ module rlm_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Times of the beats taken on group 2
+  // ---------------------------------------------------------------------------
+  bit      record_takes;
+  realtime fe2_take_time[$];
+
+  initial record_takes = 1'b0;
+
+  always @(posedge fe2_clk) begin
+    if (record_takes && fe2_pilot_valid === 1'b1 && fe2_pilot_ready === 1'b1)
+      fe2_take_time.push_back($realtime);
+  end
+
+  // ---------------------------------------------------------------------------
   // Register service
   // ---------------------------------------------------------------------------
   localparam int REGISTER_WRITE = 0;
@@ -1745,6 +1758,75 @@ module rlm_tb;
       if (!ok || reply != packet) fail($sformatf("%s packet changed or lost", what));
     endtask
 
+    function automatic int takes_before(realtime moment);
+      int count;
+      count = 0;
+      foreach (fe2_take_time[i]) if (fe2_take_time[i] < moment) count++;
+      return count;
+    endfunction
+
+    // A disabled group 2 discards a beat in every cycle, so its discard count
+    // dates each access of the fe2 bank. The bank must act once, within six
+    // fe2_clk periods of the first reply, which covers the two synchronizer
+    // stages, its start cycle and the counter register.
+    task automatic mailbox_while_discarding();
+      beat_t       beats[$];
+      beat_t       beat;
+      logic [1:0]  status;
+      logic [31:0] value;
+      realtime     done_by;
+      int          base;
+      int          clear_low;
+      int          clear_high;
+      int          low;
+      int          high;
+
+      beat.data     = '0;
+      beat.resource = '0;
+      beat.slot     = '0;
+      beat.symbol   = '0;
+      beat.last     = 1'b0;
+      for (int i = 0; i < 600; i++) beats.push_back(beat);
+      write_register(SPACE_FE2, FE_CLEAR, 32'h1);
+
+      // CLEAR in mid-stream
+      fe2_take_time.delete();
+      record_takes = 1'b1;
+      source_send(1, beats);
+
+      // The last handshake has returned to idle, so the first attempt starts the access.
+      repeat (10) @(posedge ring_clk);
+      u_ring_driver.access(CMD_WRITE, SPACE_FE2, FE_CLEAR, 32'h1, status, value);
+      if (status != STS_ACK) fail($sformatf("CLEAR in mid-stream answered %0d", status));
+      done_by = u_ring_driver.access_reply_time + 6 * FE2_PERIOD;
+      source_wait_idle(1);
+      repeat (10) @(posedge ring_clk);
+      record_takes = 1'b0;
+      clear_low  = fe2_take_time.size() - takes_before(done_by);
+      clear_high = fe2_take_time.size() - takes_before(u_ring_driver.access_sent_time);
+      read_register(SPACE_FE2, FE_COUNTS, value);
+      base = int'(value[31:16]);
+      if (base < clear_low || base > clear_high)
+        fail($sformatf("fe2 CLEAR in mid-stream left %0d discarded beats, expected %0d to %0d",
+                       base, clear_low, clear_high));
+
+      // COUNTS read in mid-stream
+      fe2_take_time.delete();
+      record_takes = 1'b1;
+      source_send(1, beats);
+      repeat (10) @(posedge ring_clk);
+      u_ring_driver.access(CMD_READ, SPACE_FE2, FE_COUNTS, '0, status, value);
+      low  = base + takes_before(u_ring_driver.access_sent_time);
+      high = base + takes_before(u_ring_driver.access_reply_time + 6 * FE2_PERIOD);
+      if (status != STS_ACK || int'(value[31:16]) < low || int'(value[31:16]) > high)
+        fail($sformatf("fe2 COUNTS read in mid-stream: status %0d, %0d discarded beats, expected %0d to %0d",
+                       status, value[31:16], low, high));
+      note($sformatf("fe2 mailbox in mid-stream: CLEAR left %0d (%0d to %0d), COUNTS read %0d (%0d to %0d)",
+                     base, clear_low, clear_high, value[31:16], low, high));
+      source_wait_idle(1);
+      record_takes = 1'b0;
+    endtask
+
     task automatic run_ring();
       register_t   map[$];
       logic [1:0]  status;
@@ -1834,6 +1916,7 @@ module rlm_tb;
       if (status != STS_ACK || value != 32'd77)
         fail($sformatf("write before the changed request: status %0d value %08h", status, value));
       write_register(SPACE_CORE, CORE_G1_T310, 32'd100);
+      mailbox_while_discarding();
 
       // framing errors: nothing forwarded, nothing written
       for (int bytes = 1; bytes < 6; bytes++) begin
@@ -1906,8 +1989,8 @@ module rlm_tb;
     endcase
 
     for (int g = 0; g < 2; g++) begin
-      note($sformatf("group %0d: %0d reports, %0d decisions, %0d events checked, %0d reports in resets, worst sample error %0d LSB",
-                     g + 1, groups[g].reports_checked, groups[g].decisions,
+      note($sformatf("group %0d: %0d reports (%0d exact samples), %0d decisions, %0d events checked, %0d reports in resets, worst sample error %0d LSB",
+                     g + 1, groups[g].reports_checked, groups[g].exact_samples, groups[g].decisions,
                      groups[g].events_checked, groups[g].flushed_reports, groups[g].worst_sample_error));
       if (groups[g].got_events.size() > 0)
         fail($sformatf("group %0d: %0d events left over", g + 1, groups[g].got_events.size()));

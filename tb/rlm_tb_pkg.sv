@@ -102,6 +102,7 @@ package rlm_tb_pkg;
     int     late_events;
     int     flushed_reports;
     int     worst_sample_error;
+    int     exact_samples;
 
     function new(int index);
       this.index = index;
@@ -163,8 +164,11 @@ package rlm_tb_pkg;
       bit        uncertain;
       int        floor_rule;
       int        tolerance;
+      int        exact;
+      bit        exact_floor;
 
       est       = estimate(occ.acc[resource]);
+      exact     = fixed_point_sinr(occ.acc[resource], exact_floor);
       sample    = to_q88(est.sinr_db);
       tolerance = SINR_TOLERANCE;
       if (!inside_span(sample) || (mapper.has_state[resource] && !inside_span(mapper.filtered[resource])))
@@ -191,6 +195,18 @@ package rlm_tb_pkg;
         if (block_f - model_f > tolerance || model_f - block_f > tolerance)
           fail($sformatf("%s resource %0d filtered SINR %0.3f dB, model %0.3f dB (sample %0.3f dB)",
                          name(), resource, from_q88(block_f), from_q88(model_f), est.sinr_db));
+
+        // Filter setting 0 reports the sample itself, which the fixed-point
+        // model gives down to its last bit.
+        if (mapper.shift == 0) begin
+          if (block_f != exact)
+            fail($sformatf("%s resource %0d sample %0d/256 dB, fixed-point model %0d/256 dB",
+                           name(), resource, block_f, exact));
+          exact_samples++;
+        end
+        if (word[22] != exact_floor)
+          fail($sformatf("%s resource %0d floor flag %0b, fixed-point model %0b", name(), resource,
+                         word[22], exact_floor));
         // Within 0.3 dB of a threshold crossing either flag is right, and the
         // model takes the block's flags for the group decision.
         if (uncertain) begin
