@@ -11,7 +11,9 @@ figures before and after. Slack is setup slack at SS with 5% OCV and the
 specification's uncertainty in picoseconds, from the flow's own timer before
 routing and from the sign-off command after it. Hold is the worst hold slack
 over all modes and corners, DRC counts the router's violations, and area is
-the standard-cell and macro area.
+the standard-cell and macro area. Overflow counts the tracks still over
+capacity at the end of global routing, which detailed routing then cleared.
+Run 5's overflow was not kept, because run 6 wrote over its route log.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
@@ -21,7 +23,8 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 2     detailed placement   +31.4      0         n/a     n/a     n/a         52857  10411       `002_first_placement.rst`_
 3     GDS, timing checks   +27.6      0         +8.0    0       0           57751  10749       `003_first_route.rst`_
 4     whole sign-off       +20.2      0         +8.3    0       0           57583  10720       `004_first_signoff.rst`_
-5     whole sign-off       +24.7      0         +7.5    0       0           57589  10712       `005_power_grid.rst`_
+5     whole sign-off       +24.7      0         +7.5    --      0           57589  10712       `005_power_grid.rst`_
+6     make signoff, PASS   +23.8      0         +9.1    29      0           57463  10729       `006_first_full_pass.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 .. _001_first_synthesis.rst: 001_first_synthesis.rst
@@ -29,3 +32,4 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 .. _003_first_route.rst: 003_first_route.rst
 .. _004_first_signoff.rst: 004_first_signoff.rst
 .. _005_power_grid.rst: 005_power_grid.rst
+.. _006_first_full_pass.rst: 006_first_full_pass.rst
