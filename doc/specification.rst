@@ -1090,6 +1090,12 @@ one enable) and 64 read inputs.
 
 In shift mode scan_clk reaches the four clock muxes over a matched
 distribution, and the four trees are balanced to within 80 ps of each other.
+The distribution is one BUFx12, placed midway between the muxes, that drives
+all four mux inputs on one net and is kept from the tree builder. A tree whose
+mean register latency falls short of the longest gets BUFx4 pads at its root,
+one at a time while each brings it closer. In run 6 the four mux inputs lie
+within 0.7 ps of each other at every corner, and the trees' mean latencies
+from the mux within 20 ps at SS.
 The scan flops are swapped in after the floorplan. Eight chains are stitched by
 location after the first global placement, balanced to one flop and ordered by
 domain, with a lockup latch at each change of domain. No chain ends on the
