@@ -27,6 +27,10 @@ took 21.6 minutes and printed the lines below.
    SIGNOFF PASS rlm_top: 29 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults
 
+A second whole run of the sign-off command with ``--record``, on the same
+layout with the testbench committed at 3bac91d, gave SIGNOFF PASS with the
+same figures in 17.7 minutes and wrote them to ``runs/signoff.csv``.
+
 Change from run 5
 =================
 
