@@ -29,7 +29,12 @@ took 21.6 minutes and printed the lines below.
 
 A second whole run of the sign-off command with ``--record``, on the same
 layout with the testbench committed at 3bac91d, gave SIGNOFF PASS with the
-same figures in 17.7 minutes and wrote them to ``runs/signoff.csv``.
+same figures in 17.7 minutes and wrote them to ``runs/signoff.csv``. Then
+``make signoff`` ran on a fresh clone of commit 2a5b196 with an empty build
+folder and an empty home folder. It took 23.0 minutes, synthesis included,
+passed all eight steps and gave SIGNOFF PASS with the same slack, IR drop,
+cell count and wire length, so the flow repeats exactly from its committed
+files.
 
 Change from run 5
 =================
