@@ -11,7 +11,7 @@ include scripts/checks.mk
 include scripts/views.mk
 
 .DEFAULT_GOAL := all
-.PHONY: ci ci-function ci-flow ci-check ci-exceptions ci-scan ci-xreset ci-equivalence ci-early ci-documents \
+.PHONY: ci ci-function ci-units ci-flow ci-check ci-exceptions ci-scan ci-xreset ci-equivalence ci-early ci-documents \
         all synth floorplan scan_swap global_place scan_stitch place check \
         ci-flow equivalence early test versions clean FORCE
 
@@ -265,6 +265,7 @@ $(BUILD)/scan_stitch/$(DESIGN).def: $(BUILD)/scan_stitch/$(DESIGN).odb
 # -----------------------------------------------------------------------------
 test:
 	bash tests/run_bench.sh $(BUILD)/bench
+	bash tests/run_units.sh $(BUILD)/units
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -273,7 +274,7 @@ test:
 # them. Sign-off's function checks run on the sources alone, the early run
 # on the placed DEF.
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
-CI_STEPS      := function flow check exceptions scan xreset equivalence early documents
+CI_STEPS      := function units flow check exceptions scan xreset equivalence early documents
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -293,6 +294,14 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j 4 --out $(BUILD)/signoff/function
 
 ci-flow: $(BUILD)/place/$(DESIGN).png
+
+# The accuracy sweep must also fail on a damaged dB table.
+ci-units:
+	@mkdir -p $(BUILD)/ci
+	bash tests/run_units.sh $(BUILD)/units
+	@! bash tests/run_units.sh $(BUILD)/units_damaged --damage-db-table > $(BUILD)/ci/units_damaged.log 2>&1 \
+	  || { echo "the sweep passed on a damaged dB table"; exit 1; }
+	@echo "the sweep fails on a damaged dB table, log in $(BUILD)/ci/units_damaged.log"
 
 ci-check:
 	$(MAKE) check CHECK_STAGE=place
