@@ -1,10 +1,12 @@
 # -----------------------------------------------------------------------------
-# timing_model.tcl : Liberty view of the routed block, one corner
+# timing_model.tcl : Liberty view of the block, one mode and corner
 # -----------------------------------------------------------------------------
 source flow/common.tcl
 
-set corner $::env(VIEW_CORNER)
-set views  $build/views
+set mode    $::env(VIEW_MODE)
+set corner  $::env(VIEW_CORNER)
+set views   $::env(VIEWS_DIR)
+set library ${design}_${mode}_$corner
 file mkdir $views
 
 # Only this corner's libraries are read. With all three loaded, the fast
@@ -20,7 +22,6 @@ read_spef $build/final/$design.spef
 
 set ::clock_tree_built     1
 set ::without_driving_cell 1
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(VIEW_SDC)
 
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $views/${design}_$corner.lib
+write_timing_model -library_name $library -cell_name $design $views/$library.lib

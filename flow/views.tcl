@@ -9,7 +9,7 @@ read_spef $build/final/$design.spef
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
-set views $build/views
+set views $::env(VIEWS_DIR)
 file mkdir $views
 
 # -----------------------------------------------------------------------------

@@ -8,14 +8,18 @@
 VIEWS_DIR      = $(BUILD)/views
 VIEW_LOGS      = $(VIEWS_DIR)/logs
 VIEW_FINAL     = $(BUILD)/final/$(DESIGN)
+VIEW_MODES     = func shift
 VIEW_CORNERS   = ss tt ff
 VIEW_SESSION   = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _pins.txt _func.sdc _shift.sdc)
 VIEW_COPIES    = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef) $(VIEWS_DIR)/pin_order.cfg
-VIEW_LIBERTY   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_LIBERTY   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                   $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 
 VIEW_LIBS_ss   = $(LIB_FILES)
 VIEW_LIBS_tt   = $(LIB_FILES_TT)
 VIEW_LIBS_ff   = $(LIB_FILES_FF)
+VIEW_SDC_func  = $(SDC_FILE)
+VIEW_SDC_shift = $(SDC_SHIFT)
 
 views: $(VIEW_COPIES) $(VIEW_SESSION) $(VIEW_LIBERTY)
 	@mkdir -p $(VIEW_LOGS)
@@ -41,17 +45,22 @@ $(VIEW_SESSION) &: $(VIEW_FINAL).odb $(VIEW_FINAL).spef $(wildcard constraints/*
                    flow/common.tcl flow/corners.tcl flow/views.tcl
 	@mkdir -p $(VIEW_LOGS)
 	@echo "views: flow/views.tcl, log in $(VIEW_LOGS)/views.log"
-	@$(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views.log 2>&1 \
+	@VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views.log 2>&1 \
 	  || { rm -f $(VIEW_SESSION); tail -n 40 $(VIEW_LOGS)/views.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Timing models
 # -----------------------------------------------------------------------------
-# One session a corner, with that corner's libraries alone
+# One session a mode and corner, with that corner's libraries alone. The stem
+# is the mode and corner, as in shift_ss.
+view_mode      = $(word 1,$(subst _, ,$*))
+view_corner    = $(word 2,$(subst _, ,$*))
+
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_FINAL).odb $(VIEW_FINAL).spef $(wildcard constraints/*) \
                               flow/common.tcl flow/timing_model.tcl
 	@mkdir -p $(VIEW_LOGS)
-	@echo "views: $* timing model, log in $(VIEW_LOGS)/timing_model_$*.log"
-	@VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" \
+	@echo "views: $(view_mode) $(view_corner) timing model, log in $(VIEW_LOGS)/timing_model_$*.log"
+	@VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) \
+	  VIEW_SDC=$(VIEW_SDC_$(view_mode)) VIEW_LIB_FILES="$(VIEW_LIBS_$(view_corner))" \
 	  $(PNR_RUN) flow/timing_model.tcl > $(VIEW_LOGS)/timing_model_$*.log 2>&1 \
 	  || { rm -f $@; tail -n 40 $(VIEW_LOGS)/timing_model_$*.log; exit 1; }
