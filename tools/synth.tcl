@@ -33,6 +33,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The pilot buffer keeps its ports, so that its bank rotation stays behind
+# the read registers and is not merged with the estimator's group select.
+# Only the rotated read data then leaves each macro block.
+set_keep_hierarchy -in_place rlm_pilot_buffer
+
 read_rtl -top $design {*}$::env(RTL_FILES)
 link_design $design
 
@@ -43,7 +48,7 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 # -----------------------------------------------------------------------------
 synthesize -stages $synth_dir/stages
 
-write_netlist $synth_dir/$design.v
+write_netlist -flat $synth_dir/$design.v
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -54,9 +59,14 @@ report_cell_usage > $synth_dir/cells.rpt
 set cells   0
 set buffers 0
 set flops   0
+# Only the totals of the design hierarchy count, not the kept module's own.
 set usage [open $synth_dir/cells.rpt]
+set totals 0
 while {[gets $usage line] >= 0} {
-  if {![regexp {^\s*(\d+)\s+[\d.]+\s+(\S+_ASAP7_75t_\S+)$} $line -> count cell]} {
+  if {[string match "=== design hierarchy ===*" $line]} {
+    set totals 1
+  }
+  if {!$totals || ![regexp {^\s*(\d+)\s+[\d.]+\s+(\S+_ASAP7_75t_\S+)$} $line -> count cell]} {
     continue
   }
   incr cells $count
@@ -68,6 +78,9 @@ while {[gets $usage line] >= 0} {
   }
 }
 close $usage
+if {!$totals} {
+  error "cells.rpt has no totals of the design hierarchy"
+}
 set summary [open $synth_dir/cell_summary.rpt w]
 puts $summary [format "%-28s %8d" "Standard cells" $cells]
 puts $summary [format "%-28s %8d" "Buffers" $buffers]
