@@ -70,7 +70,7 @@ define pnr_stage
 	  || { tail -n 40 $(BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
-FLOW_COMMON   := flow/common.tcl flow/clock_domains.tcl
+FLOW_COMMON   := flow/common.tcl flow/clock_domains.tcl flow/bounds.tcl
 PNR_SETTINGS   = $(PLATFORM_DIR) $(LIB_FILES) $(CELL_LEFS)
 
 # -----------------------------------------------------------------------------
@@ -394,6 +394,7 @@ versions:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/global_place \
 	       $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/check $(BUILD)/equivalence \
-	       $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views
+	       $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views $(BUILD)/hold_risks \
+	       $(BUILD)/data_flow
 
 FORCE:

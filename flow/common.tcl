@@ -32,3 +32,5 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+source flow/bounds.tcl

@@ -20,6 +20,7 @@ file mkdir $reports
 # Every port that switches gets a buffer of its own. Clock ports and ports
 # held by case analysis are left out.
 buffer_ports
+join_bounds
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -92,6 +93,7 @@ set scan_trunk [insert_buffer -net $scan_clock_port -buffer_cell BUFx12_ASAP7_75
 set trunk_net [get_nets -of_objects [get_pins [get_full_name $scan_trunk]/Y]]
 set_dont_touch $scan_trunk
 set_dont_touch [list [get_nets $scan_clock_port] $trunk_net]
+join_bounds
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -263,6 +265,7 @@ foreach {domain mux} $scan_muxes {
   puts $pad_report [format "%-9s %9.1f %5d %9.1f" $domain $before [llength $pads] $latency($domain)]
 }
 close $pad_report
+join_bounds
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -273,6 +276,7 @@ estimate_parasitics -placement
 report_scenes $reports/slack_tree.rpt
 
 repair_timing -setup
+join_bounds
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -289,6 +293,7 @@ repair_timing -hold -hold_margin 10
 # Hold cells dropped between far pins can break the slew limit.
 estimate_parasitics -placement
 repair_design
+join_bounds
 detailed_placement
 check_placement
 

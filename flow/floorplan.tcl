@@ -17,39 +17,24 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-set macro_master fakeregfile_128x64
-set cell_area    0.0
-set macro_area   0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master getName] eq $macro_master} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-
-# The core holds the synthesized cells and the macros at the starting
-# utilization. The die is a 1.6:1 rectangle around it with a fixed margin,
-# so (1.6 h - 2 m)(h - 2 m) = core area is solved for the die height h.
-set utilization 0.52
-set aspect      1.6
+# The outline was frozen with the RTL: a 1.6:1 die at 52% starting
+# utilization of that netlist, with a margin of eight rows. It stays fixed
+# whatever netlist is read, so that a later change cannot move the die.
 set margin      2.16
+set core_width  172.422
+set core_height 106.11
 set site_width  0.054
 set row_height  0.27
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set linear   [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set constant [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
-set core_width  [expr {$site_width * round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
-set core_height [expr {$row_height * round(($die_height - 2.0 * $margin) / $row_height)}]
 set die_width   [expr {$core_width + 2.0 * $margin}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
 
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-        $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "Floorplan: core %.3f x %.2f um, die %.3f x %.2f um, starting utilization %.1f %%" \
+        $core_width $core_height $die_width $die_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -73,6 +58,7 @@ set core_ury [microns [$core yMax]]
 # with the band's inner edge.
 # A y on the 2.16 um grid puts the macro pins on M4 tracks and the macro on
 # a row boundary.
+set macro_master fakeregfile_128x64
 set macro        [[ord::get_db] findMaster $macro_master]
 set macro_width  [microns [$macro getWidth]]
 set macro_height [microns [$macro getHeight]]

@@ -5,6 +5,8 @@ source flow/common.tcl
 
 load_stage scan_swap 0
 
+create_bounds
+
 # Only the flops' places matter here, so no timing is read. The chains are
 # stitched by these places and placement is redone with them.
 global_placement -density 0.65

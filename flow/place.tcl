@@ -14,9 +14,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The lockup latches enter unplaced, so placement goes on from the first one.
 global_placement -timing_driven -incremental -density 0.65
 
+# scan_en is held by case analysis in both modes, so repair would see no
+# slew on its tree, which reaches every scan flop and clock gate. It is
+# freed for this repair and held again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
+join_bounds
 detailed_placement
 check_placement
 
@@ -25,6 +31,7 @@ check_placement
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing -setup
+join_bounds
 detailed_placement
 check_placement
 

@@ -57,12 +57,17 @@ report_scenes $reports/slack_global.rpt
 # -----------------------------------------------------------------------------
 # Hold is repaired again with the same 10 ps margin and the delay cells freed
 # for it alone, now that the wires have their routed lengths.
+# scan_en is freed for the repair of slew, as at placement, and the
+# constraints of both modes are read again after it.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+reread_constraints
 repair_timing -setup
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+join_bounds
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -160,6 +160,12 @@ set aspect [expr {$die_width / $die_height}]
 verdict aspect_ratio [expr {abs($aspect - 1.6) <= 0.016}] \
   [format "%.3f (%.2f x %.2f um), target 1.6 wider than tall" $aspect $die_width $die_height]
 
+# The outline was frozen with the RTL and holds for every later netlist.
+set frozen_die {176.742 110.43}
+verdict outline [expr {abs($die_width - [lindex $frozen_die 0]) < 0.001 && abs($die_height - [lindex $frozen_die 1]) < 0.001}] \
+  [format "die %.3f x %.3f um (%.1f um2), frozen at %.3f x %.3f um" $die_width $die_height \
+     [expr {$die_width * $die_height}] {*}$frozen_die]
+
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
@@ -267,6 +273,86 @@ foreach first $macros {
   }
 }
 verdict macros $macro_ok [expr {$macro_ok ? "8 macros, two blocks of 2 x 2 at the west and east edges" : [join $notes "; "]}]
+
+# -----------------------------------------------------------------------------
+# Group bounds
+# -----------------------------------------------------------------------------
+# Each group's ingest and pilot buffer registers stand at its own macro
+# block: between the core edge and the block's inner edge, and at most
+# 4.86 um (18 rows) above or below the block. The run descriptors are read
+# by the estimator and are placed freely.
+set bound_reach 4.86
+set bound_ok 1
+set bound_notes {}
+foreach group {u_buffer1 u_buffer2} ingest {u_ingest1 u_ingest2} {
+  set members {}
+  foreach inst $macros {
+    if {[string match "$group.*" [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    set bound_ok 0
+    lappend bound_notes "$group has no macros"
+    continue
+  }
+  set llx [$core xMax]
+  set urx [$core xMin]
+  set lly [$core yMax]
+  set ury [$core yMin]
+  foreach inst $members {
+    set box [$inst getBBox]
+    set llx [expr {min($llx, [$box xMin])}]
+    set urx [expr {max($urx, [$box xMax])}]
+    set lly [expr {min($lly, [$box yMin])}]
+    set ury [expr {max($ury, [$box yMax])}]
+  }
+  if {$group eq "u_buffer1"} {
+    set llx [$core xMin]
+  } else {
+    set urx [$core xMax]
+  }
+  set reach [expr {round($bound_reach * $units)}]
+  set lly [expr {$lly - $reach}]
+  set ury [expr {$ury + $reach}]
+
+  set count 0
+  set outside 0
+  set worst 0.0
+  set example ""
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {!([string match "$group.*" $name] || [string match "$ingest.*" $name]) || [[$inst getMaster] isBlock]
+        || [string match "$ingest.g_descriptor*" $name]} {
+      continue
+    }
+    if {![regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr count
+    set box [$inst getBBox]
+    set dx [expr {max($llx - [$box xMin], [$box xMax] - $urx, 0)}]
+    set dy [expr {max($lly - [$box yMin], [$box yMax] - $ury, 0)}]
+    if {$dx > 0 || $dy > 0} {
+      incr outside
+      if {[microns [expr {$dx + $dy}]] > $worst} {
+        set worst [microns [expr {$dx + $dy}]]
+        set example $name
+      }
+    }
+  }
+  if {$count == 0} {
+    set bound_ok 0
+    lappend bound_notes "$group and $ingest have no registers"
+  } elseif {$outside > 0} {
+    set bound_ok 0
+    lappend bound_notes [format "%d of %d registers of %s and %s outside, up to %.1f um (%s)" \
+                           $outside $count $group $ingest $worst $example]
+  } else {
+    lappend bound_notes [format "%d registers of %s and %s inside" $count $group $ingest]
+  }
+}
+verdict group_bounds $bound_ok [join $bound_notes "; "]
 
 # -----------------------------------------------------------------------------
 # Keep-outs
@@ -480,8 +566,9 @@ verdict supplies [expr {[llength $unconnected] == 0}] \
 # -----------------------------------------------------------------------------
 # Each chain is traced from scan_in through the SI pins, across repair
 # buffers and lockup latches, to scan_out.
+# Repair also uses the clock inverters as data buffers.
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc next_elements {net} {

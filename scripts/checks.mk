@@ -87,3 +87,20 @@ check-cells: $(CLOCK_DB)
 	  [ -f $(CELLS_WORK)/cells.rpt ] && cat $(CELLS_WORK)/cells.rpt && echo; \
 	  grep -E '^(PASS|FAIL|Error)' $(CELLS_WORK)/cells.log; \
 	  exit $$status
+
+# -----------------------------------------------------------------------------
+# Data flow at the macro blocks
+# -----------------------------------------------------------------------------
+# Distances from each macro's pins to the registers on its paths, and the
+# nets that leave each block, on a placed or routed stage. A report only.
+FLOW_STAGE         ?= final
+FLOW_WORK           = $(BUILD)/data_flow
+
+.PHONY: report-data-flow
+report-data-flow: $(BUILD)/$(FLOW_STAGE)/$(DESIGN).odb
+	@mkdir -p $(FLOW_WORK)
+	@FLOW_DEF=$(BUILD)/$(FLOW_STAGE)/$(DESIGN).def FLOW_REPORT=$(FLOW_WORK)/$(FLOW_STAGE).rpt \
+	  FLOW_CONGESTION="$(BUILD)/route/congestion.rpt $(BUILD)/route/congestion_repaired.rpt" \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/report_data_flow.tcl \
+	  > $(FLOW_WORK)/$(FLOW_STAGE).log 2>&1 || { tail -n 20 $(FLOW_WORK)/$(FLOW_STAGE).log; exit 1; }
+	@cat $(FLOW_WORK)/$(FLOW_STAGE).rpt
