@@ -9,6 +9,8 @@ SHELL         := /bin/bash
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/handoff.mk
+include scripts/hold_risks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: ci ci-function ci-units ci-flow ci-check ci-exceptions ci-scan ci-xreset ci-equivalence ci-early ci-documents \

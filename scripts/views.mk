@@ -21,7 +21,9 @@ VIEW_LIBS_ff   = $(LIB_FILES_FF)
 VIEW_SDC_func  = $(SDC_FILE)
 VIEW_SDC_shift = $(SDC_SHIFT)
 
-views: $(VIEW_COPIES) $(VIEW_SESSION) $(VIEW_LIBERTY)
+# The scan_en report and the capture masks go with the netlist
+# (scripts/handoff.mk).
+views: $(VIEW_COPIES) $(VIEW_SESSION) $(VIEW_LIBERTY) scan-enable-report capture-masks
 	@mkdir -p $(VIEW_LOGS)
 	@tclsh scripts/check_views.tcl $(VIEWS_DIR) $(DESIGN) > $(VIEW_LOGS)/check.log 2>&1; \
 	  status=$$?; cat $(VIEW_LOGS)/check.log; exit $$status
