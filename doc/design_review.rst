@@ -12,10 +12,11 @@ RLM block design review
 The architecture was reviewed against the requirements before any design
 work, by working concrete cases through it for three kinds of failure:
 ordinary operation (O), limits, errors and mode changes (L), and the budgets
-(B). A second review of the architecture then added five cases (R). Each finding below gives
-the failing case, its severity, the fix now in the RLM block specification
-and the bench run (``+test=NAME``) or flow check that covers it. No finding
-eased a requirement.
+(B). A second review of the architecture then added five cases (R). Each
+finding below gives the failing case, its severity, the fix now in the RLM
+block specification and the bench run (``+test=NAME``) or flow check that
+covers it. The figures of the failing cases are hand estimates made before any
+run. No finding eased a requirement.
 
 2. Findings
 ===========
@@ -123,8 +124,8 @@ The findings are listed below.
      - high
      - No offset. Macro clock pins count in the window and share a leaf
        buffer with the registers that drive them.
-     - sign-off timing check at FF and the skew and hold buffer scripts,
-       none run yet (the clock trees are not built)
+     - sign-off timing check at FF (hold +9.1 ps) and the clock and cell
+       checks (``check-clocks``, ``check-cells``), all passed in run 6
    * - B3
      - M7 bands written as full routing blockages covered every macro pin
        and the channel logic.
@@ -140,8 +141,9 @@ The findings are listed below.
      - Shift-mode exceptions remove hold on the listed crossing registers
        only, because scan_en at 1 captures no functional D input. Lockup
        latches stay on the chains.
-     - shift exception proof (``scripts/check_shift_exceptions.tcl``, in CI);
-       shift-mode hold at FF and the hold buffer script not run yet
+     - shift exception proof (``scripts/check_shift_exceptions.tcl``, in CI),
+       shift-mode hold at FF (+9.3 ps) and ``check-cells`` (hold cells 2.69%
+       of cell area), both passed in run 6
    * - R1
      - On a dead link the noise correlation of a 48-pilot CSI-RS resource
        still sums to about 0.13 N per pair, so noise read as 0.87 N and

@@ -298,7 +298,8 @@ ready. A pulse becomes a frame strobe in the core about five core cycles after
 the front-end edge that sampled it. Strobes are not counted while the core is
 in reset or the group's front-end reset is seen in the core, nor for 6 core
 cycles after either ends, so a pulse within about 10 ns of the end of a
-front-end reset may be missed.
+front-end reset may be missed. The 10 ns is an estimate (RLM block
+specification, section 7.1).
 
 4. Indication streams
 =====================
@@ -605,9 +606,9 @@ after the bank performs it, and so does a CLEAR.
 A zero period, N310 or N311 is taken as 1. A T310 of 0 or 1 expires at the
 next frame strobe. The filter setting k decides whether a dead link is
 reliably declared out of sync. A noise-only resource of 48 pilots gives in
-sync in about 16% of single decisions at k = 0, so out of sync on a
-noise-only link needs k >= 2 or N310 above 1 (RLM block specification,
-section 5.4).
+sync in about 16% of single decisions at k = 0, an estimate from a unit
+testbench that was not kept. Out of sync on a noise-only link therefore needs
+k >= 2 or N310 above 1 (RLM block specification, section 5.4).
 
 6.2 Resource settings
 ---------------------
@@ -814,8 +815,8 @@ must accept both.
        read
      - A pending occasion is acknowledged without a grant. A grid being read
        completes and is reported.
-   * - A ``feN_frame_start`` within about 10 ns of the end of that group's
-       front-end reset
+   * - A ``feN_frame_start`` within about 10 ns (an estimate, section 3.5)
+       of the end of that group's front-end reset
      - Order free. The strobe may be counted or missed.
    * - A reset of one domain during a pilot beat, a buffer handover in any
        phase, a frame strobe, an indication word or a ring access in any

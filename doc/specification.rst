@@ -41,8 +41,9 @@ two pilots and an odd lane count would need a realignment buffer.
 ========
 
 The units below are one module each. The instance names are the ones that the
-constraints and the floorplan scripts query. Cell counts are first estimates
-before scan, clock tree and repair cells, which add about a third.
+constraints and the floorplan scripts query. The cell counts are first
+estimates, made before synthesis and without scan, clock tree and repair
+cells, which were expected to add about a third.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +108,10 @@ before scan, clock tree and repair cells, which add about a third.
        clock gates
      - 600
 
-The sum is about 39,500 cells. Scan replacement, clock trees, timing repair
-and hold buffers bring it to the 50,000 placed instances of the requirements.
+The sum is about 39,500 cells. The plan counted on scan replacement, clock
+trees, timing repair and hold buffers to bring it to the 50,000 placed
+instances of the requirements. In run 6 the block synthesized to 50,269 cells,
+and the layout added 14% to 57,463 placed cells.
 
 The handshakes have fixed instance names in ``rlm_top``. ``u_hand1`` and
 ``u_hand2`` carry the buffer handovers from each front-end domain to the core
@@ -206,8 +209,11 @@ the handshake would cancel it in any case.
 The sustained port rate is set by the ingest units. A group cannot fill its
 buffer while the core holds it. One occasion of 1,024 pilots takes 1.04 us to
 fill on FR1 and 0.69 us on FR2, and the handover, arbitration and 256-cycle
-read add about 0.27 us. Both groups together then deliver about 1.8 pilots
-per core cycle, well below the four that the estimator takes.
+read add about 0.27 us. That figure is an estimate, because the handshake
+takes a varying number of cycles of two asynchronous clocks. Each group then
+delivers 1,024 pilots every 1.31 us on FR1 or every 0.96 us on FR2, together
+about 1.85 pilots per core cycle, well below the four that the estimator
+takes.
 
 4. Estimator
 ============
@@ -255,17 +261,25 @@ fetched and no grant is arriving. The next grid can therefore be granted while
 that last run is still read, and its first run is fetched and its Gold state
 prepared behind it, so consecutive grids follow each other without a gap when
 the last run is long enough. The grid times below were measured on the
-estimator's unit testbench with back-to-back grids of 1,024 pilots in 16 runs
-of 32 beats.
+estimator's unit testbench (``tb/unit/rlm_estimator_grid_tb.sv``, run by
+``tests/run_units.sh``) with back-to-back grids of 1,024 pilots in 16 runs of
+32 beats. The testbench grants one cycle after ``est_idle``, as the arbiter
+does, alternates the two groups and returns the read data two cycles after
+``rd_en``. Lane counts other than four are built from a copy of the package.
+The figure is the mean of the nine intervals between the ``est_done`` pulses
+of the last ten of twelve grids, and the testbench fails when it exceeds the
+value in the table.
 
-=====  =====================  =====================
-Lanes  Cycles per grid        Pilots per cycle
-=====  =====================  =====================
-2      512                    2.00
-4      256                    4.00
-6      176                    5.82
-=====  =====================  =====================
+=====  ==============  =====================  =====================
+Lanes  Reads per run   Cycles per grid        Pilots per cycle
+=====  ==============  =====================  =====================
+2      32              512                    2.00
+4      16              256                    4.00
+6      11              176                    5.82
+=====  ==============  =====================  =====================
 
+Every grid interval equalled the mean, so the reads follow each other without
+a gap, and the first read followed the grant by 9 cycles at each lane count.
 At six lanes a run of 32 beats takes 11 reads, the last of them partial.
 Shorter runs can add stalls (section 4.3). The testbench's sustained workload
 measures the same figure at the ports (``FIGURE grid_cycles``, 256 at four
@@ -389,9 +403,10 @@ SINR                                         10 log10(S / N) dB
 
 Noise alone gives S^2 = 0 on average, and a clean signal gives S^2 = T^2. A
 noise-only resource therefore falls to the floor instead of reading about
--9 dB (48 pilots), which would lie above Qout. A clean resource reaches the
-ceiling instead of being held near an SINR of 2m, which is where the simpler
-correction Q - T^2/m caps it.
+-9 dB (48 pilots), which would lie above Qout. The -9 dB is a hand estimate
+for the replaced formula (RLM block design review, finding R1). A clean
+resource reaches the ceiling instead of being held near an SINR of 2m, which
+is where the simpler correction Q - T^2/m caps it.
 
 5.2 Floor and ceiling
 ---------------------
@@ -436,8 +451,9 @@ floor and D <= 0 the ceiling. The steps are:
 #. X^2 and 4 Y P are exact products of the windows, because near the floor
    (m = 2) the two terms of E agree in up to 20 leading bits. 4 Y^2 takes the
    upper 18 bits of the Y window, because near the ceiling the terms of D
-   agree in about 9 bits. Windows narrower than 26 bits miss 0.5 dB at
-   -30 dB with m = 2.
+   agree in about 9 bits. Windows narrower than 26 bits are estimated to
+   miss 0.5 dB at -30 dB with m = 2, a figure from the design exploration
+   that no testbench in the repository repeats.
 #. E, F and D are formed in 64 bits. Their leading ones give the octaves, and
    the seven bits below each leading one index a 128-entry table of the
    mantissa in dB (Q.10).
@@ -447,12 +463,26 @@ floor and D <= 0 the ceiling. The steps are:
 #. The sum is rounded to nearest in signed Q8.8 and clamped.
 
 The SINR must lie within 0.1 dB of the exact definition inside [-20, +11] dB,
-the span of the BLER table, and within 0.5 dB elsewhere in [-30, +30] dB. On
-the mapping unit's own testbench, against the exact definition over 2.35
-million results, the worst errors were 0.044 dB inside [-20, +11] dB and
-0.197 dB outside it (m = 2 near -30 dB). The results covered noise only,
-signals with a timing offset, m <= 8 near the floor and the ceiling, and n
-and m chosen independently. The tables are generated by
+the span of the BLER table, and within 0.5 dB elsewhere in [-30, +30] dB. The
+mapping unit's testbench (``tb/unit/rlm_mapper_sweep_tb.sv``, run by
+``tests/run_units.sh``) compares 2,350,000 results with the exact definition
+of sections 5.1 and 5.2, computed in real arithmetic. The results cover noise
+only, signals with a timing offset, m <= 8 near the floor and the ceiling, n
+and m chosen independently, and random sums and counts. The worst errors are
+listed below.
+
+=======================  ==========  ===========  ======
+Range                    Results     Worst error  Limit
+=======================  ==========  ===========  ======
+[-20, +11] dB            691,258     0.040 dB     0.1 dB
+Rest of [-30, +30] dB    1,658,742   0.182 dB     0.5 dB
+=======================  ==========  ===========  ======
+
+The worst error outside the span occurs at m = 2 near -30 dB (n = 4, exact
+-29.585 dB, mapped -29.402 dB). The testbench fails when either limit is
+exceeded. With four entries of the mantissa table raised by 0.25 dB
+(``tests/run_units.sh --damage-db-table``, which CI also runs) it fails with
+0.281 dB inside the span. The tables are generated by
 ``scripts/gen_mapper_tables.tcl``.
 
 5.4 Layer-1 filter
@@ -467,10 +497,12 @@ a clock gate.
 
 The filter setting decides whether a dead link is reliably declared out of
 sync. On a noise-only resource of 48 pilots, the estimate itself scatters.
-With k = 2, 99.7% of the group decisions were out of sync and none were in
-sync on the mapping unit's testbench. With k = 0, about 16% of single
-decisions were in sync. Out of sync on a noise-only link therefore needs
-k >= 2 or an N310 setting above 1.
+With k = 2, about 99.7% of the group decisions were out of sync and none were
+in sync. With k = 0, about 16% of single decisions were in sync. Both rates
+are estimates from an earlier unit testbench of the mapping unit that was not
+kept, and the mapping unit's testbench of section 5.3 does not measure them.
+Out of sync on a noise-only link therefore needs k >= 2 or an N310 setting
+above 1.
 
 5.5 BLER and the quality levels
 -------------------------------
@@ -483,8 +515,11 @@ BLER of a filtered value F is found as follows:
   BLER = T[idx] + (((T[idx+1] - T[idx]) * frac) >>> 4), in signed arithmetic.
 
 A resource is below Qout when its BLER is greater than Qout, and above Qin when
-its BLER is less than Qin. With the reset table and levels (BLER 10% and 2%),
-these points lie at about -9.7 dB and -8.1 dB. The reset table is a logistic
+its BLER is less than Qin. With the reset table and levels (BLER 10% and 2%,
+6554 and 1311 in Q0.16), these points lie at about -9.7 dB and -8.1 dB.
+Interpolated between the points of the reset table (RLM block interface,
+section 6.3), they are -10 + (7812 - 6554) / (7812 - 3108) = -9.73 dB and
+-9 + (3108 - 1311) / (3108 - 1179) = -8.07 dB. The reset table is a logistic
 curve with 50% at -12 dB that software replaces with the hypothetical PDCCH
 curve of the device.
 
@@ -638,8 +673,11 @@ and the next edge. L is ``LANES``.
 The estimator's share ends with ``res_valid`` in cycle 6, one cycle inside its
 limit of cycle 7, and the mapper takes 11 stages of its 12. The decision is
 registered in cycle 17, which leaves two cycles of margin. Each stage closes
-at 1 ns at the slow corner with margin. That allows about 25 gate levels, and
-no 48-bit carry chain follows another wide operation in the same stage.
+at 1 ns at the slow corner, and the worst setup slack at SS in run 6 was
++23.8 ps. A stage allows about 25 gate levels, an estimate that takes about
+35 ps per gate at SS and about 0.13 ns for the register's clock-to-output and
+setup times and the 30 ps clock uncertainty. No 48-bit carry chain follows
+another wide operation in the same stage.
 
 The estimator outputs ``last_read`` with ``last_read_group`` in cycle 0 of each
 grid's last read. An assertion in ``rlm_top`` checks in every simulation that
@@ -662,6 +700,12 @@ During that time the reference follows the toggle, so a reset never creates a
 false frame boundary, and a ``feN_frame_start`` within about 10 ns of the end
 of a front-end reset may be missed. A 16-bit frame counter counts the strobes
 and wraps.
+
+The 10 ns is an estimate for fe1_clk. The front-end reset's own two
+synchronizer stages take 4.1 ns, during which no pulse is sampled. The core
+then sees the reset end through three stages and stays quiet for 6 cycles,
+which outlasts the five-cycle strobe path by four core cycles, and either
+synchronizer can add a cycle.
 
 The indication period P is a per-group setting in frames (0 is taken as 1).
 It is the larger of the shortest RLM-RS period and 10 ms, or the DRX-based
@@ -927,7 +971,9 @@ reset begins. A request that the node raises in that time must reach the bank
 while the bank is still in reset. A bank that has already left reset takes it
 as a new access and can complete a write that the node then answers with
 ERROR. That needs a bank reset of about 33 ns, and the minimum is set at five
-ring_clk periods.
+ring_clk periods. The 33 ns is an estimate, because the launch register and
+the crossing of the request into the bank add a few cycles of the bank's own
+clock, whose number depends on the phases of the asynchronous clocks.
 
 A ring reset of one ring_clk cycle clears the node and the source side of the
 mailboxes, and every bank, at a period of 2.04 ns or less, sees the mailbox

@@ -17,9 +17,10 @@ met the 1 ns clock with 7 ps to spare.
    Flip-flops                       8421
    52057 cells, 8421 of them registers, area 9679.9
 
-SLVT cells were 7,920 (15.2%). The registers were spread as follows: estimator
-2,121, mapping unit 1,525, core bank 1,124, each ingest unit 734, each
-indication unit 632, each buffer 264, ring node 167.
+The standard-cell count leaves out the eight macros, which the total of 52,057
+cells and the area include. SLVT cells were 7,920 (15.2%). The registers were
+spread as follows: estimator 2,121, mapping unit 1,525, core bank 1,124, each
+ingest unit 734, each indication unit 632, each buffer 264, ring node 167.
 
 Cause
 =====
@@ -27,7 +28,9 @@ Cause
 The plan estimated 39,500 cells. The estimator came close to its estimate
 (22,576 cells alone, against 21,000), but the mapping unit took 17,455 cells
 against 5,000. Its cost came from holding 0.1 dB of error down to -30 dB with
-only two pairs, which needs exact products about 28 bits wide.
+only two pairs, which needs exact products about 28 bits wide. No make target
+synthesizes a unit alone, so neither unit count can be repeated from the
+repository, and both are estimates.
 
 Fix
 ===
@@ -48,5 +51,9 @@ Worst error, elsewhere        0.029 dB  0.197 dB
 Block cells (run 2)           52,049    50,355
 ============================  ========  ========
 
-The errors are from the mapping unit's own testbench (2.35 million results),
-which is kept outside the repository. The lane count is decided in run 2.
+No run in the repository reports the mapping unit's own cells and registers,
+so its counts in the table are estimates. The errors came from a unit
+testbench of the mapping unit (2.35 million results) that was not kept. They
+are superseded by the mapping unit's testbench in the repository, run by
+``tests/run_units.sh``, whose worst errors are 0.040 dB inside [-20, +11] dB
+and 0.182 dB elsewhere. The lane count is decided in run 2.

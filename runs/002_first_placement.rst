@@ -27,6 +27,7 @@ Scan chains                            8 of 1,048 flops, 3 lockup latches
 Placed standard cells (no taps)        52,857
 Tap cells                              2,774
 Utilization after placement            56.9%
+Cell area                              not recorded
 SLVT share                             6.8%
 =====================================  =================================
 
@@ -48,12 +49,21 @@ Lane count
 ==========
 
 Placement added 2,502 cells to the synthesized 50,355 (5.0%), most of them
-buffers behind tie cells and repair buffers. The estimator's own synthesis
-gave 22,576 cells at four lanes, 14,563 at two and 30,385 at six, so two lanes
-would have placed about (50,355 - 8,013) x 1.05 = 44,400 cells and six about
-61,300. Four lanes, at 52,857, lie nearest 50,000, and ``LANES`` stays at 4.
-The estimator then meets the throughput goal (265 cycles per grid in its own
-testbench, against at most 272).
+buffers behind tie cells and repair buffers. A synthesis of the estimator
+alone gave 22,576 cells at four lanes, 14,563 at two and 30,385 at six. No
+make target synthesizes the estimator alone, so these three counts cannot be
+repeated from the repository and are estimates. Two lanes would have placed
+about (50,355 - 8,013) x 1.05 = 44,459 cells and six lanes about
+(50,355 + 7,809) x 1.05 = 61,072. Four lanes, at 52,857, lie nearest 50,000,
+and ``LANES`` stays at 4.
+
+The estimator then met the throughput goal with 265 cycles per grid, against
+at most 272. That figure came from a unit testbench of the estimator that was
+not kept. It was measured before the next grid could be granted while the
+last run of a grid was read (RLM block specification, section 4.2), a change
+that saves 9 cycles per grid. It is superseded by the estimator's testbench
+in the repository, run by ``tests/run_units.sh``, which gives 256 cycles per
+grid at four lanes, as does the sustained workload of run 6.
 
 Not checked
 ===========

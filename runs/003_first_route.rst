@@ -59,13 +59,17 @@ Figure                              Value
 Standard cells (no taps, fill)      57,751 (8,502 um2)
 Hold cells                          4,012 (248 um2, 2.9%)
 Clock buffers                       573
-SLVT cells                          4,439 (5.1%)
+SLVT cells                          4,439 (7.7% of cells)
 Port buffers                        263
 Mean clock latency at SS            core 252, fe1 253, fe2 209,
                                     ring 167, scan 290 ps
 Global route overflow               0
 Router violations                   0
 ==================================  ==========================
+
+The clock figures (latency, skew, port skew and mean latencies) include the
+macros' clock pins, whose only timing view is typical and serves every corner,
+so they are estimates.
 
 The layout is shown in ``doc/images/rlm_top_routed.png``, drawn by
 ``flow/image.tcl`` from the final DEF.

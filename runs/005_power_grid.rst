@@ -9,8 +9,12 @@ Run 5: power grid over the M7 bands
 Run 4 failed only the static IR drop, with 11.0% at group 1's west macros.
 The macros lie under the M7 bands, where no via stack may stand, and were
 fed sideways on M6 from the first M7 strap east of each band, about 25 um
-away and from one side only. Each macro draws 6.6 mW on the workload, the
-stated 2.5 mW and 4.1 mW of clock-pin power from its Liberty view.
+away and from one side only. Each macro of group 1 draws about 6.6 mW on the
+workload, the stated 2.5 mW and 4.1 mW of clock-pin power from its Liberty
+view. Each macro of group 2, whose write port runs on the faster fe2_clk,
+draws about 7.3 mW, which brings the eight to the 55.8 mW of run 4. Run 4 did
+not record the power per macro, and the split is taken from the power report
+of run 6. These figures rest on the stated power and are estimates.
 
 Fix
 ===
@@ -71,5 +75,7 @@ The worst setup path at SS runs inside lane 1 of the estimator
 (``pilot[26]`` to ``re_high[23]``, +24.7 ps). The worst hold path is the
 input ``fe1_pilot_data[57]`` into ``u_ingest1.beat_data[57]`` at FF
 (+7.5 ps), and in shift mode ``u_mapper.re_low_square[23]`` to
-``u_mapper.re_cross[12]`` at FF (+8.7 ps). The drop figures rest on the
-macros' Liberty power and the stated 2.5 mW, and are estimates.
+``u_mapper.re_cross[12]`` at FF (+8.7 ps). The drop and power figures rest on
+the macros' Liberty power and the stated 2.5 mW, and are estimates. The clock
+figures include the macros' clock pins, whose only timing view is typical and
+serves every corner, and are estimates too.
