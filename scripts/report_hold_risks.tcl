@@ -182,8 +182,9 @@ proc check_annotation {} {
     if {[regexp {^Found \d+ } $line]} {
       incr counted
     } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+      # An output left open has no net and no wire.
       set net [get_nets -quiet -of_objects [get_pins $name]]
-      if {[llength $net] && [[sta::sta_to_db_net $net] getWire] ne "NULL"} {
+      if {[llength $net] && $net ne "NULL" && [[sta::sta_to_db_net $net] getWire] ne "NULL"} {
         lappend missing $name
       }
     }
@@ -367,7 +368,7 @@ proc output_nets {cells} {
   foreach cell $cells {
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
       set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net]} {
+      if {[llength $net] && $net ne "NULL"} {
         set db_net [sta::sta_to_db_net $net]
         dict set nets [$db_net getName] $db_net
       }
@@ -553,7 +554,7 @@ proc pilot_buses {} {
     set nets [output_nets $path_cells]
     foreach port $ports {
       set net [get_nets -quiet -of_objects $port]
-      if {[llength $net]} {
+      if {[llength $net] && $net ne "NULL"} {
         set db_net [sta::sta_to_db_net $net]
         dict set nets [$db_net getName] $db_net
       }
