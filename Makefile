@@ -220,7 +220,9 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/klayou
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/gds.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(BUILD)/final/gds.log; exit 1; }
 
-$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/image.tcl
+# The DEF is written with the database and has no recipe of its own, so
+# the picture is made from the database's date.
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
 	@IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads 4 -no_init -no_splash -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/image.log; exit 1; }
