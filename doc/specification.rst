@@ -110,8 +110,8 @@ cells, which were expected to add about a third.
 
 The sum is about 39,500 cells. The plan counted on scan replacement, clock
 trees, timing repair and hold buffers to bring it to the 50,000 placed
-instances of the requirements. In run 6 the block synthesized to 50,269 cells,
-and the layout added 14% to 57,463 placed cells.
+instances of the requirements. In run 7 the block synthesized to 50,540 cells,
+and the layout added 15% to 57,976 placed cells.
 
 The handshakes have fixed instance names in ``rlm_top``. ``u_hand1`` and
 ``u_hand2`` carry the buffer handovers from each front-end domain to the core
@@ -673,8 +673,8 @@ and the next edge. L is ``LANES``.
 The estimator's share ends with ``res_valid`` in cycle 6, one cycle inside its
 limit of cycle 7, and the mapper takes 11 stages of its 12. The decision is
 registered in cycle 17, which leaves two cycles of margin. Each stage closes
-at 1 ns at the slow corner, and the worst setup slack at SS in run 6 was
-+23.8 ps. A stage allows about 25 gate levels, an estimate that takes about
+at 1 ns at the slow corner, and the worst setup slack at SS in run 7 was
++25.2 ps. A stage allows about 25 gate levels, an estimate that takes about
 35 ps per gate at SS and about 0.13 ns for the register's clock-to-output and
 setup times and the 30 ps clock uncertainty. No 48-bit carry chain follows
 another wide operation in the same stage.
@@ -1016,9 +1016,23 @@ die                                    143.7 x 89.8 um
 core                                   139.4 x 85.5 um
 =====================================  ==========================
 
-These are estimates until the first netlist sets the cell area. Scan flops,
-clock trees and repair add about a third of the cell area after the outline
-is fixed, which takes the final utilization to about 60 to 65%.
+These were estimates until the first netlist set the cell area. At RTL
+freeze the same derivation, applied to the frozen netlist (7,267 um2 of cells
+and 2,247 um2 of macros), gave the outline below, which the floorplan script
+now sets as fixed values. A later netlist therefore cannot move the die, and
+the placement check holds the die to this size.
+
+=====================================  ==========================
+Quantity                               Value
+=====================================  ==========================
+die                                    176.742 x 110.43 um
+die area                               19,517.6 um2
+core                                   172.422 x 106.11 um
+core origin                            (2.16, 2.16) um
+=====================================  ==========================
+
+The netlist of run 7 starts at 52.1% of this core. Scan flops, clock trees
+and repair take the final utilization to about 60% (run 7).
 
 10.2 Macros
 -----------
@@ -1026,21 +1040,67 @@ is fixed, which takes the final utilization to about 60 to 65%.
 Each group's four macros form a block of two columns of two, 67.2 um tall and
 26.7 um wide (two macros of 8.36 um and a shared channel of 10 um). The
 macros' pins all lie on one edge, so the west column of each pair is mirrored
-and both columns face the channel. The channel holds the write-side registers,
-the 256 read registers of the group (about 93 um2 as scan flops) and the hold
-buffers at the macro inputs, well under half of its 672 um2. Each block lies
-inside its M7 band (section 10.4), flush with the band's inner edge, so group
-1's block starts 4.1 um in from the west core edge and group 2's ends 4.1 um
-short of the east core edge. The rows in these two strips beside the outer
-columns are removed, since they are only about 2 um wide, and the macro grid
-reaches over them (section 10.5). Each block is centred vertically with about
-19 um above and below it. The pilot bus crosses the outer column on M5 and M6, above
-the macros' M1 to M4 obstructions, into its group's channel, where the input
-registers and the ingest logic sit. The estimator lanes fill the 86 um between
-the blocks. The mapping unit, arbiter, indication units, ring node and core
-bank sit along the south edge near their pins.
+and both columns face the channel. Each block lies inside its M7 band
+(section 10.5), flush with the band's inner edge, so group 1's block starts
+4.1 um in from the west core edge and group 2's ends 4.1 um short of the east
+core edge. The rows in these two strips beside the outer columns are removed,
+since they are only about 2 um wide, and the macro grid reaches over them
+(section 10.6). Each block is centred vertically with 19.4 um of rows above
+and below it. The pilot bus crosses the outer column on M5 and M6, above the
+macros' M1 to M4 obstructions, into its group's channel. The estimator lanes
+fill the 110.8 um between the blocks. The mapping unit, arbiter, indication
+units, ring node and core bank sit along the south edge near their pins.
 
-10.3 Pins
+10.3 Group bounds
+-----------------
+
+Each group's ingest unit and pilot buffer are placed inside a fence at their
+own macro block. The fence runs from the core edge to the block's inner edge
+and reaches a number of rows above and below the macros. It holds:
+
+* the registers of ``u_ingestN`` and ``u_bufferN``, found by name: the pilot
+  input and beat registers, the counters, the 256 read registers and the bank
+  rotation's select,
+* every logic cell whose registers, macros and ports on the input side all
+  belong to the group, or all on the output side do. This brings in the bank
+  rotation behind the read registers, the write data and address logic and
+  the read address decoding at the macro pins,
+* every cell added later by repair or by the tree builder whose loads all lie
+  in the fence, which keeps the hold buffers at the macro inputs and the leaf
+  buffers of the group's registers in the channel.
+
+The run descriptors (24 runs of 23 bits and their clock gates in
+``u_ingestN.g_descriptor``) are left free. The estimator reads all 552 bits
+through its own run select, while the ingest unit sends them only 23 bits of
+data and 24 clock enables, so they are placed near the estimator.
+
+The fence is sized from the area of its cells at a starting density of 45%,
+as listed below for run 7. The channel holds 397.7 um2 of rows, and each row
+above and below the block adds 30.8 um x 0.27 um.
+
+=====================================  ==========================
+Quantity                               Value (each group)
+=====================================  ==========================
+registers and logic cells at start     451 and about 1,030
+their area                             260 um2
+rows needed at 45%                     577 um2
+rows in the channel                    397.7 um2
+rows added above and below             18 each (4.86 um)
+rows in the fence                      591.6 um2
+=====================================  ==========================
+
+The placement check fails if any register of ``u_ingestN`` or ``u_bufferN``,
+the descriptors aside, lies outside its block's strip or more than 4.86 um
+above or below the macros.
+
+The bank rotation must stay inside the pilot buffer for only the rotated data
+to cross the die. Synthesis would otherwise merge it with the estimator's
+group select, so the pilot buffer keeps its ports while it is optimized and
+the netlist is written flat. In run 7, 146 nets run from each block to the
+estimator's registers: the 128 rotated read bits, the 15 bits of the run and
+beat counts, and 3 read register bits that reach the estimator directly.
+
+10.4 Pins
 ---------
 
 The pins are placed by interface as listed below. The north edge has no pins.
@@ -1057,12 +1117,13 @@ south  M5     109     ``ind1_*``, ``ind2_*`` (68), ``ring_*`` (18), scan
 north         0
 =====  =====  ======  ==========================================================
 
-The west and east edges have about 1,800 M4 tracks at the 0.048 um pitch, so
-84 pins use one track in 21. The south edge has about 2,900 M5 tracks for 109
-pins. Pin density is therefore no constraint, and the pins are spread along
-the middle of each edge in the order of the pin order file.
+The west and east edges of the fixed core have about 2,200 M4 tracks at the
+0.048 um pitch, so 84 pins use one track in 26. The south edge has about
+3,600 M5 tracks for 109 pins. Pin density is therefore no constraint, and the
+pins are spread evenly along each edge's core span in the order of the pin
+order file.
 
-10.4 M7 bands
+10.5 M7 bands
 -------------
 
 The top keeps one third of the M7 tracks for front-end buses that cross the
@@ -1073,11 +1134,12 @@ for the block's signal wires and for its power via stacks alike, and
 together hold about 900 of the 2,690 M7 tracks over the core. M1 to M6 route
 freely inside them, and the block routes M7 outside them. Each band stands
 2.1 um in from its core edge, which leaves room for a pair of M7 power straps
-between the band and the edge. In the final layout the bands lie at 4.3 to
-33.0 um and 143.7 to 172.5 um from the die's west edge. No pin lies under a
+between the band and the edge. The bands therefore lie at 4.3 to 33.0 um and
+143.7 to 172.5 um from the die's west edge, as the placement check reads them
+in run 7. No pin lies under a
 band on the north or south edge.
 
-10.5 Power grid and IR drop
+10.6 Power grid and IR drop
 ---------------------------
 
 The grid has M1 and M2 rails on every row, M5 and M6 straps, M7 straps
@@ -1105,19 +1167,22 @@ measured from the M9 pins with 2.5 mW for each macro. No via stack may stand
 inside a band, so each macro is fed sideways on M6 from the M7 pair beside
 its band. That pair stands 0.3 to 1.6 um from an inner column and about
 3.7 um from an outer column, over the strip whose rows were removed. On the
-workload a macro draws 6.6 mW, the stated 2.5 mW and 4.1 mW of clock-pin power
-from its Liberty view, which is 9.5 mA. About twelve VDD straps of M6 cross
+workload a macro draws 6.6 to 7.3 mW, the stated 2.5 mW and 4.1 to 4.8 mW of
+clock-pin power from its Liberty view (run 6's power report), which is 9.4 to
+10.4 mA. These are estimates, since the macro has no power model of its own. About twelve VDD straps of M6 cross
 each macro, at 1.3 ohm per um (0.38 ohm per square), so the sideways feed of
-4 um costs about (9.5 mA / 12) x 5.3 ohm / 2 = 2 mV, and the macro's own M5
+4 um costs about (10.4 mA / 12) x 5.3 ohm / 2 = 2.3 mV, and the macro's own M5
 straps spread the current over its M4 bars. M8 at a 5.4 um pitch feeds each
 M7 strap at short intervals, which keeps the drop along the strap small.
 
 The first layout fed the macros from the east side of each band only, over
-M6 straps at 5.4 um, and its drop was 11.0%. With the grid above, the whole
-sign-off run (run 5) gives 1.58% on VSS (11.1 mV) and 1.54% on VDD (10.7 mV),
-both worst in group 1's channel, which the grid builder leaves without M6
-straps between the two macro grids. These figures rest on the macros' Liberty power and
-the stated 2.5 mW, and are therefore estimates.
+M6 straps at 5.4 um, and its drop was 11.0% (run 4). With the grid above, the
+whole sign-off run of run 7 gives 1.43% on VSS (10.0 mV, in group 2's
+channel) and 1.29% on VDD (9.1 mV, in group 1's channel). The grid builder
+leaves the channels without M6 straps between the two macro grids, and the
+channels now hold each group's logic (run 5 gave 1.58% on VSS and 1.54% on
+VDD). These figures rest on
+the macros' Liberty power and the stated 2.5 mW, and are therefore estimates.
 
 11. Clock trees and scan
 ========================
@@ -1130,18 +1195,21 @@ The macros' clock pins are taken off the tree builder's macro tree and hung on
 the register tree of their port's domain (``wclk`` on feN_clk, ``rclk`` on
 core_clk), where they count inside the 80 ps window. Each macro shares its
 leaf buffer with the registers that drive its inputs, so fast-corner hold at
-the macro pins rests on one leaf. That needs at most about two hold buffers
-per input, on 576 write inputs (eight macros of 64 data, seven address and
-one enable) and 64 read inputs.
+the macro pins rests on one leaf. That was planned to need about two hold
+buffers per input, on 576 write inputs (eight macros of 64 data, seven
+address and one enable) and 64 read inputs. In run 7 the worst path into a
+write pin passes 1.7 to 2.7 hold cells on average, and the fan-in of all
+macro pins holds 560 hold cells (``make hold-risks``).
 
 In shift mode scan_clk reaches the four clock muxes over a matched
 distribution, and the four trees are balanced to within 80 ps of each other.
 The distribution is one BUFx12, placed midway between the muxes, that drives
 all four mux inputs on one net and is kept from the tree builder. A tree whose
 mean register latency falls short of the longest gets BUFx4 pads at its root,
-one at a time while each brings it closer. In run 6 the four mux inputs lie
-within 0.7 ps of each other at every corner, and the trees' mean latencies
-from the mux within 20 ps at SS.
+one at a time while each brings it closer. In run 7 the four mux inputs lie
+within 4.5 ps of each other at SS, 4.3 ps at TT and 4.1 ps at FF, and the
+trees' mean latencies from the mux within 34.8 ps at SS (``make hold-risks``).
+
 The scan flops are swapped in after the floorplan. Eight chains are stitched by
 location after the first global placement, balanced to one flop and ordered by
 domain, with a lockup latch at each change of domain. No chain ends on the
@@ -1152,6 +1220,11 @@ In shift mode the functional crossings become paths between trees on one
 clock. Their hold checks are removed by exceptions that list the crossing
 registers only, because with ``scan_en`` at 1 no functional D input is
 captured.
+
+``scan_en`` is held by case analysis in both modes, so repair would see no
+slew on its tree. The flow frees it for the repair of slew at placement and
+after global routing. In run 7 its worst slew is 261.2 ps at SS, against the
+library's 320 ps (``make scan-enable-report``).
 
 12. Budgets
 ===========
@@ -1260,43 +1333,71 @@ was run for them.
 The level ``rlm_top`` is signed off by ``signoff/rlm_top.toml``, which includes
 the locked limits in ``signoff/rlm_top.limits.toml``. The project's own
 scripts measure what the sign-off command does not: skew and insertion delay
-per domain, hold buffer area, SLVT share, starting utilization, pin edges, M7
-bands, chain balance, a shift simulation through every chain, and a
+per domain, hold buffer area, SLVT share, starting utilization, the frozen
+outline, the group bounds, pin edges, M7 bands, chain balance, a shift simulation through every chain, and a
 four-state simulation in which no control output is unknown after reset.
 ``make signoff`` runs the command and these checks on the final layout.
 
 Each check was seen to fail once on a damaged copy of its input, as listed
-below. The damaged copies were made in a scratch folder and are not kept.
+below. The damaged copies were made in a scratch folder and are not kept,
+except the dB table damage and the cases of ``make handoff-cases`` and of
+``tests/cases``, which can be run again. The reports (``hold-risks``,
+``report-data-flow``, ``scan-enable-report``) judge no figure. They fail
+only when an input or a queried object is missing.
 
-=====================  ==================================  ==========================================
-Make target            Holds                               Damage seen to fail
-=====================  ==================================  ==========================================
-``check``              utilization, aspect ratio, macros,  cells doubled (104% utilization), a taller
-                       keep-outs, pin edges, M7 bands,     die, a macro turned or moved, a cell beside
-                       supply and signal layers, supply    a macro, a pin on the north edge, a band
-                       connections, chains, legal          narrowed or removed, a supply pin on M8,
-                       placement, names and endpoints of   a signal pin on M8, an M7 wire in a band,
-                       each mode's constraints             an open VDD pin, a flop moved between
-                                                           chains (1,049 flops), overlapping cells,
-                                                           a misspelt port alone or in a list, a
-                                                           missing clock, dropped output delays
-``check-scan``         shift through all eight chains      a flop skipped in chain 2, an inverter
-                       of the chosen stage's netlist       added to chain 3
-``check-xreset``       no control output unknown after     a ring or indication valid register
-                       the resets at their minimum         without its reset
-                       length
-``ci-exceptions``      shift-mode hold exceptions only on  an exception that also names the
-                       pins that scan_en blocks            estimator's SI pins (2,120 pins)
-``check-clocks``       350 ps insertion delay and 80 ps    eight register clock pins moved to the
-                       skew in each functional domain at   clock root (210 ps skew), a leaf wire
-                       SS, TT and FF                       made 40 times longer (1,039 ps), a cut or
-                                                           empty SPEF, a missing Liberty file
-``check-cells``        hold cells under 8% of standard-    6,000 cells renamed as hold cells
-                       cell area, SLVT at most 32% of      (9.4%), 19,000 cells swapped to SLVT
-                       cells                               (40.0%)
-=====================  ==================================  ==========================================
+========================  ==================================  ==========================================
+Make target               Holds                               Damage seen to fail
+========================  ==================================  ==========================================
+``check``                 frozen outline, bounds of each      run 6's layout (612 group registers
+                          group's registers                   outside their blocks)
+``check``                 utilization, aspect ratio, macros,  cells doubled (104% utilization), a taller
+                          keep-outs, pin edges, M7 bands,     die, a macro turned or moved, a cell beside
+                          supply and signal layers, supply    a macro, a pin on the north edge, a band
+                          connections, chains, legal          narrowed or removed, a supply pin on M8,
+                          placement, names and endpoints of   a signal pin on M8, an M7 wire in a band,
+                          each mode's constraints             an open VDD pin, a flop moved between
+                                                              chains (1,049 flops), overlapping cells,
+                                                              a misspelt port alone or in a list, a
+                                                              missing clock, dropped output delays
+``check-scan``            shift through all eight chains      a flop skipped in chain 2, an inverter
+                          of the chosen stage's netlist       added to chain 3
+``check-xreset``          no control output unknown after     a ring or indication valid register
+                          the resets at their minimum         without its reset
+                          length
+``ci-exceptions``         shift-mode hold exceptions only on  an exception that also names the
+                          pins that scan_en blocks            estimator's SI pins (2,120 pins)
+``check-clocks``          350 ps insertion delay and 80 ps    eight register clock pins moved to the
+                          skew in each functional domain at   clock root (210 ps skew), a leaf wire
+                          SS, TT and FF                       made 40 times longer (1,039 ps), a cut or
+                                                              empty SPEF, a missing Liberty file
+``check-cells``           hold cells under 8% of standard-    6,000 cells renamed as hold cells
+                          cell area, SLVT at most 32% of      (9.4%), 19,000 cells swapped to SLVT
+                          cells                               (40.0%)
+``ci-units``              SINR error of the mapping unit,     four dB table entries raised by 0.25 dB
+                          cycles per grid at 2, 4 and 6       (CI runs it each time), a testbench
+                          lanes                               that does not build, a missing figure
+``views``                 names, ports, clock pins, arcs and  eight damaged view copies: a library
+                          corner order of the six Liberty     renamed, a scan_out arc removed, a
+                          views, LEF pins                     truncated file, a bad number, a missing
+                                                              file, SS and FF swapped, a pin list line,
+                                                              a clock flag removed
+``scan-enable-report``    the scan_en tree's loads, arrivals  ``make handoff-cases``: scan_en
+``capture-masks``         and parasitics, the exceptions'     disconnected, a missing or partial SPEF,
+                          patterns and registers              a missing library, a missing port
+                                                              window, a misspelt or retargeted
+                                                              exception, an exception written with
+                                                              -through or by eval, a flop with no clock
+``hold-risks``            inputs, parasitics and the macros   a missing or cut SPEF, one net in a
+                          and paths that it must find         hundred dropped, a wrong macro name,
+                                                              test_mode forced to 1, a congestion line
+                                                              that cannot be read
+``report-data-flow``      inputs and the congestion report    a missing DEF, a congestion box without
+                                                              its direction and count
+========================  ==================================  ==========================================
 
-Two weaknesses were found this way. The utilization item takes the cells of
+Run 7 found a third weakness: the chain walk followed only cells named BUF,
+INV and HB, and stopped at a clock inverter that repair had put on a chain.
+It now follows the clock inverters too. Two weaknesses were found earlier. The utilization item takes the cells of
 the floorplan DEF and the core of the checked layout, so a floorplan DEF
 whose die alone was enlarged passes, and the check holds the outline only
 on the checked layout. The reset simulation missed an

@@ -13,19 +13,25 @@ routing and from the sign-off command after it. Hold is the worst hold slack
 over all modes and corners, DRC counts the router's violations, and area is
 the standard-cell and macro area. Overflow counts the tracks still over
 capacity at the end of global routing, which detailed routing then cleared.
-Run 5's overflow was not kept, because run 6 wrote over its route log.
+Run 5's overflow was not kept, because run 6 wrote over its route log, and
+run 4's overflow and run 2's area were not recorded.
+Run 7's area is 8,528 um2 of cells and 2,247 um2 of macros.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
                                                         flow
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 1     synthesis            +7 (est.)  0         n/a     n/a     n/a         52049  9680        `001_first_synthesis.rst`_
-2     detailed placement   +31.4      0         n/a     n/a     n/a         52857  10411       `002_first_placement.rst`_
+2     detailed placement   +31.4      0         n/a     n/a     n/a         52857  --          `002_first_placement.rst`_
 3     GDS, timing checks   +27.6      0         +8.0    0       0           57751  10749       `003_first_route.rst`_
-4     whole sign-off       +20.2      0         +8.3    0       0           57583  10720       `004_first_signoff.rst`_
+4     whole sign-off       +20.2      0         +8.3    --      0           57583  10720       `004_first_signoff.rst`_
 5     whole sign-off       +24.7      0         +7.5    --      0           57589  10712       `005_power_grid.rst`_
 6     make signoff, PASS   +23.8      0         +9.1    29      0           57463  10729       `006_first_full_pass.rst`_
+7     make signoff, PASS   +25.2      0         +7.7    172     0           57976  10775       `007_group_bounds.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
+
+Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
+on run 7's layout. It is a set of reports and built no layout.
 
 .. _001_first_synthesis.rst: 001_first_synthesis.rst
 .. _002_first_placement.rst: 002_first_placement.rst
@@ -33,3 +39,5 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 .. _004_first_signoff.rst: 004_first_signoff.rst
 .. _005_power_grid.rst: 005_power_grid.rst
 .. _006_first_full_pass.rst: 006_first_full_pass.rst
+.. _007_group_bounds.rst: 007_group_bounds.rst
+.. _008_hold_closure.rst: 008_hold_closure.rst
