@@ -10,10 +10,9 @@ RLM block integration notes
 =========
 
 The RLM block is delivered as one hard macro, ``rlm_top``, in ASAP7. It holds
-eight ``fakeregfile_128x64`` macros and about 50,000 placed cells, and it runs
-on four functional clocks and one scan clock. The outline is a 1.6:1
-rectangle, wider than tall, whose size is fixed from the synthesized netlist
-(176.7 x 110.4 um in the final layout). Its ports, registers and protocols
+eight ``fakeregfile_128x64`` macros and 57,976 placed cells (run 7), and it
+runs on four functional clocks and one scan clock. The outline is a 1.6:1
+rectangle, wider than tall, fixed at 176.742 x 110.43 um. Its ports, registers and protocols
 are specified in the RLM block interface, and its design in the RLM block
 specification.
 
@@ -84,6 +83,62 @@ change of domain. ASAP7's scan flop has only an inverted output, so data
 inverts at each flop along a chain. The chain list written by the layout flow
 gives the flops of each chain in order and is handed over with the netlist.
 
+4.1 scan_en timing
+------------------
+
+scan_en reaches the SE pin of every scan flop and the test enable of every
+clock gate, 8,534 loads behind a tree of 484 buffers and inverters. Both modes
+hold it by case analysis, so no timing report covers its tree.
+``make scan-enable-report`` times the tree from the port on the final layout
+with the case removed, one corner a session, and writes
+``build/views/rlm_top_scan_enable.rpt``. In run 7 the worst slew of the tree
+is 261.2 ps at SS, within the library's 320 ps. The times below are measured
+from the scan_clk edge at the block's port, with the port's driving cell.
+scan_en must settle the given time before a shift edge (after a rise) or
+before the capture edge (after a fall), and must not change within the given
+hold time after a scan_clk edge.
+
+======  ==================  ==================  ==================
+Corner  Before shift edge   Before capture      Hold after an edge
+                            edge
+======  ==================  ==================  ==================
+SS      974.4 ps            933.9 ps            301.7 ps
+TT      654.5 ps            647.3 ps            215.8 ps
+FF      476.4 ps            483.8 ps            169.7 ps
+======  ==================  ==================  ==================
+
+The latest load at SS is reached 932.4 ps after the port, and the settling
+times include the SE setup of the load but no credit for the clock's
+insertion delay. With a 10 ns scan period, a tester that changes scan_en
+between 0.31 and 9.0 ns after a scan_clk edge meets these times at every
+corner.
+
+4.2 Capture masks
+-----------------
+
+A capture cycle clocks all four trees from scan_clk and is timed in neither
+mode. The shift constraints remove hold between the trees at the first
+synchronizer stages and at the captures of held data, because scan_en blocks
+every D input in shift. The values that these flops capture in a capture
+cycle are therefore unchecked, and ATPG must mask them.
+``make capture-masks`` reads the shift constraints' exceptions on the final
+netlist and writes the flops to ``build/views/rlm_top_capture_masks.txt``,
+which goes with the netlist. In run 7 it lists 1,311 scan flops, as below.
+
+=============  =====  ======================================================
+Category       Flops  Excepted paths
+=============  =====  ======================================================
+first stage    24     into the first stages of the synchronizers of all four
+                      trees
+held data      61     from the buffer handover words into the estimator
+held data      1,193  from the ring mailbox requests into the three register
+                      banks
+held data      33     from the banks' mailbox answers into the ring node
+=============  =====  ======================================================
+
+The mailbox requests also reach the enables of 40 clock gates in the banks.
+The flops behind these gates are already in the list.
+
 5. Register ring
 ================
 
@@ -126,15 +181,16 @@ to the top. Two vertical M7 bands, each one sixth of the core width
 (28.7 um), run the full height of the block over its two macro blocks, near
 the west and east edges. The block has no M7 wire or via inside them, so the
 top can route north-south front-end buses there on M7. Each band stands
-2.1 um in from its core edge. In the final layout the bands lie at 4.3 to
-33.0 um and 143.7 to 172.5 um from the block's west edge, and the LEF view
-leaves them open in its M7 blockage. M8 and M9 carry the block's power only.
+2.1 um in from its core edge. The bands lie at 4.3 to 33.0 um and 143.7 to
+172.5 um from the block's west edge (run 7), and the LEF view leaves them
+open in its M7 blockage. M8 and M9 carry the block's power only.
 
 The block's supply pins VDD and VSS are its M9 straps, 1.6 um wide at a
 10.8 um pitch, 16 for each net. The top's grid must reach them on M9 or
 above. The block keeps its own static IR drop within 3% of the supply,
 measured from those pins at the typical corner with 2.5 mW for each macro
-(1.6% in the current layout). The top's drop to the pins adds to it, so the
+(1.43% in run 7, an estimate, since it rests on the macros' stated power and
+Liberty clock-pin power). The top's drop to the pins adds to it, so the
 top's share must be budgeted separately.
 
 8. Hand-off views
@@ -160,14 +216,21 @@ SPEF          ``rlm_top.spef``             parasitics extracted from the final
                                            database with the kit's rule file,
                                            one file for every corner
 LEF           ``rlm_top.lef``              outline, pins and blockages
-Liberty       ``rlm_top_ss.lib``,          timing model of the routed block in
-              ``rlm_top_tt.lib``,          func mode, one corner a file
-              ``rlm_top_ff.lib``
+Liberty       ``rlm_top_func_ss.lib``,     timing model of the routed block in
+              ``rlm_top_func_tt.lib``,     func mode, one corner a file
+              ``rlm_top_func_ff.lib``
+Liberty       ``rlm_top_shift_ss.lib``,    timing model of the routed block in
+              ``rlm_top_shift_tt.lib``,    shift mode, one corner a file
+              ``rlm_top_shift_ff.lib``
 SDC           ``rlm_top_func.sdc``,        constraints of each mode as the
               ``rlm_top_shift.sdc``        routed block is timed
 pins          ``rlm_top_pins.txt``,        every port with its direction, edge,
               ``pin_order.cfg``            layer and pin centre, and the pin
                                            order file of the layout
+scan_en       ``rlm_top_scan_enable.rpt``  arrival, slew and settling times of
+                                           the scan_en tree (section 4.1)
+masks         ``rlm_top_capture_masks``    flops whose capture ATPG must mask
+              ``.txt``                     (section 4.2)
 ============  ===========================  ===================================
 
 The LEF gives every signal pin on its edge layer (M4 on the west and east
@@ -179,17 +242,42 @@ each pin with the block's own wire on that layer, and OpenROAD's router then
 finds no access to the pin.
 
 Each Liberty view is written in a session that reads only that corner's
-Liberty files, the routed parasitics and the func constraints with the
-propagated clock trees. The driving cell of the input ports is left out, so
-that no arc of the model holds the delay of a cell outside the block. The
+Liberty files, the routed parasitics and one mode's constraints with the
+propagated clock trees. The library and the file carry the mode and corner,
+as in ``rlm_top_shift_ff``. The driving cell of the input ports is left out,
+so that no arc of the model holds the delay of a cell outside the block. The
 model holds the setup and hold checks at the inputs, the clock-to-output
 arcs, the insertion delay of each clock tree, and the pin loads and limits.
-The four functional clocks are clock pins. Shift mode is not modelled, so
-shift timing across the block's edge must be checked flat with the netlist
-and the SPEF. The model writer leaves out path exceptions with ``-through``
-or ``-to``, so an arc through such an exception is as tight as the
-unexcepted path. Every figure of the models rests on the typical-only view of
-the ``fakeregfile_128x64`` macro and is therefore an estimate.
+
+In the func views the four functional clocks are clock pins. In the shift
+views test_mode and scan_en are 1 and scan_clk is the only clock pin. They
+hold the insertion delay of scan_clk through the four clock muxes, the setup
+and hold checks of every scan_in pin at the first flop of its chain, and an
+early and a late clock-to-output arc from scan_clk at every scan_out pin.
+The functional ports carry only the bounds of shift mode, and test_mode and
+scan_en have no arcs. The top times scan shift with the shift views in place
+of the func views, one corner at a time, with test_mode and scan_en held at 1
+at its own ports. Both sets contain a cell named ``rlm_top``, so each mode
+must read its own set. The figures of run 7's shift views are listed below,
+taken from the view check, which reads each table at its smallest slew and
+load. Setup and hold give the largest requirement of the eight scan_in pins.
+
+======  ==========  ==========  ==================  ==================
+Corner  scan_in     scan_in     scan_out clock-to-  scan_clk insertion
+        setup (ps)  hold (ps)   output (ps)         (ps)
+======  ==========  ==========  ==================  ==================
+SS      -17.5       209.0       355.5 to 576.0      242.2 to 310.8
+TT      -23.9       153.3       257.8 to 401.6      176.5 to 236.7
+FF      -27.9       123.9       201.5 to 302.0      138.0 to 194.2
+======  ==========  ==========  ==================  ==================
+
+The top must balance its scan_clk tree against this insertion delay and meet
+the hold check at scan_in, which is large because scan_clk reaches the first
+flops well after the pin. The model writer leaves out path exceptions with
+``-through`` or ``-to``, so an arc through such an exception is as tight as
+the unexcepted path. None of them names a scan path. Every figure of the
+models rests on the typical-only view of the ``fakeregfile_128x64`` macro and
+is therefore an estimate.
 
 The SDC files are written from a layout session in which both modes are read
 with the trees built and the routed parasitics. They are flat lists of the
@@ -199,10 +287,14 @@ in the block's own sign-off. At the top, the Liberty views stand in for the
 block.
 
 ``make views`` ends with a check of the views. It fails unless every Liberty
-view has all 277 signal ports and exactly the four functional clocks as clock
-pins, the three views differ, the clock-to-output of ``ind1_valid`` falls from
-SS through TT to FF, and the LEF has every port of the pin list on its layer
-with VDD and VSS on M9.
+view is named for its mode and corner and can be read line by line, has all
+277 signal ports, and has exactly the four functional clocks (func) or
+scan_clk (shift) as clock pins, the three views of a mode differ, the
+clock-to-output of ``ind1_valid`` and of the latest scan_out fall from SS
+through TT to FF, every scan_in pin has setup and hold against scan_clk and
+every scan_out pin an early and a late arc from it, and the LEF has every
+port of the pin list on its layer with VDD and VSS on M9. In run 7 it passed
+45 items.
 
 9. What the top provides
 ========================
@@ -213,7 +305,7 @@ The top must provide the following:
   and every clock running during its reset
 * the four reset ports, each held low for at least its minimum length
 * ``test_mode`` held static, and ``scan_en`` and the chain ports driven from
-  the tester
+  the tester, scan_en within the times of section 4.1
 * front ends that hold a beat while ready is low and pulse
   ``feN_frame_start`` for one cycle at each frame boundary
 * indication stream users that take words on valid and ready, and may hold
