@@ -1349,7 +1349,8 @@ only when an input or a queried object is missing.
 Make target               Holds                               Damage seen to fail
 ========================  ==================================  ==========================================
 ``check``                 frozen outline, bounds of each      run 6's layout (612 group registers
-                          group's registers                   outside their blocks)
+                          group's registers                   outside their blocks), a die 0.108 um
+                                                              wider (176.85 um)
 ``check``                 utilization, aspect ratio, macros,  cells doubled (104% utilization), a taller
                           keep-outs, pin edges, M7 bands,     die, a macro turned or moved, a cell beside
                           supply and signal layers, supply    a macro, a pin on the north edge, a band

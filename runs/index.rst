@@ -28,6 +28,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 5     whole sign-off       +24.7      0         +7.5    --      0           57589  10712       `005_power_grid.rst`_
 6     make signoff, PASS   +23.8      0         +9.1    29      0           57463  10729       `006_first_full_pass.rst`_
 7     make signoff, PASS   +25.2      0         +7.7    172     0           57976  10775       `007_group_bounds.rst`_
+9     clean release, PASS  +25.2      0         +7.7    172     0           57976  10775       `009_release_1_0.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -41,3 +42,4 @@ on run 7's layout. It is a set of reports and built no layout.
 .. _006_first_full_pass.rst: 006_first_full_pass.rst
 .. _007_group_bounds.rst: 007_group_bounds.rst
 .. _008_hold_closure.rst: 008_hold_closure.rst
+.. _009_release_1_0.rst: 009_release_1_0.rst
