@@ -79,7 +79,7 @@ load_ff = 5.0
 figure = "bench_grid_cycles"
 max = 272
 
-# Outline at RTL freeze: 1.6:1 at 52% starting utilization, 176.85 x 110.43 um
+# Outline at RTL freeze: 1.6:1 at 52% starting utilization, 176.742 x 110.43 um
 [[goal]]
 figure = "die_area_um2"
 max = 19520
