@@ -12,7 +12,9 @@ RLM block design review
 The architecture was reviewed against the requirements before any design
 work, by working concrete cases through it for three kinds of failure:
 ordinary operation (O), limits, errors and mode changes (L), and the budgets
-(B). A second review of the architecture then added five cases (R). Each
+(B). A second review of the architecture then added five cases (R). The T312
+change of release 1.1 was reviewed the same way, before its RTL, against the
+change's requirements and the plan, and gave the cases T. Each
 finding below gives the failing case, its severity, the fix now in the RLM
 block specification and the bench run (``+test=NAME``) or flow check that
 covers it. The figures of the failing cases are hand estimates made before any
@@ -191,3 +193,70 @@ The findings are listed below.
        decision is registered in cycle 17, two cycles inside the bound.
      - pipeline table (RLM block specification, section 6), decision-bound
        assertion in every run, setup slack at placement (run 2)
+   * - T1
+     - T312 stepped like T310 expires at the S-th strobe after its start. A
+       request lands between strobes, so a setting of 5 requested 1 us
+       before a strobe expired after 40 ms, and an N311-th in-sync
+       indication at 45 ms came too late to stop it.
+     - high
+     - T312 loads S and expires at the (S + 1)-th counted strobe after the
+       request, so more than S and at most S + 1 frames after it. A strobe
+       in the request's cycle does not step the new timer.
+     - noise (settings 0, 1 and 5, each requested one cycle before and one
+       cycle after a strobe)
+   * - T2
+     - An ECO removes the cells of the replaced cones and adds flops to the
+       clock trees, which the frozen check counts as removed start cells
+       and as tree changes. A new register for the T312 settings would also
+       bring a new clock gate into the frozen tree.
+     - high
+     - The T312 settings use the free bits of ``Gn_T310`` behind its
+       existing gate, so no gate is added. The removed cells and the new
+       flops are listed by name under the frozen check's exceptions, each
+       with its reason.
+     - ECO sign-off, frozen check (run 10)
+   * - T3
+     - The identifier is read in two places, the core bank's ``ID`` and the
+       ring node's register 0, which answers while the core is in reset. A
+       new value in one of them alone shows software two revisions of one
+       netlist.
+     - medium
+     - Both read one constant, now 0x524C4D02. The node's reply register
+       is among the ECO's changed registers.
+     - ring (both reads, the node's during a core reset)
+   * - T4
+     - The event queue's depth argument counted five events per frame. A
+       hold of the stream across two strobes meets nine (T310 1, T312 0 and
+       N310 1 give four at each strobe and a T312 start between them), and
+       with a report in the stream register the ninth is dropped.
+     - high
+     - The argument is redone for the new worst case and the promise
+       narrowed: a ready stream never drops, and a hold across one strobe
+       loses nothing. The queue is not deepened in the ECO. A longer hold
+       sets the overflow flag, which software must read.
+     - noise (four events in one cycle). The nine-event hold and the drop
+       of T312 words from a nearly full queue are not run.
+   * - T5
+     - Two rules were given for a request in a strobe's cycle. With T310
+       expiring and restarting on that strobe (N310 = 1) one accepted the
+       request and issued five events in one cycle, the other ignored it.
+     - medium
+     - One rule: T310 running and T312 not running at the start of the
+       cycle, and no T310 stop or expiry in it. At most four events a
+       cycle.
+     - noise (request in a strobe's cycle)
+   * - T6
+     - The frame field of a T312 start word was unclear when a strobe falls
+       in the request's cycle or the next.
+     - medium
+     - The field includes any strobe of the request's cycle.
+     - noise
+   * - T7
+     - TS 38.331 also stops T312 at a handover and at re-establishment. The
+       block has no software stop, so a T312 running across a handover
+       would later declare a radio link failure.
+     - medium
+     - None. T310 has had the same rule since release 1.0, and the change
+       asks only for the stops by T310. Software must not request T312
+       across a handover, or must reset the core.
+     - none

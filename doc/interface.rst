@@ -325,10 +325,13 @@ Type  Name                 Issued
 3     ``IND_T310_START``   T310 started
 4     ``IND_T310_STOP``    T310 stopped by N311 IS indications
 5     ``IND_T310_EXPIRY``  T310 expired
+6     ``IND_T312_START``   T312 started by a start request
+7     ``IND_T312_EXPIRY``  T312 expired
 8     ``IND_REPORT``       measurement report of one resource
 ====  ===================  ===================================
 
-The fields of an event word (types 1 to 5) are listed below.
+Types 6 and 7 are issued from release 1.1 on. The fields of an event word
+(types 1 to 7) are listed below.
 
 =======  ===========================================================
 Bits     Content
@@ -337,8 +340,10 @@ Bits     Content
 27:24    0
 23:16    for OOS the N310 count and for IS the N311 count, after this
          indication's increment and before a T310 start or stop clears
-         it (N310 = 3: the third OOS word shows 3), 0 for T310 words
-15:0     frame counter, including the strobe that caused the event
+         it (N310 = 3: the third OOS word shows 3), 0 for timer words
+15:0     frame counter, including the strobe that caused the event, or
+         for a T312 start, including any strobe of the cycle in which the
+         request arrived
 =======  ===========================================================
 
 The fields of a report word (type 8) are listed below.
@@ -367,11 +372,12 @@ occasion, in resource order.
 
 Each stream has an event queue and a report queue, each holding 8 words
 behind the word shown on the stream. Events are sent ahead of reports, and
-each queue keeps its own order. A strobe can issue up to three events, which
-enter the event queue one cycle after the strobe in the order T310 expiry, IS
-or OOS, then T310 start or stop. The space in a queue is taken at the start of
-a cycle, so a queue that is full then drops an arriving word even if a word
-leaves in the same cycle.
+each queue keeps its own order. A cycle can issue up to four events, which
+enter the event queue one cycle later in the order T310 expiry, T312 expiry,
+IS or OOS, T310 start or stop, then T312 start (RLM block specification,
+section 7.3). The space in a queue is taken at the start of a cycle, so a
+queue that is full then drops an arriving word even if a word leaves in the
+same cycle.
 
 An event that finds the event queue full is dropped, and the group's sticky
 event overflow flag is set (``Gn_STATUS[1]``). When several events of one
@@ -460,7 +466,8 @@ is answered as listed below, in order of precedence.
      - The held result, ACK (with the read data for a read) or ERROR. The
        mailbox becomes idle.
    * - space 3, mailbox idle or holding another result
-     - Answered at once: ACK with 0x524C4D01 for a read of register 0, ERROR
+     - Answered at once: ACK with the block identifier (section 6.1) for a
+       read of register 0, ERROR
        for any other register or a write. A held result is dropped.
    * - space 0 to 2, target domain seen in reset
      - ERROR at once, and no access starts. A held result is dropped.
@@ -532,8 +539,8 @@ after the bank performs it, and so does a CLEAR.
    * - 0x04
      - G1_T310
      - RW
-     - [15:0] T310 in frames
-     - 100
+     - [15:0] T310 in frames, [23:16] T312 in frames, [24] T312 enable
+     - T310 100, T312 0, disabled
    * - 0x05
      - G2_IND
      - RW
@@ -543,7 +550,7 @@ after the bank performs it, and so does a CLEAR.
      - G2_T310
      - RW
      - as G1_T310
-     - 100
+     - as G1_T310
    * - 0x07
      - QLEVEL
      - RW
@@ -568,8 +575,8 @@ after the bank performs it, and so does a CLEAR.
    * - 0x28
      - G1_STATUS
      - RO
-     - [0] T310 running, [1] event overflow (sticky), [15:8] N310
-       count, [23:16] N311 count
+     - [0] T310 running, [1] event overflow (sticky), [2] T312 running,
+       [15:8] N310 count, [23:16] N311 count
      - 0
    * - 0x29
      - G1_DROPS
@@ -600,11 +607,22 @@ after the bank performs it, and so does a CLEAR.
    * - 0x2E
      - ID
      - RO
-     - block identifier
-     - 0x524C4D01
+     - block identifier, 0x524C4D02 (0x524C4D01 in release 1.0)
+     - 0x524C4D02
+   * - 0x2F
+     - T312_START
+     - WO
+     - writing 1 to [0] requests a T312 start for group 1, [1] for group
+       2; reads 0
+     - 0
 
 A zero period, N310 or N311 is taken as 1. A T310 of 0 or 1 expires at the
-next frame strobe. The filter setting k decides whether a dead link is
+next frame strobe. A T312 start request is ignored unless T312 is enabled,
+T310 runs and neither stops nor expires in that cycle, and T312 does not run.
+A T312 of S frames expires at the (S + 1)-th strobe after the request, so a
+setting of 0 expires at the next strobe (RLM block specification, section
+7.3). ``T312_START`` and the new fields of ``Gn_T310`` and ``Gn_STATUS`` exist
+from release 1.1 on. The filter setting k decides whether a dead link is
 reliably declared out of sync. A noise-only resource of 48 pilots gives in
 sync in about 16% of single decisions at k = 0, an estimate from a unit
 testbench that was not kept. Out of sync on a noise-only link therefore needs
@@ -671,8 +689,10 @@ Addr  Name    Access  Fields                                                    
 6.5 Node register
 -----------------
 
-Space 3 holds one register. Register 0 is ID, read-only, and reads
-0x524C4D01. Every other register of space 3 is unmapped.
+Space 3 holds one register. Register 0 is ID, read-only, and reads the block
+identifier of the core bank's ``ID`` register (0x524C4D02, and 0x524C4D01 in
+release 1.0), also while the core is in reset. Every other register of space
+3 is unmapped.
 
 7. Resets
 =========
@@ -693,7 +713,7 @@ core_rst_n
    pilot ports keep the ready rules of section 3.4, and an occasion that
    completes while the core is seen in reset is dropped. Frame strobes are
    not counted during the reset and for 6 core cycles after it. Frame
-   counters, period phases, N310, N311 and T310 restart from zero, and
+   counters, period phases, N310, N311, T310 and T312 restart from zero, and
    occasion numbers from 0. Ring requests to space 0 end with ERROR. After
    the reset no indication is issued until the group has made a new
    decision.
@@ -708,8 +728,8 @@ fe1_rst_n, fe2_rst_n
    While the reset is seen in the core, frame strobes are not counted, the
    held decision is discarded and new decisions are ignored, so no indication
    is issued until the group has made a new decision. The N310 and N311
-   counts, T310, the frame counter, the period phase and the occasion number
-   carry on, and T310 does not advance while no strobes arrive. Ring requests
+   counts, T310, T312, the frame counter, the period phase and the occasion
+   number carry on, and neither timer advances while no strobes arrive. Ring requests
    to that space end with ERROR. The other group is not affected.
 
 ring_rst_n
@@ -785,6 +805,23 @@ must accept both.
        again. The words are queued as expiry, indication, start.
    * - The strobe that starts T310
      - It does not decrement the timer.
+   * - A T312 start request in the same cycle as a strobe
+     - The strobe is processed first. The request starts T312 only if T310
+       was running and T312 was not at the start of the cycle, and no T310
+       stop or expiry and no T312 expiry happens in the cycle. The strobe
+       does not step the new timer, the T312 start word goes behind the
+       strobe's events, and its frame field includes the strobe.
+   * - T310 and T312 expire on the same strobe
+     - Both expiry events are issued, T310's first. Both timers stop and
+       both counts are cleared once.
+   * - T310 stops after N311 IS indications, or expires, while T312 runs
+     - T312 stops with no event of its own.
+   * - A T312 start request while T312 runs, T310 does not run, or T312 is
+       disabled
+     - The request is ignored and issues no event.
+   * - A T312 start request while the group's front-end reset is seen
+     - The request follows the same rule. A started T312 does not advance
+       until strobes arrive again.
    * - Events or a report while the stream is not ready
      - They are queued (section 4.3). A full queue drops the new word, sets
        the overflow flag for events and counts the drop for reports.
@@ -801,7 +838,8 @@ must accept both.
    * - A ring write to CTRL, a budget, IND, T310 or QLEVEL while the core
        uses it
      - The new value takes effect from the next cycle. A budget applies to
-       the next deadline, a T310 setting to the next start, and a lower
+       the next deadline, a T310 setting and the T312 setting and enable to
+       the next start, so a running T312 is left as it is, and a lower
        N310, N311 or period to the next indication or strobe.
    * - A ring write to a resource register or the BLER table while its
        group's occasion is measured

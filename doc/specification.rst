@@ -16,7 +16,9 @@ cell group on FR2 at 120 kHz. For every reference-signal occasion the block
 estimates the SINR of each reference resource, maps it to the BLER of a
 hypothetical PDCCH and compares that with Qout and Qin (TS 38.133, section
 8.1). Per group it issues frame-aligned in-sync and out-of-sync indications and
-runs N310, N311 and T310 (TS 38.331, section 5.3.10).
+runs N310, N311 and T310 (TS 38.331, section 5.3.10). From release 1.1 each
+group also runs T312, which software starts when it triggers a measurement
+report while T310 runs (TS 38.331, section 5.5.4.1).
 
 Each group has its own front-end clock, ingest unit and pilot buffer. One SINR
 estimator on the core clock is shared by both groups and granted by deadline.
@@ -757,35 +759,105 @@ One strobe is processed in the order below:
    expiry
 #. T310 starts or stops
 
-A strobe can therefore issue up to three events, which are queued in the order
-T310 expiry, IS or OOS, T310 start or stop, one cycle after the strobe. The
-count field of an IS or OOS word holds the counter after this indication's
-increment and before a T310 start or stop clears it, so with N310 = 3 the
-third OOS word shows 3. An OOS while T310 runs and an IS while it does not
-leave their counter as it is, and the word shows that value. The frame field
-holds the frame counter including the strobe that caused the event.
+The count field of an IS or OOS word holds the counter after this
+indication's increment and before a T310 start or stop clears it, so with
+N310 = 3 the third OOS word shows 3. An OOS while T310 runs and an IS while it
+does not leave their counter as it is, and the word shows that value. The
+frame field holds the frame counter including the strobe that caused the
+event. Section 7.3 adds T312 to this order.
 
-7.3 Queues
+7.3 T312
+--------
+
+T312 follows TS 38.331, sections 5.3.10.1 and 5.5.4.1. Each group has its own
+T312 with its own enable and setting in frames (``Gn_T310``), so a group for
+which the network configures no T312 leaves it disabled. Software writes a
+start request for the group to ``T312_START`` when it triggers a measurement
+report for which T312 is configured. The request reaches the indication unit
+in the cycle after the bank performs the write.
+
+A start request starts T312 only if, in the cycle in which it arrives, T312 is
+enabled, T310 was running and T312 was not running at the start of the
+cycle, and T310 neither stops nor expires in that cycle. Every other request
+is ignored and leaves no trace. A T310 that starts in the request's cycle
+therefore does not count as running. The enable and the setting are read at the start, so clearing
+the enable or changing the setting leaves a running T312 as it is.
+
+A start loads the timer with the setting S and issues a T312 start event. A
+strobe in the start's own cycle does not step the new timer. Every later
+strobe while T312 runs finds the timer either at 0, which is an expiry, or
+above it, and then decrements it. T312 with setting S therefore expires at the
+(S + 1)-th counted strobe after the request, which is more than S frames and
+at most S + 1 frames after it while a strobe arrives every frame. A setting
+of 0 expires at the next strobe. Strobes that are not counted, during and
+just after a front-end reset (section 7.1), delay the expiry as they delay
+T310's. The
+timer is not stepped the T310 way, because a request lands between strobes
+and the T310 rule would expire up to one frame before S frames had passed.
+
+A T312 expiry is a radio link failure, like a T310 expiry. It issues a T312
+expiry event, stops T310 and T312 and clears the N310 and N311 counters.
+T312 stops without an event when T310 stops after N311 IS indications or
+expires. A front-end reset leaves T312 as it leaves T310, and a core reset
+clears it. ``Gn_STATUS[2]`` shows T312 running.
+
+With T312, one strobe is processed in the order below:
+
+#. a decision in the same cycle is taken into the held slot
+#. the T310 and T312 timers step, on the state from before the strobe, and
+   either or both may expire
+#. the period boundary's indication is evaluated, on the counters after any
+   expiry
+#. T310 starts or stops, and a stop also stops T312
+#. a start request in the same cycle is evaluated by the rule above
+
+The events of one cycle are queued one cycle later in the order T310 expiry,
+T312 expiry, IS or OOS, T310 start or stop, T312 start. When both timers
+expire on one strobe, both expiry events are issued. A cycle issues at most
+four events (both expiries, an OOS and a new T310 start, with N310 = 1). A
+T312 start comes with at most an indication of the same strobe, because the
+rule above excludes every expiry and every T310 start or stop in its cycle. A
+request in a cycle without a strobe issues its T312 start event alone, one
+cycle after the request. The frame field of a T312 start word is the frame
+counter including any strobe of the cycle in which the request arrived.
+
+7.4 Queues
 ----------
 
 Mapping never stalls, so the indication unit never back-pressures it. Each
 unit has two queues in front of its output stream register, and each holds 8
-words behind the word shown on the stream. The event queue holds IS, OOS and
-the three T310 events, and the report queue holds measurement reports. Events
-are sent ahead of reports, and each queue keeps its own order.
+words behind the word shown on the stream. The event queue holds IS, OOS, the
+three T310 events and the two T312 events, and the report queue holds
+measurement reports. Events are sent ahead of reports, and each queue keeps
+its own order.
 
 The space in a queue is taken at the start of a cycle, so a queue that is full
 then drops an arriving word even if a word leaves in the same cycle. When the
 events of one strobe meet a nearly full event queue, the earliest in the order
-of section 7.2 are kept. A dropped event sets the group's sticky overflow
+of section 7.3 are kept. A dropped event sets the group's sticky overflow
 flag, and a dropped report increments its saturating 16-bit drop counter. A
 CLEAR in the same cycle as a drop loses to it, leaving the flag set or the
 count at 1.
 
+The event queue's depth follows from the events between two strobes. A
+strobe issues at most four events (section 7.3). Between two strobes at most
+one T312 start is added, because a running T312 ignores further requests and
+stops only at a strobe. The strobes are 10 ms apart, so a stream that is
+ready drains these five events long before the next strobe, and the queue
+never drops. A stream held not ready over one strobe and the T312 start after
+it also loses nothing, since five events fit in the 8 words. A hold that
+spans two strobes can meet nine events (T310 1, T312 0 and N310 1 give four
+at each strobe and a start between them). With the stream register holding
+a report, the ninth, the second strobe's T310 start, is then dropped and the
+overflow flag is set. Before T312 the same window held at most six events.
+The queue was not made deeper, because the change is made in the routed
+layout, and software that holds its stream across a frame must read the
+flag.
+
 With eight resources a group produces at most eight reports per occasion, so
 the report queue drops only while the stream is held not ready. Indications
-and T310 events are kept apart from the reports, so that a stalled stream
-cannot lose a T310 expiry behind measurement reports.
+and timer events are kept apart from the reports, so that a stalled stream
+cannot lose a T310 or T312 expiry behind measurement reports.
 
 8. Register ring
 ================
