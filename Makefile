@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/handoff.mk
 include scripts/hold_risks.mk
+include scripts/eco.mk
 
 .DEFAULT_GOAL := all
 .PHONY: ci ci-function ci-units ci-flow ci-check ci-exceptions ci-scan ci-xreset ci-equivalence ci-early ci-documents \
@@ -238,7 +239,7 @@ check: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 	@mkdir -p $(BUILD)/check
 	@status=0; \
 	for sdc in $(SDC_FILE) $(SDC_SHIFT); do \
-	  log=$(BUILD)/check/$(CHECK_STAGE)_$$(basename $$sdc .sdc).log; \
+	  log=$(BUILD)/check/$(subst /,_,$(CHECK_STAGE))_$$(basename $$sdc .sdc).log; \
 	  CHECK_DEF=$(CHECK_DEF) FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def CHECK_SDC=$$sdc \
 	    CHECK_LAYOUT=$$([ $$sdc = $(SDC_FILE) ] && echo 1 || echo 0) \
 	    CHECK_LEGAL=$(if $(filter place,$(CHECK_STAGE)),1,0) \
@@ -278,7 +279,7 @@ test:
 # them. Sign-off's function checks run on the sources alone, the early run
 # on the placed DEF.
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
-CI_STEPS      := function units flow check exceptions scan xreset equivalence early documents
+CI_STEPS      := function units flow check exceptions scan xreset equivalence early eco documents
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -328,6 +329,10 @@ ci-exceptions: $(BUILD)/place/$(DESIGN).odb
 ci-early: $(EARLY_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) -j 4 --out $(BUILD)/signoff/early
 
+# The ECO's function checks run on the patched copy of the sources.
+ci-eco: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco_function
+
 ci-documents:
 	@for file in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
 	  python3 -m docutils --halt=warning $$file /dev/null || { echo "$$file does not parse"; exit 1; }; \
@@ -337,15 +342,20 @@ ci-documents:
 # Sign-off
 # -----------------------------------------------------------------------------
 # The level is built through the final stage, then judged by the sign-off
-# command and the project's own checks on the final layout. Each step runs
-# even when an earlier one fails, and the last line counts them. The run
-# passes only with the verdict SIGNOFF PASS, since the command also exits 0
-# when every miss is pending.
+# command and the project's own checks on the final layout. The ECO is then
+# made on that layout and judged the same way under its own configuration.
+# Each step runs even when an earlier one fails, and the last line counts
+# them. A run passes only with the verdict SIGNOFF PASS, since the command
+# also exits 0 when every miss is pending.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
-SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
+SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells \
+                 eco-layout eco-run eco-check eco-scan eco-xreset eco-exceptions eco-clocks eco-cells
 
 .PHONY: signoff signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
-        signoff-exceptions signoff-clocks signoff-cells
+        signoff-exceptions signoff-clocks signoff-cells \
+        signoff-eco-layout signoff-eco-run signoff-eco-check signoff-eco-scan signoff-eco-xreset \
+        signoff-eco-exceptions signoff-eco-clocks signoff-eco-cells
 
 signoff:
 	@mkdir -p $(BUILD)/signoff/steps
@@ -390,6 +400,42 @@ signoff-clocks: check-clocks
 signoff-cells: check-cells
 
 # -----------------------------------------------------------------------------
+# Sign-off of the ECO
+# -----------------------------------------------------------------------------
+ECO_STAGE     := eco/final
+
+signoff-eco-layout: eco
+
+signoff-eco-run: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT)
+	@grep -q '"verdict": "PASS"' $(ECO_SIGNOFF_OUT)/report.json \
+	  || { echo "verdict is not PASS"; exit 1; }
+
+signoff-eco-check:
+	$(MAKE) check CHECK_STAGE=$(ECO_STAGE)
+
+signoff-eco-scan:
+	$(MAKE) check-scan SCAN_STAGE=$(ECO_STAGE) SCAN_CHAINS=$(BUILD)/$(ECO_STAGE)/chains.rpt \
+	  SCAN_WORK=$(BUILD)/check_scan_eco
+
+signoff-eco-xreset: eco-source
+	$(MAKE) check-xreset RTL_FILES="$(ECO_RTL_FILES)" XRESET_WORK=$(BUILD)/check_xreset_eco
+
+signoff-eco-exceptions: $(BUILD)/$(ECO_STAGE)/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check
+	CHECK_DEF=$(BUILD)/$(ECO_STAGE)/$(DESIGN).def CHECK_SDC=$(SDC_SHIFT) \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/check_shift_exceptions.tcl \
+	  > $(BUILD)/check/eco_shift_exceptions.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SHIFT)' $(BUILD)/check/eco_shift_exceptions.log; exit $$status
+
+signoff-eco-clocks:
+	$(MAKE) check-clocks CLOCK_STAGE=$(ECO_STAGE) CLOCK_SPEF=$(BUILD)/$(ECO_STAGE)/$(DESIGN).spef \
+	  CLOCK_WORK=$(BUILD)/check_clocks_eco
+
+signoff-eco-cells:
+	$(MAKE) check-cells CLOCK_STAGE=$(ECO_STAGE) CELLS_WORK=$(BUILD)/check_cells_eco
+
+# -----------------------------------------------------------------------------
 # Housekeeping
 # -----------------------------------------------------------------------------
 versions:
@@ -399,6 +445,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/global_place \
 	       $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/check $(BUILD)/equivalence \
 	       $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views $(BUILD)/hold_risks \
-	       $(BUILD)/data_flow
+	       $(BUILD)/data_flow $(BUILD)/eco $(BUILD)/check_scan_eco $(BUILD)/check_xreset_eco \
+	       $(BUILD)/check_clocks_eco $(BUILD)/check_cells_eco
 
 FORCE:

@@ -234,8 +234,9 @@ The findings are listed below.
        narrowed: a ready stream never drops, and a hold across one strobe
        loses nothing. The queue is not deepened in the ECO. A longer hold
        sets the overflow flag, which software must read.
-     - noise (four events in one cycle). The nine-event hold and the drop
-       of T312 words from a nearly full queue are not run.
+     - noise (four events in one cycle, and the nine-event hold on both
+       groups, with the second strobe's T310 start dropped and the flag
+       set)
    * - T5
      - Two rules were given for a request in a strobe's cycle. With T310
        expiring and restarting on that strobe (N310 = 1) one accepted the

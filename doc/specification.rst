@@ -1477,3 +1477,90 @@ on the checked layout. The reset simulation missed an
 indication valid register without its reset while the streams were held
 ready, because the register reloaded itself at the first clock, so the
 streams are now held not ready there.
+
+15. Release 1.1 ECO
+===================
+
+15.1 Change
+-----------
+
+Release 1.1 adds T312 (section 7.3) to the layout of release 1.0, which the
+top has already placed. The change is made as a functional ECO on release
+1.0's routed database, so release 1.0's RTL, scripts and sign-off
+configuration stay as they are and ``make signoff`` still rebuilds and signs
+off release 1.0 first. The RTL, reference model and testbench changes are the
+patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``, which
+make applies to a copy of the sources in ``build/eco/src``. The copy is
+synthesized with release 1.0's script and settings.
+
+The RTL change adds 42 registers: per group the T312 setting (8 bits) and
+enable behind the existing ``Gn_T310`` clock gate, the T312 timer (8 bits),
+its running flag and two event flags on the ungated core clock, and one start
+request bit per group. No clock gate, port or pin is added, and no register is
+removed or renamed.
+
+15.2 ECO flow
+-------------
+
+The ECO file ``flow/eco.tcl`` reads release 1.0's final database, its
+synthesized netlist and the new one, and edits the database in the steps
+below.
+
+#. Every endpoint (register and clock gate inputs, macro inputs and output
+   ports) is compared between the two netlists, as a cone back to register
+   outputs, ports, macro pins and constants. Synthesis maps the whole flat
+   design in an order that any RTL edit moves, so most cones that differ in
+   structure are the same function. A cone counts as changed when its leaves
+   differ or when random simulation of both netlists, 32 rounds of 1,024
+   patterns, gives other values.
+#. The changed endpoints take copies of their new cones, named ``eco_``. A
+   release net is reused as a leaf only where the database gives it the same
+   values. New registers are made as their scan twins.
+#. Cells that then drive nothing are removed, back through their inputs, and
+   every endpoint of the database is simulated again against the new netlist.
+   A difference stops the ECO.
+#. New cells start at the mean of the pins they connect and are legalized
+   with every release cell locked, so no release cell moves. A new flop hangs
+   on the leaf net of the nearest release flop on its own clock, at most four
+   new flops a leaf, and joins the scan chain in front of a flop on the same
+   leaf. The chains are then balanced again by moving flops across the ends
+   of neighbouring chains, where both ends belong to one domain, so no lockup
+   latch is added.
+#. Repair uses the release's margins with the release cells locked, and
+   mends only hold ends that miss the margin. The nets whose pins changed lose
+   their wires and are routed again incrementally, and the fill is placed
+   again.
+
+The equivalence of the result with the new netlist is proved by the sign-off
+command, since the ECO's own comparison is a simulation.
+
+15.3 Size goals
+---------------
+
+The ECO's sign-off configuration bounds its size. The goals are derived from
+the patch's synthesized size: the new netlist's cones of the changed
+endpoints and the new registers hold 1,418 cells. Repair and hold cells are
+allowed 10% more, the removed cones are taken as no larger than their
+replacements plus 5%, and every copied cell is taken to change about three
+nets, its output and two inputs.
+
+=================  ==================  ======  ================
+Figure             Derivation          Goal    Run 10
+=================  ==================  ======  ================
+``cells_added``    1,418 x 1.1         1,600   1,445
+``cells_removed``  1,418 x 1.05        1,500   937
+``nets_rerouted``  1,418 x 3           4,300   see runs/
+=================  ==================  ======  ================
+
+15.4 Sign-off
+-------------
+
+``signoff/rlm_top_eco.toml`` signs off the ECO layout under the same locked
+limits. Its frozen check starts from release 1.0's final DEF and keeps the
+ports, pins, pin order, outline, placement and clock trees. The 937 removed
+cells of the old cones and the 42 new registers, which are new sinks of
+their trees, are listed by name as exceptions, with the reason.
+``make signoff`` runs this configuration after release 1.0's and then the
+project's checks on the ECO layout: placement, the scan shift through all
+eight chains, the four-state reset simulation of the patched RTL, the shift
+exception proof, the clock check and the cell check.

@@ -66,3 +66,16 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_FINAL).odb $(VIEW_FINAL).spef $(wildcard co
 	  VIEW_SDC=$(VIEW_SDC_$(view_mode)) VIEW_LIB_FILES="$(VIEW_LIBS_$(view_corner))" \
 	  $(PNR_RUN) flow/timing_model.tcl > $(VIEW_LOGS)/timing_model_$*.log 2>&1 \
 	  || { rm -f $@; tail -n 40 $(VIEW_LOGS)/timing_model_$*.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Views of the ECO layout
+# -----------------------------------------------------------------------------
+# The same rules run on the ECO's folder. Its final files are made by the
+# ECO rules, so the inner make takes them as they are and never reaches for
+# the release stages under that folder.
+ECO_VIEW_FILES = $(addprefix $(BUILD)/eco/final/$(DESIGN),.odb .def .v .gds .spef)
+
+.PHONY: views-eco
+views-eco: eco
+	$(MAKE) --no-print-directory views BUILD=$(BUILD)/eco HANDOFF_SIGNOFF=signoff/$(DESIGN)_eco.toml \
+	  $(addprefix -o ,$(ECO_VIEW_FILES))
