@@ -143,7 +143,8 @@ The flops behind these gates are already in the list.
 ================
 
 The block is one node of the 8-bit register ring. Its node number is 1
-(``RING_NODE``), and its ID register (space 3, register 0) reads 0x524C4D01.
+(``RING_NODE``), and its ID register (space 3, register 0) reads 0x524C4D02
+(0x524C4D01 in release 1.0).
 Every byte passes the node with a latency of 7 ring_clk cycles. The ring
 master must send each packet as six contiguous bytes and repeat a request
 until it is answered with ACK or ERROR. The node serves one master at a time.

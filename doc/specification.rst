@@ -1549,7 +1549,7 @@ Figure             Derivation          Goal    Run 10
 =================  ==================  ======  ================
 ``cells_added``    1,418 x 1.1         1,600   1,445
 ``cells_removed``  1,418 x 1.05        1,500   937
-``nets_rerouted``  1,418 x 3           4,300   see runs/
+``nets_rerouted``  1,418 x 3           4,300   3,693
 =================  ==================  ======  ================
 
 15.4 Sign-off
