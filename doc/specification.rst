@@ -1373,31 +1373,74 @@ is checked on arrival has its floor flag compared with a fixed-point model of
 section 5.3, and with filter setting 0 its sample too, bit for bit. The ring
 run clears and reads the group 2 bank while that group discards a beat in
 every cycle, and each access must take effect once, within six fe2_clk periods
-of the node's first reply. The six survivors cannot be observed at any port,
-for the reasons below.
+of the node's first reply. The same six mutants survive on the RTL of
+release 1.1, whose draw holds no mutant in the changed lines.
 
-* The carry into the read row of bank 2, stuck at 0, changes the row only for
-  a read that starts at a beat of bank 3, and that read does not enable
-  bank 2.
-* The grant parity compare in the estimator's address stage, stuck at 1,
-  matters only for an older grid of the aborted group. That grid has left the
-  pipeline long before the group's next grid can be granted, because a grant
-  needs a whole handover.
-* The grant parity of the product stage stuck at 1, and the cancel of the
-  data stage removed, let results and the end of an aborted grid through.
-  Every abort comes from the group's front-end reset, which the arbiter and
-  the mapper (``clear_group``) see in the same cycle, so the mapper drops
-  those results and the arbiter no longer holds the occasion.
-* The ring node's input position reset to 1 lasts one cycle after the
-  node's reset. The node is not aligned in that cycle, so it accepts no byte,
-  and the framing error meets an empty pipeline.
-* ``u_ingest1`` opening without its own handshake's acknowledge level differs
-  only while that level is still high after the front-end reset. At the
-  minimum reset length of 50 ns the acknowledge has fallen long before the
-  reset ends, so it clears in the same cycle as the core's levels.
+Each of the six survivors is proved unobservable at the outputs of its unit
+or group of units by ``tests/run_proofs.sh`` (``make proofs``). Each proof is
+a miter of the RTL and a copy with the mutation applied (``tests/cases``),
+which share every input and one free power-up state, and compares every
+output in every cycle after the first reset edge. The inputs are free except
+for the rules of this specification named below. Where the argument needs a
+fact about the original alone, a lemma is proved first by PDR and assumed in
+the miter, whose last step is one induction step over the pipeline registers.
+The proofs, timed in one run on four processes, are listed below.
 
-These were judged by reading the RTL against this specification, and no proof
-was run for them.
+======  =========================  =============================  ==============  ======
+Mutant  Proof                      Scope                          Engines         Time
+======  =========================  =============================  ==============  ======
+5       buffer_read_row            u_buffer1, macros replaced     abc pdr         10 s
+                                   by a stand-in
+21      estimator_address_parity   arbiter and estimator          abc pdr,        69 s
+                                                                  smtbmc z3
+90      estimator_product_parity   arbiter, estimator, mapper     abc pdr,        567 s
+                                                                  smtbmc yices
+106     ring_input_position        u_ring                         abc pdr         5 s
+108     estimator_data_cancel      arbiter, estimator, mapper     abc pdr,        310 s
+                                                                  smtbmc yices
+111     ingest_open                u_ingest1, u_hand1, the        abc pdr,        10 s
+                                   arbiter, reset synchronizers   smtbmc z3
+======  =========================  =============================  ==============  ======
+
+The arguments are those below.
+
+* Mutant 5, the carry into the read row of bank 2 stuck at 0, changes the row
+  only for a read that starts at a beat of bank 3, which does not enable bank
+  2. The macro stand-in returns the row read and holds it while the read
+  enable is low, as the macro does, so equal rows read in equal cycles give
+  equal words for any contents. It holds with scan_en free.
+* Mutant 21, the grant parity compare of the address stage stuck at 1, rests
+  on the lemma that an abort finds the address stage empty or holding the
+  aborted group's latest grid.
+* Mutants 90 and 108, the grant parity of the product stage stuck at 1 and
+  the cancel of the data stage removed, let reads of an aborted grid through
+  to the sums. Lemmas show that an abort finds those stages empty or holding
+  the aborted group's latest grid, and that the next read after a cancelled
+  one starts a resource and reloads the sums. The extra results meet the
+  group's front-end reset at the mapper (``clear_group``) and are dropped.
+* Mutant 106, the ring node's input position reset to 1, lasts one cycle
+  after the node's reset, in which the node is not aligned and its pipeline
+  is empty.
+* Mutant 111, ``u_ingest1`` opening without its own acknowledge level, rests
+  on the lemma that after its reset the ingest unit sees that level high only
+  while it also sees the core busy or in reset. The lemma holds for a
+  front-end reset of 6 fe1_clk periods or more and fails at 4, so the 50 ns
+  minimum of section 9.5 leaves a margin of four.
+
+The proofs assume a reset of every domain at power-up, functional mode
+(scan_en at 0, except for mutant 5), the handshake's start rule (section
+9.3), a front-end reset seen in the core for at least 16 core cycles and a
+request that falls only with its source's reset (mutants 90 and 108), and
+the minimum reset lengths of section 9.5 (mutant 111). The estimator proofs
+replace each pair of multipliers by one free value that both copies share
+while their operands agree. Mutants 90 and 108 use yices for the induction
+step, because z3 had not decided it after 20 minutes. ``tests/run_proofs.sh
+--damaged`` runs the buffer proof against the carry of bank 0 stuck at 0,
+which a read from a beat of bank 3 shows at the read data, and fails. The
+lemmas were also seen to fail when damaged (the ring proof with the aligned
+flag reset to 1, the address-stage miter without its lemma, and the ingest
+lemma with a reset of 2 to 4 fe1_clk periods). The proofs cover units in
+functional mode, not the whole level or shift mode.
 
 14. Sign-off
 ============
@@ -1466,6 +1509,11 @@ Make target               Holds                               Damage seen to fai
                                                               that cannot be read
 ``report-data-flow``      inputs and the congestion report    a missing DEF, a congestion box without
                                                               its direction and count
+``eco-source``            patches that apply exactly          a patch that applies only with fuzz
+``eco``                   every endpoint of the edited        release nets reused by name alone (two
+                          database against the new netlist    reset nets of the complement function)
+``proofs``                each surviving mutant unobservable  the carry of bank 0 stuck at 0
+                          at its unit's outputs               (``--damaged``)
 ========================  ==================================  ==========================================
 
 Run 7 found a third weakness: the chain walk followed only cells named BUF,
@@ -1521,9 +1569,10 @@ below.
    A difference stops the ECO.
 #. New cells start at the mean of the pins they connect and are legalized
    with every release cell locked, so no release cell moves. A new flop hangs
-   on the leaf net of the nearest release flop on its own clock, at most four
-   new flops a leaf, and joins the scan chain in front of a flop on the same
-   leaf. The chains are then balanced again by moving flops across the ends
+   on the leaf net of the nearest release flop behind the same clock gate or
+   root, never on the earlier nets that feed clock gates, and a leaf takes at
+   most four new flops where its clock has another leaf at hand. The flop
+   joins the scan chain in front of a flop on the same leaf. The chains are then balanced again by moving flops across the ends
    of neighbouring chains, where both ends belong to one domain, so no lockup
    latch is added.
 #. Repair uses the release's margins with the release cells locked, and

@@ -1,0 +1,289 @@
+// -----------------------------------------------------------------------------
+// estimator_data_cancel_miter.sv : core grid path against mutant 108
+// -----------------------------------------------------------------------------
+module estimator_data_cancel_miter
+  import rlm_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic [1:0]                    hand_req,
+  input  logic [1:0]                    fe_in_reset,
+  input  logic [1:0]                    group_enable,
+  input  logic [DEADLINE_W-1:0]         budget1,
+  input  logic [DEADLINE_W-1:0]         budget2,
+  input  run_desc_t [RUNS-1:0]          run_desc1,
+  input  logic [RUN_W-1:0]              run_count1,
+  input  logic [BEAT_COUNT_W-1:0]       beat_count1,
+  input  run_desc_t [RUNS-1:0]          run_desc2,
+  input  logic [RUN_W-1:0]              run_count2,
+  input  logic [BEAT_COUNT_W-1:0]       beat_count2,
+  input  logic [READ_BEATS*64-1:0]      rd1_data,
+  input  logic [READ_BEATS*64-1:0]      rd2_data,
+  input  res_cfg_t [RESOURCES-1:0]      res_cfg1,
+  input  res_cfg_t [RESOURCES-1:0]      res_cfg2,
+  input  logic [2:0]                    filter_k1,
+  input  logic [2:0]                    filter_k2,
+  input  logic [BLER_W-1:0]             qout,
+  input  logic [BLER_W-1:0]             qin,
+  input  logic [BLER_POINTS*BLER_W-1:0] bler_table,
+
+  // Probes into both copies
+  (* probe = "original.u_estimator.valid_address" *)
+  input  logic             valid_address,
+  (* probe = "original.u_estimator.valid_data" *)
+  input  logic             valid_data,
+  (* probe = "original.u_estimator.valid_input" *)
+  input  logic             valid_input,
+  (* probe = "original.u_estimator.valid_partial" *)
+  input  logic             valid_partial,
+  (* probe = "original.u_estimator.valid_product" *)
+  input  logic             valid_product,
+  (* probe = "original.u_estimator.valid_sum" *)
+  input  logic             valid_sum,
+  (* probe = "original.u_estimator.valid_total" *)
+  input  logic             valid_total,
+  (* probe = "original.u_estimator.drop_address" *)
+  input  logic             drop_address,
+  (* probe = "original.u_estimator.drop_data" *)
+  input  logic             drop_data,
+  (* probe = "original.u_estimator.drop_input" *)
+  input  logic             drop_input,
+  (* probe = "original.u_estimator.drop_partial" *)
+  input  logic             drop_partial,
+  (* probe = "original.u_estimator.drop_product" *)
+  input  logic             drop_product,
+  (* probe = "original.u_estimator.tag_sum" *)
+  input  logic [10:0]      tag_sum,
+  (* probe = "original.u_estimator.res_power" *)
+  input  logic [ACC_W-1:0] power,
+  (* probe = "original.u_estimator.res_corr_re" *)
+  input  logic [ACC_W-1:0] corr_re,
+  (* probe = "original.u_estimator.res_corr_im" *)
+  input  logic [ACC_W-1:0] corr_im,
+  (* probe = "original.u_estimator.res_pilots" *)
+  input  logic [10:0]      pilots,
+  (* probe = "original.u_estimator.res_pairs" *)
+  input  logic [10:0]      pairs,
+  (* probe = "original.u_estimator.total_group" *)
+  input  logic             total_group,
+  (* probe = "original.u_estimator.tag_product" *)
+  input  logic [10:0]      tag_product,
+  (* probe = "original.u_mapper.stage_valid" *)
+  input  logic [10:1]      stage_valid,
+  (* probe = "original.u_mapper.stage_group" *)
+  input  logic [10:1]      stage_group,
+  (* probe = "mutant.u_mapper.stage_valid" *)
+  input  logic [10:1]      mutant_stage_valid,
+  (* probe = "original.u_estimator.tag_input" *)
+  input  logic [10:0]      tag_input,
+  (* probe = "original.u_estimator.tag_partial" *)
+  input  logic [10:0]      tag_partial,
+  (* probe = "mutant.u_estimator.valid_input" *)
+  input  logic             mutant_valid_input,
+  (* probe = "mutant.u_estimator.valid_partial" *)
+  input  logic             mutant_valid_partial,
+  (* probe = "mutant.u_estimator.valid_product" *)
+  input  logic             mutant_valid_product,
+  (* probe = "mutant.u_estimator.valid_sum" *)
+  input  logic             mutant_valid_sum,
+  (* probe = "mutant.u_estimator.valid_total" *)
+  input  logic             mutant_valid_total,
+  (* probe = "mutant.u_estimator.res_power" *)
+  input  logic [ACC_W-1:0] mutant_power,
+  (* probe = "mutant.u_estimator.res_corr_re" *)
+  input  logic [ACC_W-1:0] mutant_corr_re,
+  (* probe = "mutant.u_estimator.res_corr_im" *)
+  input  logic [ACC_W-1:0] mutant_corr_im,
+  (* probe = "mutant.u_estimator.res_pilots" *)
+  input  logic [10:0]      mutant_pilots,
+  (* probe = "mutant.u_estimator.res_pairs" *)
+  input  logic [10:0]      mutant_pairs
+);
+
+  logic [1:0]            hand_start;
+  logic [4:0]            reset_age [2];
+  logic [1:0]            hand_ack [2];
+  logic [1:0]            hand_busy [2];
+  logic [DEADLINE_W-1:0] timebase [2];
+  logic                  rd1_en [2];
+  logic [BEAT_W-1:0]     rd1_beat [2];
+  logic                  rd2_en [2];
+  logic [BEAT_W-1:0]     rd2_beat [2];
+  logic [1:0]            decision_valid [2];
+  logic [1:0]            decision_oos [2];
+  logic [1:0]            decision_is [2];
+  logic [1:0]            report_valid [2];
+  logic [63:0]           report_data [2];
+
+  handover_rules u_rules (
+    .clk         (clk),
+    .rst         (rst),
+    .hand_req    (hand_req),
+    .fe_in_reset (fe_in_reset),
+    .hand_busy   (hand_busy[0]),
+    .hand_start  (hand_start),
+    .reset_age   (reset_age)
+  );
+
+  core_grid_path original (
+    .hand_ack       (hand_ack[0]),
+    .hand_busy      (hand_busy[0]),
+    .timebase       (timebase[0]),
+    .rd1_en         (rd1_en[0]),
+    .rd1_beat       (rd1_beat[0]),
+    .rd2_en         (rd2_en[0]),
+    .rd2_beat       (rd2_beat[0]),
+    .decision_valid (decision_valid[0]),
+    .decision_oos   (decision_oos[0]),
+    .decision_is    (decision_is[0]),
+    .report_valid   (report_valid[0]),
+    .report_data    (report_data[0]),
+    .*
+  );
+
+  mut_core_grid_path mutant (
+    .hand_ack       (hand_ack[1]),
+    .hand_busy      (hand_busy[1]),
+    .timebase       (timebase[1]),
+    .rd1_en         (rd1_en[1]),
+    .rd1_beat       (rd1_beat[1]),
+    .rd2_en         (rd2_en[1]),
+    .rd2_beat       (rd2_beat[1]),
+    .decision_valid (decision_valid[1]),
+    .decision_oos   (decision_oos[1]),
+    .decision_is    (decision_is[1]),
+    .report_valid   (report_valid[1]),
+    .report_data    (report_data[1]),
+    .*
+  );
+
+  // Power-up reset (RLM block specification, section 9.4)
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (rst);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reload after a cancelled read
+  // ---------------------------------------------------------------------------
+  // A read cancelled by an abort leaves a gap that moves down the original's
+  // pipeline. Once the gap has passed the sum stage, the next read summed
+  // starts a resource, which reloads the resource sums. The lemma task
+  // proves this on the original alone, and the miter task assumes it.
+  logic [5:1] gap;
+  logic       reload_due;
+  logic       reload;
+
+  assign reload = valid_sum && tag_sum[2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap        <= '0;
+      reload_due <= 1'b0;
+    end else begin
+      gap[1]     <= valid_address && drop_address;
+      gap[2]     <= gap[1] || (valid_data && drop_data);
+      gap[3]     <= gap[2] || (valid_input && drop_input);
+      gap[4]     <= gap[3] || (valid_partial && drop_partial);
+      gap[5]     <= gap[4] || (valid_product && drop_product);
+      reload_due <= (reload_due || gap[5]) && !reload;
+    end
+  end
+
+`ifdef LEMMA
+  always_comb begin
+    if (started) begin
+      assert (!reload_due || !valid_sum || tag_sum[2]);
+    end
+  end
+`else
+  always_comb begin
+    if (started) begin
+      assume (!reload_due || !valid_sum || tag_sum[2]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Mutant's own reads and sums
+  // ---------------------------------------------------------------------------
+  // The mutant sums a read that the original cancelled, and its sums stay
+  // apart until the next reload.
+  logic apart_sums;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apart_sums <= 1'b0;
+    end else begin
+      apart_sums <= (apart_sums || (mutant_valid_sum && !valid_sum)) && !reload;
+    end
+  end
+
+  always_comb begin
+    if (started) begin
+      assert (!valid_input || mutant_valid_input);
+      assert (!valid_partial || mutant_valid_partial);
+      assert (!valid_product || mutant_valid_product);
+      assert (!valid_sum || mutant_valid_sum);
+      assert (!valid_total || mutant_valid_total);
+      assert (!apart_sums || reload_due);
+      assert (!apart_sums || !valid_total);
+      if (!apart_sums) begin
+        assert (power == mutant_power);
+        assert (corr_re == mutant_corr_re);
+        assert (corr_im == mutant_corr_im);
+        assert (pilots == mutant_pilots);
+        assert (pairs == mutant_pairs);
+      end
+
+      // Extra reads and results are gaps of the original, come within a few
+      // cycles of the front-end reset that aborted their grid, and find the
+      // arbiter holding nothing of that group.
+      assert (reset_age[0] == '0 || !hand_busy[0][0]);
+      assert (reset_age[1] == '0 || !hand_busy[0][1]);
+      assert (!(mutant_valid_input && !valid_input)
+              || (gap[2] && fe_in_reset[tag_input[10]] && reset_age[tag_input[10]] <= 5'd1
+                  && !hand_busy[0][tag_input[10]]));
+      assert (!(mutant_valid_partial && !valid_partial)
+              || (gap[3] && fe_in_reset[tag_partial[10]] && reset_age[tag_partial[10]] <= 5'd2));
+      assert (!(mutant_valid_product && !valid_product)
+              || (gap[4] && fe_in_reset[tag_product[10]] && reset_age[tag_product[10]] <= 5'd3));
+      assert (!(mutant_valid_sum && !valid_sum)
+              || (gap[5] && fe_in_reset[tag_sum[10]] && reset_age[tag_sum[10]] <= 5'd4));
+      assert (!(mutant_valid_total && !valid_total)
+              || (fe_in_reset[total_group] && reset_age[total_group] <= 5'd5));
+
+      // The mapper drops an extra result at its first stage
+      assert (!stage_valid[1] || mutant_stage_valid[1]);
+      assert (!(mutant_stage_valid[1] && !stage_valid[1])
+              || (fe_in_reset[stage_group[1]] && reset_age[stage_group[1]] <= 5'd6));
+      assert (mutant_stage_valid[10:2] == stage_valid[10:2]);
+    end
+  end
+
+  // Outputs of the grid path in every cycle
+  always_comb begin
+    if (started) begin
+      assert (hand_ack[0]       == hand_ack[1]);
+      assert (hand_busy[0]      == hand_busy[1]);
+      assert (timebase[0]       == timebase[1]);
+      assert (rd1_en[0]         == rd1_en[1]);
+      assert (rd1_beat[0]       == rd1_beat[1]);
+      assert (rd2_en[0]         == rd2_en[1]);
+      assert (rd2_beat[0]       == rd2_beat[1]);
+      assert (decision_valid[0] == decision_valid[1]);
+      assert (decision_oos[0]   == decision_oos[1]);
+      assert (decision_is[0]    == decision_is[1]);
+      assert (report_valid[0]   == report_valid[1]);
+      assert (report_data[0]    == report_data[1]);
+    end
+  end
+`endif
+
+endmodule
