@@ -65,7 +65,7 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 # GDS and SPEF are made as for the release.
 ECO_FINAL      := $(ECO_DIR)/final
 
-eco: $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN).spef
+eco: $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN).spef $(ECO_FINAL)/$(DESIGN).png
 
 $(ECO_FINAL)/inputs.sha: $(BUILD)/final/$(DESIGN).odb $(SYNTH_NETLIST) $(ECO_NETLIST) \
                          $(BUILD)/scan_stitch/chains.rpt $(SDC_ALL) $(FLOW_COMMON) \
@@ -100,3 +100,9 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/klayout.lyt 
 	  -rd tech_file=$(ECO_FINAL)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FINAL)/gds.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(ECO_FINAL)/gds.log; exit 1; }
+
+# The picture of the ECO layout, drawn as the release's
+$(ECO_FINAL)/$(DESIGN).png: $(ECO_FINAL)/$(DESIGN).odb flow/image.tcl
+	@IMAGE_DEF=$(ECO_FINAL)/$(DESIGN).def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads 4 -no_init -no_splash -exit flow/image.tcl > $(ECO_FINAL)/image.log 2>&1 \
+	  || { tail -n 20 $(ECO_FINAL)/image.log; exit 1; }

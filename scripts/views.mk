@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # views.mk : hand-off views of the routed block
 # -----------------------------------------------------------------------------
-.PHONY: views
+.PHONY: views views-release
 
 # This file is read ahead of the Makefile's own settings, so prerequisites
 # name their files directly and recipes use the settings.
@@ -21,9 +21,13 @@ VIEW_LIBS_ff   = $(LIB_FILES_FF)
 VIEW_SDC_func  = $(SDC_FILE)
 VIEW_SDC_shift = $(SDC_SHIFT)
 
+# Release 1.0's views in $(BUILD)/views, then release 1.1's, made by the
+# same rules from the ECO layout.
+views: views-release views-eco
+
 # The scan_en report and the capture masks go with the netlist
 # (scripts/handoff.mk).
-views: $(VIEW_COPIES) $(VIEW_SESSION) $(VIEW_LIBERTY) scan-enable-report capture-masks
+views-release: $(VIEW_COPIES) $(VIEW_SESSION) $(VIEW_LIBERTY) scan-enable-report capture-masks
 	@mkdir -p $(VIEW_LOGS)
 	@tclsh scripts/check_views.tcl $(VIEWS_DIR) $(DESIGN) > $(VIEW_LOGS)/check.log 2>&1; \
 	  status=$$?; cat $(VIEW_LOGS)/check.log; exit $$status
@@ -77,5 +81,5 @@ ECO_VIEW_FILES = $(addprefix $(BUILD)/eco/final/$(DESIGN),.odb .def .v .gds .spe
 
 .PHONY: views-eco
 views-eco: eco
-	$(MAKE) --no-print-directory views BUILD=$(BUILD)/eco HANDOFF_SIGNOFF=signoff/$(DESIGN)_eco.toml \
+	$(MAKE) --no-print-directory views-release BUILD=$(BUILD)/eco HANDOFF_SIGNOFF=signoff/$(DESIGN)_eco.toml \
 	  $(addprefix -o ,$(ECO_VIEW_FILES))
