@@ -315,3 +315,42 @@ The top must provide the following:
 * the port budgets of the RLM block interface, section 2.2, met at the
   block's pins
 * the supply on M9, with the top's IR drop budgeted on top of the block's 3%
+
+10. Changes in release 1.1
+==========================
+
+Release 1.1 adds T312 as a functional ECO on the layout of release 1.0, so
+the top keeps its placement of the block. The frozen check of the ECO's
+sign-off shows that no port, pin shape, pin order, outline or release cell
+changed (run 10), and the abstract and pin list of ``make views-eco`` are the
+same as release 1.0's. The changes that the top and its software see are
+listed below (RLM block interface, sections 4.2, 6.1 and 6.5).
+
+===============================  ==================================================
+Item                             Change
+===============================  ==================================================
+``Gn_T310``                      [23:16] T312 in frames, [24] T312 enable
+``T312_START`` (0x2F, WO)        start request per group
+``Gn_STATUS[2]``                 T312 running
+Event types 6 and 7              T312 start and T312 expiry on the indication
+                                 streams
+``ID``, ring node register 0     0x524C4D02
+Scan chains                      1,053 or 1,054 flops each, patterns to be made
+                                 again
+Capture masks, scan_en report    written again from the ECO layout
+===============================  ==================================================
+
+The timing views of release 1.1 are written by ``make views-eco`` into
+``build/eco/views/`` and pass the same 45 checks. Their numbers differ a
+little from release 1.0's, because the ECO's repair and routing changed some
+loads. Of the figures of sections 4.1 and 4.2, the ECO layout gives the ones
+below at SS (``make views-eco`` on run 10).
+
+=====================================  ============  ============
+Figure                                 Release 1.0   Release 1.1
+=====================================  ============  ============
+scan_en settling before a shift edge   974.4 ps      985.9 ps
+scan_en settling before capture        933.9 ps      943.3 ps
+scan_en worst slew                     261.2 ps      271.4 ps
+Flops masked in capture                1,311         1,331
+=====================================  ============  ============

@@ -15,7 +15,11 @@ the standard-cell and macro area. Overflow counts the tracks still over
 capacity at the end of global routing, which detailed routing then cleared.
 Run 5's overflow was not kept, because run 6 wrote over its route log, and
 run 4's overflow and run 2's area were not recorded.
-Run 7's area is 8,528 um2 of cells and 2,247 um2 of macros.
+Run 7's area is 8,528 um2 of cells and 2,247 um2 of macros. Run 10 is the
+ECO of release 1.1 on run 7's layout, whose overflow counts only the nets
+that it routed again, and whose area is 8,585 um2 of cells and the same
+macros. Run 11 rebuilt release 1.0 and the ECO from a clean checkout, with
+both layouts identical to runs 7 and 10, and its row gives the ECO layout.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
@@ -29,6 +33,8 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 6     make signoff, PASS   +23.8      0         +9.1    29      0           57463  10729       `006_first_full_pass.rst`_
 7     make signoff, PASS   +25.2      0         +7.7    172     0           57976  10775       `007_group_bounds.rst`_
 9     clean release, PASS  +25.2      0         +7.7    172     0           57976  10775       `009_release_1_0.rst`_
+10    T312 ECO, PASS       +25.2      0         +7.7    2       0           58484  10832       `010_t312_eco.rst`_
+11    clean release, PASS  +25.2      0         +7.7    2       0           58484  10832       `011_release_1_1.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -43,3 +49,5 @@ on run 7's layout. It is a set of reports and built no layout.
 .. _007_group_bounds.rst: 007_group_bounds.rst
 .. _008_hold_closure.rst: 008_hold_closure.rst
 .. _009_release_1_0.rst: 009_release_1_0.rst
+.. _010_t312_eco.rst: 010_t312_eco.rst
+.. _011_release_1_1.rst: 011_release_1_1.rst
