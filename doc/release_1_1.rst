@@ -96,3 +96,9 @@ changed.
 * The block has no software stop for T312, so a T312 running across a
   handover would later declare a radio link failure (RLM block design review,
   case T7).
+* The estimator's assertion ``a_grant_when_idle`` can fire at the first core
+  clock edge of a random start state, before the synchronized reset has
+  risen, as seen with seeds 1, 5 and 13 and with all ones in trial runs of
+  the bench. It does so on release 1.0's RTL too. The bench's random-start
+  run uses seed 7, where it does not fire, and the frozen RTL was not
+  changed for it.
