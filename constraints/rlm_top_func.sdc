@@ -5,12 +5,19 @@
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-create_clock -name core_clk -period  1000.000 [get_ports core_clk]
+# A speed grade sets the core period and its setup uncertainty before it
+# reads this file.
+if {![info exists core_period]} {
+  set core_period      1000.000
+  set core_uncertainty   30.000
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fe1_clk  -period  2034.505 [get_ports fe1_clk]
 create_clock -name fe2_clk  -period  1356.337 [get_ports fe2_clk]
 create_clock -name ring_clk -period 10000.000 [get_ports ring_clk]
 
-set_clock_uncertainty -setup  30.000 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup  61.036 [get_clocks fe1_clk]
 set_clock_uncertainty -setup  40.691 [get_clocks fe2_clk]
 set_clock_uncertainty -setup 300.000 [get_clocks ring_clk]
@@ -115,7 +122,7 @@ set reset_first_stages [get_pins {
 
 # Each reset port is sampled only by the first stage of its synchronizer.
 # The bound is the shortest period of any domain.
-set_max_delay 1000.000 -ignore_clock_latency -from $reset_ports -to $reset_first_stages
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_first_stages
 set_false_path -hold -from $reset_ports -to $reset_first_stages
 
 # -----------------------------------------------------------------------------
@@ -123,14 +130,14 @@ set_false_path -hold -from $reset_ports -to $reset_first_stages
 # -----------------------------------------------------------------------------
 # Handover, mailbox and frame levels are bounded by one core period at the
 # first synchronizer stage, and carry no hold check.
-set_max_delay 1000.000 -ignore_clock_latency -from [get_clocks {fe1_clk fe2_clk ring_clk}] -to $first_stages_core
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {fe1_clk fe2_clk ring_clk}] -to $first_stages_core
 set_false_path -hold -from [get_clocks {fe1_clk fe2_clk ring_clk}] -to $first_stages_core
 
 # Run descriptors and mailbox requests are read only after their request has
 # passed three core stages. One core period is a safe bound.
-set_max_delay 1000.000 -ignore_clock_latency -from $occasion_words -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $occasion_words -to [get_clocks core_clk]
 set_false_path -hold -from $occasion_words -to [get_clocks core_clk]
-set_max_delay 1000.000 -ignore_clock_latency -from $mailbox_requests -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $mailbox_requests -to [get_clocks core_clk]
 set_false_path -hold -from $mailbox_requests -to [get_clocks core_clk]
 
 # -----------------------------------------------------------------------------
