@@ -12,6 +12,7 @@ include scripts/views.mk
 include scripts/handoff.mk
 include scripts/hold_risks.mk
 include scripts/eco.mk
+include scripts/fast.mk
 
 .DEFAULT_GOAL := all
 .PHONY: ci ci-function ci-units ci-flow ci-check ci-exceptions ci-scan ci-xreset ci-equivalence ci-early ci-documents \
@@ -51,7 +52,7 @@ SDC_SOURCES   := $(wildcard constraints/*.tcl)
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
 export DESIGN BUILD PLATFORM_DIR LIB_FILES TECH_LEF CELL_LEFS MACRO_LEF \
-       RTL_FILES SDC_FILE SIGNOFF_SDC_DIR
+       RTL_FILES SDC_FILE SIGNOFF_SDC_DIR FLOW_OPTIONS
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -73,8 +74,11 @@ define pnr_stage
 	  || { tail -n 40 $(BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
+# FLOW_OPTIONS holds the key=value options of a layout variant, which every
+# stage reads and stamps. The release builds without any.
+FLOW_OPTIONS  ?=
 FLOW_COMMON   := flow/common.tcl flow/clock_domains.tcl flow/bounds.tcl
-PNR_SETTINGS   = $(PLATFORM_DIR) $(LIB_FILES) $(CELL_LEFS)
+PNR_SETTINGS   = $(PLATFORM_DIR) $(LIB_FILES) $(CELL_LEFS) $(FLOW_OPTIONS)
 
 # -----------------------------------------------------------------------------
 # Synthesis

@@ -223,10 +223,48 @@ proc bound_of {inst} {
   return ""
 }
 
+# With the option tie_bounds, the tie cells that repair splits off for the
+# macros' tied inputs join the bounds too. Left free, they were placed
+# beyond the inner macro column, and their wires crossed it on M6.
 proc bound_candidate {inst} {
   set master [$inst getMaster]
-  return [expr {[$inst getGroup] eq "NULL" && ![$master isBlock] && [$master getType] eq "CORE"
+  set types {CORE}
+  if {[flow_option tie_bounds 0]} {
+    lappend types CORE_TIEHIGH CORE_TIELOW
+  }
+  return [expr {[$inst getGroup] eq "NULL" && ![$master isBlock] && [$master getType] in $types
                 && ![bound_is_register $inst]}]
+}
+
+# A tie cell that joined a bound is moved onto the macro pin that it drives,
+# and legalization then puts it on the nearest free site beside that pin.
+proc move_ties_to_pins {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW} || [$inst getGroup] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+            lappend pins $load
+          }
+        }
+      }
+    }
+    if {[llength $pins] != 1} {
+      continue
+    }
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    if {$found} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  return $moved
 }
 
 proc join_bounds {} {
@@ -312,5 +350,9 @@ proc join_bounds {} {
       }
     }
   }
-  puts "Bounds: $by_load new cells joined by their loads and $by_place by their places"
+  set ties 0
+  if {[flow_option tie_bounds 0]} {
+    set ties [move_ties_to_pins]
+  }
+  puts "Bounds: $by_load new cells joined by their loads and $by_place by their places, $ties tie cells moved to their pins"
 }

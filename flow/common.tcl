@@ -25,6 +25,19 @@ proc save_stage {stage} {
   write_def $::build/$stage/$::design.def
 }
 
+# Options of a layout variant, given as key=value words in FLOW_OPTIONS.
+# Without them every stage builds the release's layout.
+proc flow_option {name default} {
+  if {[info exists ::env(FLOW_OPTIONS)]} {
+    foreach item $::env(FLOW_OPTIONS) {
+      if {[regexp {^([^=]+)=(.*)$} $item -> key value] && $key eq $name} {
+        return $value
+      }
+    }
+  }
+  return $default
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -65,7 +65,14 @@ set macro_height [microns [$macro getHeight]]
 set channel      10.0
 set macro_grid   2.16
 
-if {$core_height < 2 * $macro_height + 8.0} {
+# The 1.1 GHz grade parts the two rows of each block by a passage, so that
+# the read data leaves the channel between the rows instead of crossing the
+# inner column on M6, the only horizontal layer over a macro. The passage
+# is a whole number of grid steps.
+set row_gap [expr {$macro_grid * round([flow_option row_gap 0.0] / $macro_grid)}]
+set block_height [expr {2 * $macro_height + $row_gap}]
+
+if {$core_height < $block_height + 8.0} {
   error "core height $core_height um leaves no rows above and below the macro blocks"
 }
 
@@ -78,7 +85,7 @@ set band_llx(u_buffer1) [expr {$core_llx + $band_inset}]
 set band_llx(u_buffer2) [expr {$core_urx - $band_inset - $band_width}]
 
 set block_width [expr {2 * $macro_width + $channel}]
-set block_y [expr {$macro_grid * round(($core_lly + ($core_height - 2 * $macro_height) / 2) / $macro_grid)}]
+set block_y [expr {$macro_grid * round(($core_lly + ($core_height - $block_height) / 2) / $macro_grid)}]
 set block_x(u_buffer1) [expr {$site_width * floor(($band_llx(u_buffer1) + $band_width - $block_width) / $site_width)}]
 set block_x(u_buffer2) [expr {$site_width * ceil($band_llx(u_buffer2) / $site_width)}]
 
@@ -97,7 +104,7 @@ foreach group {u_buffer1 u_buffer2} {
   set west_x $block_x($group)
   set east_x [expr {$west_x + $macro_width + $channel}]
   foreach bank $banks column {west west east east} row {0 1 0 1} {
-    set y [expr {$block_y + $row * $macro_height}]
+    set y [expr {$block_y + $row * ($macro_height + $row_gap)}]
     if {$column eq "west"} {
       place_macro -macro_name $bank -location [list $west_x $y] -orientation MY -exact
     } else {
@@ -123,7 +130,7 @@ tapcell -distance 25 \
 # 2 um wide, too narrow for logic. Their rows and tap cells are removed, so
 # that the macro grid can reach over them to the M7 pair beside the band.
 set strip_lly [dbu [expr {$block_y - $macro_halo}]]
-set strip_ury [dbu [expr {$block_y + 2 * $macro_height + $macro_halo}]]
+set strip_ury [dbu [expr {$block_y + $block_height + $macro_halo}]]
 set strips [list [list [dbu $core_llx] [dbu $block_x(u_buffer1)]] \
                  [list [dbu [expr {$block_x(u_buffer2) + $block_width}]] [dbu $core_urx]]]
 proc in_strip {box strips lly ury} {

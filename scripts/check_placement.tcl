@@ -175,6 +175,16 @@ verdict outline [expr {abs($die_width - [lindex $frozen_die 0]) < 0.001 && abs($
 # beside the band and the band's spare width.
 set edge_reach 5.0
 set macro_ok 1
+
+# The rows of a block abut, or stand apart by the passage that the flow
+# was given (option row_gap, rounded to the 2.16 um macro grid).
+set row_gap 0.0
+if {[info exists ::env(FLOW_OPTIONS)]} {
+  foreach item $::env(FLOW_OPTIONS) {
+    regexp {^row_gap=(.*)$} $item -> row_gap
+  }
+}
+set row_pitch [expr {33.6 + 2.16 * round($row_gap / 2.16)}]
 set notes {}
 set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach group {u_buffer1 u_buffer2} {
@@ -238,9 +248,9 @@ foreach group {u_buffer1 u_buffer2} {
 
   set rows_gap [microns [expr {[lindex $rows 1] - [lindex $rows 0]}]]
   set channel  [expr {[microns [expr {$east_x - $west_x}]] - [microns [[[lindex $members 0] getMaster] getWidth]]}]
-  if {abs($rows_gap - 33.6) > 0.01} {
+  if {abs($rows_gap - $row_pitch) > 0.01} {
     set macro_ok 0
-    lappend notes "$group rows are [format %.2f $rows_gap] um apart"
+    lappend notes "$group rows are [format %.2f $rows_gap] um apart, not [format %.2f $row_pitch]"
   }
   if {$channel < 9.0 || $channel > 11.0} {
     set macro_ok 0
