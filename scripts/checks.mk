@@ -104,3 +104,21 @@ report-data-flow: $(BUILD)/$(FLOW_STAGE)/$(DESIGN).odb
 	  openroad -threads 4 -no_init -no_splash -exit scripts/report_data_flow.tcl \
 	  > $(FLOW_WORK)/$(FLOW_STAGE).log 2>&1 || { tail -n 20 $(FLOW_WORK)/$(FLOW_STAGE).log; exit 1; }
 	@cat $(FLOW_WORK)/$(FLOW_STAGE).rpt
+
+# -----------------------------------------------------------------------------
+# Setup by path class
+# -----------------------------------------------------------------------------
+# Worst setup slack of each class of paths on a stage, in functional mode at
+# the slow corner. A report only.
+CLASS_STAGE        ?= place
+CLASS_SPEF         ?=
+CLASS_WORK          = $(BUILD)/path_classes
+
+.PHONY: report-path-classes
+report-path-classes: private PNR_THREADS = 4
+report-path-classes: $(BUILD)/$(CLASS_STAGE)/$(DESIGN).odb
+	@mkdir -p $(CLASS_WORK)
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(CLASS_SPEF) CLASS_REPORT=$(CLASS_WORK)/$(CLASS_STAGE).rpt \
+	  $(PNR_RUN) scripts/report_path_classes.tcl > $(CLASS_WORK)/$(CLASS_STAGE).log 2>&1 \
+	  || { tail -n 20 $(CLASS_WORK)/$(CLASS_STAGE).log; exit 1; }
+	@cat $(CLASS_WORK)/$(CLASS_STAGE).rpt
