@@ -38,6 +38,17 @@ proc flow_option {name default} {
   return $default
 }
 
+# Slew margin of repair_design in percent (option slew_margin). The
+# sign-off extraction reads slews a few ps above the layout tool's estimate,
+# so a variant may ask for headroom below the library's limit.
+proc design_repair_options {} {
+  set margin [flow_option slew_margin 0]
+  if {$margin > 0} {
+    return [list -slew_margin $margin]
+  }
+  return {}
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -292,7 +292,7 @@ repair_timing -hold -hold_margin 10
 
 # Hold cells dropped between far pins can break the slew limit.
 estimate_parasitics -placement
-repair_design
+repair_design {*}[design_repair_options]
 join_bounds
 detailed_placement
 check_placement

@@ -19,7 +19,7 @@ global_placement -timing_driven -incremental -density 0.65
 # freed for this repair and held again after it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design {*}[design_repair_options]
 set_case_analysis 0 [get_ports scan_en]
 
 join_bounds

@@ -47,7 +47,19 @@ foreach inst [$block getInsts] {
   lappend pin_keepout [odb::dbObstruction_create $block $m5 $x_low [$box yMin] $x_high [$box yMax]]
 }
 
+# The router writes its congestion report only where some gcell edge is
+# over capacity. An empty report is written otherwise, so that the reports
+# that read it tell a clean route from a missing one.
+proc keep_congestion_report {path} {
+  if {![file exists $path]} {
+    set report [open $path w]
+    puts $report "# no gcell edge over the adjusted capacity"
+    close $report
+  }
+}
+
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+keep_congestion_report $reports/congestion.rpt
 
 estimate_parasitics -global_routing
 report_scenes $reports/slack_global.rpt
@@ -61,7 +73,7 @@ report_scenes $reports/slack_global.rpt
 # constraints of both modes are read again after it.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design {*}[design_repair_options]
 reread_constraints
 repair_timing -setup
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -71,6 +83,7 @@ join_bounds
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+keep_congestion_report $reports/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 report_scenes $reports/slack_global_repaired.rpt

@@ -329,7 +329,7 @@ proc read_congestion {path} {
   set number 0
   while {[gets $file line] >= 0} {
     incr number
-    if {[string trim $line] eq ""} {
+    if {[string trim $line] eq "" || $line eq "# no gcell edge over the adjusted capacity"} {
       continue
     } elseif {[regexp {^violation type: (.+)$} $line -> kind]} {
       lappend entries [dict create kind $kind]
