@@ -122,3 +122,15 @@ report-path-classes: $(BUILD)/$(CLASS_STAGE)/$(DESIGN).odb
 	  $(PNR_RUN) scripts/report_path_classes.tcl > $(CLASS_WORK)/$(CLASS_STAGE).log 2>&1 \
 	  || { tail -n 20 $(CLASS_WORK)/$(CLASS_STAGE).log; exit 1; }
 	@cat $(CLASS_WORK)/$(CLASS_STAGE).rpt
+
+# -----------------------------------------------------------------------------
+# Congestion map
+# -----------------------------------------------------------------------------
+# The gcell edges over capacity at the end of the first global route, drawn
+# over the floorplan's macros and M7 bands. A picture only.
+PYTHON_EXE         ?= python3
+
+.PHONY: congestion-map
+congestion-map: $(BUILD)/route/$(DESIGN).odb
+	$(PYTHON_EXE) scripts/draw_congestion.py $(BUILD)/cts/$(DESIGN).def $(BUILD)/route/congestion.rpt \
+	  $(BUILD)/route/congestion.png
