@@ -289,7 +289,8 @@ proofs:
 # them. Sign-off's function checks run on the sources alone, the early run
 # on the placed DEF.
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
-CI_STEPS      := function units flow check exceptions scan xreset equivalence early eco documents
+CI_STEPS      := function units flow check exceptions scan xreset equivalence early eco \
+                 fast-function fast-flow fast-check fast-early documents
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -360,7 +361,9 @@ ci-documents:
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells \
-                 eco-layout eco-run eco-check eco-scan eco-xreset eco-exceptions eco-clocks eco-cells
+                 eco-layout eco-run eco-check eco-scan eco-xreset eco-exceptions eco-clocks eco-cells \
+                 fast-layout fast-run fast-check fast-lef fast-scan fast-xreset fast-exceptions \
+                 fast-clocks fast-cells
 
 .PHONY: signoff signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
         signoff-exceptions signoff-clocks signoff-cells \

@@ -2,7 +2,7 @@
 # fast.mk : the 1.1 GHz speed grade
 # -----------------------------------------------------------------------------
 .PHONY: fast-synth fast-place fast-layout fast-check fast-equivalence fast-early \
-        fast-views fast-lef fast-hold-risks fast-path-classes
+        fast-views fast-lef fast-hold-risks fast-path-classes fast-congestion-map
 
 # The grade is release 1.1's RTL, the patched copy that the ECO synthesizes,
 # built anew by the release's stage rules in a folder of its own. Its
@@ -11,7 +11,7 @@
 FAST_BUILD     := $(BUILD)/fast
 FAST_SDC       := constraints/rlm_top_fast_func.sdc
 FAST_SOURCES   := $(wildcard constraints/*.tcl) constraints/rlm_top_func.sdc
-FAST_OPTIONS   ?= row_gap=10.8 tie_bounds=1
+FAST_OPTIONS   ?= row_gap=10.8 tie_bounds=1 slew_margin=5
 FAST_SIGNOFF   := signoff/$(DESIGN)_fast.toml
 
 FAST_MAKE       = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) \
@@ -54,6 +54,9 @@ fast-path-classes: eco-source
 fast-hold-risks: eco-source
 	$(FAST_MAKE) hold-risks
 
+fast-congestion-map: eco-source
+	$(FAST_MAKE) congestion-map
+
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
@@ -63,8 +66,9 @@ fast-hold-risks: eco-source
 fast-views: eco-source
 	$(FAST_MAKE) views-release HANDOFF_SIGNOFF=$(FAST_SIGNOFF)
 
-fast-lef: $(BUILD)/views/$(DESIGN).lef
-	@test -f $(FAST_BUILD)/views/$(DESIGN).lef || { echo "no abstract of the grade: run make fast-views"; exit 1; }
+fast-lef: eco-source
+	@$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef
+	@$(FAST_MAKE) $(FAST_BUILD)/views/$(DESIGN).lef
 	@mkdir -p $(FAST_BUILD)/views/logs
 	@sed -f tests/cases/lef_moved_pin.sed $(BUILD)/views/$(DESIGN).lef > $(FAST_BUILD)/views/logs/moved_pin.lef
 	@! tclsh scripts/compare_lef.tcl $(BUILD)/views/$(DESIGN).lef $(FAST_BUILD)/views/logs/moved_pin.lef \
@@ -72,3 +76,58 @@ fast-lef: $(BUILD)/views/$(DESIGN).lef
 	  || { cat $(FAST_BUILD)/views/logs/lef_moved_pin.log; echo "the comparison passed an abstract with a moved pin"; exit 1; }
 	@echo "the comparison fails on a moved pin, log in $(FAST_BUILD)/views/logs/lef_moved_pin.log"
 	tclsh scripts/compare_lef.tcl $(BUILD)/views/$(DESIGN).lef $(FAST_BUILD)/views/$(DESIGN).lef
+
+# -----------------------------------------------------------------------------
+# Sign-off of the grade
+# -----------------------------------------------------------------------------
+# The grade's layout is judged by its own configuration and by the project's
+# checks, as release 1.0's is.
+FAST_SIGNOFF_OUT := $(BUILD)/signoff/fast
+
+.PHONY: signoff-fast-layout signoff-fast-run signoff-fast-check signoff-fast-lef signoff-fast-scan \
+        signoff-fast-xreset signoff-fast-exceptions signoff-fast-clocks signoff-fast-cells
+
+signoff-fast-layout: fast-layout
+
+signoff-fast-run: eco-source
+	signoff run $(FAST_SIGNOFF) -j 8 --out $(FAST_SIGNOFF_OUT)
+	@grep -q '"verdict": "PASS"' $(FAST_SIGNOFF_OUT)/report.json \
+	  || { echo "verdict is not PASS"; exit 1; }
+
+signoff-fast-check:
+	$(MAKE) fast-check FAST_STAGE=final
+
+signoff-fast-lef: fast-lef
+
+signoff-fast-scan: eco-source
+	$(FAST_MAKE) check-scan SCAN_STAGE=final
+
+signoff-fast-xreset: eco-source
+	$(MAKE) check-xreset RTL_FILES="$(ECO_RTL_FILES)" XRESET_WORK=$(BUILD)/check_xreset_fast
+
+signoff-fast-exceptions: eco-source
+	@mkdir -p $(FAST_BUILD)/check
+	CHECK_DEF=$(FAST_BUILD)/final/$(DESIGN).def CHECK_SDC=$(SDC_SHIFT) \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/check_shift_exceptions.tcl \
+	  > $(FAST_BUILD)/check/final_shift_exceptions.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SHIFT)' $(FAST_BUILD)/check/final_shift_exceptions.log; exit $$status
+
+signoff-fast-clocks: eco-source
+	$(FAST_MAKE) check-clocks
+
+signoff-fast-cells: eco-source
+	$(FAST_MAKE) check-cells
+
+# -----------------------------------------------------------------------------
+# Continuous integration of the grade
+# -----------------------------------------------------------------------------
+.PHONY: ci-fast-function ci-fast-flow ci-fast-check ci-fast-early
+
+ci-fast-function: eco-source
+	signoff run $(FAST_SIGNOFF) --only lock,design,bench -j 4 --out $(BUILD)/signoff/fast_function
+
+ci-fast-flow: fast-place
+
+ci-fast-check: fast-check
+
+ci-fast-early: fast-early

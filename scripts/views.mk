@@ -22,8 +22,8 @@ VIEW_SDC_func  = $(SDC_FILE)
 VIEW_SDC_shift = $(SDC_SHIFT)
 
 # Release 1.0's views in $(BUILD)/views, then release 1.1's, made by the
-# same rules from the ECO layout.
-views: views-release views-eco
+# same rules from the ECO layout, and the 1.1 GHz grade's in its own folder.
+views: views-release views-eco fast-views
 
 # The scan_en report and the capture masks go with the netlist
 # (scripts/handoff.mk).
