@@ -14,7 +14,10 @@ work, by working concrete cases through it for three kinds of failure:
 ordinary operation (O), limits, errors and mode changes (L), and the budgets
 (B). A second review of the architecture then added five cases (R). The T312
 change of release 1.1 was reviewed the same way, before its RTL, against the
-change's requirements and the plan, and gave the cases T. Each
+change's requirements and the plan, and gave the cases T. The 1.1 GHz grade
+was reviewed against the requirements and the plan's section on the grade
+(S1 to S4), and the grade as built was reviewed again against the same
+documents and its first figures (S5 to S8). Each
 finding below gives the failing case, its severity, the fix now in the RLM
 block specification and the bench run (``+test=NAME``) or flow check that
 covers it. The figures of the failing cases are hand estimates made before any
@@ -261,3 +264,83 @@ The findings are listed below.
        asks only for the stops by T310. Software must not request T312
        across a handover, or must reset the core.
      - none
+   * - S1
+     - The port budgets stay in ns, so the core side of every port path
+       loses the full 88 ps. ``ind2_ready`` to the indication stream
+       registers ended at +27.6 ps with 520 ps in run 3 and would fail by
+       about 60 ps with 431.8 ps. None of the plan's means reached it, and
+       the RTL clause named only the decision path.
+     - medium
+     - Port paths are a class read at the first placement. An RTL change
+       may also fix a stream input, by a registered select over two output
+       words, keeping every transfer rule. Repair after the trees closed it
+       without that change.
+     - path classes of run 12 (+47.7 ps placed), sign-off of run 15
+       (+24.2 ps, the worst path of the grade)
+   * - S2
+     - The outline is fixed. At the placement check's 54% the cells may
+       reach 7,632 um2, 348 um2 more than release 1.0. One register stage
+       after the lane products (1,152 bits, 336 um2) uses almost all of it,
+       and two stages at the accumulator width exceed it.
+     - medium
+     - The cell area is checked right after the first synthesis at the new
+       period, and a new stage goes at the narrowest cut.
+     - run 12 (7,488.6 um2, 53.2%, 143.9 um2 left)
+   * - S3
+     - The plan put the overflow over the inner macro columns down to the
+       M7 bands. 168 of the 172 tracks are horizontal on M6, the only
+       horizontal signal layer over a macro, so moving a block from under
+       its band adds no track.
+     - low
+     - The cause is the east-west traffic over the inner columns. The
+       grade parts the macro rows by a passage of 10.8 um and holds the
+       macros' tie cells at their pins.
+     - runs 12 to 14 (166, 15 and 0 tracks, with congestion maps)
+   * - S4
+     - The locked model fixes the identifier at release 1.1's value, so a
+       grade with a timing patch reads exactly like release 1.1.
+     - rejected
+     - The grade's registers and ports behave as in release 1.1 and
+       indications are frame-aligned. The grade keeps the identifier, and
+       the part number tells the grades apart. The grade has no timing
+       patch.
+     - bench on the grade's RTL (ring run, both reads of the identifier)
+   * - S5
+     - The synthesized area of the first netlist was first taken with the
+       macros at their layout area. The report counts them at their
+       Liberty area, 5.7 um2 less each, so that reckoning put the cells at
+       7,443 um2 and left 46 um2 more than there is. A patch of 146 um2
+       would have passed it and failed the placement check at 54.01%.
+     - low
+     - Cell area is taken as the report's total less the macros' Liberty
+       area, and checked against the floorplan's starting utilization.
+     - run 12 (7,488.6 um2 against 53.2%)
+   * - S6
+     - ``TIMEBASE`` and ``Gn_BUDGET`` count core cycles, and the grade keeps
+       the identifier. A driver that writes budgets of 300 and 90 cycles
+       for 0.30 and 0.09 us orders two pending groups the other way round
+       in the grade. Budgets 500 us and 10 us apart, which order correctly
+       at 1.0 GHz, wrap the signed 20-bit compare at 1.1 GHz.
+     - low
+     - None in the RTL. The specification (section 16.2) and the
+       integration notes state 1,100 cycles per us and the largest budget
+       difference, 476.6 us, and that software takes the rate from the
+       part number.
+     - none (a software rule)
+   * - S7
+     - The plan said that software cannot see a decision that moves by a
+       few cycles. A decision that falls within 26 ns before an indication
+       period boundary in the grade, and after it in release 1.1, is
+       evaluated one period (10 ms or more) earlier.
+     - low
+     - The statement is corrected in section 16.2 and the integration
+       notes. Both orders meet the specification.
+     - none (both orders are specified)
+   * - S8
+     - The bands hold 898 M7 tracks, a third of the 2,694 over the core
+       but 23 short of a third of the 2,762 over the die, since the
+       abstract blocks M7 over the die margins too.
+     - low
+     - None in the grade, which must keep release 1.0's abstract. The
+       share is counted over the core, as section 10.5 states.
+     - LEF comparison (equal to release 1.0's)

@@ -354,3 +354,51 @@ scan_en settling before capture        933.9 ps      943.3 ps
 scan_en worst slew                     261.2 ps      271.4 ps
 Flops masked in capture                1,311         1,331
 =====================================  ============  ============
+
+11. The 1.1 GHz grade
+=====================
+
+The 1.1 GHz grade (release 2.0) runs core_clk at 909.091 ps with release
+1.1's function, and drops into the slot of release 1.0's abstract. Nothing
+changes at the pins: its abstract equals release 1.0's in outline, pins,
+layers and obstructions (``make fast-lef``), and its pin list is the same
+line for line. The other clocks, the port budgets in ns, the resets, the
+register map and the scan ports are those of release 1.1. What the top sees
+differently is listed below.
+
+===============================  ==================================================
+Item                             Change
+===============================  ==================================================
+func SDC                         core_clk 909.091 ps, setup uncertainty 27.273 ps,
+                                 crossing and reset bounds into core_clk 909.091 ps
+Liberty views                    new arcs and insertion delays from the grade's
+                                 layout, in both modes and at every corner
+``TIMEBASE``, ``Gn_BUDGET``      1,100 core cycles per us, budgets at most
+                                 2^19 cycles (476.6 us) apart
+Decisions                        about 26 ns sooner after a full grid's handover,
+                                 so one near a period boundary can be evaluated
+                                 one period earlier than in release 1.1
+Scan chains                      1,053 or 1,054 flops each, patterns to be made
+                                 again
+Capture masks, scan_en report    written again from the grade's layout
+===============================  ==================================================
+
+The identifier reads 0x524C4D02 as in release 1.1, so software takes the
+core rate from the part number. The views are written by ``make views`` (or
+``make fast-views`` alone) into ``build/fast/views/`` and pass the same 45
+checks as release 1.0's. The figures below come from the view check and the
+handoff reports of run 15 at SS, beside release 1.1's of run 10.
+
+=====================================  ============  ============
+Figure                                 Release 1.1   Grade
+=====================================  ============  ============
+``ind1_valid`` clock-to-output         421.5 ps      401.2 ps
+scan_out clock-to-output, latest       531.4 ps      579.4 ps
+scan_en settling before a shift edge   985.9 ps      1,028.1 ps
+scan_en settling before capture        943.3 ps      1,031.0 ps
+scan_en worst slew                     271.4 ps      262.9 ps
+Flops masked in capture                1,331         1,331
+=====================================  ============  ============
+
+The top times the grade with its own func views and SDC, at the core
+period above. The shift views and the shift SDC are used as in section 8.

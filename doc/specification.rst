@@ -1514,6 +1514,14 @@ Make target               Holds                               Damage seen to fai
                           database against the new netlist    reset nets of the complement function)
 ``proofs``                each surviving mutant unobservable  the carry of bank 0 stuck at 0
                           at its unit's outputs               (``--damaged``)
+``fast-lef``              the grade's LEF outline, pins and   release 1.0's LEF with one pin moved by
+                          obstructions equal to release       one M4 track (``tests/cases``, run by
+                          1.0's                               the target each time)
+``check``                 the macro rows' pitch of the        the grade's layout checked without its
+                          layout options                      passage, and release 1.0's with it
+``congestion-map``        the router's congestion report      a report line that cannot be read
+``report-path-classes``   (report) its inputs and at least    a missing SDC, an SDC that times no
+                          one timed path                      path
 ========================  ==================================  ==========================================
 
 Run 7 found a third weakness: the chain walk followed only cells named BUF,
@@ -1612,4 +1620,157 @@ their trees, are listed by name as exceptions, with the reason.
 ``make signoff`` runs this configuration after release 1.0's and then the
 project's checks on the ECO layout: placement, the scan shift through all
 eight chains, the four-state reset simulation of the patched RTL, the shift
+exception proof, the clock check and the cell check.
+
+16. Speed grade at 1.1 GHz
+==========================
+
+16.1 Grade
+----------
+
+The 1.1 GHz grade runs core_clk at 909.091 ps with the function of release
+1.1, and replaces release 1.0's abstract in the same slot of the top. Its
+RTL is the copy that the ECO synthesizes, the frozen RTL with
+``eco/rtl.patch`` applied, and no timing patch follows it. The grade keeps
+release 1.1's identifier, and its registers and ports behave in core cycles
+exactly as in release 1.1. The part number tells the grades apart.
+
+The grade is laid out anew from synthesis at the new period
+(``make fast-layout``, in ``build/fast``). The outline, every pin's place,
+layer and order, the M7 bands, the signal layers M1 to M7 and the M9 supply
+pins are release 1.0's, so the grade's LEF equals release 1.0's and only
+its Liberty views and the core period of its constraints differ for the
+top. The other clocks, the port budgets in ns, the skew and insertion
+limits, the Vt and hold-cell shares, the IR drop limit and the eight chains
+are unchanged. The level is ``rlm_top_fast``, signed off by
+``signoff/rlm_top_fast.toml`` under the locked limits of
+``signoff/rlm_top_fast.limits.toml``.
+
+16.2 Timing budget
+------------------
+
+The grade takes 90.9 ps from the core period and gives back 2.7 ps of
+setup uncertainty, as the table below derives. Release 1.0's worst core
+path ended at +25.2 ps (run 7), so that path must gain about 63 ps, and
+every core path under about 88 ps of slack at 1.0 GHz fails until it
+gains.
+
+==========================================  ============  ============
+Quantity                                    1.0 GHz       1.1 GHz
+==========================================  ============  ============
+core period                                 1,000.0 ps    909.1 ps
+setup uncertainty, 3% of the period         30.0 ps       27.3 ps
+time lost by every core path                --            88.2 ps
+gain needed on the worst path of run 7      --            63.0 ps
+``indN_ready`` to the stream registers      520.0 ps      431.8 ps
+decision bound, 19 core cycles              19.0 ns       17.3 ns
+==========================================  ============  ============
+
+The port budgets stay in ns, so the core side of each indication port
+path loses the full 88.2 ps: ``indN_ready`` has 909.1 - 450 - 27.3 =
+431.8 ps inside the block. It drives the load enable of 33 stream registers
+and both queue pops along about 50 um of the south edge. The pilot and ring
+ports are timed on their own clocks and keep their internal shares.
+
+Every bound on a crossing into core_clk follows its period: the
+synchronizer first stages, the run descriptors and the mailbox requests
+are bounded by 909.091 ps, and so is the reset ports' path to their
+synchronizers, the shortest period of any domain. The grade's functional
+constraints (``constraints/rlm_top_fast_func.sdc``) set the period and the
+uncertainty and read release 1.0's file, whose bounds take them from there.
+The lockup latches keep their 1,000 ps bound, since their SI pins are never
+captured in functional mode. The shift-mode constraints are release 1.0's.
+
+Settings and figures that count core cycles keep their counts and shrink in
+time. ``TIMEBASE`` and the deadline budgets ``Gn_BUDGET`` count 1,100 core
+cycles per us, so two budgets may differ by at most 2^19 cycles, 476.6 us
+(524.3 us at 1.0 GHz), for the signed 20-bit compare to order them. From a
+full grid's handover to its decision takes about 286 core cycles, 286 ns in
+release 1.1 and 260 ns in the grade. A decision that falls within those
+26 ns before an indication period boundary is therefore evaluated one
+period earlier than in release 1.1. Both outcomes meet sections 6 and 7,
+since indications are evaluated only at period boundaries.
+
+16.3 Area
+---------
+
+The outline is fixed, so the grade's netlist must fit it. Release 1.0
+starts at 52.1% of the core (7,284.1 um2 of standard cells and 2,247.2 um2
+of macros in 18,295.7 um2), and the placement check's band ends at 54%,
+which leaves 0.54 x 18,295.7 - 2,247.2 = 7,632.5 um2 of standard cells,
+348.4 um2 more than release 1.0. Synthesis at the new period gives
+7,488.6 um2 and starts at 53.2% (run 12), so 143.9 um2 remain. A new
+register stage would have to fit that, about 490 flop bits before scan,
+which the narrowest cut after the lane sums (3 x 37 bits) would.
+
+16.4 Floorplan
+--------------
+
+Release 1.0's global route ends with 172 tracks of overflow, 168 of them
+horizontal on M6 over the inner macro columns, where M6 is the only
+horizontal signal layer. The grade parts the two macro rows of each block
+by a passage of 10.8 um, five steps of the macro grid, at the height where
+the read data of the channel meets on its way to the estimator. Over the
+passage M2, M4 and M6 run horizontally. Each block is then 78.0 um tall and
+stays centred, with its rows at 17.28 to 50.88 um and 61.68 to 95.28 um
+from the die's south edge, and its columns where release 1.0 has them. The
+passage holds 25 rows inside the group bound, which then needs no rows
+above or below the block.
+
+The macros' write-mask pins are tied high. Placement repair gives each pin
+a tie cell of its own, and in the grade these tie cells join their group's
+bound and stand at their pins, where release 1.0 leaves them free beyond
+the inner column. Repair of slew keeps 5% of the library's limit in hand,
+because the sign-off extraction reads slews a few ps above the flow's
+estimate. The three changes are the layout options ``row_gap=10.8``,
+``tie_bounds=1`` and ``slew_margin=5`` (``FAST_OPTIONS`` in
+``scripts/fast.mk``). Without options every stage builds release 1.0's
+layout. The grade's global route ends with no overflow (runs 14 and 15).
+
+16.5 Vt plan and clock trees
+----------------------------
+
+Flops, latches, clock gates and clock buffers stay LVT: synthesis reads
+only the LVT sequential library, and the tree builder takes only LVT
+buffers. The logic mixes LVT, RVT and SLVT, and synthesis and repair choose
+SLVT for the paths short of the period, within 32% of the cells. The grade
+uses 12.9% of its cells as SLVT, against 9.7% in release 1.1 (run 15).
+
+The trees are built as in section 11, to 350 ps of insertion delay and
+80 ps of skew in each functional domain at every corner. The plan held a
+shorter core tree in reserve against the cost of 5% OCV on the unshared
+part of the tree, and the grade closed without it. The core tree's mean
+register latency at SS is 252 ps (run 15).
+
+16.6 Closure
+------------
+
+Closure was physical, in the order of the plan's means. Synthesis at the
+new period and repair, with sizing, buffering and SLVT, closed every class
+of paths, and no class needed placement by pipeline stage, a shorter tree
+or an RTL change (runs 12 to 15). The worst path at sign-off is the port
+path ``ind1_ready`` into the stream registers, at +24.2 ps at SS, and the
+worst core path lies in the lane products, at +27.3 ps (run 15).
+
+16.7 Sign-off
+-------------
+
+The grade's bench is the locked bench of release 1.1, run with
+``+period_ns=0.909091``. Two of its twelve runs fail at that period, and
+the coverage, mutation and netlist runs, which need them, fail with them.
+They stand in ``tb/pending`` with their figures. The noise run aims T312
+requests at core cycles around a frame strobe and times events to 10 ps,
+taking ring_clk and core_clk as locked. The bench's 1 ps time precision
+rounds the half period to 455 ps, so its core clock runs at 0.910 ns and
+drifts against ring_clk by 10 ps each ring cycle. The run passes at 1.0 and
+0.5 ns, where the two clocks stay locked, and fails at 0.8, 0.625 and
+0.91 ns. The stall run's seed 1 draws a resource within 0.3 dB of a
+threshold at this clock ratio, which the bench cannot judge. The grade's
+RTL is release 1.1's, whose configuration passes the bench, coverage and
+mutants at 1.0 GHz.
+
+``make signoff`` builds the grade after release 1.0 and the ECO of release
+1.1 and runs its sign-off configuration and the project's checks on its
+layout: placement, the comparison of its LEF with release 1.0's, the scan
+shift through all eight chains, the four-state reset simulation, the shift
 exception proof, the clock check and the cell check.
