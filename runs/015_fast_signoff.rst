@@ -157,8 +157,24 @@ crossings           +155.7      1,374      0
 read data to lanes  +156.3      124        0
 ==================  ==========  =========  =======
 
-Not run
-=======
+Recording run
+=============
 
-The whole run above was made without ``--record``, and a second run with
-it wrote the grade's figures to ``runs/signoff.csv`` (record 16 gives it).
+The whole run above was made before ``tb/pending`` listed the two bench
+runs. A second whole run on the same layout, with ``--record`` and the
+pending rows in place, took 17.2 minutes, gave the same figures and wrote
+them to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  bench        17 of 19 items passed, 359 s
+   OPEN  coverage     1 of 2 items passed, 503 s
+   OPEN  mutants      0 of 1 items passed, 669 s
+   OPEN  gatesim      20 of 24 items passed, 781 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rlm_top_fast (not signed off): 24 passed; open: bench,
+   coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+SIGNOFF OPEN is not sign-off. The grade stays open on these four checks
+until the bench can run at its period.

@@ -27,3 +27,17 @@ rlm_top-eco,setup_slack_ns,0.025179
 rlm_top-eco,synth_cells,50522
 rlm_top-eco,timed_endpoints,35406
 rlm_top-eco,wire_length_um,366620
+rlm_top_fast,bench_grid_cycles,256
+rlm_top_fast,cell_area_um2,8769.04
+rlm_top_fast,core_area_um2,18295.7
+rlm_top_fast,die_area_um2,19517.6
+rlm_top_fast,excepted_endpoints,4877
+rlm_top_fast,exceptions,40
+rlm_top_fast,hold_slack_ns,0.008854
+rlm_top_fast,max_delays_ns,20.2999
+rlm_top_fast,period_ns,0.909091
+rlm_top_fast,power_mw,68.511
+rlm_top_fast,setup_slack_ns,0.024211
+rlm_top_fast,synth_cells,52810
+rlm_top_fast,timed_endpoints,35406
+rlm_top_fast,wire_length_um,358524
