@@ -60,7 +60,7 @@ report() {
   fi
 }
 
-for tool in sby yosys yosys-abc yosys-smtbmc z3 yices-smt2 python3; do
+for tool in sby yosys yosys-abc yosys-smtbmc z3 python3; do
   if ! command -v "$tool" > /dev/null; then
     echo "missing tool: $tool"
     echo "0 passed, ${#proofs[@]} failed"

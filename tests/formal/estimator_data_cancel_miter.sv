@@ -176,7 +176,7 @@ module estimator_data_cancel_miter
   // A read cancelled by an abort leaves a gap that moves down the original's
   // pipeline. Once the gap has passed the sum stage, the next read summed
   // starts a resource, which reloads the resource sums. The lemma task
-  // proves this on the original alone, and the miter task assumes it.
+  // proves this on the original alone, and the other tasks assume it.
   logic [5:1] gap;
   logic       reload_due;
   logic       reload;
@@ -227,61 +227,67 @@ module estimator_data_cancel_miter
 
   always_comb begin
     if (started) begin
-      assert (!valid_input || mutant_valid_input);
-      assert (!valid_partial || mutant_valid_partial);
-      assert (!valid_product || mutant_valid_product);
-      assert (!valid_sum || mutant_valid_sum);
-      assert (!valid_total || mutant_valid_total);
-      assert (!apart_sums || reload_due);
-      assert (!apart_sums || !valid_total);
+      estimator_input   : assert (!valid_input || mutant_valid_input);
+      estimator_partial : assert (!valid_partial || mutant_valid_partial);
+      estimator_product : assert (!valid_product || mutant_valid_product);
+      estimator_sum     : assert (!valid_sum || mutant_valid_sum);
+      estimator_total   : assert (!valid_total || mutant_valid_total);
+      estimator_reload  : assert (!apart_sums || reload_due);
+      estimator_held    : assert (!apart_sums || !valid_total);
       if (!apart_sums) begin
-        assert (power == mutant_power);
-        assert (corr_re == mutant_corr_re);
-        assert (corr_im == mutant_corr_im);
-        assert (pilots == mutant_pilots);
-        assert (pairs == mutant_pairs);
+        estimator_power   : assert (power == mutant_power);
+        estimator_corr_re : assert (corr_re == mutant_corr_re);
+        estimator_corr_im : assert (corr_im == mutant_corr_im);
+        estimator_pilots  : assert (pilots == mutant_pilots);
+        estimator_pairs   : assert (pairs == mutant_pairs);
       end
 
       // Extra reads and results are gaps of the original, come within a few
       // cycles of the front-end reset that aborted their grid, and find the
       // arbiter holding nothing of that group.
-      assert (reset_age[0] == '0 || !hand_busy[0][0]);
-      assert (reset_age[1] == '0 || !hand_busy[0][1]);
+      estimator_arbiter_0 : assert (reset_age[0] == '0 || !hand_busy[0][0]);
+      estimator_arbiter_1 : assert (reset_age[1] == '0 || !hand_busy[0][1]);
+      estimator_extra_input :
       assert (!(mutant_valid_input && !valid_input)
               || (gap[2] && fe_in_reset[tag_input[10]] && reset_age[tag_input[10]] <= 5'd1
                   && !hand_busy[0][tag_input[10]]));
+      estimator_extra_partial :
       assert (!(mutant_valid_partial && !valid_partial)
               || (gap[3] && fe_in_reset[tag_partial[10]] && reset_age[tag_partial[10]] <= 5'd2));
+      estimator_extra_product :
       assert (!(mutant_valid_product && !valid_product)
               || (gap[4] && fe_in_reset[tag_product[10]] && reset_age[tag_product[10]] <= 5'd3));
+      estimator_extra_sum :
       assert (!(mutant_valid_sum && !valid_sum)
               || (gap[5] && fe_in_reset[tag_sum[10]] && reset_age[tag_sum[10]] <= 5'd4));
+      estimator_extra_total :
       assert (!(mutant_valid_total && !valid_total)
               || (fe_in_reset[total_group] && reset_age[total_group] <= 5'd5));
 
       // The mapper drops an extra result at its first stage
-      assert (!stage_valid[1] || mutant_stage_valid[1]);
+      mapper_first : assert (!stage_valid[1] || mutant_stage_valid[1]);
+      mapper_extra :
       assert (!(mutant_stage_valid[1] && !stage_valid[1])
               || (fe_in_reset[stage_group[1]] && reset_age[stage_group[1]] <= 5'd6));
-      assert (mutant_stage_valid[10:2] == stage_valid[10:2]);
+      mapper_later : assert (mutant_stage_valid[10:2] == stage_valid[10:2]);
     end
   end
 
   // Outputs of the grid path in every cycle
   always_comb begin
     if (started) begin
-      assert (hand_ack[0]       == hand_ack[1]);
-      assert (hand_busy[0]      == hand_busy[1]);
-      assert (timebase[0]       == timebase[1]);
-      assert (rd1_en[0]         == rd1_en[1]);
-      assert (rd1_beat[0]       == rd1_beat[1]);
-      assert (rd2_en[0]         == rd2_en[1]);
-      assert (rd2_beat[0]       == rd2_beat[1]);
-      assert (decision_valid[0] == decision_valid[1]);
-      assert (decision_oos[0]   == decision_oos[1]);
-      assert (decision_is[0]    == decision_is[1]);
-      assert (report_valid[0]   == report_valid[1]);
-      assert (report_data[0]    == report_data[1]);
+      outputs_hand_ack       : assert (hand_ack[0]       == hand_ack[1]);
+      outputs_hand_busy      : assert (hand_busy[0]      == hand_busy[1]);
+      outputs_timebase       : assert (timebase[0]       == timebase[1]);
+      outputs_rd1_en         : assert (rd1_en[0]         == rd1_en[1]);
+      outputs_rd1_beat       : assert (rd1_beat[0]       == rd1_beat[1]);
+      outputs_rd2_en         : assert (rd2_en[0]         == rd2_en[1]);
+      outputs_rd2_beat       : assert (rd2_beat[0]       == rd2_beat[1]);
+      outputs_decision_valid : assert (decision_valid[0] == decision_valid[1]);
+      outputs_decision_oos   : assert (decision_oos[0]   == decision_oos[1]);
+      outputs_decision_is    : assert (decision_is[0]    == decision_is[1]);
+      outputs_report_valid   : assert (report_valid[0]   == report_valid[1]);
+      outputs_report_data    : assert (report_data[0]    == report_data[1]);
     end
   end
 `endif

@@ -201,7 +201,7 @@ module estimator_product_parity_miter
   // An abort finds the later stages empty or holding the aborted group's
   // latest grid, whose reads carry the group's current grant parity. The
   // lemma tasks prove these facts on the original alone, one each, and the
-  // miter task assumes them.
+  // other tasks assume them.
   logic [3:0] facts;
 
   assign facts[0] = !valid_product || !abort[tag_product[10]]
@@ -246,54 +246,58 @@ module estimator_product_parity_miter
 
   always_comb begin
     if (started) begin
-      assert (!valid_sum || mutant_valid_sum);
-      assert (!valid_total || mutant_valid_total);
-      assert (!(mutant_valid_sum && !valid_sum) || gap[5]);
+      estimator_sum    : assert (!valid_sum || mutant_valid_sum);
+      estimator_total  : assert (!valid_total || mutant_valid_total);
+      estimator_gap    : assert (!(mutant_valid_sum && !valid_sum) || gap[5]);
+      estimator_reload : assert (!apart_sums || reload_due);
+      estimator_held   : assert (!apart_sums || !valid_total);
+      if (!apart_sums) begin
+        estimator_power   : assert (power == mutant_power);
+        estimator_corr_re : assert (corr_re == mutant_corr_re);
+        estimator_corr_im : assert (corr_im == mutant_corr_im);
+        estimator_pilots  : assert (pilots == mutant_pilots);
+        estimator_pairs   : assert (pairs == mutant_pairs);
+      end
+
       // Extra reads and results come within a few cycles of the front-end
       // reset that aborted their grid, and the arbiter holds nothing then.
-      assert (reset_age[0] == '0 || !hand_busy[0][0]);
-      assert (reset_age[1] == '0 || !hand_busy[0][1]);
+      estimator_arbiter_0 : assert (reset_age[0] == '0 || !hand_busy[0][0]);
+      estimator_arbiter_1 : assert (reset_age[1] == '0 || !hand_busy[0][1]);
+      estimator_extra_sum :
       assert (!(mutant_valid_sum && !valid_sum)
               || (fe_in_reset[tag_sum[10]] && reset_age[tag_sum[10]] <= 5'd2));
+      estimator_extra_total :
       assert (!(mutant_valid_total && !valid_total)
               || (fe_in_reset[total_group] && reset_age[total_group] <= 5'd3));
-      assert (!mutant_valid_sum || mutant_tag_sum[9]);
-      assert (!mutant_valid_total || mutant_total_parity);
-      assert (mutant_tag_sum[10] == tag_sum[10]);
-      assert (mutant_tag_sum[8:0] == tag_sum[8:0]);
+      estimator_sum_parity   : assert (!mutant_valid_sum || mutant_tag_sum[9]);
+      estimator_total_parity : assert (!mutant_valid_total || mutant_total_parity);
+      estimator_group        : assert (mutant_tag_sum[10] == tag_sum[10]);
+      estimator_tag          : assert (mutant_tag_sum[8:0] == tag_sum[8:0]);
 
       // The mapper drops an extra result at its first stage
-      assert (!stage_valid[1] || mutant_stage_valid[1]);
+      mapper_first : assert (!stage_valid[1] || mutant_stage_valid[1]);
+      mapper_extra :
       assert (!(mutant_stage_valid[1] && !stage_valid[1])
               || (fe_in_reset[stage_group[1]] && reset_age[stage_group[1]] <= 5'd4));
-      assert (mutant_stage_valid[10:2] == stage_valid[10:2]);
-      assert (!apart_sums || reload_due);
-      assert (!apart_sums || !valid_total);
-      if (!apart_sums) begin
-        assert (power == mutant_power);
-        assert (corr_re == mutant_corr_re);
-        assert (corr_im == mutant_corr_im);
-        assert (pilots == mutant_pilots);
-        assert (pairs == mutant_pairs);
-      end
+      mapper_later : assert (mutant_stage_valid[10:2] == stage_valid[10:2]);
     end
   end
 
   // Outputs of the grid path in every cycle
   always_comb begin
     if (started) begin
-      assert (hand_ack[0]       == hand_ack[1]);
-      assert (hand_busy[0]      == hand_busy[1]);
-      assert (timebase[0]       == timebase[1]);
-      assert (rd1_en[0]         == rd1_en[1]);
-      assert (rd1_beat[0]       == rd1_beat[1]);
-      assert (rd2_en[0]         == rd2_en[1]);
-      assert (rd2_beat[0]       == rd2_beat[1]);
-      assert (decision_valid[0] == decision_valid[1]);
-      assert (decision_oos[0]   == decision_oos[1]);
-      assert (decision_is[0]    == decision_is[1]);
-      assert (report_valid[0]   == report_valid[1]);
-      assert (report_data[0]    == report_data[1]);
+      outputs_hand_ack       : assert (hand_ack[0]       == hand_ack[1]);
+      outputs_hand_busy      : assert (hand_busy[0]      == hand_busy[1]);
+      outputs_timebase       : assert (timebase[0]       == timebase[1]);
+      outputs_rd1_en         : assert (rd1_en[0]         == rd1_en[1]);
+      outputs_rd1_beat       : assert (rd1_beat[0]       == rd1_beat[1]);
+      outputs_rd2_en         : assert (rd2_en[0]         == rd2_en[1]);
+      outputs_rd2_beat       : assert (rd2_beat[0]       == rd2_beat[1]);
+      outputs_decision_valid : assert (decision_valid[0] == decision_valid[1]);
+      outputs_decision_oos   : assert (decision_oos[0]   == decision_oos[1]);
+      outputs_decision_is    : assert (decision_is[0]    == decision_is[1]);
+      outputs_report_valid   : assert (report_valid[0]   == report_valid[1]);
+      outputs_report_data    : assert (report_data[0]    == report_data[1]);
     end
   end
 `endif
