@@ -1384,21 +1384,22 @@ output in every cycle after the first reset edge. The inputs are free except
 for the rules of this specification named below. Where the argument needs a
 fact about the original alone, a lemma is proved first by PDR and assumed in
 the miter, whose last step is one induction step over the pipeline registers.
-The proofs, timed in one run on four processes, are listed below.
+The proofs, timed in one run on four processes (14.0 minutes in all), are
+listed below.
 
 ======  =========================  =============================  ==============  ======
 Mutant  Proof                      Scope                          Engines         Time
 ======  =========================  =============================  ==============  ======
-5       buffer_read_row            u_buffer1, macros replaced     abc pdr         10 s
+5       buffer_read_row            u_buffer1, macros replaced     abc pdr         7 s
                                    by a stand-in
-21      estimator_address_parity   arbiter and estimator          abc pdr,        69 s
+21      estimator_address_parity   arbiter and estimator          abc pdr,        157 s
                                                                   smtbmc z3
-90      estimator_product_parity   arbiter, estimator, mapper     abc pdr,        567 s
-                                                                  smtbmc yices
-106     ring_input_position        u_ring                         abc pdr         5 s
-108     estimator_data_cancel      arbiter, estimator, mapper     abc pdr,        310 s
-                                                                  smtbmc yices
-111     ingest_open                u_ingest1, u_hand1, the        abc pdr,        10 s
+90      estimator_product_parity   arbiter, estimator, mapper     abc pdr,        612 s
+                                                                  smtbmc z3
+106     ring_input_position        u_ring                         abc pdr         3 s
+108     estimator_data_cancel      arbiter, estimator, mapper     abc pdr,        50 s
+                                                                  smtbmc z3
+111     ingest_open                u_ingest1, u_hand1, the        abc pdr,        8 s
                                    arbiter, reset synchronizers   smtbmc z3
 ======  =========================  =============================  ==============  ======
 
@@ -1433,8 +1434,12 @@ The proofs assume a reset of every domain at power-up, functional mode
 request that falls only with its source's reset (mutants 90 and 108), and
 the minimum reset lengths of section 9.5 (mutant 111). The estimator proofs
 replace each pair of multipliers by one free value that both copies share
-while their operands agree. Mutants 90 and 108 use yices for the induction
-step, because z3 had not decided it after 20 minutes. ``tests/run_proofs.sh
+while their operands agree. The induction step of mutants 90 and 108 is
+split into tasks, the estimator's checks first and then each mapper stage
+in turn, each task assuming the checks that the tasks before it proved. z3
+decides each task within about a minute when it takes the unrolled step
+afresh, where the whole step had not been decided in 20 minutes. No proof
+uses Yices, which is not trusted on sums of this width. ``tests/run_proofs.sh
 --damaged`` runs the buffer proof against the carry of bank 0 stuck at 0,
 which a read from a beat of bank 3 shows at the read data, and fails. The
 lemmas were also seen to fail when damaged (the ring proof with the aligned
