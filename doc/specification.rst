@@ -1439,7 +1439,12 @@ split into tasks, the estimator's checks first and then each mapper stage
 in turn, each task assuming the checks that the tasks before it proved. z3
 decides each task within about a minute when it takes the unrolled step
 afresh, where the whole step had not been decided in 20 minutes. No proof
-uses Yices, which is not trusted on sums of this width. ``tests/run_proofs.sh
+uses Yices, which is not trusted on sums of this width. Mutant 90's proof
+spends most of its time in three PDR lemmas, which took 250 to 610 s in
+different runs, and the whole proof took 673 s on a clean clone of commit
+cb02c45 beside a sign-off run. That leaves about a quarter of the 900 s
+limit of ``tests/run_proofs.sh`` in hand, and a proof that reaches the
+limit fails. ``tests/run_proofs.sh
 --damaged`` runs the buffer proof against the carry of bank 0 stuck at 0,
 which a read from a beat of bank 3 shows at the read data, and fails. The
 lemmas were also seen to fail when damaged (the ring proof with the aligned

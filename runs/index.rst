@@ -20,8 +20,9 @@ ECO of release 1.1 on run 7's layout, whose overflow counts only the nets
 that it routed again, and whose area is 8,585 um2 of cells and the same
 macros. Run 11 rebuilt release 1.0 and the ECO from a clean checkout, with
 both layouts identical to runs 7 and 10, and its row gives the ECO layout.
-Runs 12 to 15 build the 1.1 GHz grade at a core period of 909 ps, and their
-slack is against that period. Runs 12 and 14 were timed by the flow alone
+Runs 12 to 16 build the 1.1 GHz grade at a core period of 909 ps, and their
+slack is against that period. Run 16 rebuilt all three layouts from a clean
+checkout, with the grade identical to run 15, and its row gives the grade. Runs 12 and 14 were timed by the flow alone
 after extraction, and runs 13 and 15 by the sign-off command. Runs 13 to 15
 have 2,247 um2 of macros in their area.
 
@@ -43,6 +44,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 13    GDS, timing checks   +25.4      0         +9.2    15      0           60704  11017       `013_fast_floorplan.rst`_
 14    GDS                  +15.7      0         +8.8    0       0           60662  11016       `013_fast_floorplan.rst`_
 15    whole sign-off       +24.2      0         +8.9    0       0           60643  11016       `015_fast_signoff.rst`_
+16    clean release, OPEN  +24.2      0         +8.9    0       0           60643  11016       `016_release_2_0.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -62,3 +64,4 @@ on run 7's layout. It is a set of reports and built no layout.
 .. _012_fast_first_placement.rst: 012_fast_first_placement.rst
 .. _013_fast_floorplan.rst: 013_fast_floorplan.rst
 .. _015_fast_signoff.rst: 015_fast_signoff.rst
+.. _016_release_2_0.rst: 016_release_2_0.rst
