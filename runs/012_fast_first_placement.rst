@@ -9,10 +9,11 @@ Run 12: first synthesis and placement at 1.1 GHz
 Run 12 is the first build of the 1.1 GHz grade (RLM block specification,
 section 16): release 1.1's RTL, the copy that ``make eco-source`` patches,
 synthesized at a core period of 909.091 ps with release 1.0's script, then
-placed on release 1.0's floorplan by ``make fast-place`` with no layout
-option (commit dc3bd58, ``FAST_OPTIONS`` empty). It was taken on through
-global and detailed routing to read the congestion, which record 13 takes
-up.
+placed on release 1.0's floorplan with the release's stage scripts and no
+layout option, from the working tree ahead of commit dc3bd58. That is the
+layout that ``make fast-place FAST_OPTIONS=`` builds now, which was not
+rebuilt to compare. It was taken on through global and detailed routing to
+read the congestion, which record 13 takes up.
 
 Synthesis
 =========
@@ -103,8 +104,9 @@ timing after extraction gave +26.6 ps of setup and +8.9 ps of hold at FF.
    M6              254548         86461           33.97%             1 /  0 / 164
    Total          2358961        623009           26.41%             2 /  0 / 166
 
-The map below, drawn by ``make fast-congestion-map`` from run 12's report,
-marks each edge over capacity.
+The map below, drawn by ``scripts/draw_congestion.py`` (the script behind
+``make fast-congestion-map``) from run 12's report, marks each edge over
+capacity.
 
 .. image:: ../doc/images/rlm_top_fast_congestion_run12.png
    :width: 600

@@ -9,10 +9,12 @@ Runs 13 and 14: a passage between the macro rows, and tie cells
 Release 1.0's global route ended with 172 tracks of overflow (run 7), and
 run 12 put the grade's netlist on the same floorplan with 166. Runs 13 and
 14 change the floorplan so that the global route of the grade ends with
-none before detailed routing starts. Both were built by ``make
-fast-layout`` through the final stage, run 13 with ``FAST_OPTIONS =
-row_gap=10.8`` and run 14 with ``row_gap=10.8 tie_bounds=1`` (commit
-3239d0c).
+none before detailed routing starts. Both were built through the final
+stage from the working tree ahead of commit dc3bd58, run 13 with the
+passage alone and run 14 with the tie cells as well. They are the layouts
+that ``make fast-layout`` builds now with ``FAST_OPTIONS = row_gap=10.8``
+and ``row_gap=10.8 tie_bounds=1`` (commit 3239d0c added both options),
+which were not rebuilt to compare.
 
 Cause
 =====
