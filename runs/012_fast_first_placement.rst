@@ -10,9 +10,9 @@ Run 12 is the first build of the 1.1 GHz grade (RLM block specification,
 section 16): release 1.1's RTL, the copy that ``make eco-source`` patches,
 synthesized at a core period of 909.091 ps with release 1.0's script, then
 placed on release 1.0's floorplan with the release's stage scripts and no
-layout option, from the working tree ahead of commit dc3bd58. That is the
-layout that ``make fast-place FAST_OPTIONS=`` builds now, which was not
-rebuilt to compare. It was taken on through global and detailed routing to
+layout option, from the working tree ahead of commit dc3bd58. ``make
+fast-layout FAST_OPTIONS=`` from commit aec817f rebuilt it with the same
+routed DEF (sha256 ``a3cbdac5dba1c2ca``). It was taken on through global and detailed routing to
 read the congestion, which record 13 takes up.
 
 Synthesis

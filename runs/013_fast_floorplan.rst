@@ -11,10 +11,10 @@ run 12 put the grade's netlist on the same floorplan with 166. Runs 13 and
 14 change the floorplan so that the global route of the grade ends with
 none before detailed routing starts. Both were built through the final
 stage from the working tree ahead of commit dc3bd58, run 13 with the
-passage alone and run 14 with the tie cells as well. They are the layouts
-that ``make fast-layout`` builds now with ``FAST_OPTIONS = row_gap=10.8``
-and ``row_gap=10.8 tie_bounds=1`` (commit 3239d0c added both options),
-which were not rebuilt to compare.
+passage alone and run 14 with the tie cells as well. ``make fast-layout``
+from commit aec817f with ``FAST_OPTIONS = row_gap=10.8`` and
+``row_gap=10.8 tie_bounds=1`` rebuilt both with the same final DEFs (sha256
+``cf8a2649b822044b`` and ``1293eb3a495b7a8f``).
 
 Cause
 =====
