@@ -78,7 +78,8 @@ The lock check has nothing to compare in a clone outside the project's
 working folder, so it counts as not applicable there. It passed in the
 working folder (``signoff lock``) and in run 15's recording run. CI
 (``.ci/run``) passed all 15 steps on a clean clone of commit 9dd7f57 with an
-empty home folder in 18.2 minutes.
+empty home folder in 18.2 minutes, and again on commit aec817f in
+16.3 minutes.
 
 ``make proofs`` passed all six proofs on a clean clone of commit cb02c45 in
 13.7 minutes, and its ``--damaged`` run failed as it must. That commit
