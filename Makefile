@@ -13,6 +13,7 @@ include scripts/handoff.mk
 include scripts/hold_risks.mk
 include scripts/eco.mk
 include scripts/fast.mk
+include scripts/sweep.mk
 
 .DEFAULT_GOAL := all
 .PHONY: ci ci-function ci-units ci-flow ci-check ci-exceptions ci-scan ci-xreset ci-equivalence ci-early ci-documents \
@@ -289,7 +290,7 @@ proofs:
 # them. Sign-off's function checks run on the sources alone, the early run
 # on the placed DEF.
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
-CI_STEPS      := function units flow check exceptions scan xreset equivalence early eco \
+CI_STEPS      := function units sweep flow check exceptions scan xreset equivalence early eco \
                  fast-function fast-flow fast-check fast-early documents
 
 ci:
@@ -363,7 +364,7 @@ ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells \
                  eco-layout eco-run eco-check eco-scan eco-xreset eco-exceptions eco-clocks eco-cells \
                  fast-layout fast-run fast-check fast-lef fast-scan fast-xreset fast-exceptions \
-                 fast-clocks fast-cells
+                 fast-clocks fast-cells sweep
 
 .PHONY: signoff signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
         signoff-exceptions signoff-clocks signoff-cells \

@@ -1,0 +1,24 @@
+# -----------------------------------------------------------------------------
+# sweep.mk : bench runs over clock periods and seeds
+# -----------------------------------------------------------------------------
+.PHONY: bench-sweep bench-sweep-short ci-sweep signoff-sweep
+
+# Release 1.0's bench and release 1.1's, each built once under $(SWEEP_DIR).
+# A run that outlasts SWEEP_SECONDS is a failure.
+SWEEP_DIR      = $(BUILD)/sweep
+SWEEP_JOBS    ?= 8
+SWEEP_SECONDS ?= 120
+SWEEP_RUN      = bash tests/run_sweep.sh -j $(SWEEP_JOBS) -t $(SWEEP_SECONDS)
+
+bench-sweep:
+	$(SWEEP_RUN) $(SWEEP_DIR)
+
+bench-sweep-short:
+	$(SWEEP_RUN) --short $(SWEEP_DIR)
+
+# -----------------------------------------------------------------------------
+# CI and sign-off steps
+# -----------------------------------------------------------------------------
+ci-sweep: bench-sweep-short
+
+signoff-sweep: bench-sweep
