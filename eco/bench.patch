@@ -1,6 +1,6 @@
-diff -ru a/tb/rlm_pilot_source.sv b/tb/rlm_pilot_source.sv
---- a/tb/rlm_pilot_source.sv	2026-12-26 03:39:29.291475055 +0000
-+++ b/tb/rlm_pilot_source.sv	2026-12-26 03:39:29.297374718 +0000
+diff -ruN a/tb/rlm_pilot_source.sv b/tb/rlm_pilot_source.sv
+--- a/tb/rlm_pilot_source.sv	2026-12-26 10:45:36.355899093 +0000
++++ b/tb/rlm_pilot_source.sv	2026-12-26 10:45:36.360672949 +0000
 @@ -26,6 +26,7 @@
    longint  lasts_accepted;
    int      frame_requests;
@@ -25,20 +25,24 @@ diff -ru a/tb/rlm_pilot_source.sv b/tb/rlm_pilot_source.sv
      if (frame_requests > 0 && frame_start !== 1'b1) begin
        frame_start <= #(DRIVE_DELAY) 1'b1;
        frame_requests--;
-diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
---- a/tb/rlm_tb.sv	2026-12-26 03:39:29.291811455 +0000
-+++ b/tb/rlm_tb.sv	2026-12-26 03:39:29.297145559 +0000
-@@ -23,6 +23,9 @@
+diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
+--- a/tb/rlm_tb.sv	2026-12-26 10:45:36.356067960 +0000
++++ b/tb/rlm_tb.sv	2026-12-26 10:45:36.360730707 +0000
+@@ -25,6 +25,13 @@
    localparam real FE2_RESET_MIN  = 50.0;
    localparam real RING_RESET_MIN = 20.0;
  
 +  // Closest approach of a planned fe1 edge to a core edge
 +  localparam real EDGE_MARGIN = 0.01;
 +
++  // The node raises the core mailbox request this many ring_clk edges after
++  // the first byte of a write leaves the driver.
++  localparam int REQUEST_RING_EDGES = 8;
++
    real core_period;
+   real ring_period;
  
-   logic core_clk;
-@@ -190,6 +193,7 @@
+@@ -219,6 +226,7 @@
    scoreboard  board;
    group_state groups[2];
    longint     core_cycle;
@@ -46,7 +50,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
    bit         core_judge;
    int         ready_percent[2];
    bit         ready_hold[2];
-@@ -241,12 +245,14 @@
+@@ -279,12 +287,14 @@
  
    always @(posedge core_clk) begin
      core_cycle = core_cycle + 1;
@@ -61,7 +65,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
            if (ind_data_bus[g][31:28] == IND_REPORT) begin
              groups[g].take_report(ind_data_bus[g], core_cycle);
              last_report_cycle[g] = core_cycle;
-@@ -254,6 +260,10 @@
+@@ -292,6 +302,10 @@
            end else begin
              groups[g].got_events.push_back(ind_data_bus[g]);
              groups[g].got_event_cycle.push_back(core_cycle);
@@ -72,7 +76,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
            end
          end
          stalled[g]      = ind_valid_bus[g] === 1'b1 && ind_ready_bus[g] !== 1'b1;
-@@ -1077,6 +1087,7 @@
+@@ -1133,6 +1147,7 @@
          in_sync_count(0, '{0, 5});
          in_sync_count(1, '{2, 6});
        join
@@ -80,7 +84,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        drain();
      endtask
  
-@@ -1107,6 +1118,546 @@
+@@ -1163,6 +1178,619 @@
      endtask
  
      // ---------------------------------------------------------------------------
@@ -89,6 +93,8 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +    int      decision_slot = 50;
 +    realtime request_latency;
 +    realtime strobe_latency[2];
++    int      reached_count[string];
++    string   reached_cases[$];
 +
 +    // Silent resources decide out of sync, strong links in sync
 +    task automatic hold_decision(int g, bit oos);
@@ -151,11 +157,30 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +      return core_origin + core_period * ($floor((moment - core_origin) / core_period) + 1.0);
 +    endfunction
 +
-+    function automatic bit near_core_edge(realtime moment);
++    function automatic bit near_core_edge(realtime moment, real margin = EDGE_MARGIN);
 +      realtime phase;
 +      phase = moment - core_origin - core_period * $floor((moment - core_origin) / core_period);
-+      return phase < EDGE_MARGIN || phase > core_period - EDGE_MARGIN;
++      return phase < margin || phase > core_period - margin;
 +    endfunction
++
++    // Core edge that takes a request whose first byte left at send
++    function automatic realtime request_edge(realtime send);
++      return core_edge_after(send + REQUEST_RING_EDGES * ring_period);
++    endfunction
++
++    // First ring edge from now whose request would be raised more than the
++    // margin from a core edge, less one ring period for the driver to start
++    task automatic ring_edge_for_request(output realtime send);
++      @(posedge ring_clk);
++      for (int rings = 2; rings < 200; rings++) begin
++        send = $realtime + rings * ring_period;
++        if (!near_core_edge(send + REQUEST_RING_EDGES * ring_period, RING_MARGIN)) begin
++          #(send - 2.0 * ring_period + 1.0 - $realtime);
++          return;
++        end
++      end
++      fail("no ring edge far enough from a core edge for a request");
++    endtask
 +
 +    task automatic fe_edge(int g);
 +      if (g == 0) @(posedge fe1_clk);
@@ -176,11 +201,12 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +      else fe2_rst_n = level;
 +    endtask
 +
-+    // Stream times of a strobe's first word after its fe sampling edge, and
-+    // of a lone request's start word after the first byte of its ring write.
-+    // The ring and core clocks are locked, so the second never varies. T310
-+    // is stopped and N310 = 1 on entry.
++    // Stream times of a strobe's first word after the core edge that follows
++    // its fe sampling edge, and of a lone request's start word after the core
++    // edge that takes its mailbox request. Both edges are chosen away from
++    // the edges of the other clock. T310 is stopped and N310 = 1 on entry.
 +    task automatic measure_latencies(int g);
++      realtime send;
 +      do begin
 +        hold_decision(g, 1'b1);
 +        groups[g].clear_log();
@@ -199,12 +225,17 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +      set_timers(g, 200, 3, 1'b1);
 +      repeat (10) @(posedge ring_clk);
 +      groups[g].clear_log();
++      ring_edge_for_request(send);
 +      request_t312(2'(1 << g));
 +      if (groups[g].log_words.size() != 1) begin
 +        fail($sformatf("group %0d T312 start not seen", g + 1));
-+        request_latency = 100.0;
++        request_latency = 10.0 * core_period;
++      end else if (u_ring_driver.access_sent_time > send + 0.001 || u_ring_driver.access_sent_time < send - 0.001) begin
++        fail($sformatf("group %0d reference request sent at %0.3f ns for %0.3f", g + 1,
++                       u_ring_driver.access_sent_time, send));
++        request_latency = 10.0 * core_period;
 +      end else begin
-+        request_latency = groups[g].log_times[0] - u_ring_driver.access_sent_time;
++        request_latency = groups[g].log_times[0] - request_edge(send);
 +      end
 +      note($sformatf("group %0d T312 references: strobe %0.3f ns, request %0.3f ns", g + 1,
 +                     strobe_latency[g], request_latency));
@@ -212,9 +243,11 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +
 +    // A start request and a frame strobe of one group, aimed so that the
 +    // request arrives offset core cycles after the strobe (before it if
-+    // negative). The model takes both in the order reached, and the stream
-+    // times of their first words are checked.
-+    task automatic aimed_request(int g, int offset, output int reached);
++    // negative). The order is taken from the core edges that follow the
++    // request's raise and the strobe's sampling edge, each planned away from
++    // the other clock's edges. The model takes both in that order, and the
++    // stream times of their first words are checked.
++    task automatic aimed_request(int g, string what, int offset, output int reached);
 +      realtime fe_start;
 +      realtime fe_period;
 +      realtime ring_edge;
@@ -223,6 +256,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +      realtime sample;
 +      realtime request_out;
 +      realtime strobe_out;
++      realtime strobe_edge;
 +      int      rings;
 +
 +      repeat (10) @(posedge ring_clk);
@@ -234,15 +268,17 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +      @(posedge ring_clk);
 +      ring_edge = $realtime;
 +
-+      // first ring edge that has an fe edge in the sampling window
-+      for (rings = 0; rings < 20; rings++) begin
-+        send   = ring_edge + (rings + 2) * RING_PERIOD;
-+        target = send + request_latency - strobe_latency[g] - offset * core_period;
-+        sample = fe_start + fe_period * $ceil((target - core_period + EDGE_MARGIN - fe_start) / fe_period);
-+        if (sample <= target - EDGE_MARGIN) break;
++      // first ring edge whose request is raised away from a core edge and
++      // that has an fe edge in the sampling window of the strobe's core edge
++      for (rings = 0; rings < 200; rings++) begin
++        send = ring_edge + (rings + 2) * ring_period;
++        if (near_core_edge(send + REQUEST_RING_EDGES * ring_period, RING_MARGIN)) continue;
++        strobe_edge = request_edge(send) + request_latency - strobe_latency[g] - offset * core_period;
++        sample      = fe_start + fe_period * $ceil((strobe_edge - core_period + EDGE_MARGIN - fe_start) / fe_period);
++        if (sample <= strobe_edge - EDGE_MARGIN && sample >= send) break;
 +      end
 +      reached = offset;
-+      if (sample - 1.5 * fe_period < $realtime + 1.0 || sample < send) begin
++      if (rings == 200 || sample - 1.5 * fe_period < $realtime + 1.0) begin
 +        fail($sformatf("group %0d T312 request at offset %0d cannot be aimed", g + 1, offset));
 +        return;
 +      end
@@ -250,7 +286,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +      groups[g].clear_log();
 +      fork
 +        begin
-+          #(ring_edge + rings * RING_PERIOD + 1.0 - $realtime);
++          #(ring_edge + rings * ring_period + 1.0 - $realtime);
 +          write_register(SPACE_CORE, T312_START_ADDRESS, 32'(1 << g));
 +        end
 +        begin
@@ -261,7 +297,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +              || u_ring_driver.sent_time > send + 0.001 || u_ring_driver.sent_time < send - 0.001)
 +            fail($sformatf("group %0d T312 aim missed: strobe at %0.3f ns for %0.3f, request at %0.3f ns for %0.3f",
 +                           g + 1, sample_time(g), sample, u_ring_driver.sent_time, send));
-+          request_out = u_ring_driver.sent_time + request_latency;
++          request_out = request_edge(u_ring_driver.sent_time) + request_latency;
 +          strobe_out  = core_edge_after(sample_time(g)) + strobe_latency[g];
 +          reached     = int'((request_out - strobe_out) / core_period);
 +          if (reached < 0) begin
@@ -275,6 +311,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +          end
 +        end
 +      join
++      count_reached(what, reached);
 +      wait_events(g);
 +
 +      // The first word leaves at its reference time, later ones never earlier.
@@ -297,7 +334,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +      for (int attempt = 0; attempt < 4; attempt++) begin
 +        set_timers(g, 200, setting, 1'b1);
 +        hold_decision(g, 1'b1);
-+        aimed_request(g, offset, reached);
++        aimed_request(g, $sformatf("group %0d T312 of %0d frames", g + 1, setting), offset, reached);
 +        check_status(g, "T312 started");
 +        remaining = (reached < 0) ? setting : setting + 1;
 +        if (remaining > 0) begin
@@ -331,19 +368,19 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +        hold_decision(g, 1'b1);
 +        case (strobe_kind)
 +          AT_T310_START: begin
-+            aimed_request(g, offset, reached);
++            aimed_request(g, $sformatf("group %0d request at T310 start", g + 1), offset, reached);
 +            strobes(g, 3);
 +          end
 +          AT_T310_EXPIRY: begin
 +            strobes(g, 3);
-+            aimed_request(g, offset, reached);
++            aimed_request(g, $sformatf("group %0d request at T310 expiry", g + 1), offset, reached);
 +          end
 +          default: begin
 +            strobes(g, 1);
 +            hold_decision(g, 1'b0);
 +            strobes(g, 1);
 +            hold_decision(g, 1'b0);
-+            aimed_request(g, offset, reached);
++            aimed_request(g, $sformatf("group %0d request at T310 stop", g + 1), offset, reached);
 +          end
 +        endcase
 +        strobes(g, 6);
@@ -377,14 +414,26 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +      foreach (settings[i])
 +        for (int offset = -1; offset <= 1; offset++) t312_expiry(g, settings[i], offset);
 +
-+      // a request in the cycle of the T312 expiry finds T310 stopping
-+      set_timers(g, 200, 1, 1'b1);
-+      request_t312(2'(1 << g));
-+      strobes(g, 1);
-+      hold_decision(g, 1'b1);
-+      aimed_request(g, 0, reached);
-+      if (reached != 0) fail($sformatf("group %0d request at a T312 expiry reached offset %0d", g + 1, reached));
-+      check_status(g, "request at a T312 expiry");
++      // a request in the cycle of the T312 expiry finds T310 stopping, one a
++      // cycle earlier finds T312 running, and one a cycle later starts T312
++      // on the T310 that the out-of-sync decision restarts
++      for (int offset = -1; offset <= 1; offset++) begin
++        set_timers(g, 200, 1, 1'b1);
++        request_t312(2'(1 << g));
++        strobes(g, 1);
++        hold_decision(g, 1'b1);
++        aimed_request(g, $sformatf("group %0d request at T312 expiry", g + 1), offset, reached);
++        if (reached != offset)
++          fail($sformatf("group %0d request at offset %0d from a T312 expiry reached offset %0d", g + 1,
++                         offset, reached));
++        check_status(g, "request at a T312 expiry");
++        if (reached == 1) begin
++          strobes(g, 1);
++          hold_decision(g, 1'b1);
++          strobes(g, 1);
++          check_status(g, "after the second T312 expiry");
++        end
++      end
 +
 +      // N311 in-sync indications stop T310 and T312 without a T312 event
 +      set_timers(g, 200, 10, 1'b1);
@@ -398,8 +447,8 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +
 +      // requests around the strobes that start, expire and stop T310
 +      for (int offset = -1; offset <= 1; offset++) t312_around(g, offset, AT_T310_START);
-+      for (int offset = -1; offset <= 0; offset++) t312_around(g, offset, AT_T310_EXPIRY);
-+      for (int offset = -1; offset <= 0; offset++) t312_around(g, offset, AT_T310_STOP);
++      for (int offset = -1; offset <= 1; offset++) t312_around(g, offset, AT_T310_EXPIRY);
++      for (int offset = -1; offset <= 1; offset++) t312_around(g, offset, AT_T310_STOP);
 +
 +      // T310 and T312 expire on one strobe, which clears the N311 count of
 +      // an earlier in-sync indication and then shows it in the next one
@@ -582,9 +631,37 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +                     groups[g].indication.status(), 32'h00FFFF07, "after CLEAR and the T310 expiry");
 +    endtask
 +
++    // Requests that reached the core one cycle before, at and one cycle after
++    // their strobe, for each group and case
++    function automatic void count_reached(string what, int reached);
++      string key;
++      if (!reached_count.exists({what, " case"})) begin
++        reached_count[{what, " case"}] = 0;
++        reached_cases.push_back(what);
++      end
++      key = $sformatf("%s %0d", what, reached);
++      if (reached_count.exists(key)) reached_count[key]++;
++      else reached_count[key] = 1;
++    endfunction
++
++    task automatic report_reached();
++      foreach (reached_cases[i]) begin
++        int counts[3];
++        foreach (counts[j]) begin
++          string key;
++          key       = $sformatf("%s %0d", reached_cases[i], j - 1);
++          counts[j] = reached_count.exists(key) ? reached_count[key] : 0;
++          if (counts[j] == 0) fail($sformatf("%s: no request reached offset %0d", reached_cases[i], j - 1));
++        end
++        note($sformatf("%s: %0d requests one cycle before, %0d at and %0d one cycle after the strobe",
++                       reached_cases[i], counts[0], counts[1], counts[2]));
++      end
++    endtask
++
 +    task automatic t312_cases();
 +      t312_group(0);
 +      t312_group(1);
++      report_reached();
 +      queue_worst_case(0);
 +      queue_worst_case(1);
 +
@@ -627,7 +704,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
      // errors: each protocol error, then a good occasion
      // ---------------------------------------------------------------------------
      task automatic send_bad(int g, occasion occ, int bad_beat, logic [2:0] resource,
-@@ -1399,6 +1950,8 @@
+@@ -1455,6 +2083,8 @@
      task automatic run_reset_core();
        logic [1:0]  status;
        logic [31:0] value;
@@ -636,7 +713,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        basic_setup();
        check_both_groups();
  
-@@ -1438,12 +1991,12 @@
+@@ -1494,12 +2124,12 @@
            // a ring request in the first ring cycle after the release
            @(posedge ring_clk);
            u_ring_driver.access(CMD_READ, SPACE_CORE, CORE_ID, '0, status, value);
@@ -651,7 +728,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        basic_setup();
        check_both_groups();
        check_both_groups(-15.0);
-@@ -1591,6 +2144,8 @@
+@@ -1647,6 +2277,8 @@
      task automatic run_reset_ring();
        logic [1:0]  status;
        logic [31:0] value;
@@ -660,7 +737,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        basic_setup();
        fork
          begin
-@@ -1622,7 +2177,7 @@
+@@ -1678,7 +2310,7 @@
              @(posedge ring_clk);
              u_ring_driver.judge = 1'b1;
              u_ring_driver.access(CMD_READ, SPACE_NODE, 6'd0, '0, status, value);
@@ -669,7 +746,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
                fail($sformatf("node ID after ring reset: status %0d value %08h", status, value));
              check_register(SPACE_CORE, CORE_G1_BUDGET, 32'd1000, 32'h000FFFFF, "after ring reset");
              check_register(SPACE_FE2, FE_CTRL, 32'h1, 32'h1, "after ring reset");
-@@ -1716,21 +2271,22 @@
+@@ -1772,21 +2404,22 @@
        map.push_back('{SPACE_CORE, CORE_G1_BUDGET, 32'd1000, 32'h000FFFFF, 1, 1});
        map.push_back('{SPACE_CORE, CORE_G2_BUDGET, 32'd1000, 32'h000FFFFF, 1, 1});
        map.push_back('{SPACE_CORE, CORE_G1_IND, 32'h00010101, 32'h07FFFFFF, 1, 1});
@@ -697,7 +774,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        for (int g = 0; g < 2; g++) begin
          logic [1:0] space;
          space = (g == 0) ? SPACE_FE1 : SPACE_FE2;
-@@ -1840,12 +2396,24 @@
+@@ -1896,12 +2529,24 @@
        // node register, answered at once
        expect_status(CMD_READ, SPACE_NODE, 6'd0, '0, STS_ACK, "node ID");
        u_ring_driver.request_once(CMD_READ, SPACE_NODE, 6'd0, '0, status, value);
@@ -723,7 +800,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        // reset values
        foreach (map[i]) begin
          if (map[i].mask != 0) check_register(map[i].space, map[i].address, map[i].reset_value,
-@@ -1856,7 +2424,7 @@
+@@ -1912,7 +2557,7 @@
        foreach (map[i]) begin
          pattern = $urandom();
          if (map[i].address == CORE_CTRL && map[i].space == SPACE_CORE) pattern[1:0] = 2'b00;
@@ -732,7 +809,7 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
              && !(map[i].space != SPACE_CORE && map[i].address == FE_CLEAR)) begin
            write_register(map[i].space, map[i].address, pattern);
            check_register(map[i].space, map[i].address, pattern, map[i].mask, "written");
-@@ -1876,7 +2444,7 @@
+@@ -1932,7 +2577,7 @@
        end
  
        // unmapped addresses
@@ -741,9 +818,9 @@ diff -ru a/tb/rlm_tb.sv b/tb/rlm_tb.sv
          u_ring_driver.access(CMD_READ, SPACE_CORE, 6'(address), '0, status, value);
          if (status != STS_ERROR) fail($sformatf("core register %02h mapped", address));
          u_ring_driver.access(CMD_WRITE, SPACE_CORE, 6'(address), '1, status, value);
-diff -ru a/tb/rlm_tb_pkg.sv b/tb/rlm_tb_pkg.sv
---- a/tb/rlm_tb_pkg.sv	2026-12-26 03:39:29.292098842 +0000
-+++ b/tb/rlm_tb_pkg.sv	2026-12-26 03:39:29.297718341 +0000
+diff -ruN a/tb/rlm_tb_pkg.sv b/tb/rlm_tb_pkg.sv
+--- a/tb/rlm_tb_pkg.sv	2026-12-26 10:45:36.356179128 +0000
++++ b/tb/rlm_tb_pkg.sv	2026-12-26 10:45:36.360308727 +0000
 @@ -40,6 +40,9 @@
    // model's own rounding adds half an LSB.
    localparam int SINR_TOLERANCE_SAMPLE = 26;
@@ -766,7 +843,7 @@ diff -ru a/tb/rlm_tb_pkg.sv b/tb/rlm_tb_pkg.sv
  
      bit     flush;
      bit     predict;
-@@ -121,11 +129,13 @@
+@@ -123,11 +131,13 @@
      // Core bank back to its reset values
      function void reset_core();
        indication.reset();
@@ -785,7 +862,7 @@ diff -ru a/tb/rlm_tb_pkg.sv b/tb/rlm_tb_pkg.sv
        mapper.clear();
        foreach (cfg[r]) begin
          cfg[r]           = '{default: 0};
-@@ -296,12 +306,22 @@
+@@ -315,12 +325,22 @@
      // -------------------------------------------------------------------------
      // Indications
      // -------------------------------------------------------------------------
@@ -810,7 +887,7 @@ diff -ru a/tb/rlm_tb_pkg.sv b/tb/rlm_tb_pkg.sv
      // Pair received events with expected ones in order
      function void match_events();
        logic [31:0] word;
-@@ -355,8 +375,16 @@
+@@ -374,8 +394,16 @@
            groups[g].indication.n311   = int'(value[23:16]);
            groups[g].mapper.shift      = int'(value[26:24]);
          end

@@ -14,8 +14,10 @@ module rlm_tb;
   // ---------------------------------------------------------------------------
   localparam real FE1_PERIOD  = 2.0345;
   localparam real FE2_PERIOD  = 1.3563;
-  localparam real RING_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 10.0;
+
+  // Closest start of ring_clk to a core edge
+  localparam real RING_MARGIN = 0.05;
 
   // Minimum reset lengths in ns
   localparam real CORE_RESET_MIN = 50.0;
@@ -24,6 +26,7 @@ module rlm_tb;
   localparam real RING_RESET_MIN = 20.0;
 
   real core_period;
+  real ring_period;
 
   logic core_clk;
   logic fe1_clk;
@@ -39,15 +42,25 @@ module rlm_tb;
   logic [7:0] scan_in;
   wire  [7:0] scan_out;
 
-  initial begin
-    core_period = 1.0;
-    void'($value$plusargs("period_ns=%f", core_period));
-  end
+  function automatic real plusarg_period(string name, real default_period);
+    real period;
+    period = default_period;
+    void'($value$plusargs({name, "=%f"}, period));
+    return period;
+  endfunction
 
+  // Each edge is placed from the first, so the period is not rounded to the
+  // time precision and no error builds up over a run.
   initial begin
-    core_clk = 1'b0;
-    #(0.25);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    longint edges;
+    core_period = plusarg_period("period_ns", 1.0);
+    core_clk    = 1'b0;
+    edges       = 0;
+    forever begin
+      edges++;
+      #(0.25 + edges * core_period / 2.0 - $realtime);
+      core_clk = ~core_clk;
+    end
   end
 
   bit fe1_clock_hold;
@@ -68,10 +81,26 @@ module rlm_tb;
     forever #(FE2_PERIOD / 2.0) fe2_clk = ~fe2_clk;
   end
 
+  // A ring_clk locked to core_clk keeps its first phase for the whole run,
+  // so a start within the margin of a core edge is moved out of it.
   initial begin
-    ring_clk = 1'b0;
-    #(0.7 + 0.001 * $urandom_range(4000));
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    realtime start;
+    real     core;
+    real     phase;
+    longint  edges;
+    core        = plusarg_period("period_ns", 1.0);
+    ring_period = plusarg_period("ring_period_ns", 10.0);
+    ring_clk    = 1'b0;
+    start       = 0.7 + 0.001 * $urandom_range(4000);
+    phase       = start + ring_period / 2.0 - 0.25 - core / 2.0;
+    phase       = phase - core * $floor(phase / core);
+    if (phase < RING_MARGIN || phase > core - RING_MARGIN) start += 2.0 * RING_MARGIN;
+    edges = 0;
+    forever begin
+      edges++;
+      #(start + edges * ring_period / 2.0 - $realtime);
+      ring_clk = ~ring_clk;
+    end
   end
 
   initial begin
@@ -221,6 +250,15 @@ module rlm_tb;
     fe1_rst_n         = 1'b0;
     fe2_rst_n         = 1'b0;
     ring_rst_n        = 1'b0;
+  end
+
+  // A random start state can break an assertion before any reset has acted,
+  // so assertions start at the release of the first core reset.
+  initial begin
+    $assertoff;
+    wait (core_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    $asserton;
   end
 
   // ---------------------------------------------------------------------------
@@ -567,9 +605,27 @@ module rlm_tb;
       groups[g].occasions.push_back(expected);
     endfunction
 
+    // Without reports a flag within the margin of a threshold can't be judged,
+    // so the noise of such an occasion is drawn again.
     task automatic send_occasion(int g, occasion occ, channel_t channel[RESOURCES]);
       beat_t beats[$];
       occ.generate_pilots(groups[g].cfg, channel);
+      if (groups[g].predict) begin
+        expected_occasion draft;
+        int               draws;
+        draft = new(occ, groups[g].cfg);
+        draws = 0;
+        while (groups[g].at_threshold(draft)) begin
+          if (groups[g].occasions.size() > 0 || draws == 50) begin
+            fail($sformatf("group %0d occasion at a threshold without reports after %0d draws", g + 1, draws));
+            break;
+          end
+          occ.generate_pilots(groups[g].cfg, channel);
+          draft = new(occ, groups[g].cfg);
+          draws++;
+        end
+        groups[g].redrawn += draws;
+      end
       occ.build_beats(beats);
       expect_occasion(g, occ);
       source_send(g, beats);
@@ -1989,9 +2045,10 @@ module rlm_tb;
     endcase
 
     for (int g = 0; g < 2; g++) begin
-      note($sformatf("group %0d: %0d reports (%0d exact samples), %0d decisions, %0d events checked, %0d reports in resets, worst sample error %0d LSB",
-                     g + 1, groups[g].reports_checked, groups[g].exact_samples, groups[g].decisions,
-                     groups[g].events_checked, groups[g].flushed_reports, groups[g].worst_sample_error));
+      note($sformatf("group %0d: %0d reports (%0d exact samples, %0d at a threshold), %0d decisions, %0d events checked, %0d reports in resets, worst sample error %0d LSB, %0d occasions drawn again",
+                     g + 1, groups[g].reports_checked, groups[g].exact_samples, groups[g].threshold_reports,
+                     groups[g].decisions, groups[g].events_checked, groups[g].flushed_reports,
+                     groups[g].worst_sample_error, groups[g].redrawn));
       if (groups[g].got_events.size() > 0)
         fail($sformatf("group %0d: %0d events left over", g + 1, groups[g].got_events.size()));
     end

@@ -103,6 +103,8 @@ package rlm_tb_pkg;
     int     flushed_reports;
     int     worst_sample_error;
     int     exact_samples;
+    int     threshold_reports;
+    int     redrawn;
 
     function new(int index);
       this.index = index;
@@ -137,6 +139,22 @@ package rlm_tb_pkg;
       occasions.delete();
       predicted_reports.delete();
       predicted_floor.delete();
+    endfunction
+
+    // An occasion that would leave a filtered SINR within the flag margin of a
+    // threshold, taken from the filter state after the occasions in flight
+    function bit at_threshold(expected_occasion occ);
+      foreach (occ.order[i]) begin
+        estimate_t est;
+        int        resource;
+        int        filtered;
+        resource = occ.order[i];
+        est      = estimate(occ.acc[resource]);
+        filtered = filter_update(mapper.filtered[resource], to_q88(est.sinr_db), mapper.shift,
+                                 !mapper.has_state[resource]);
+        if (flags_uncertain(filtered, FLAG_MARGIN, bler_table, qout, qin)) return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     // The group's front end was reset: filters cleared, next occasion cut
@@ -212,6 +230,7 @@ package rlm_tb_pkg;
         if (uncertain) begin
           out_flag = word[24];
           in_flag  = word[23];
+          threshold_reports++;
         end else if (word[24] != out_flag || word[23] != in_flag) begin
           fail($sformatf("%s resource %0d flags below_qout %0b above_qin %0b, model %0b %0b at %0.3f dB",
                          name(), resource, word[24], word[23], out_flag, in_flag, from_q88(model_f)));
