@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # sweep.mk : bench runs over clock periods and seeds
 # -----------------------------------------------------------------------------
-.PHONY: bench-sweep bench-sweep-short ci-sweep signoff-sweep
+.PHONY: bench-sweep bench-sweep-short bench-order-damage ci-sweep signoff-sweep
 
 # Release 1.0's bench and release 1.1's, each built once under $(SWEEP_DIR).
 # A run that outlasts SWEEP_SECONDS is a failure.
@@ -16,9 +16,14 @@ bench-sweep:
 bench-sweep-short:
 	$(SWEEP_RUN) --short $(SWEEP_DIR)
 
+# The noise run must fail on RTL that takes a T312 request ahead of the
+# strobe of its own cycle.
+bench-order-damage:
+	bash tests/run_order_damage.sh $(BUILD)/order_damage
+
 # -----------------------------------------------------------------------------
 # CI and sign-off steps
 # -----------------------------------------------------------------------------
-ci-sweep: bench-sweep-short
+ci-sweep: bench-sweep-short bench-order-damage
 
-signoff-sweep: bench-sweep
+signoff-sweep: bench-sweep bench-order-damage
