@@ -364,10 +364,10 @@ ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells \
                  eco-layout eco-run eco-check eco-scan eco-xreset eco-exceptions eco-clocks eco-cells \
                  fast-layout fast-run fast-check fast-lef fast-scan fast-xreset fast-exceptions \
-                 fast-clocks fast-cells sweep
+                 fast-clocks fast-cells sweep m7-tracks
 
 .PHONY: signoff signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
-        signoff-exceptions signoff-clocks signoff-cells \
+        signoff-exceptions signoff-clocks signoff-cells signoff-m7-tracks \
         signoff-eco-layout signoff-eco-run signoff-eco-check signoff-eco-scan signoff-eco-xreset \
         signoff-eco-exceptions signoff-eco-clocks signoff-eco-cells
 
@@ -412,6 +412,9 @@ signoff-exceptions: $(BUILD)/final/$(DESIGN).odb
 signoff-clocks: check-clocks
 
 signoff-cells: check-cells
+
+# The free M7 tracks of the three releases' abstracts
+signoff-m7-tracks: m7-tracks
 
 # -----------------------------------------------------------------------------
 # Sign-off of the ECO

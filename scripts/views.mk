@@ -83,3 +83,40 @@ ECO_VIEW_FILES = $(addprefix $(BUILD)/eco/final/$(DESIGN),.odb .def .v .gds .spe
 views-eco: eco
 	$(MAKE) --no-print-directory views-release BUILD=$(BUILD)/eco HANDOFF_SIGNOFF=signoff/$(DESIGN)_eco.toml \
 	  $(addprefix -o ,$(ECO_VIEW_FILES))
+
+# -----------------------------------------------------------------------------
+# Free M7 tracks
+# -----------------------------------------------------------------------------
+# The abstracts of release 1.0, release 1.1 and the grade, each counted on
+# the M7 grid of its own final DEF. The count must also fail on release
+# 1.0's abstract with M7 blocked over the die margins again.
+.PHONY: m7-tracks
+
+M7_TRACKS_REQUIRED := 921
+M7_TRACK_LAYOUTS    = $(BUILD) $(BUILD)/eco $(BUILD)/fast
+M7_CASE             = tests/cases/lef_m7_margins_blocked.sed
+
+m7-tracks: eco eco-source
+	@$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef
+	@$(MAKE) --no-print-directory BUILD=$(BUILD)/eco $(addprefix -o ,$(ECO_VIEW_FILES)) \
+	  $(BUILD)/eco/views/$(DESIGN).lef
+	@$(FAST_MAKE) $(FAST_BUILD)/views/$(DESIGN).lef
+	@status=0; \
+	for layout in $(M7_TRACK_LAYOUTS); do \
+	  mkdir -p $$layout/views/logs; \
+	  echo "m7-tracks: $$layout/views/$(DESIGN).lef"; \
+	  tclsh scripts/count_m7_tracks.tcl $$layout/views/$(DESIGN).lef $$layout/final/$(DESIGN).def \
+	    $(TECH_LEF) $(M7_TRACKS_REQUIRED) > $$layout/views/logs/m7_tracks.log 2>&1 || status=1; \
+	  cat $$layout/views/logs/m7_tracks.log; \
+	done; \
+	blocked=$(VIEW_LOGS)/m7_margins_blocked; \
+	sed -f $(M7_CASE) $(VIEWS_DIR)/$(DESIGN).lef > $$blocked.lef; \
+	if tclsh scripts/count_m7_tracks.tcl $$blocked.lef $(VIEW_FINAL).def $(TECH_LEF) $(M7_TRACKS_REQUIRED) \
+	     > $$blocked.log 2>&1; then \
+	  cat $$blocked.log; echo "the count passed an abstract with its margins blocked"; status=1; \
+	elif grep -E '^FAIL  m7_tracks  [0-9]+ free' $$blocked.log; then \
+	  echo "the count fails on blocked margins, log in $$blocked.log"; \
+	else \
+	  cat $$blocked.log; echo "the count failed on blocked margins for another reason"; status=1; \
+	fi; \
+	exit $$status
