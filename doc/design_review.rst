@@ -17,7 +17,9 @@ change of release 1.1 was reviewed the same way, before its RTL, against the
 change's requirements and the plan, and gave the cases T. The 1.1 GHz grade
 was reviewed against the requirements and the plan's section on the grade
 (S1 to S4), and the grade as built was reviewed again against the same
-documents and its first figures (S5 to S8). Each
+documents and its first figures (S5 to S8). The plan for signing the
+grade off, with a bench that runs at any core period and the M7 share
+counted over the die, was reviewed the same way (G1 to G8). Each
 finding below gives the failing case, its severity, the fix now in the RLM
 block specification and the bench run (``+test=NAME``) or flow check that
 covers it. The figures of the failing cases are hand estimates made before any
@@ -341,6 +343,81 @@ The findings are listed below.
        but 23 short of a third of the 2,762 over the die, since the
        abstract blocks M7 over the die margins too.
      - low
-     - None in the grade, which must keep release 1.0's abstract. The
-       share is counted over the core, as section 10.5 states.
-     - LEF comparison (equal to release 1.0's)
+     - Each release's abstract leaves M7 open over the west and east die
+       margins, where no layout has an M7 shape, which gives 965 free
+       tracks over the die (section 10.5). The grade's LEF still equals
+       release 1.0's.
+     - ``make m7-tracks`` (921 required), LEF comparison, record 19
+   * - G1
+     - The bench released with 1.1 was locked for the grade without a run
+       at the grade's period. It keeps whole picoseconds and its noise run
+       takes ring_clk and core_clk as locked, so it passes only at 1.0 and
+       0.5 ns, and fails 164 checks at 0.909091 ns on RTL that passes at
+       1.0 GHz.
+     - high
+     - The bench is changed at its causes alone: clocks placed from their
+       first edge, the T312 aim taken from bench-seen edges, no stall draw
+       at a threshold, assertions from the first reset. The model and its
+       T312 patch stay as they were.
+     - ``make bench-sweep`` (the old bench fails 52 of 204 runs, the new
+       one none), sign-off bench of the grade (records 17 and 20)
+   * - G2
+     - Design review S8 counted the M7 share over the core. The top's
+       buses cross the die, over which the bands fall 23 tracks short.
+     - medium
+     - Each abstract leaves M7 open over the die margins wherever the
+       layout has no M7 shape there.
+     - ``make m7-tracks`` (965 free tracks in each release, record 19)
+   * - G3
+     - The grade's first build was named release 2.0 while its sign-off
+       was open.
+     - low
+     - Release 2.0 is the first commit whose clean-checkout ``make
+       signoff`` passes all three configurations. Commit 9dd7f57 is the
+       grade's first build.
+     - run 21
+   * - G4
+     - A noise run that takes the order of a request and a strobe from the
+       block's own T312 start word feeds the design's order to the model,
+       so a swapped same-cycle order passes.
+     - high
+     - The order comes from the ring and core edges that the bench sees.
+       The run counts requests one cycle before, at and one cycle after a
+       strobe for each group and case, and fails on a zero count.
+     - ``make bench-order-damage`` (the noise run fails on a swapped
+       order), noise run counts (record 17)
+   * - G5
+     - Widening the bands to 921 tracks fails the band width check, moves
+       both macro blocks and their inner M7 straps by 0.74 um, and puts
+       ``ind1_data[6]`` and ``ring_in_data[5]`` under a band.
+     - high
+     - The bands are not widened. Only the die margins are opened, in the
+       abstracts.
+     - placement check (bands unchanged), ``make m7-tracks``
+   * - G6
+     - Releases 1.0 and 1.1 would miss a share counted over the die with
+       nothing scheduled to fix them.
+     - high
+     - The margins are opened as a change of views, so all three releases
+       meet the count. No layout has M7 in a margin, so no release lists a
+       shortfall and the grade needs no M7 blockage over the margins.
+     - ``make m7-tracks`` on all three releases (record 19)
+   * - G7
+     - A sweep at 0.5, 0.625, 0.8, 0.909091 and 1.0 ns keeps ring_clk at a
+       whole number of core cycles, so ring edges sit on one or two core
+       phases, and a bench that assumes locked clocks passes it.
+     - medium
+     - The sweep adds 0.93 and 0.97 ns and ring_clk at 10.01 ns, and the
+       noise run aims only from ring edges more than 50 ps from a core
+       edge.
+     - ``make bench-sweep`` (record 18)
+   * - G8
+     - The sign-off bench holds at most twelve runs, all in use, a
+       reset-seen flag in the RTL would itself power up at random, and an
+       RTL edit renames the synthesized cells that release 1.1's
+       frozen-layout check names.
+     - medium
+     - Seeds and periods run in ``make bench-sweep``, which ``make
+       signoff`` and CI call. The bench switches assertions off until the
+       first core reset is released. The RTL is not changed.
+     - random-start runs over 16 seeds, all zeros and all ones (record 18)

@@ -184,7 +184,26 @@ the west and east edges. The block has no M7 wire or via inside them, so the
 top can route north-south front-end buses there on M7. Each band stands
 2.1 um in from its core edge. The bands lie at 4.3 to 33.0 um and 143.7 to
 172.5 um from the block's west edge (run 7), and the LEF view leaves them
-open in its M7 blockage. M8 and M9 carry the block's power only.
+open in its M7 blockage. The LEF view also leaves M7 open over the die
+margins, 0 to 2.16 um and 174.58 to 176.74 um from the west edge, where the
+block has no shape. The M7 tracks of the block's grid (0.064 um pitch,
+first at 0.016 um) whose wire touches no M7 obstruction are listed below,
+the same for releases 1.0 and 1.1 and the 1.1 GHz grade (record 19).
+
+======================  ===============================  ======
+Opening                 Track centres (um)               Tracks
+======================  ===============================  ======
+West margin             0.016 to 2.128                   34
+West band               4.304 to 32.976                  449
+East band               143.824 to 172.432               448
+East margin             174.608 to 176.720               34
+Over the die                                             965
+======================  ===============================  ======
+
+The 965 tracks are 35% of the 2,762 over the die. The track at
+143.760 um has its centre in the east band, but its wire overlaps the
+blockage west of the band by 1 nm, so it is not counted. M8 and M9 carry
+the block's power only.
 
 The block's supply pins VDD and VSS are its M9 straps, 1.6 um wide at a
 10.8 um pitch, 16 for each net. The top's grid must reach them on M9 or
@@ -237,8 +256,8 @@ masks         ``rlm_top_capture_masks``    flops whose capture ATPG must mask
 The LEF gives every signal pin on its edge layer (M4 on the west and east
 edges, M5 on the south edge) and the VDD and VSS straps on M9 as pins. Every
 layer that the block uses, M1 to M9, is blocked over the whole outline,
-except the two M7 bands, which are left open for the top's north-south
-buses. The abstract is written this way because a detailed abstract covers
+except the two M7 bands and the M7 die margins, which are left open for the
+top's north-south buses. The abstract is written this way because a detailed abstract covers
 each pin with the block's own wire on that layer, and OpenROAD's router then
 finds no access to the pin.
 

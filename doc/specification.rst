@@ -1211,6 +1211,19 @@ between the band and the edge. The bands therefore lie at 4.3 to 33.0 um and
 in run 7. No pin lies under a
 band on the north or south edge.
 
+The top's buses cross the die, not only the core, and the bands hold 23
+tracks fewer than a third of the 2,762 M7 tracks over the die. The block
+places nothing in the die margins, 2.16 um wide on the west and east edges,
+and routes no M7 there, so each abstract leaves M7 open over both margins
+as well as over the bands. The margins hold 34 tracks each. A track counts
+as free when its wire, 0.032 um wide, touches no M7 obstruction of the
+abstract, and the bands then give 897 free tracks, one fewer than their
+centres suggest, because the first track of the east band overlaps the
+blockage west of it by 1 nm. Each release's abstract has 965 free M7
+tracks over the die against the 921 that a third requires (record 19).
+The bands themselves are not widened, since that would move both macro
+blocks and put two north-edge pins under a band.
+
 10.6 Power grid and IR drop
 ---------------------------
 
@@ -1353,14 +1366,54 @@ reset_ring        ring reset alone, in each phase of a mailbox access, no
                   partial packet after it
 reset_min         every reset at its minimum length, alone and together, started
                   in each cycle of a transfer
-reset_random      resets from a random start state
+reset_random      resets from a random start state, assertions live from the
+                  release of the first core reset
 ring              reset values, every register, errors, RETRY, framing error
 review            indication period, -12 dB, high SINR, zero power, random
                   ready on both streams
 noise             noise-only and silent resources, which must give out of sync
                   and start T310, links near the quality levels, T310 stopped
-                  by exactly N311 in-sync indications
+                  by exactly N311 in-sync indications, T312 requests one
+                  cycle before, at and one cycle after a strobe (release 1.1)
 ================  ==============================================================
+
+The bench places every core_clk and ring_clk edge from the first one, so the
+clocks run at their stated periods and no rounding to the 1 ps time
+precision builds up over a run. ``+period_ns`` sets the core period and
+``+ring_period_ns`` the ring period (10 ns by default). Where ring_clk is
+locked to core_clk, its random start phase is moved out of 50 ps around a
+core edge, since it would otherwise keep that phase for the whole run. Every
+wait on the core clock is taken from its edges.
+
+The noise run of release 1.1 orders each T312 request and its frame strobe
+from the clock edges that the bench itself sees, never from the block's
+outputs. The node raises the core mailbox request eight ring_clk edges after
+the first byte of a write leaves the driver. The bench measures once for
+each group how long the T312 start word then takes from the core edge that
+follows the raise (seven core cycles), and how long a strobe's first word
+takes from the core edge that follows its fe sampling edge. A request is aimed only from a ring edge whose raise lies more than
+50 ps from a core edge, and a strobe only from an fe edge 10 ps or more
+from one. The run prints, for each group and case, how many requests
+reached the core one cycle before, at and one cycle after the strobe, and
+fails if any count is zero. Every event is still timed to 10 ps.
+
+A run without measurement reports cannot judge a flag within 0.3 dB of a
+BLER threshold, so the bench draws the noise of such an occasion again. The
+noise run, which has reports, covers resources in that band (2 to 5 per
+group at 1.0 and 0.909091 ns), and each summary line gives that count and
+the number of occasions drawn again. Assertions are switched off until the
+release of the first core reset, since a random start state can break one
+before any reset has acted.
+
+The sign-off bench keeps its twelve runs. ``make bench-sweep`` runs the
+noise and stall runs of both releases' benches at core periods of 0.5,
+0.625, 0.8, 0.909091, 0.93, 0.97 and 1.0 ns, each with ring_clk at 10 and
+10.01 ns and seeds 1 to 3, and the random-start run over seeds 1 to 16,
+all zeros and all ones (204 runs). ``make signoff`` runs it, and CI runs a
+short form of 48 runs. ``make bench-order-damage`` builds the grade's bench
+on a copy of the RTL in which a T312 request is judged on T310 as it stood
+before its cycle's strobe, and requires the noise run to fail at 1.0,
+0.909091 and 0.93 ns.
 
 The workload measures the estimator time per grid from the ports. It holds
 both groups' ``last`` beats until both occasions are stored, releases one
@@ -1524,6 +1577,14 @@ Make target               Holds                               Damage seen to fai
                           database against the new netlist    reset nets of the complement function)
 ``proofs``                each surviving mutant unobservable  the carry of bank 0 stuck at 0
                           at its unit's outputs               (``--damaged``)
+``bench-sweep``           noise, stall and random-start runs  the bench released with 1.1 (52 of 204
+                          over core and ring periods, seeds   runs fail, record 17)
+                          and start states
+``bench-order-damage``    the noise run fails on a swapped    (the check itself requires the failure,
+                          T312 order                          ``tests/cases``, each time)
+``m7-tracks``             921 free M7 tracks over the die in  release 1.0's LEF with both margins
+                          each release's abstract             blocked again (897, ``tests/cases``,
+                                                              run by the target each time)
 ``fast-lef``              the grade's LEF outline, pins and   release 1.0's LEF with one pin moved by
                           obstructions equal to release       one M4 track (``tests/cases``, run by
                           1.0's                               the target each time)
