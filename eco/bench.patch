@@ -1,6 +1,6 @@
 diff -ruN a/tb/rlm_pilot_source.sv b/tb/rlm_pilot_source.sv
---- a/tb/rlm_pilot_source.sv	2026-12-26 10:45:36.355899093 +0000
-+++ b/tb/rlm_pilot_source.sv	2026-12-26 10:45:36.360672949 +0000
+--- a/tb/rlm_pilot_source.sv	2026-12-26 11:17:18.425215687 +0000
++++ b/tb/rlm_pilot_source.sv	2026-12-26 11:17:18.430218451 +0000
 @@ -26,6 +26,7 @@
    longint  lasts_accepted;
    int      frame_requests;
@@ -26,9 +26,9 @@ diff -ruN a/tb/rlm_pilot_source.sv b/tb/rlm_pilot_source.sv
        frame_start <= #(DRIVE_DELAY) 1'b1;
        frame_requests--;
 diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
---- a/tb/rlm_tb.sv	2026-12-26 10:45:36.356067960 +0000
-+++ b/tb/rlm_tb.sv	2026-12-26 10:45:36.360730707 +0000
-@@ -25,6 +25,13 @@
+--- a/tb/rlm_tb.sv	2026-12-26 11:17:18.425421872 +0000
++++ b/tb/rlm_tb.sv	2026-12-26 11:17:18.430282731 +0000
+@@ -25,6 +25,19 @@
    localparam real FE2_RESET_MIN  = 50.0;
    localparam real RING_RESET_MIN = 20.0;
  
@@ -39,10 +39,16 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +  // the first byte of a write leaves the driver.
 +  localparam int REQUEST_RING_EDGES = 8;
 +
++  // Core cycles from the edge that takes a T312 request to its start word on
++  // the stream, and from the edge after an fe sampling edge to the first
++  // event word of that strobe
++  localparam int REQUEST_CORE_CYCLES = 7;
++  localparam int STROBE_CORE_CYCLES  = 8;
++
    real core_period;
    real ring_period;
  
-@@ -219,6 +226,7 @@
+@@ -233,6 +246,7 @@
    scoreboard  board;
    group_state groups[2];
    longint     core_cycle;
@@ -50,7 +56,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
    bit         core_judge;
    int         ready_percent[2];
    bit         ready_hold[2];
-@@ -279,12 +287,14 @@
+@@ -294,12 +308,14 @@
  
    always @(posedge core_clk) begin
      core_cycle = core_cycle + 1;
@@ -65,7 +71,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
            if (ind_data_bus[g][31:28] == IND_REPORT) begin
              groups[g].take_report(ind_data_bus[g], core_cycle);
              last_report_cycle[g] = core_cycle;
-@@ -292,6 +302,10 @@
+@@ -307,6 +323,10 @@
            end else begin
              groups[g].got_events.push_back(ind_data_bus[g]);
              groups[g].got_event_cycle.push_back(core_cycle);
@@ -76,15 +82,15 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
            end
          end
          stalled[g]      = ind_valid_bus[g] === 1'b1 && ind_ready_bus[g] !== 1'b1;
-@@ -1133,6 +1147,7 @@
+@@ -1148,6 +1168,7 @@
          in_sync_count(0, '{0, 5});
          in_sync_count(1, '{2, 6});
        join
 +      t312_cases();
        drain();
-     endtask
- 
-@@ -1163,6 +1178,619 @@
+       for (int g = 0; g < 2; g++)
+         if (groups[g].threshold_reports == 0) fail($sformatf("group %0d: no report at a threshold", g + 1));
+@@ -1203,6 +1224,627 @@
      endtask
  
      // ---------------------------------------------------------------------------
@@ -239,6 +245,14 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
 +      end
 +      note($sformatf("group %0d T312 references: strobe %0.3f ns, request %0.3f ns", g + 1,
 +                     strobe_latency[g], request_latency));
++      if (strobe_latency[g] > (STROBE_CORE_CYCLES * core_period) + 0.01
++          || strobe_latency[g] < (STROBE_CORE_CYCLES * core_period) - 0.01)
++        fail($sformatf("group %0d strobe latency %0.3f ns, not %0d core cycles", g + 1, strobe_latency[g],
++                       STROBE_CORE_CYCLES));
++      if (request_latency > (REQUEST_CORE_CYCLES * core_period) + 0.01
++          || request_latency < (REQUEST_CORE_CYCLES * core_period) - 0.01)
++        fail($sformatf("group %0d request latency %0.3f ns, not %0d core cycles", g + 1, request_latency,
++                       REQUEST_CORE_CYCLES));
 +    endtask
 +
 +    // A start request and a frame strobe of one group, aimed so that the
@@ -704,7 +718,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
      // errors: each protocol error, then a good occasion
      // ---------------------------------------------------------------------------
      task automatic send_bad(int g, occasion occ, int bad_beat, logic [2:0] resource,
-@@ -1455,6 +2083,8 @@
+@@ -1495,6 +2137,8 @@
      task automatic run_reset_core();
        logic [1:0]  status;
        logic [31:0] value;
@@ -713,7 +727,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        basic_setup();
        check_both_groups();
  
-@@ -1494,12 +2124,12 @@
+@@ -1534,12 +2178,12 @@
            // a ring request in the first ring cycle after the release
            @(posedge ring_clk);
            u_ring_driver.access(CMD_READ, SPACE_CORE, CORE_ID, '0, status, value);
@@ -728,7 +742,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        basic_setup();
        check_both_groups();
        check_both_groups(-15.0);
-@@ -1647,6 +2277,8 @@
+@@ -1687,6 +2331,8 @@
      task automatic run_reset_ring();
        logic [1:0]  status;
        logic [31:0] value;
@@ -737,7 +751,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        basic_setup();
        fork
          begin
-@@ -1678,7 +2310,7 @@
+@@ -1718,7 +2364,7 @@
              @(posedge ring_clk);
              u_ring_driver.judge = 1'b1;
              u_ring_driver.access(CMD_READ, SPACE_NODE, 6'd0, '0, status, value);
@@ -746,7 +760,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
                fail($sformatf("node ID after ring reset: status %0d value %08h", status, value));
              check_register(SPACE_CORE, CORE_G1_BUDGET, 32'd1000, 32'h000FFFFF, "after ring reset");
              check_register(SPACE_FE2, FE_CTRL, 32'h1, 32'h1, "after ring reset");
-@@ -1772,21 +2404,22 @@
+@@ -1812,21 +2458,22 @@
        map.push_back('{SPACE_CORE, CORE_G1_BUDGET, 32'd1000, 32'h000FFFFF, 1, 1});
        map.push_back('{SPACE_CORE, CORE_G2_BUDGET, 32'd1000, 32'h000FFFFF, 1, 1});
        map.push_back('{SPACE_CORE, CORE_G1_IND, 32'h00010101, 32'h07FFFFFF, 1, 1});
@@ -774,7 +788,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        for (int g = 0; g < 2; g++) begin
          logic [1:0] space;
          space = (g == 0) ? SPACE_FE1 : SPACE_FE2;
-@@ -1896,12 +2529,24 @@
+@@ -1936,12 +2583,24 @@
        // node register, answered at once
        expect_status(CMD_READ, SPACE_NODE, 6'd0, '0, STS_ACK, "node ID");
        u_ring_driver.request_once(CMD_READ, SPACE_NODE, 6'd0, '0, status, value);
@@ -800,7 +814,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        // reset values
        foreach (map[i]) begin
          if (map[i].mask != 0) check_register(map[i].space, map[i].address, map[i].reset_value,
-@@ -1912,7 +2557,7 @@
+@@ -1952,7 +2611,7 @@
        foreach (map[i]) begin
          pattern = $urandom();
          if (map[i].address == CORE_CTRL && map[i].space == SPACE_CORE) pattern[1:0] = 2'b00;
@@ -809,7 +823,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
              && !(map[i].space != SPACE_CORE && map[i].address == FE_CLEAR)) begin
            write_register(map[i].space, map[i].address, pattern);
            check_register(map[i].space, map[i].address, pattern, map[i].mask, "written");
-@@ -1932,7 +2577,7 @@
+@@ -1972,7 +2631,7 @@
        end
  
        // unmapped addresses
@@ -819,8 +833,8 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
          if (status != STS_ERROR) fail($sformatf("core register %02h mapped", address));
          u_ring_driver.access(CMD_WRITE, SPACE_CORE, 6'(address), '1, status, value);
 diff -ruN a/tb/rlm_tb_pkg.sv b/tb/rlm_tb_pkg.sv
---- a/tb/rlm_tb_pkg.sv	2026-12-26 10:45:36.356179128 +0000
-+++ b/tb/rlm_tb_pkg.sv	2026-12-26 10:45:36.360308727 +0000
+--- a/tb/rlm_tb_pkg.sv	2026-12-26 11:17:18.425549101 +0000
++++ b/tb/rlm_tb_pkg.sv	2026-12-26 11:17:18.429737030 +0000
 @@ -40,6 +40,9 @@
    // model's own rounding adds half an LSB.
    localparam int SINR_TOLERANCE_SAMPLE = 26;

@@ -16,7 +16,7 @@ module rlm_tb;
   localparam real FE2_PERIOD  = 1.3563;
   localparam real SCAN_PERIOD = 10.0;
 
-  // Closest start of ring_clk to a core edge
+  // Closest approach of a planned ring edge to a core edge
   localparam real RING_MARGIN = 0.05;
 
   // Minimum reset lengths in ns
@@ -81,20 +81,34 @@ module rlm_tb;
     forever #(FE2_PERIOD / 2.0) fe2_clk = ~fe2_clk;
   end
 
-  // A ring_clk locked to core_clk keeps its first phase for the whole run,
-  // so a start within the margin of a core edge is moved out of it.
+  // A ring_clk locked or nearly locked to core_clk keeps the phases of its
+  // first edges for the whole run, so the start is moved in 13 ps steps
+  // until the first 16 rising edges lie twice the margin from a core edge.
+  // Clocks that are not locked find no such start and keep the drawn one.
+  function automatic bit ring_start_clear(realtime start, real core);
+    for (int edge_index = 0; edge_index < 16; edge_index++) begin
+      real phase;
+      phase = start + (edge_index + 0.5) * ring_period - 0.25 - core / 2.0;
+      phase = phase - core * $floor(phase / core);
+      if (phase < 2.0 * RING_MARGIN || phase > core - 2.0 * RING_MARGIN) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   initial begin
     realtime start;
     real     core;
-    real     phase;
     longint  edges;
     core        = plusarg_period("period_ns", 1.0);
     ring_period = plusarg_period("ring_period_ns", 10.0);
     ring_clk    = 1'b0;
     start       = 0.7 + 0.001 * $urandom_range(4000);
-    phase       = start + ring_period / 2.0 - 0.25 - core / 2.0;
-    phase       = phase - core * $floor(phase / core);
-    if (phase < RING_MARGIN || phase > core - RING_MARGIN) start += 2.0 * RING_MARGIN;
+    for (int step = 0; step < 100; step++) begin
+      if (ring_start_clear(start + 0.013 * step, core)) begin
+        start += 0.013 * step;
+        break;
+      end
+    end
     edges = 0;
     forever begin
       edges++;
@@ -253,7 +267,8 @@ module rlm_tb;
   end
 
   // A random start state can break an assertion before any reset has acted,
-  // so assertions start at the release of the first core reset.
+  // so assertions start at the release of the first core reset. Every
+  // assertion of the design is on core_clk.
   initial begin
     $assertoff;
     wait (core_rst_n === 1'b0);
@@ -607,9 +622,9 @@ module rlm_tb;
 
     // Without reports a flag within the margin of a threshold can't be judged,
     // so the noise of such an occasion is drawn again.
-    task automatic send_occasion(int g, occasion occ, channel_t channel[RESOURCES]);
+    task automatic send_occasion(int g, occasion occ, channel_t channel[RESOURCES], bit drawn = 1'b0);
       beat_t beats[$];
-      occ.generate_pilots(groups[g].cfg, channel);
+      if (!drawn) occ.generate_pilots(groups[g].cfg, channel);
       if (groups[g].predict) begin
         expected_occasion draft;
         int               draws;
@@ -1134,6 +1149,8 @@ module rlm_tb;
         in_sync_count(1, '{2, 6});
       join
       drain();
+      for (int g = 0; g < 2; g++)
+        if (groups[g].threshold_reports == 0) fail($sformatf("group %0d: no report at a threshold", g + 1));
     endtask
 
     // Links near -8 dB, where the correction table steps by 1/4 dB
@@ -1146,6 +1163,29 @@ module rlm_tb;
         send_occasion(g, occ, channel);
         frame_strobe(g);
       end
+      threshold_link(g, resources);
+    endtask
+
+    // A reported occasion drawn until a filtered SINR lands within the flag
+    // margin of a threshold, where the model takes the block's flags, so
+    // that every noise run reaches the band whatever the seed
+    task automatic threshold_link(int g, int resources[$]);
+      occasion          occ;
+      expected_occasion draft;
+      channel_t         channel[RESOURCES];
+      wait_resolved(g);
+      for (int draw = 0; draw < 200; draw++) begin
+        foreach (channel[r]) channel[r] = link(-9.0 + 0.05 * (draw % 60));
+        occ = simple_occasion(resources, 64, 28);
+        occ.generate_pilots(groups[g].cfg, channel);
+        draft = new(occ, groups[g].cfg);
+        if (groups[g].at_threshold(draft)) begin
+          send_occasion(g, occ, channel, 1'b1);
+          frame_strobe(g);
+          return;
+        end
+      end
+      fail($sformatf("group %0d: no occasion at a threshold in 200 draws", g + 1));
     endtask
 
     // T310 stopped by exactly N311 = 3 in-sync indications

@@ -30,8 +30,13 @@ if cmp -s build/eco/src/rtl/rlm_indication.sv "$target"; then
 fi
 diff build/eco/src/rtl/rlm_indication.sv "$target"
 
-# The grade's file list, read from the damaged copy
-python3 - design_fast.json "$build/src" > "$build/files.txt" <<'PYEOF' || { echo "ORDER DAMAGE CHECK FAIL: design_fast.json cannot be read"; exit 1; }
+
+# The grade's file list, for the patched sources and the damaged copy
+for copy in good damaged; do
+  source_dir=build/eco/src
+  [ $copy = damaged ] && source_dir=$build/src
+  python3 - design_fast.json "$source_dir" > "$build/files_$copy.txt" <<'PYEOF' \
+    || { echo "ORDER DAMAGE CHECK FAIL: design_fast.json cannot be read"; exit 1; }
 import json
 import sys
 
@@ -39,29 +44,54 @@ design = json.load(open(sys.argv[1]))
 for path in design["files"] + ["sim/kit_cells.sv"] + design["bench"]["files"]:
     print(path.replace("build/eco/src", sys.argv[2], 1))
 PYEOF
-mapfile -t files < "$build/files.txt"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-      --timescale 1ns/1ps --top-module rlm_tb -j 4 --Mdir "$build/obj" -o bench "${files[@]}" \
-      > "$build/build.log" 2>&1; then
-  tail -n 20 "$build/build.log"
-  echo "ORDER DAMAGE CHECK FAIL: the damaged bench did not build"
-  exit 1
-fi
+done
 
-# Every noise run must fail on the damaged RTL
+build_bench() {
+  local copy=$1 files
+  mapfile -t files < "$build/files_$copy.txt"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+    --timescale 1ns/1ps --top-module rlm_tb -j 4 --Mdir "$build/obj_$copy" -o bench "${files[@]}" \
+    > "$build/build_$copy.log" 2>&1
+}
+build_bench good &
+good_build=$!
+build_bench damaged &
+damaged_build=$!
+for copy in good damaged; do
+  pid=$good_build
+  [ $copy = damaged ] && pid=$damaged_build
+  if ! wait $pid || [ ! -x "$build/obj_$copy/bench" ]; then
+    tail -n 20 "$build/build_$copy.log"
+    echo "ORDER DAMAGE CHECK FAIL: the $copy bench did not build"
+    exit 1
+  fi
+done
+
+# The same runs pass on the patched RTL and fail on the damaged copy, on a
+# wrong event or register rather than on the bench's own aim.
+aim_failures='cannot be aimed|no ring edge|aim missed|never reached|latency|reference request'
 status=0
 for period in 1.0 0.909091 0.93; do
-  log=$build/noise_$period.log
-  "$build/obj/bench" +test=noise +period_ns=$period > "$log" 2>&1
-  code=$?
-  last=$(grep -v '^ *$' "$log" | grep -v '^- ' | tail -n 1)
-  first=$(grep -m 1 'BENCH FAIL' "$log")
-  if [ -n "$first" ]; then
-    echo "noise at $period ns fails as it must: $first ($last)"
-  else
-    echo "noise at $period ns passed on the damaged RTL (exit code $code, last line: $last)"
-    status=1
-  fi
+  for copy in good damaged; do
+    log=$build/noise_${copy}_$period.log
+    "$build/obj_$copy/bench" +test=noise +period_ns=$period > "$log" 2>&1
+    code=$?
+    last=$(grep -v '^ *$' "$log" | grep -v '^- ' | tail -n 1)
+    first=$(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log")
+    if [ $copy = good ]; then
+      if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -z "$first" ]; then
+        echo "noise at $period ns passes on the patched RTL"
+      else
+        echo "noise at $period ns fails on the patched RTL: ${first:-exit code $code, last line: $last}"
+        status=1
+      fi
+    elif [ -n "$first" ] && ! echo "$first" | grep -q -E "$aim_failures"; then
+      echo "noise at $period ns fails on the damaged RTL as it must: $first"
+    else
+      echo "noise at $period ns does not fail on a wrong event or register on the damaged RTL: ${first:-exit code $code, last line: $last}"
+      status=1
+    fi
+  done
 done
 if [ $status -eq 0 ]; then
   echo "ORDER DAMAGE CHECK PASS"

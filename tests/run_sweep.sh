@@ -123,9 +123,11 @@ declare -A reset_period=([1.0]=1.0 [1.1]=0.909091)
 if [ $short -eq 1 ]; then
   seeds=(1)
   random_seeds=(1 2 3 4)
+  near_edge_seeds=(615)
 else
   seeds=(1 2 3)
   random_seeds=({1..16})
+  near_edge_seeds=(57 615 734 1822)
 fi
 
 runs=()
@@ -143,6 +145,12 @@ for release in "${benches[@]}"; do
         done
       done
     done
+  done
+
+  # Seeds whose drawn ring start lies 50 to 62 ps after a core edge at the
+  # grade's period, where the start must be moved for the whole run
+  for seed in "${near_edge_seeds[@]}"; do
+    runs+=("$release|noise|0.909091|10.0|seed $seed|+test=noise +verilator+seed+$seed +period_ns=0.909091")
   done
 
   period=${reset_period[$release]}
