@@ -19,7 +19,8 @@ was reviewed against the requirements and the plan's section on the grade
 (S1 to S4), and the grade as built was reviewed again against the same
 documents and its first figures (S5 to S8). The plan for signing the
 grade off, with a bench that runs at any core period and the M7 share
-counted over the die, was reviewed the same way (G1 to G8). Each
+counted over the die, was reviewed the same way (G1 to G8), and the changed
+bench was reviewed again once it ran (G9 to G11). Each
 finding below gives the failing case, its severity, the fix now in the RLM
 block specification and the bench run (``+test=NAME``) or flow check that
 covers it. The figures of the failing cases are hand estimates made before any
@@ -421,3 +422,31 @@ The findings are listed below.
        signoff`` and CI call. The bench switches assertions off until the
        first core reset is released. The RTL is not changed.
      - random-start runs over 16 seeds, all zeros and all ones (record 18)
+   * - G9
+     - A review of the changed bench found that its latency references came
+       from the block's own first words and were never compared with the
+       design. A register added on the T312 request path, or a third stage
+       on the strobe path, passed all twelve runs at 0.909091 ns.
+     - high
+     - The noise run fails unless the T312 start word follows the core
+       edge that takes the request by seven core cycles and a strobe's
+       first event word by eight. That also catches a wrong count of ring
+       edges to the request's raise at every period.
+     - noise run (a late request fails at 1.0 and 0.909091 ns, record 17)
+   * - G10
+     - The same review found that at 0.909091 ns the ring edges drift 1 fs
+       a ring cycle against the core edges, about 12 ps over a run, so a
+       start moved just outside the 50 ps margin drifted back inside it.
+       About 2% of seeds failed the noise run (615 and 1822 found no ring
+       edge to aim from), and the netlist runs reseed at random.
+     - high
+     - The ring start is moved until its first 16 edges lie 100 ps or more
+       from a core edge. The sweep runs four such seeds at 0.909091 ns.
+     - ``make bench-sweep`` (seeds 57, 615, 734 and 1822, record 18)
+   * - G11
+     - The count of reports at a threshold fell to zero for some seeds,
+       so a named run with reports did not always reach the band.
+     - medium
+     - The noise run draws one reported occasion for each group until a
+       resource falls in the band, and fails if a group ends without one.
+     - noise run, summary lines (record 17)

@@ -1381,17 +1381,20 @@ The bench places every core_clk and ring_clk edge from the first one, so the
 clocks run at their stated periods and no rounding to the 1 ps time
 precision builds up over a run. ``+period_ns`` sets the core period and
 ``+ring_period_ns`` the ring period (10 ns by default). Where ring_clk is
-locked to core_clk, its random start phase is moved out of 50 ps around a
-core edge, since it would otherwise keep that phase for the whole run. Every
-wait on the core clock is taken from its edges.
+locked or nearly locked to core_clk, its edges keep their first phases for
+the whole run, so the random start is moved in 13 ps steps until the first
+16 rising edges lie 100 ps or more from a core edge. Clocks that are not
+locked find no such start and keep the drawn one. Every wait on the core
+clock is taken from its edges.
 
 The noise run of release 1.1 orders each T312 request and its frame strobe
 from the clock edges that the bench itself sees, never from the block's
 outputs. The node raises the core mailbox request eight ring_clk edges after
 the first byte of a write leaves the driver. The bench measures once for
 each group how long the T312 start word then takes from the core edge that
-follows the raise (seven core cycles), and how long a strobe's first word
-takes from the core edge that follows its fe sampling edge. A request is aimed only from a ring edge whose raise lies more than
+follows the raise, and how long a strobe's first event word takes from the
+core edge that follows its fe sampling edge, and fails unless they are
+seven and eight core cycles. A request is aimed only from a ring edge whose raise lies more than
 50 ps from a core edge, and a strobe only from an fe edge 10 ps or more
 from one. The run prints, for each group and case, how many requests
 reached the core one cycle before, at and one cycle after the strobe, and
@@ -1399,21 +1402,25 @@ fails if any count is zero. Every event is still timed to 10 ps.
 
 A run without measurement reports cannot judge a flag within 0.3 dB of a
 BLER threshold, so the bench draws the noise of such an occasion again. The
-noise run, which has reports, covers resources in that band (2 to 5 per
-group at 1.0 and 0.909091 ns), and each summary line gives that count and
-the number of occasions drawn again. Assertions are switched off until the
+noise run, which has reports, draws one occasion for each group until a
+resource falls in that band, and fails if a group ends with no report
+there. Such a report is exercised with its flags taken from the block, as
+above, not judged. Each summary line gives the reports in the band and the
+occasions drawn again. Assertions are switched off until the
 release of the first core reset, since a random start state can break one
 before any reset has acted.
 
 The sign-off bench keeps its twelve runs. ``make bench-sweep`` runs the
 noise and stall runs of both releases' benches at core periods of 0.5,
 0.625, 0.8, 0.909091, 0.93, 0.97 and 1.0 ns, each with ring_clk at 10 and
-10.01 ns and seeds 1 to 3, and the random-start run over seeds 1 to 16,
-all zeros and all ones (204 runs). ``make signoff`` runs it, and CI runs a
-short form of 48 runs. ``make bench-order-damage`` builds the grade's bench
+10.01 ns and seeds 1 to 3, the noise run at 0.909091 ns with four seeds
+whose drawn ring start lies 50 to 62 ps after a core edge, and the
+random-start run over seeds 1 to 16, all zeros and all ones (212 runs).
+``make signoff`` runs it, and CI runs a short form of 50 runs. ``make bench-order-damage`` builds the grade's bench
 on a copy of the RTL in which a T312 request is judged on T310 as it stood
 before its cycle's strobe, and requires the noise run to fail at 1.0,
-0.909091 and 0.93 ns.
+0.909091 and 0.93 ns on a wrong event or register, where the same runs pass
+on the patched RTL.
 
 The workload measures the estimator time per grid from the ports. It holds
 both groups' ``last`` beats until both occasions are stored, releases one
@@ -1578,8 +1585,8 @@ Make target               Holds                               Damage seen to fai
 ``proofs``                each surviving mutant unobservable  the carry of bank 0 stuck at 0
                           at its unit's outputs               (``--damaged``)
 ``bench-sweep``           noise, stall and random-start runs  the bench released with 1.1 (52 of 204
-                          over core and ring periods, seeds   runs fail, record 17)
-                          and start states
+                          over core and ring periods, seeds   runs fail, record 17), the first changed
+                          and start states                    bench at seeds 57, 615, 734 and 1822
 ``bench-order-damage``    the noise run fails on a swapped    (the check itself requires the failure,
                           T312 order                          ``tests/cases``, each time)
 ``m7-tracks``             921 free M7 tracks over the die in  release 1.0's LEF with both margins
@@ -1826,22 +1833,19 @@ worst core path lies in the lane products, at +27.3 ps (run 15).
 16.7 Sign-off
 -------------
 
-The grade's bench is the locked bench of release 1.1, run with
-``+period_ns=0.909091``. Two of its twelve runs fail at that period, and
-the coverage, mutation and netlist runs, which need them, fail with them.
-They stand in ``tb/pending`` with their figures. The noise run aims T312
-requests at core cycles around a frame strobe and times events to 10 ps,
-taking ring_clk and core_clk as locked. The bench's 1 ps time precision
-rounds the half period to 455 ps, so its core clock runs at 0.910 ns and
-drifts against ring_clk by 10 ps each ring cycle. The run passes at 1.0 and
-0.5 ns, where the two clocks stay locked, and fails at 0.8, 0.625 and
-0.91 ns. The stall run's seed 1 draws a resource within 0.3 dB of a
-threshold at this clock ratio, which the bench cannot judge. The grade's
-RTL is release 1.1's, whose configuration passes the bench, coverage and
-mutants at 1.0 GHz.
+The grade's bench is release 1.1's, run with ``+period_ns=0.909091``. The
+bench released with 1.1 failed the noise run at this period, because its
+clocks were rounded to the 1 ps time precision and its T312 aim took
+ring_clk and core_clk as locked, and the stall run's seed 1, which drew a
+resource at a threshold in a run without reports. The bench was changed at
+those causes alone (section 13, record 17), and the grade's twelve runs,
+its coverage, its mutants and its netlist runs now pass. The pending list
+``tb/pending`` was removed. The sweep of section 13 runs the grade's bench at 0.909091 ns and
+at six other core periods.
 
 ``make signoff`` builds the grade after release 1.0 and the ECO of release
 1.1 and runs its sign-off configuration and the project's checks on its
 layout: placement, the comparison of its LEF with release 1.0's, the scan
 shift through all eight chains, the four-state reset simulation, the shift
-exception proof, the clock check and the cell check.
+exception proof, the clock check and the cell check. It then runs the bench
+sweep and the count of free M7 tracks on all three releases' abstracts.

@@ -56,36 +56,50 @@ Four faults of the bench gave these failures, and none of the design.
 Fix
 ===
 
-Commits f614a19 and 200d7f1 change the bench at these causes and leave the
-RTL, the model and its T312 patch as they were.
+Commits f614a19, 200d7f1 and 5f2cd56 change the bench at these causes and
+leave the RTL, the model and its T312 patch as they were. The third commit
+answers a review of the first two (design review G9 to G11).
 
 * Each core_clk and ring_clk edge is placed from the first edge, so the
   clocks keep their stated periods to within the 1 ps precision and nothing
-  builds up. ``+ring_period_ns`` sets the ring period. A ring start phase
-  within 50 ps of a core edge is moved out of it, since a locked ring_clk
-  keeps that phase for the whole run.
+  builds up. ``+ring_period_ns`` sets the ring period. The ring start is
+  moved in 13 ps steps until its first 16 rising edges lie 100 ps or more
+  from a core edge, since a locked or nearly locked ring_clk keeps those
+  phases for the whole run. At 0.909091 ns the ring edges drift 1 fs a ring
+  cycle, about 12 ps over a run, and the first commit's single move by
+  100 ps out of a 50 ps window failed seeds 57, 615, 734 and 1822 (``no ring
+  edge far enough from a core edge`` or ``cannot be aimed``).
 * The noise run takes the order of a request and a strobe from the edges
   that the bench sees. The request is raised eight ring edges after the
   first byte leaves the driver, and the run aims only from ring edges whose
   raise lies more than 50 ps from a core edge. The two latencies are
-  measured once per group from the core edge that takes each input, seven
-  core cycles for the T312 start word and eight for a strobe's first word.
+  measured once per group from the core edge that takes each input, and
+  the run fails unless they are seven core cycles for the T312 start word
+  and eight for a strobe's first event word. Without that check a register
+  added on the request path passed every run, because the references
+  followed the block.
   The T310 expiry and stop cases and the T312 expiry case now also aim a
   request one cycle after the strobe, and the run prints, for each group
   and case, how many requests reached the core one cycle before, at and one
   cycle after the strobe, failing on a zero.
 * In a run without reports, an occasion whose filtered SINR would fall
   within 0.3 dB of a threshold has its noise drawn again, at most 50 times.
+  The noise run draws one reported occasion for each group until a
+  resource falls in that band, and fails if a group has no such report.
 * Assertions are switched off at time 0 and on again when core_rst_n is
   first released.
 
 A copy of the RTL in which a T312 request is judged on T310 as it stood
 before its cycle's strobe (``tests/cases/t312_order_swapped.sed``) fails the
-noise run at 1.0, 0.909091 and 0.93 ns with four failures each, the first
-``group 1 unexpected event 1000007c`` (``make bench-order-damage``). A copy
+noise run at 1.0, 0.909091 and 0.93 ns, the first failure being
+``group 1 unexpected event 1000007d``, while the same runs pass on the
+patched RTL (``make bench-order-damage``). A copy of the patched RTL with
+the T312 request registered once more fails the noise run at 1.0 ns with
+``group 1 request latency 8.000 ns, not 7 core cycles``. A copy
 with ``a_grant_when_idle`` made to fail on every grant fired at 6,150 ns of
 the workload run, after the reset, so the assertions are live again. That
-second copy was made by hand in a scratch folder and is not kept.
+second and third copies were made by hand in a scratch folder and are not
+kept.
 
 Guards
 ======
@@ -100,8 +114,8 @@ the same counts before and after in every run.
 ============  =====  ===============  ===============  =================
 Run           Group  Reports          Decisions        Events checked
 ============  =====  ===============  ===============  =================
-noise         1      124 -> 138       64 -> 71         147 -> 167
-noise         2      128 -> 142       66 -> 73         154 -> 174
+noise         1      124 -> 140       64 -> 72         147 -> 167
+noise         2      128 -> 144       66 -> 74         154 -> 175
 stall         1      15 -> 15         13 -> 13         11 -> 11
 stall         2      25 -> 25         15 -> 15         14 -> 14
 traffic       1      52 -> 52         26 -> 26         8 -> 8
@@ -109,24 +123,26 @@ traffic       2      81 -> 81         51 -> 51         38 -> 38
 other runs    both   unchanged        unchanged        unchanged
 ============  =====  ===============  ===============  =================
 
-The noise run has 14 more reports and 20 more events for each group,
-because of the added cases. The summary lines now also give the reports at
-a threshold (2 and 4 in the noise run at 1.0 ns, 3 and 5 at 0.909091 ns)
-and the occasions drawn again (none at the default seed).
+The noise run has 16 more reports and 20 or 21 more events for each group,
+because of the added cases and the occasion at a threshold. Release 1.0's
+noise run has 2 more reports and up to one more event for each group. The
+summary lines now also give the reports at a threshold and the occasions
+drawn again (none at the default seed).
 
-The sign-off command's function checks ran on the changed bench for all
-three configurations (``--only lock,design,bench,gatesim,coverage,mutants``
-on the existing layouts). Every check passed, and the figures are listed
-below beside those of the recording runs of releases 1.0 and 1.1 (runs 7
-and 10) and of the grade (run 15).
+The sign-off command's function checks ran on the bench of commit 5f2cd56
+for releases 1.0 and 1.1 (``--only lock,design,bench,gatesim,coverage,
+mutants`` on the existing layouts), and the grade's whole sign-off ran on
+it (run 20). Every check passed, and the figures are listed below beside
+those of the recording runs of releases 1.0 and 1.1 (runs 7 and 10) and of
+the grade (run 15).
 
 =====================  =============  =============  =============  =============  =============  =============
 Figure                 1.0 before     1.0 after      1.1 before     1.1 after      Grade before   Grade after
 =====================  =============  =============  =============  =============  =============  =============
 Bench items            19 of 19       19 of 19       19 of 19       19 of 19       17 of 19       19 of 19
 Netlist runs           24 of 24       24 of 24       24 of 24       24 of 24       20 of 24       24 of 24
-Line coverage          94.21%         94.21%         94.55%         94.55%         not run        94.55%
-Branch coverage        90.06%         90.06%         90.41%         90.41%         not run        90.41%
+Line coverage          94.21%         94.26%         94.55%         94.60%         not run        94.71%
+Branch coverage        90.06%         90.17%         90.41%         90.51%         not run        90.71%
 Mutants caught         28 of 30       28 of 30       28 of 30       28 of 30       not run        28 of 30
 Control mutants        16 of 20       16 of 20       16 of 20       16 of 20       not run        16 of 20
 =====================  =============  =============  =============  =============  =============  =============
@@ -139,9 +155,11 @@ unobservable.
 Not checked
 ===========
 
-The eight ring edges of the request raise are a constant of the bench,
-taken from the node's pipeline, and are not measured by the run. A wrong
-value shows only as a failed 10 ps reference check at periods where the
-clocks are not locked, which the sweep runs. The redraw hides nothing that
-the stall run checks, but a stall run whose occasions all need drawing
-again would stop after 50 draws and fail.
+The eight ring edges of the request raise are a constant of the bench. A
+wrong value now fails the latency check at every period. The counts of
+requests before, at and after a strobe confirm the aim: every case reaches
+its aimed offset at the first attempt, so each count is one, and a zero
+could only follow a failed aim, which fails the run by itself. The
+assertions are switched off and on for the whole design, which is sound
+while every assertion of the design is on core_clk. A stall run whose
+occasions all needed drawing again would stop after 50 draws and fail.

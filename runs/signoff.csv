@@ -36,7 +36,7 @@ rlm_top_fast,exceptions,40
 rlm_top_fast,hold_slack_ns,0.008854
 rlm_top_fast,max_delays_ns,20.2999
 rlm_top_fast,period_ns,0.909091
-rlm_top_fast,power_mw,68.511
+rlm_top_fast,power_mw,68.5408
 rlm_top_fast,setup_slack_ns,0.024211
 rlm_top_fast,synth_cells,52810
 rlm_top_fast,timed_endpoints,35406
