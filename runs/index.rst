@@ -46,6 +46,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 15    whole sign-off       +24.2      0         +8.9    0       0           60643  11016       `015_fast_signoff.rst`_
 16    clean release, OPEN  +24.2      0         +8.9    0       0           60643  11016       `016_release_2_0.rst`_
 20    sign-off, PASS       +24.2      0         +8.9    0       0           60643  11016       `020_fast_signoff_pass.rst`_
+21    clean release, PASS  +24.2      0         +8.9    0       0           60643  11016       `021_release_2_0.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -53,7 +54,9 @@ on run 7's layout. It is a set of reports and built no layout. Records 17 to
 19 change the bench (`017_bench_any_period.rst`_), sweep it over periods and
 seeds (`018_bench_sweep.rst`_) and open M7 over the die margins in the
 abstracts (`019_m7_margins.rst`_), and built no layout either. Run 20 signed
-the grade off on run 15's layout with the changed bench.
+the grade off on run 15's layout with the changed bench, and run 21 rebuilt
+all three layouts from a clean checkout, identical to runs 7, 10 and 15,
+with every configuration signed off. Its row gives the grade.
 
 .. _001_first_synthesis.rst: 001_first_synthesis.rst
 .. _002_first_placement.rst: 002_first_placement.rst
@@ -74,3 +77,4 @@ the grade off on run 15's layout with the changed bench.
 .. _018_bench_sweep.rst: 018_bench_sweep.rst
 .. _019_m7_margins.rst: 019_m7_margins.rst
 .. _020_fast_signoff_pass.rst: 020_fast_signoff_pass.rst
+.. _021_release_2_0.rst: 021_release_2_0.rst
