@@ -93,7 +93,10 @@ A copy of the RTL in which a T312 request is judged on T310 as it stood
 before its cycle's strobe (``tests/cases/t312_order_swapped.sed``) fails the
 noise run at 1.0, 0.909091 and 0.93 ns, the first failure being
 ``group 1 unexpected event 1000007d``, while the same runs pass on the
-patched RTL (``make bench-order-damage``). A copy of the patched RTL with
+patched RTL (``make bench-order-damage``). The check itself failed, as it
+must, in a scratch clone whose damage script changed nothing and in one
+whose bench expected six core cycles for the request, where the patched RTL
+failed too. A copy of the patched RTL with
 the T312 request registered once more fails the noise run at 1.0 ns with
 ``group 1 request latency 8.000 ns, not 7 core cycles``. A copy
 with ``a_grant_when_idle`` made to fail on every grant fired at 6,150 ns of
