@@ -1,0 +1,184 @@
+# -----------------------------------------------------------------------------
+# lp.mk : the low-power build at 1.0 GHz, each macro clock gated per bank
+# -----------------------------------------------------------------------------
+.PHONY: lp-source lp-synth lp-place lp-cts lp-layout lp-check lp-equivalence lp-early \
+        lp-views lp-lef lp-hold-risks lp-path-classes lp-congestion-map lp-macro-gates
+
+# The build is release 1.1's patched copy of the sources with the gating
+# patch of lp/ applied on top, built by the release's stage rules in a folder
+# of its own at release 1.0's core period, with the grade's floorplan options
+# (the passage between the macro rows and tie cells in the group bounds).
+LP_BUILD       := $(BUILD)/lp
+LP_SRC         := $(LP_BUILD)/src
+LP_PATCHES     := $(sort $(wildcard lp/*.patch))
+LP_OPTIONS     ?= row_gap=10.8 tie_bounds=1 slew_margin=5
+LP_SIGNOFF     := signoff/$(DESIGN)_lp.toml
+LP_RTL_FILES   := $(patsubst $(ECO_SRC)/%,$(LP_SRC)/%,$(ECO_RTL_FILES))
+
+LP_MAKE         = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) \
+                  RTL_FILES="$(LP_RTL_FILES)" FLOW_OPTIONS="$(LP_OPTIONS)"
+
+# -----------------------------------------------------------------------------
+# Patched sources
+# -----------------------------------------------------------------------------
+# Release 1.1's patched copy, then every patch of lp/ in name order. A hunk
+# that needs fuzz fails, as does a reject.
+lp-source: $(LP_SRC)/patched
+
+$(LP_SRC)/inputs.sha: $(ECO_SRC)/patched $(LP_PATCHES) FORCE
+	$(call stamp,$(LP_PATCHES))
+
+$(LP_SRC)/patched: $(LP_SRC)/inputs.sha
+	@rm -rf $(addprefix $(LP_SRC)/,$(ECO_TREES) design.json) $@
+	@cp -r $(addprefix $(ECO_SRC)/,$(ECO_TREES)) $(LP_SRC)/
+	@: > $@.log
+	@for patch in $(LP_PATCHES); do \
+	  echo "lp-source: $$patch"; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - -d $(LP_SRC) \
+	    -i $$(realpath $$patch) >> $@.log 2>&1 \
+	    || { cat $@.log; echo "lp-source: $$patch does not apply"; exit 1; }; \
+	done
+	@! grep -i fuzz $@.log || { echo "lp-source: a patch applies only with fuzz"; exit 1; }
+	@mv $@.log $@
+
+$(LP_RTL_FILES): $(LP_SRC)/patched
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+lp-synth: lp-source
+	$(LP_MAKE) synth
+
+lp-place: lp-source
+	$(LP_MAKE) place
+
+lp-cts: lp-source
+	$(LP_MAKE) cts
+
+lp-layout: lp-source
+	$(LP_MAKE) final $(LP_BUILD)/final/$(DESIGN).spef
+
+# -----------------------------------------------------------------------------
+# Checks and reports
+# -----------------------------------------------------------------------------
+# LP_STAGE is the stage that the checks read: the placed one in CI, the
+# final one at sign-off.
+LP_STAGE       ?= place
+
+lp-check: lp-source
+	$(LP_MAKE) check CHECK_STAGE=$(LP_STAGE)
+
+lp-equivalence: lp-source
+	$(LP_MAKE) equivalence
+
+lp-early: lp-source
+	$(LP_MAKE) $(LP_BUILD)/place/$(DESIGN).def
+	signoff run $(LP_SIGNOFF) --early $(LP_BUILD)/place/$(DESIGN).def -j 4 --out $(BUILD)/signoff/lp_early
+
+lp-path-classes: lp-source
+	$(LP_MAKE) report-path-classes CLASS_STAGE=$(LP_STAGE) \
+	  $(if $(filter final,$(LP_STAGE)),CLASS_SPEF=$(LP_BUILD)/final/$(DESIGN).spef)
+
+lp-hold-risks: lp-source
+	$(LP_MAKE) hold-risks
+
+lp-congestion-map: lp-source
+	$(LP_MAKE) congestion-map
+
+# Macro clock gates, one session a corner and mode: the gate's enable setup,
+# the arrivals and slew at each macro clock pin, and setup and hold at the
+# macro's inputs. GATE_STAGE place gives ideal clocks at SS in func.
+GATE_STAGE     ?= cts
+GATE_WORK       = $(LP_BUILD)/macro_gates
+GATE_SPEF       = $(if $(filter final,$(GATE_STAGE)),$(LP_BUILD)/final/$(DESIGN).spef)
+GATE_RUNS       = $(if $(filter place,$(GATE_STAGE)),ss_func,ss_func tt_func ff_func ss_shift tt_shift ff_shift)
+gate_libs_ss    = $(LIB_FILES)
+gate_libs_tt    = $(LIB_FILES_TT)
+gate_libs_ff    = $(LIB_FILES_FF)
+gate_sdc_func   = $(SDC_FILE)
+gate_sdc_shift  = $(SDC_SHIFT)
+
+lp-macro-gates: lp-source
+	@mkdir -p $(GATE_WORK)
+	@status=0; \
+	for run in $(GATE_RUNS); do \
+	  corner=$${run%_*}; mode=$${run#*_}; \
+	  case $$corner in ss) libs="$(gate_libs_ss)";; tt) libs="$(gate_libs_tt)";; ff) libs="$(gate_libs_ff)";; esac; \
+	  case $$mode in func) sdc=$(gate_sdc_func);; shift) sdc=$(gate_sdc_shift);; esac; \
+	  GATE_CORNER=$$corner GATE_MODE=$$mode GATE_LIBS="$$libs" GATE_SDC=$$sdc \
+	    GATE_DB=$(LP_BUILD)/$(GATE_STAGE)/$(DESIGN).odb GATE_SPEF="$(GATE_SPEF)" \
+	    GATE_TREE=$(if $(filter place,$(GATE_STAGE)),0,1) \
+	    GATE_REPORT=$(GATE_WORK)/$(GATE_STAGE)_$$run.rpt \
+	    $(PNR_TOOL) -threads 2 -no_init -no_splash -exit scripts/report_macro_gates.tcl \
+	    > $(GATE_WORK)/$(GATE_STAGE)_$$run.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for run in $(GATE_RUNS); do \
+	  cat $(GATE_WORK)/$(GATE_STAGE)_$$run.rpt 2>/dev/null || { tail -n 5 $(GATE_WORK)/$(GATE_STAGE)_$$run.log; status=1; }; echo; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+# The release's view rules on the build's folder, then its abstract against
+# release 1.0's, which it must equal for a drop-in. The comparison's failure
+# on a moved pin is shown by fast-lef.
+lp-views: lp-source
+	$(LP_MAKE) views-release HANDOFF_SIGNOFF=$(LP_SIGNOFF)
+
+lp-lef: lp-source
+	@$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef
+	@$(LP_MAKE) $(LP_BUILD)/views/$(DESIGN).lef
+	tclsh scripts/compare_lef.tcl $(BUILD)/views/$(DESIGN).lef $(LP_BUILD)/views/$(DESIGN).lef
+
+# -----------------------------------------------------------------------------
+# Sign-off of the low-power build
+# -----------------------------------------------------------------------------
+LP_SIGNOFF_OUT := $(BUILD)/signoff/lp
+
+.PHONY: signoff-lp-layout signoff-lp-run signoff-lp-check signoff-lp-scan signoff-lp-xreset \
+        signoff-lp-exceptions signoff-lp-clocks signoff-lp-cells
+
+signoff-lp-layout: lp-layout
+
+signoff-lp-run: lp-source
+	signoff run $(LP_SIGNOFF) -j 8 --out $(LP_SIGNOFF_OUT)
+	@grep -q '"verdict": "PASS"' $(LP_SIGNOFF_OUT)/report.json \
+	  || { echo "verdict is not PASS"; exit 1; }
+
+signoff-lp-check:
+	$(MAKE) lp-check LP_STAGE=final
+
+signoff-lp-scan: lp-source
+	$(LP_MAKE) check-scan SCAN_STAGE=final
+
+signoff-lp-xreset: lp-source
+	$(MAKE) check-xreset RTL_FILES="$(LP_RTL_FILES)" XRESET_WORK=$(BUILD)/check_xreset_lp
+
+signoff-lp-exceptions: lp-source
+	@mkdir -p $(LP_BUILD)/check
+	CHECK_DEF=$(LP_BUILD)/final/$(DESIGN).def CHECK_SDC=$(SDC_SHIFT) \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/check_shift_exceptions.tcl \
+	  > $(LP_BUILD)/check/final_shift_exceptions.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SHIFT)' $(LP_BUILD)/check/final_shift_exceptions.log; exit $$status
+
+signoff-lp-clocks: lp-source
+	$(LP_MAKE) check-clocks
+
+signoff-lp-cells: lp-source
+	$(LP_MAKE) check-cells
+
+# -----------------------------------------------------------------------------
+# Continuous integration of the low-power build
+# -----------------------------------------------------------------------------
+.PHONY: ci-lp-function ci-lp-flow ci-lp-check ci-lp-early
+
+ci-lp-function: lp-source
+	signoff run $(LP_SIGNOFF) --only lock,design,bench -j 4 --out $(BUILD)/signoff/lp_function
+
+ci-lp-flow: lp-place
+
+ci-lp-check: lp-check
+
+ci-lp-early: lp-early
