@@ -13,6 +13,7 @@ include scripts/handoff.mk
 include scripts/hold_risks.mk
 include scripts/eco.mk
 include scripts/fast.mk
+include scripts/lp.mk
 include scripts/sweep.mk
 
 .DEFAULT_GOAL := all
@@ -60,11 +61,13 @@ export DESIGN BUILD PLATFORM_DIR LIB_FILES TECH_LEF CELL_LEFS MACRO_LEF \
 # -----------------------------------------------------------------------------
 # A stage depends on the stamp of its inputs, not on their dates. The stamp
 # is rewritten only when the hashes or the settings given as $(1) change.
+# The scratch file carries the shell's process number, since the CI lanes
+# may stamp the same patched copy at once.
 define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } > $@.next
-	@cmp -s $@.next $@ || mv $@.next $@
-	@rm -f $@.next
+	@mkdir -p $(@D); next=$@.next.$$$$; \
+	{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } > $$next; \
+	cmp -s $$next $@ || mv $$next $@; \
+	rm -f $$next
 endef
 
 # Runs one place-and-route stage script and keeps its log.
@@ -293,19 +296,33 @@ CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_STEPS      := function units sweep flow check exceptions scan xreset equivalence early eco \
                  fast-function fast-flow fast-check fast-early documents
 
-ci:
-	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# The low-power build's steps share no build files with the others, so they
+# run beside them once both patched copies exist, and report at the end.
+CI_LP_STEPS   := lp-function lp-flow lp-check lp-early
+
+define ci_lane
+	for step in $(1); do \
 	  if $(MAKE) --no-print-directory ci-$$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	    echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    echo "PASS  $$step"; \
 	  else \
 	    echo "FAIL  $$step (log $(BUILD)/ci/$$step.log)"; tail -n 30 $(BUILD)/ci/$$step.log; \
-	    failed=$$((failed + 1)); \
 	  fi; \
-	done; \
+	done
+endef
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory eco-source lp-source > $(BUILD)/ci/sources.log 2>&1 \
+	  || { cat $(BUILD)/ci/sources.log; echo "ci: the patched sources cannot be made"; exit 1; }
+	@{ $(call ci_lane,$(CI_LP_STEPS)); } > $(BUILD)/ci/lp_lane.txt 2>&1 & lane=$$!; \
+	{ $(call ci_lane,$(CI_STEPS)); } > $(BUILD)/ci/main_lane.txt 2>&1; \
+	wait $$lane; \
+	cat $(BUILD)/ci/main_lane.txt $(BUILD)/ci/lp_lane.txt; \
+	passed=$$(cat $(BUILD)/ci/main_lane.txt $(BUILD)/ci/lp_lane.txt | grep -c '^PASS  '); \
+	failed=$$(cat $(BUILD)/ci/main_lane.txt $(BUILD)/ci/lp_lane.txt | grep -c '^FAIL  '); \
+	expected=$(words $(CI_STEPS) $(CI_LP_STEPS)); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $$expected ]
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j 4 --out $(BUILD)/signoff/function

@@ -22,8 +22,9 @@ VIEW_SDC_func  = $(SDC_FILE)
 VIEW_SDC_shift = $(SDC_SHIFT)
 
 # Release 1.0's views in $(BUILD)/views, then release 1.1's, made by the
-# same rules from the ECO layout, and the 1.1 GHz grade's in its own folder.
-views: views-release views-eco fast-views
+# same rules from the ECO layout, and the 1.1 GHz grade's and the low-power
+# build's in their own folders.
+views: views-release views-eco fast-views lp-views
 
 # The scan_en report and the capture masks go with the netlist
 # (scripts/handoff.mk).
@@ -87,20 +88,22 @@ views-eco: eco
 # -----------------------------------------------------------------------------
 # Free M7 tracks
 # -----------------------------------------------------------------------------
-# The abstracts of release 1.0, release 1.1 and the grade, each counted on
-# the M7 grid of its own final DEF. The count must also fail on release
-# 1.0's abstract with M7 blocked over the die margins again.
+# The abstracts of release 1.0, release 1.1, the grade and the low-power
+# build, each counted on the M7 grid of its own final DEF. The count must
+# also fail on release 1.0's abstract with M7 blocked over the die margins
+# again.
 .PHONY: m7-tracks
 
 M7_TRACKS_REQUIRED := 921
-M7_TRACK_LAYOUTS    = $(BUILD) $(BUILD)/eco $(BUILD)/fast
+M7_TRACK_LAYOUTS    = $(BUILD) $(BUILD)/eco $(BUILD)/fast $(BUILD)/lp
 M7_CASE             = tests/cases/lef_m7_margins_blocked.sed
 
-m7-tracks: eco eco-source
+m7-tracks: eco eco-source lp-source
 	@$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef
 	@$(MAKE) --no-print-directory BUILD=$(BUILD)/eco $(addprefix -o ,$(ECO_VIEW_FILES)) \
 	  $(BUILD)/eco/views/$(DESIGN).lef
 	@$(FAST_MAKE) $(FAST_BUILD)/views/$(DESIGN).lef
+	@$(LP_MAKE) $(LP_BUILD)/views/$(DESIGN).lef
 	@status=0; \
 	for layout in $(M7_TRACK_LAYOUTS); do \
 	  mkdir -p $$layout/views/logs; \
