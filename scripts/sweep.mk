@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 .PHONY: bench-sweep bench-sweep-short bench-order-damage ci-sweep signoff-sweep
 
-# Release 1.0's bench and release 1.1's, each built once under $(SWEEP_DIR).
+# The benches of release 1.0, release 1.1 and the low-power build, each built
+# once under $(SWEEP_DIR). The script makes eco-source and lp-source first.
 # A run that outlasts SWEEP_SECONDS is a failure.
 SWEEP_DIR      = $(BUILD)/sweep
 SWEEP_JOBS    ?= 8

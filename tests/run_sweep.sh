@@ -35,30 +35,45 @@ done
 # Benches
 # -----------------------------------------------------------------------------
 # Release 1.0 from design.json. Release 1.1 and the grade share the patched
-# sources that design_fast.json lists from build/eco/src.
-benches=(1.0 1.1)
-declare -A config=([1.0]=design.json [1.1]=design_fast.json)
-declare -A folder=([1.0]=release_1.0 [1.1]=release_1.1)
+# sources that design_fast.json lists from build/eco/src. The low-power build
+# (lp) reads design_lp.json, whose sources in build/lp/src carry the gating
+# patch on top of release 1.1's.
+benches=(1.0 1.1 lp)
+declare -A config=([1.0]=design.json [1.1]=design_fast.json [lp]=design_lp.json)
+declare -A folder=([1.0]=release_1.0 [1.1]=release_1.1 [lp]=lp)
 declare -A built
 
-if ! make --no-print-directory eco-source; then
-  echo "SWEEP FAIL: make eco-source failed"
-  exit 1
-fi
+for target in eco-source lp-source; do
+  if ! make --no-print-directory $target; then
+    echo "SWEEP FAIL: make $target failed"
+    exit 1
+  fi
+done
 
 # Prints the bench's top, time scale, include folders and files, one a line.
+# The kit cells are taken from the tree that holds the configuration's RTL,
+# because the gating patch adds ICGx8DC_ASAP7_75t_L to its own copy only.
 read_config() {
   python3 - "$1" <<'EOF'
 import json
+import re
 import sys
 
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
+trees = set()
+for path in design["files"]:
+    match = re.fullmatch(r"(.*)rtl/[^/]+\.sv", path)
+    if not match:
+        sys.exit(f"{path} does not lie in an rtl folder")
+    trees.add(match.group(1))
+if len(trees) != 1:
+    sys.exit("the RTL comes from more than one tree: " + ", ".join(sorted(tree or "." for tree in trees)))
 print("top", bench["top"])
 print("timescale", bench["timescale"])
 for folder in design["inc"] + bench["inc"]:
     print("inc", folder)
-for path in design["files"] + ["sim/kit_cells.sv"] + bench["files"]:
+for path in design["files"] + [trees.pop() + "sim/kit_cells.sv"] + bench["files"]:
     print("file", path)
 EOF
 }
@@ -91,8 +106,8 @@ build_bench() {
     "${flags[@]}" "${files[@]}" > "$dir/build.log" 2>&1
 }
 
-# The two benches build side by side, so each takes half of the jobs.
-threads=$(( jobs / 2 > 0 ? jobs / 2 : 1 ))
+# The benches build side by side and share the jobs.
+threads=$(( jobs / ${#benches[@]} > 0 ? jobs / ${#benches[@]} : 1 ))
 build_start=$(date +%s)
 declare -A builder
 for release in "${benches[@]}"; do
@@ -118,8 +133,11 @@ echo "builds took $(( $(date +%s) - build_start )) s"
 # One line a run: bench, test, core period, ring period, start, plusargs.
 # The run's own plusargs come first and +period_ns last, as at sign-off.
 # The ring period of 10.0 ns is the bench's default and is not passed.
+# The low-power build runs at its own core period of 1.0 ns alone and takes
+# none of the near-edge seeds, which are drawn for 0.909091 ns.
 periods=(0.5 0.625 0.8 0.909091 0.93 0.97 1.0)
-declare -A reset_period=([1.0]=1.0 [1.1]=0.909091)
+declare -A bench_periods=([1.0]="${periods[*]}" [1.1]="${periods[*]}" [lp]=1.0)
+declare -A reset_period=([1.0]=1.0 [1.1]=0.909091 [lp]=1.0)
 if [ $short -eq 1 ]; then
   seeds=(1)
   random_seeds=(1 2 3 4)
@@ -133,7 +151,7 @@ fi
 runs=()
 for release in "${benches[@]}"; do
   for test in noise stall; do
-    for period in "${periods[@]}"; do
+    for period in ${bench_periods[$release]}; do
       for ring in 10.0 10.01; do
         if [ $short -eq 1 ] && [ $ring = 10.01 ] && [ $period != 0.909091 ] && [ $period != 0.93 ]; then
           continue
@@ -149,9 +167,11 @@ for release in "${benches[@]}"; do
 
   # Seeds whose drawn ring start lies 50 to 62 ps after a core edge at the
   # grade's period, where the start must be moved for the whole run
-  for seed in "${near_edge_seeds[@]}"; do
-    runs+=("$release|noise|0.909091|10.0|seed $seed|+test=noise +verilator+seed+$seed +period_ns=0.909091")
-  done
+  if [ "$release" != lp ]; then
+    for seed in "${near_edge_seeds[@]}"; do
+      runs+=("$release|noise|0.909091|10.0|seed $seed|+test=noise +verilator+seed+$seed +period_ns=0.909091")
+    done
+  fi
 
   period=${reset_period[$release]}
   for seed in "${random_seeds[@]}"; do
@@ -250,10 +270,14 @@ judge() {
     "$release" "$test" "$period" "$ring" "$start" "$verdict" "$seconds" "$text"
 }
 
-# The sources are named by their commit, and marked when the tree differs.
+# The sources are named by their commit, and marked when the tree differs
+# from it or holds a source that is not committed yet.
 sources=$(git rev-parse --short HEAD 2> /dev/null || echo "no commit")
-git diff --quiet HEAD -- rtl tb model macros sim eco design.json design_fast.json 2> /dev/null \
-  || sources="$sources with local changes"
+source_paths=(rtl tb model macros sim eco lp design.json design_fast.json design_lp.json)
+if ! git diff --quiet HEAD -- "${source_paths[@]}" 2> /dev/null \
+   || [ -n "$(git ls-files --others --exclude-standard -- "${source_paths[@]}" 2> /dev/null)" ]; then
+  sources="$sources with local changes"
+fi
 
 {
   echo "bench sweep, $( [ $short -eq 1 ] && echo short || echo full ) form, sources $sources"
@@ -268,6 +292,7 @@ git diff --quiet HEAD -- rtl tb model macros sim eco design.json design_fast.jso
   echo
   printf '%-6s %-13s %5s %6s %6s %8s\n' bench test runs passed failed timeouts
   for release in "${benches[@]}"; do
+    [ "$release" = "${benches[0]}" ] || echo
     for test in noise stall reset_random; do
       pass=${count[$release|$test|PASS]:-0}
       fail=${count[$release|$test|FAIL]:-0}
