@@ -2,7 +2,8 @@
 # lp.mk : the low-power build at 1.0 GHz, each macro clock gated per bank
 # -----------------------------------------------------------------------------
 .PHONY: lp-source lp-synth lp-place lp-cts lp-layout lp-check lp-equivalence lp-early \
-        lp-views lp-lef lp-hold-risks lp-path-classes lp-congestion-map lp-macro-gates
+        lp-views lp-lef lp-hold-risks lp-path-classes lp-congestion-map lp-macro-gates \
+        power-split
 
 # The build is release 1.1's patched copy of the sources with the gating
 # patch of lp/ applied on top, built by the release's stage rules in a folder
@@ -117,6 +118,21 @@ lp-macro-gates: lp-source
 	  cat $(GATE_WORK)/$(GATE_STAGE)_$$run.rpt 2>/dev/null || { tail -n 5 $(GATE_WORK)/$(GATE_STAGE)_$$run.log; status=1; }; echo; \
 	done; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Power split
+# -----------------------------------------------------------------------------
+# Release 1.1's sign-off against the low-power build's, part by part, with the
+# macro clock pins counted from the macro's Liberty view and the activity.
+# The report must also fail on damaged copies of release 1.1's inputs.
+POWER_BEFORE   ?= $(BUILD)/signoff/eco
+POWER_AFTER    ?= $(BUILD)/signoff/lp
+POWER_WORK      = $(BUILD)/power_split
+
+power-split:
+	@mkdir -p $(POWER_WORK)
+	bash tests/run_power_cases.sh $(POWER_BEFORE) $(POWER_WORK)/cases
+	set -o pipefail; python3 scripts/report_power.py $(POWER_BEFORE) $(POWER_AFTER) | tee $(POWER_WORK)/report.txt
 
 # -----------------------------------------------------------------------------
 # Views
