@@ -31,7 +31,8 @@ detailed_placement
 # net of its own domain. The registers that launch into the macro are found
 # now, while the pins still share the root net. Registers behind a clock
 # gate are left out, since a gated leaf would change when the macro writes
-# or reads.
+# or reads. Where a clock gate drives the macro pin, the gate's clock pin is
+# cut and hung in the pin's place.
 set macro_master fakeregfile_128x64
 set macro_inputs(wclk) {wen_in waddr_in* wdata_in*}
 set macro_inputs(rclk) {ren_in raddr_in*}
@@ -44,6 +45,13 @@ foreach inst [$block getInsts] {
   foreach clock_pin {wclk rclk} {
     set iterm [$inst findITerm $clock_pin]
     set root  [$iterm getNet]
+    set gate  ""
+    set pin_driver [driver_iterm $root]
+    if {$pin_driver ne "" && [string match ICG* [[[$pin_driver getInst] getMaster] getName]]} {
+      set gate  [$pin_driver getInst]
+      set iterm [$gate findITerm CLK]
+      set root  [$iterm getNet]
+    }
     set launch {}
     foreach pattern $macro_inputs($clock_pin) {
       foreach pin [get_pins [$inst getName]/$pattern] {
@@ -57,8 +65,16 @@ foreach inst [$block getInsts] {
       }
     }
     set root_driver [[driver_iterm $root] getInst]
-    lappend hung_pins [list [$inst getName] $clock_pin [$root_driver getName] [lsort -unique $launch]]
+    set gate_name [expr {$gate eq "" ? "" : [$gate getName]}]
+    lappend hung_pins [list [$inst getName] $clock_pin [$root_driver getName] [lsort -unique $launch] $gate_name]
     $iterm disconnect
+
+    # The gate goes beside the pin it drives, and is legalized with the
+    # scan trunk below.
+    if {$gate ne ""} {
+      lassign [[$inst findITerm $clock_pin] getAvgXY] found pin_x pin_y
+      $gate setLocation $pin_x $pin_y
+    }
   }
 }
 
@@ -115,7 +131,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -max_
 # leaf's buffer stands within reach, else the nearest ungated leaf of the
 # same domain. Both have the register latency of the balanced tree. A leaf
 # takes one macro at most, and its buffer is raised to BUFx16f, which keeps
-# the register pins on that leaf near the tree's slew.
+# the register pins on that leaf near the tree's slew. A macro gate instead
+# hangs on the net that feeds the chosen leaf's buffer, so that the gate
+# takes that buffer's place for the macro and adds no stage. For a gate the
+# distance is taken from that net's driver, which is raised to BUFx16f, as a
+# weaker one slows the leaf below it by tens of ps. Gates leave the leaf and
+# its buffer as they are, and may share a leaf.
 set macro_reach 30.0
 
 # First cell above a clock net that is neither buffer nor inverter: the
@@ -150,7 +171,7 @@ foreach inst [$block getInsts] {
 set macro_leaves [dict create]
 set hang_report [open $reports/macro_clocks.rpt w]
 foreach entry $hung_pins {
-  lassign $entry inst_name clock_pin mux launch
+  lassign $entry inst_name clock_pin mux launch gate_name
   set inst [$block findInst $inst_name]
   lassign [[$inst findITerm $clock_pin] getAvgXY] found pin_x pin_y
 
@@ -163,10 +184,14 @@ foreach entry $hung_pins {
   foreach choice {launch any} {
     set nets [expr {$choice eq "launch" ? [lsort -unique $launch_nets] : [lmap name $leaves($mux) {$block findNet $name}]}]
     foreach net $nets {
-      if {[dict exists $macro_leaves [$net getName]]} {
+      if {$gate_name eq "" && [dict exists $macro_leaves [$net getName]]} {
         continue
       }
-      lassign [[[driver_iterm $net] getInst] getLocation] x y
+      set driver [[driver_iterm $net] getInst]
+      if {$gate_name ne ""} {
+        set driver [[driver_iterm [[$driver findITerm A] getNet]] getInst]
+      }
+      lassign [$driver getLocation] x y
       set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
@@ -178,11 +203,22 @@ foreach entry $hung_pins {
       break
     }
   }
-  [$inst findITerm $clock_pin] connect $best
-  dict set macro_leaves [$best getName] $inst_name
-  replace_cell [[[driver_iterm $best] getInst] getName] BUFx16f_ASAP7_75t_L
-  puts $hang_report [format "%-40s %-5s %-28s %-7s %5.1f um" \
-    $inst_name $clock_pin [$best getName] $best_choice $best_distance]
+  if {$gate_name eq ""} {
+    [$inst findITerm $clock_pin] connect $best
+    dict set macro_leaves [$best getName] $inst_name
+    replace_cell [[[driver_iterm $best] getInst] getName] BUFx16f_ASAP7_75t_L
+    puts $hang_report [format "%-40s %-5s %-28s %-7s %5.1f um" \
+      $inst_name $clock_pin [$best getName] $best_choice $best_distance]
+    continue
+  }
+  set feed [[[[driver_iterm $best] getInst] findITerm A] getNet]
+  [[$block findInst $gate_name] findITerm CLK] connect $feed
+  set feed_driver [[driver_iterm $feed] getInst]
+  if {[regexp {^BUFx} [[$feed_driver getMaster] getName]]} {
+    replace_cell [$feed_driver getName] BUFx16f_ASAP7_75t_L
+  }
+  puts $hang_report [format "%-40s %-5s %-28s %-7s %5.1f um  gate %s on %s" \
+    $inst_name $clock_pin [$best getName] $best_choice $best_distance $gate_name [$feed getName]]
 }
 close $hang_report
 
