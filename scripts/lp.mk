@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 .PHONY: lp-source lp-synth lp-place lp-cts lp-layout lp-check lp-equivalence lp-early \
         lp-views lp-lef lp-hold-risks lp-path-classes lp-congestion-map lp-macro-gates \
-        power-split
+        lp-gate-drivers power-split
 
 # The build is release 1.1's patched copy of the sources with the gating
 # patch of lp/ applied on top, built by the release's stage rules in a folder
@@ -119,6 +119,34 @@ lp-macro-gates: lp-source
 	done; \
 	exit $$status
 
+# Every macro clock pin of the final netlist driven by its bank's gate, and
+# the check seen to fail on release 1.1's final netlist, whose macro clocks
+# are not gated.
+GATE_DRIVERS_WORK = $(LP_BUILD)/check
+gate_drivers      = GATE_CORNER=ss GATE_MODE=func GATE_LIBS="$(LIB_FILES)" GATE_SDC=$(SDC_FILE) \
+                    GATE_SPEF= GATE_TREE=1 GATE_EXPECT=1 GATE_DB=$(1) GATE_REPORT=$(GATE_DRIVERS_WORK)/$(2).rpt \
+                    $(PNR_TOOL) -threads 4 -no_init -no_splash -exit scripts/report_macro_gates.tcl \
+                    > $(GATE_DRIVERS_WORK)/$(2).log 2>&1
+
+lp-gate-drivers: lp-source
+	@mkdir -p $(GATE_DRIVERS_WORK)
+	@$(call gate_drivers,$(ECO_FINAL)/$(DESIGN).odb,gate_drivers_release_1_1) \
+	  && { cat $(GATE_DRIVERS_WORK)/gate_drivers_release_1_1.log; echo "the check passed release 1.1's ungated macros"; exit 1; } \
+	  || grep -E '^FAIL  macro_gates' $(GATE_DRIVERS_WORK)/gate_drivers_release_1_1.log \
+	  || { tail -n 5 $(GATE_DRIVERS_WORK)/gate_drivers_release_1_1.log; echo "the check failed on release 1.1 for another reason"; exit 1; }
+	@$(call gate_drivers,$(LP_BUILD)/final/$(DESIGN).odb,gate_drivers); status=$$?; \
+	  grep -E '^(PASS|FAIL|Error)' $(GATE_DRIVERS_WORK)/gate_drivers.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Gating proof
+# -----------------------------------------------------------------------------
+# The gated pilot buffer equal to release 1.1's at its ports, and the proof
+# seen to fail on a gate opened by the wrong enable
+.PHONY: gating-proof
+gating-proof:
+	bash tests/run_gating_proof.sh $(BUILD)/gating_proof
+	bash tests/run_gating_proof.sh --damaged $(BUILD)/gating_proof_damaged
+
 # -----------------------------------------------------------------------------
 # Power split
 # -----------------------------------------------------------------------------
@@ -154,7 +182,8 @@ lp-lef: lp-source
 LP_SIGNOFF_OUT := $(BUILD)/signoff/lp
 
 .PHONY: signoff-lp-layout signoff-lp-run signoff-lp-check signoff-lp-scan signoff-lp-xreset \
-        signoff-lp-exceptions signoff-lp-clocks signoff-lp-cells
+        signoff-lp-exceptions signoff-lp-clocks signoff-lp-cells signoff-lp-lef signoff-lp-gate-drivers \
+        signoff-power-split signoff-gating-proof
 
 signoff-lp-layout: lp-layout
 
@@ -170,7 +199,8 @@ signoff-lp-scan: lp-source
 	$(LP_MAKE) check-scan SCAN_STAGE=final
 
 signoff-lp-xreset: lp-source
-	$(MAKE) check-xreset RTL_FILES="$(LP_RTL_FILES)" XRESET_WORK=$(BUILD)/check_xreset_lp
+	$(MAKE) check-xreset RTL_FILES="$(LP_RTL_FILES)" XRESET_KIT=$(LP_SRC)/sim/kit_cells.sv \
+	  XRESET_WORK=$(BUILD)/check_xreset_lp
 
 signoff-lp-exceptions: lp-source
 	@mkdir -p $(LP_BUILD)/check
@@ -184,6 +214,14 @@ signoff-lp-clocks: lp-source
 
 signoff-lp-cells: lp-source
 	$(LP_MAKE) check-cells
+
+signoff-lp-lef: lp-lef
+
+signoff-lp-gate-drivers: lp-gate-drivers
+
+signoff-power-split: power-split
+
+signoff-gating-proof: gating-proof
 
 # -----------------------------------------------------------------------------
 # Continuous integration of the low-power build
