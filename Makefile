@@ -381,7 +381,9 @@ ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells \
                  eco-layout eco-run eco-check eco-scan eco-xreset eco-exceptions eco-clocks eco-cells \
                  fast-layout fast-run fast-check fast-lef fast-scan fast-xreset fast-exceptions \
-                 fast-clocks fast-cells sweep m7-tracks
+                 fast-clocks fast-cells \
+                 lp-layout lp-run lp-check lp-lef lp-gate-drivers lp-scan lp-xreset lp-exceptions \
+                 lp-clocks lp-cells power-split gating-proof sweep m7-tracks
 
 .PHONY: signoff signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
         signoff-exceptions signoff-clocks signoff-cells signoff-m7-tracks \

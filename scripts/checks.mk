@@ -24,7 +24,8 @@ check-scan: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).odb
 # Reset from an unknown state
 # -----------------------------------------------------------------------------
 XRESET_WORK    = $(BUILD)/check_xreset
-XRESET_FILES   = $(RTL_FILES) macros/fakeregfile_128x64.sv sim/kit_cells.sv \
+XRESET_KIT     = sim/kit_cells.sv
+XRESET_FILES   = $(RTL_FILES) macros/fakeregfile_128x64.sv $(XRESET_KIT) \
                  tests/xreset/xreset_tb.sv
 
 check-xreset:
