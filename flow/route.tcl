@@ -79,6 +79,12 @@ repair_timing -setup
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# A delay cell dropped between far pins can break the slew limit, as after
+# the trees. A variant may repair slew again here (option hold_slew_repair).
+if {[flow_option hold_slew_repair 0]} {
+  repair_design {*}[design_repair_options]
+}
 join_bounds
 detailed_placement
 check_placement

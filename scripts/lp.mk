@@ -9,10 +9,12 @@
 # patch of lp/ applied on top, built by the release's stage rules in a folder
 # of its own at release 1.0's core period, with the grade's floorplan options
 # (the passage between the macro rows and tie cells in the group bounds).
+# Slew is repaired again after the hold repair on the global routes, since a
+# delay cell there once drove two macro data pins 26 um apart at 343 ps.
 LP_BUILD       := $(BUILD)/lp
 LP_SRC         := $(LP_BUILD)/src
 LP_PATCHES     := $(sort $(wildcard lp/*.patch))
-LP_OPTIONS     ?= row_gap=10.8 tie_bounds=1 slew_margin=5
+LP_OPTIONS     ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1
 LP_SIGNOFF     := signoff/$(DESIGN)_lp.toml
 LP_RTL_FILES   := $(patsubst $(ECO_SRC)/%,$(LP_SRC)/%,$(ECO_RTL_FILES))
 
@@ -110,7 +112,7 @@ lp-macro-gates: lp-source
 	    GATE_DB=$(LP_BUILD)/$(GATE_STAGE)/$(DESIGN).odb GATE_SPEF="$(GATE_SPEF)" \
 	    GATE_TREE=$(if $(filter place,$(GATE_STAGE)),0,1) \
 	    GATE_REPORT=$(GATE_WORK)/$(GATE_STAGE)_$$run.rpt \
-	    $(PNR_TOOL) -threads 2 -no_init -no_splash -exit scripts/report_macro_gates.tcl \
+	    $(PNR_TOOL) -threads 1 -no_init -no_splash -exit scripts/report_macro_gates.tcl \
 	    > $(GATE_WORK)/$(GATE_STAGE)_$$run.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
