@@ -32,11 +32,6 @@ set ::clock_tree_built $tree_built
 read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# In shift the timer passes no edge through a gate whose SE is held at 1, so
-# scan_en is left free there and the macro pins are timed through the gates.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 if {$spef eq ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -76,9 +71,11 @@ proc rise_arrival {pin} {
 # -----------------------------------------------------------------------------
 set block [ord::get_db_block]
 set lines {}
-lappend lines [format "%-36s %-4s %-18s %6s %8s %8s %7s %8s %8s %8s" \
-  macro pin driver "um" "gate ps" "pin ps" "slew" "enable" "setup" "hold"]
+set ungated {}
+lappend lines [format "%-36s %-4s %-18s %6s %8s %8s %7s %8s %8s %8s %8s" \
+  macro pin driver "um" "gate ps" "pin ps" "slew" "ENA su" "ENA hd" "setup" "hold"]
 set missing 0
+set unclocked 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {[[$inst getMaster] getName] ne $macro_master} {
     continue
@@ -99,6 +96,13 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
     set master [[$driver getMaster] getName]
     set pin [get_pins $name/$clock_pin]
+
+    # The bank's own gate for this port, where the build gates its macros
+    set bank [string range $name 0 [expr {[string last . $name] - 1}]]
+    set own_gate [expr {$clock_pin eq "wclk" ? "$bank.u_write_gate" : "$bank.u_read_gate"}]
+    if {![string match ICG* $master] || [string first $own_gate. [$driver getName]] != 0} {
+      lappend ungated "$name/$clock_pin driven by [$driver getName] ($master)"
+    }
     set data_pins {}
     foreach pattern $macro_inputs($clock_pin) {
       set data_pins [concat $data_pins [get_pins $name/$pattern]]
@@ -106,18 +110,28 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 
     set distance "-"
     set gate_arrival ""
-    set enable_slack ""
+    set enable_setup ""
+    set enable_hold ""
     if {[string match ICG* $master]} {
       lassign [$iterm getAvgXY] found pin_x pin_y
       lassign [$driver getLocation] x y
       set distance [format %.1f [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / [$block getDbUnitsPerMicron]}]]
       set gate_arrival [rise_arrival [get_pins [$driver getName]/CLK]]
-      set enable_slack [worst_slack_to [get_pins [$driver getName]/ENA] max]
+      set enable_setup [worst_slack_to [get_pins [$driver getName]/ENA] max]
+      set enable_hold  [worst_slack_to [get_pins [$driver getName]/ENA] min]
     }
-    lappend lines [format "%-36s %-4s %-18s %6s %8s %8s %7s %8s %8s %8s" \
+
+    # A pin that no edge reaches would drop out of every check unseen.
+    if {![finite [rise_arrival $pin]]} {
+      incr unclocked
+      lappend lines "$name $clock_pin has no clock arrival"
+      continue
+    }
+    lappend lines [format "%-36s %-4s %-18s %6s %8s %8s %7s %8s %8s %8s %8s" \
       $name $clock_pin [string map {_ASAP7_75t_L "" _ASAP7_75t_R "" _ASAP7_75t_SL ""} $master] $distance \
       [number $gate_arrival] [number [rise_arrival $pin]] [number [get_property $pin slew_max]] \
-      [number $enable_slack] [number [worst_slack_to $data_pins max]] [number [worst_slack_to $data_pins min]]]
+      [number $enable_setup] [number $enable_hold] \
+      [number [worst_slack_to $data_pins max]] [number [worst_slack_to $data_pins min]]]
   }
 }
 
@@ -167,7 +181,8 @@ set report [open $report_file w]
 puts $report "Macro clock pins at $corner in $mode, [expr {$tree_built ? "propagated" : "ideal"}] clocks"
 puts $report "database $database, parasitics $parasitics"
 puts $report "um: gate to pin; gate ps and pin ps: rising arrival; slew ps at the pin;"
-puts $report "enable: setup slack at the gate's ENA; setup and hold: worst slack at the macro's inputs of that clock"
+puts $report "ENA su and hd: setup and hold slack at the gate's ENA;"
+puts $report "setup and hold: worst slack at the macro's inputs of that clock"
 puts $report ""
 puts $report [join $lines \n]
 if {[llength $domains]} {
@@ -177,8 +192,18 @@ if {[llength $domains]} {
   puts $report [join $domains \n]
 }
 close $report
-if {$missing} {
-  puts "Error: $missing macro clock pins have no driver"
+if {$missing || $unclocked} {
+  puts "Error: $missing macro clock pins have no driver, $unclocked no clock arrival"
   exit 1
+}
+
+# With GATE_EXPECT at 1 every macro clock pin must be driven by its bank's
+# gate for that port.
+if {[info exists ::env(GATE_EXPECT)] && $::env(GATE_EXPECT)} {
+  if {[llength $ungated]} {
+    puts "FAIL  macro_gates  [llength $ungated] macro clock pins without their own gate, such as [lindex $ungated 0]"
+    exit 1
+  }
+  puts "PASS  macro_gates  every macro clock pin is driven by its bank's gate"
 }
 puts "REPORT WRITTEN $report_file"
