@@ -2,23 +2,36 @@
 # -----------------------------------------------------------------------------
 # run_proofs.sh : equivalence proofs of the surviving mutants
 # -----------------------------------------------------------------------------
-# Usage: tests/run_proofs.sh [--damaged] [BUILD_DIR]
-# BUILD_DIR defaults to build/proofs. With --damaged only the pilot buffer
-# proof runs, against the observable mutation of
-# tests/cases/damaged_005_read_row.sed, and it must fail.
+# Usage: tests/run_proofs.sh [--lp] [--damaged] [BUILD_DIR]
+# BUILD_DIR defaults to build/proofs, or build/proofs_lp with --lp. With
+# --damaged alone only the pilot buffer proof runs, against the observable
+# mutation of tests/cases/damaged_005_read_row.sed, and it must fail.
+#
+# --lp proves the low-power build's survivors in the files that the gating
+# patch changes on the gated copy, and checks that the files of its other
+# survivors equal those that the proofs on rtl/ read. With --lp --damaged
+# both proofs take their damaged_*.sed case and must fail, and so must the
+# comparison of the ring node, read from a copy that
+# tests/cases/damaged_lp_ring_node.sed has changed.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=
 damaged=0
+lp=0
 for arg in "$@"; do
   case "$arg" in
     --damaged) damaged=1 ;;
+    --lp) lp=1 ;;
     -*) echo "unknown option $arg"; exit 2 ;;
     *) build=$arg ;;
   esac
 done
-build=${build:-$root/build/proofs}
+if [ "$lp" = 1 ]; then
+  build=${build:-$root/build/proofs_lp}
+else
+  build=${build:-$root/build/proofs}
+fi
 case "$build" in
   /*) ;;
   *) build=$PWD/$build ;;
@@ -47,6 +60,29 @@ if [ "$damaged" = 1 ]; then
   proofs=("buffer_read_row rlm_pilot_buffer.sv damaged_005_read_row.sed")
 fi
 
+# Low-power build
+if [ "$lp" = 1 ]; then
+  proofs=(
+    "buffer_read_row_gated    rlm_pilot_buffer.sv mutant_005_read_row.sed"
+    "bank_write_enable        rlm_sram_128x64.sv  mutant_014_write_enable.sed"
+  )
+  if [ "$damaged" = 1 ]; then
+    proofs=(
+      "buffer_read_row_gated    rlm_pilot_buffer.sv damaged_005_read_row.sed"
+      "bank_write_enable        rlm_sram_128x64.sv  damaged_014_write_enable.sed"
+    )
+  fi
+fi
+
+# Survivors of the low-power build that the proofs on rtl/ cover, as long as
+# their files are the same in the gated copy, in release 1.1's and in rtl/
+unchanged=(
+  "rlm_estimator.sv 21, 90, 109"
+  "rlm_ring_node.sv 107"
+  "rlm_ingest.sv    112"
+)
+unchanged_damage=damaged_lp_ring_node.sed
+
 passed=0
 failed=0
 
@@ -69,6 +105,31 @@ for tool in sby yosys yosys-abc yosys-smtbmc z3 python3; do
 done
 
 # ---------------------------------------------------------------------------
+# Gated copy
+# ---------------------------------------------------------------------------
+# The proofs read rtl/, or with --lp the low-power copy and release 1.1's
+# copy, both made in this folder.
+source=rtl
+if [ "$lp" = 1 ]; then
+  items=$(( ${#proofs[@]} + ${#unchanged[@]} ))
+  for tool in make patch sha256sum timeout; do
+    if ! command -v "$tool" > /dev/null; then
+      echo "missing tool: $tool"
+      echo "0 passed, $items failed"
+      exit 1
+    fi
+  done
+  mkdir -p "$build"
+  if ! make --no-print-directory lp-source BUILD="$build/sources" > "$build/lp_source.log" 2>&1; then
+    echo "make lp-source failed, see $build/lp_source.log"
+    echo "0 passed, $items failed"
+    exit 1
+  fi
+  source=$build/sources/lp/src/rtl
+  release=$build/sources/eco/src/rtl
+fi
+
+# ---------------------------------------------------------------------------
 # Work folder of one proof
 # ---------------------------------------------------------------------------
 # original/ and mutant/ hold the RTL and the unit wrappers (*_path.sv). The
@@ -78,10 +139,10 @@ prepare() {
   local work=$1 target=$2 mutation=$3
   rm -rf "$work"
   mkdir -p "$work/original" "$work/mutant"
-  cp rtl/*.sv tests/formal/*_path.sv "$work/original/"
-  cp rtl/*.sv tests/formal/*_path.sv "$work/mutant/"
-  sed -f "tests/cases/$mutation" "rtl/$target" > "$work/mutant/$target" || return 1
-  if cmp -s "rtl/$target" "$work/mutant/$target"; then
+  cp "$source"/*.sv tests/formal/*_path.sv "$work/original/"
+  cp "$source"/*.sv tests/formal/*_path.sv "$work/mutant/"
+  sed -f "tests/cases/$mutation" "$source/$target" > "$work/mutant/$target" || return 1
+  if cmp -s "$source/$target" "$work/mutant/$target"; then
     echo "mutation $mutation does not change $target"
     return 1
   fi
@@ -122,6 +183,21 @@ verdict() {
   fi
 }
 
+# Where a task of a failed proof was refuted, from its own summary
+refuted() {
+  local work=$1 name=$2 log where
+  for log in "$work"/"$name"/logfile.txt "$work"/"$name"_*/logfile.txt; do
+    [ -f "$log" ] || continue
+    where=$(sed -n -E 's/.*summary: +failed assertion .* at ([A-Za-z0-9_]+\.sv:[0-9]+)[.0-9-]*( step [0-9]+)?.*/\1\2/p' \
+      "$log" | head -n 1)
+    if [ -n "$where" ] && ls "$(dirname "$log")"/engine_*/trace.vcd > /dev/null 2>&1; then
+      echo "refuted at $where"
+      return 0
+    fi
+  done
+  return 1
+}
+
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
@@ -141,11 +217,47 @@ for entry in "${proofs[@]}"; do
   if [ "$code" = 124 ]; then
     report "$name" FAIL "not decided within $limit s, see $work/sby.log"
   elif ! message=$(verdict "$work" "$name" "$code"); then
+    if [ "$lp" = 1 ] && where=$(refuted "$work" "$name"); then
+      message="$message, $where"
+    fi
     report "$name" FAIL "$message after $seconds s, see $work/sby.log"
   else
     report "$name" PASS "$seconds s, $mutation"
   fi
 done
+
+# ---------------------------------------------------------------------------
+# Files of the other survivors
+# ---------------------------------------------------------------------------
+# With --damaged the gated copy's files are read from a copy that
+# damaged_lp_ring_node.sed has changed.
+if [ "$lp" = 1 ]; then
+  gated=$source
+  if [ "$damaged" = 1 ]; then
+    gated=$build/damaged_rtl
+    rm -rf "$gated"
+    mkdir -p "$gated"
+    cp "$source"/*.sv "$gated/"
+    sed -f "tests/cases/$unchanged_damage" "$source/rlm_ring_node.sv" > "$gated/rlm_ring_node.sv"
+    if cmp -s "$source/rlm_ring_node.sv" "$gated/rlm_ring_node.sv"; then
+      echo "$unchanged_damage does not change rlm_ring_node.sv"
+    fi
+  fi
+
+  for entry in "${unchanged[@]}"; do
+    read -r file survivors <<< "$entry"
+    sums=()
+    for copy in "$gated" "$release" rtl; do
+      sum=$(sha256sum "$copy/$file" 2> /dev/null | cut -d' ' -f1)
+      sums+=("${sum:-missing}")
+    done
+    if [ "${sums[0]}" = "${sums[1]}" ] && [ "${sums[0]}" = "${sums[2]}" ] && [ "${sums[0]}" != missing ]; then
+      report "$file" PASS "sha256 ${sums[0]:0:16} in the gated copy, release 1.1's and rtl/, survivors $survivors"
+    else
+      report "$file" FAIL "sha256 ${sums[0]:0:16} in the gated copy, ${sums[1]:0:16} in release 1.1's, ${sums[2]:0:16} in rtl/, survivors $survivors"
+    fi
+  done
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
