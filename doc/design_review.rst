@@ -20,7 +20,11 @@ was reviewed against the requirements and the plan's section on the grade
 documents and its first figures (S5 to S8). The plan for signing the
 grade off, with a bench that runs at any core period and the M7 share
 counted over the die, was reviewed the same way (G1 to G8), and the changed
-bench was reviewed again once it ran (G9 to G11). Each
+bench was reviewed again once it ran (G9 to G11). The plan of the
+low-power build was reviewed against the requirements, the released RTL,
+the clock tree script and the records (P1 to P4), and the change as built
+was reviewed again against its patch, scripts and first layout (P5 to P7).
+Each
 finding below gives the failing case, its severity, the fix now in the RLM
 block specification and the bench run (``+test=NAME``) or flow check that
 covers it. The figures of the failing cases are hand estimates made before any
@@ -450,3 +454,68 @@ The findings are listed below.
      - The noise run draws one reported occasion for each group until a
        resource falls in the band, and fails if a group ends without one.
      - noise run, summary lines (record 17)
+   * - P1
+     - A macro clock pin loads 25 fF. Driven by the wrapper's ICGx1 it
+       would see about 200 ps of slew at TT (60 ps limit) and 150 ps of
+       delay at SS, fe1_clk would reach about 394 ps of insertion, and hold
+       at the worst write pin about -26 ps at FF. The gate's delay scales
+       differently across corners from the macro's flat 50 ps hold.
+     - high
+     - The wrapper's parameter ``DRIVE`` picks ICGx8DC for the macro gates.
+       Hold at every macro pin is read at SS, TT and FF in both modes.
+     - first tree: slew at most 37.5 ps, insertion at most 323.3 ps,
+       macro-pin hold at least 1.8 ps (record 24); sign-off (record 25)
+   * - P2
+     - The clock tree step found a macro's launching leaf from the pin's
+       old driver. With a gate in front it would stop, or hang the pin on
+       an ungated leaf, so the gate drives nothing and power returns to
+       65.7 mW.
+     - medium
+     - The step hangs the gate's clock pin on the net feeding the leaf's
+       buffer, and acts only where a gate drives a macro clock pin.
+     - ``make lp-gate-drivers`` on the final netlist (fails on release
+       1.1's), equivalence, releases rebuilt with the same DEFs (record 26)
+   * - P3
+     - An RTL edit, even a parameter off by default, moves the names that
+       synthesis gives, and with them release 1.0's DEF and the ECO's
+       exception list.
+     - medium
+     - The gating is a patch of its own in ``lp/``, applied to a copy after
+       the T312 patch. No frozen file changes.
+     - releases rebuilt with the DEFs of runs 7, 10 and 15 (record 26)
+   * - P4
+     - A fourth level in CI would add about 5 minutes to 21.
+     - low
+     - The low-power build's CI steps run beside the others.
+     - CI time on a clean clone (record 26)
+   * - P5
+     - OpenROAD's timer, with the kit's Liberty, passes no edge through a
+       clock gate whose SE is held at 1. In shift every gated sink, the
+       sixteen macro pins among them, would drop out of its checks without
+       a warning. The first macro gate report left ``scan_en`` free for that
+       reason.
+     - medium
+     - The macro gate report is made with the layout tool's timer, which
+       passes the edge, under the shift constraints as they stand, and
+       fails on a macro pin that no edge reaches. The sign-off command
+       times the gated sinks in shift.
+     - ``make lp-macro-gates`` (record 24), sign-off (record 25)
+   * - P6
+     - The workload reads a macro in about 5% of core cycles and writes in
+       7 to 10% of front-end cycles. With both streams and the estimator
+       busy in every cycle the gated macro clock pins draw up to 8.7 mW, so
+       a heavier workload reads higher than the sign-off figure.
+     - medium
+     - The specification gives that bound with the measured figure, about
+       39.6 mW at full load against the goal of 45 mW, both estimates.
+     - ``make power-split`` (records 22 and 25)
+   * - P7
+     - ``scan_en`` is held in both modes' constraints, so its change before
+       a capture edge is never timed, for the sixteen macro gates as for
+       the 151 register gates. A stuck-at fault on a macro gate's enable
+       cannot be seen by scan, since the macro ignores an edge without its
+       enable.
+     - low
+     - Listed. The gate's latch keeps the gated clock free of glitches, and
+       no capture mode is specified.
+     - not covered

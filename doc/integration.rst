@@ -421,3 +421,41 @@ Flops masked in capture                1,331         1,331
 
 The top times the grade with its own func views and SDC, at the core
 period above. The shift views and the shift SDC are used as in section 8.
+
+12. The low-power build
+=======================
+
+The low-power build runs release 1.1's function at 1.0 GHz with each macro
+clock gated per bank (RLM block specification, section 17). Like the grade,
+it drops into the slot of release 1.0's abstract. Its outline, pins, layers,
+M7 bands and supply pins are release 1.0's, so its LEF equals release 1.0's
+and its pin list is the same line for line. The three builds differ for the
+top as listed below.
+
+===============================  ================  ================  ===================
+Item                             Release 1.1       1.1 GHz grade     Low-power build
+===============================  ================  ================  ===================
+Sign-off configuration           ``rlm_top-eco``   ``rlm_top_fast``  ``rlm_top_lp``
+Core period                      1.0 ns            0.909091 ns       1.0 ns
+func SDC                         release 1.0's     the grade's       release 1.0's
+Abstract                         release 1.0's     equal to release  equal to release
+                                                   1.0's             1.0's
+Workload power at TT (estimate)  65.702 mW         68.541 mW         33.016 mW
+                                 (run 21)          (run 20)          (run 25)
+===============================  ================  ================  ===================
+
+Each figure comes from the build's sign-off: release 1.1's in run 21, the
+grade's in run 20 and the low-power build's in run 25. The low-power
+figure rests on the workload's enables, and would rise to about 39.6 mW
+with both streams and the estimator busy in every cycle. The three builds share the register map,
+the ports, the transfer rules and the scan ports, and the RLM block
+interface does not change for any of them. The identifier reads 0x524C4D02
+in all three, so software and test take the build from the part number.
+
+The low-power build's timing views, scan chains, capture masks and scan_en
+report are written again from its own layout, as for the grade. Its scan_en
+tree also reaches the test enables of the sixteen macro clock gates. In
+shift mode these gates are open and the macros see every scan_clk edge as
+before. In a capture cycle a macro sees the scan_clk edge only where its
+port's enable is high, which leaves its contents as they would otherwise
+be.

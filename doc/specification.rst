@@ -183,6 +183,10 @@ The bank mux then rotates the words so that ``rd_data[64*k +: 64]`` is beat
 end of the occasion return stale data, which the estimator masks. Only
 ``LANES`` x 32 bits per group cross the die to the estimator.
 
+In the low-power build each macro clock passes a clock gate that its port's
+enable opens, and the macros behave at their pins as described here
+(section 17).
+
 3.3 Buffer ownership and handover
 ---------------------------------
 
@@ -1415,8 +1419,11 @@ noise and stall runs of both releases' benches at core periods of 0.5,
 0.625, 0.8, 0.909091, 0.93, 0.97 and 1.0 ns, each with ring_clk at 10 and
 10.01 ns and seeds 1 to 3, the noise run at 0.909091 ns with four seeds
 whose drawn ring start lies 50 to 62 ps after a core edge, and the
-random-start run over seeds 1 to 16, all zeros and all ones (212 runs).
-``make signoff`` runs it, and CI runs a short form of 50 runs. ``make bench-order-damage`` builds the grade's bench
+random-start run over seeds 1 to 16, all zeros and all ones. The
+low-power build's bench (section 17) runs the noise and stall runs at
+1.0 ns with the same ring periods and seeds, and the random-start run at
+1.0 ns (242 runs in all). ``make signoff`` runs it, and CI runs a short
+form of 58 runs. ``make bench-order-damage`` builds the grade's bench
 on a copy of the RTL in which a T312 request is judged on T310 as it stood
 before its cycle's strobe, and requires the noise run to fail at 1.0,
 0.909091 and 0.93 ns on a wrong event or register, where the same runs pass
@@ -1600,6 +1607,20 @@ Make target               Holds                               Damage seen to fai
 ``congestion-map``        the router's congestion report      a report line that cannot be read
 ``report-path-classes``   (report) its inputs and at least    a missing SDC, an SDC that times no
                           one timed path                      path
+``gating-proof``          the gated pilot buffer equal to     the write gate opened by ``rd_en``
+                          release 1.1's at its ports and      (``tests/cases``, both proofs refuted,
+                          macro pins                          run by the target each time)
+``power-split``           (report) every figure, file, pin    nine damaged copies of release 1.1's
+                          group and toggle rate that it       inputs: a missing folder, file, figure,
+                          needs, parts adding up              macro row, pin group or rate, a bad
+                                                              number, rates changed (run by the
+                                                              target each time)
+``lp-gate-drivers``       every macro clock pin driven by     release 1.1's final netlist, whose
+                          its bank's gate for that port       macro clocks are not gated (run by the
+                                                              target each time)
+``proofs-lp``             the low-power build's surviving     both gated proofs damaged so that they
+                          mutants unobservable on the gated   are refuted (``tests/cases``, run by
+                          copy                                the target each time)
 ========================  ==================================  ==========================================
 
 Run 7 found a third weakness: the chain walk followed only cells named BUF,
@@ -1849,3 +1870,232 @@ layout: placement, the comparison of its LEF with release 1.0's, the scan
 shift through all eight chains, the four-state reset simulation, the shift
 exception proof, the clock check and the cell check. It then runs the bench
 sweep and the count of free M7 tracks on all three releases' abstracts.
+
+17. Low-power build at 1.0 GHz
+==============================
+
+17.1 Build
+----------
+
+The low-power build runs release 1.1's function at 1.0 GHz with every macro
+clock gated per bank. Its RTL is release 1.1's patched copy of the sources
+with ``lp/gating.patch`` applied on top (``make lp-source``, in
+``build/lp/src``). The patch changes the bank wrapper, the pilot buffer and
+the clock gate wrapper, and adds ICGx8DC to the simulation models of the
+kit's cells. The block's registers, ports and identifier are release 1.1's.
+
+The build is a drop-in for the same slot of the top. The outline, every
+pin's place, layer and order, the M7 bands and the M9 supply pins are
+release 1.0's, so its LEF must equal release 1.0's. It is laid out anew from
+synthesis at 1.0 GHz (``make lp-layout``, in ``build/lp``) with the grade's
+layout options of section 16.4: the 10.8 um passage between the macro rows,
+tie cells in the group bounds and 5% of slew margin (``LP_OPTIONS`` in
+``scripts/lp.mk``). The level is ``rlm_top_lp``, signed off by
+``signoff/rlm_top_lp.toml`` under the locked limits of
+``signoff/rlm_top_lp.limits.toml``. These are release 1.0's limits with a
+goal of at most 45 mW of workload power.
+
+17.2 Macro clock gating
+-----------------------
+
+Each macro's write clock passes a gate opened by its bank's write enable,
+and its read clock a gate opened by its bank's read enable. The gate is
+latch-based and samples its enable before the rising edge that it passes.
+The macro samples ``wen_in`` and ``ren_in`` at that same edge, so it sees
+exactly the edges at which it writes or reads. The sixteen gates are listed
+below, for each bank b from 0 to 3.
+
+===========================================  ====  ========  ==================================
+Gate                                         Pin   Clock     Enable
+===========================================  ====  ========  ==================================
+``u_buffer1.g_bank[b].u_bank.u_write_gate``  wclk  fe1_clk   ``bank_write[b]``, ``wr_en`` with
+                                                             ``wr_beat[1:0]`` equal to b
+``u_buffer1.g_bank[b].u_bank.u_read_gate``   rclk  core_clk  ``bank_read[b]``, ``rd_en`` with
+                                                             bank b among the beats read from
+                                                             ``rd_beat``
+``u_buffer2.g_bank[b].u_bank.u_write_gate``  wclk  fe2_clk   as group 1
+``u_buffer2.g_bank[b].u_bank.u_read_gate``   rclk  core_clk  as group 1
+===========================================  ====  ========  ==================================
+
+Note that the read registers' own gates, ``g_read[b].u_read_gate`` in the
+same pilot buffer, are release 1.1's and stay as they are. The macro gates
+take no reset override (``rst`` tied low), since the macro has no reset.
+
+The macro holds its memory and its read data on an edge at which its enable
+is low, so a removed edge changes nothing. Every port and register of the
+block therefore behaves cycle for cycle as in release 1.1, and the reference
+model, the testbench and the transfer rules of the RLM block interface are
+unchanged. This rests on the macro's behaviour as its model and its Liberty
+view give it.
+
+In shift mode ``scan_en`` drives every macro gate's test enable, which
+opens the gate, so the macros see every edge of scan_clk as in release 1.1
+and the shift-mode constraints do not change. In the capture cycle
+``scan_en`` is low and each gate follows its enable, which by the argument
+above changes nothing that the macro holds.
+
+The gate's enable is the same decode that drives ``wen_in`` or ``ren_in``.
+Its setup is checked against the rising edge at the gate's clock pin, which
+comes earlier than the edge at the macro pin by the gate's delay, so the
+enable has that much less time than the macro's own enable pin. On the write
+side the decode starts at the ingest unit's beat register. On the read side
+``rd_en`` and ``rd_beat`` come from the estimator's read address registers
+in the centre of the die, and their decode must reach the gates at the
+macro blocks within the same cycle.
+
+17.3 Gate cell and clock trees
+------------------------------
+
+A macro clock pin loads 25 fF, as much as 40 register clock pins. An ICGx1,
+the gate of release 1.1's register banks, would drive it with about 200 ps
+of slew at TT and 150 ps of delay at SS. The wrapper ``rlm_clock_gate``
+therefore takes a parameter ``DRIVE``, which chooses ICGx8DC for 8
+(``g_strong``) and ICGx1 for 1 (``g_weak``, the default). Every macro gate
+uses 8, and every register gate keeps ICGx1.
+
+Section 11 hangs each macro clock pin on the leaf net of the registers that
+launch into the macro. Where a gate drives the macro pin, the clock tree
+step instead places the gate beside the pin and hangs the gate's clock pin
+on the net that feeds that leaf's buffer. The gate takes the buffer's place
+for the macro and adds no stage. The leaf is chosen by the distance from
+the feed's driver to the pin, and that driver is raised to BUFx16f, since
+the first tree of the build showed a BUFx4 feed slowed by about 70 ps
+(record 24). The leaf and its buffer stay as they are, and gates may share
+a leaf. The step changes only where a gate drives a macro clock pin, so
+releases 1.0 and 1.1 and the grade are built as before.
+
+The build's layout options add a repair of slew after the hold repair on
+the global routes (``hold_slew_repair``), because a delay cell placed there
+in the first build drove two macro data pins 26 um apart at 343 ps of slew
+(record 25).
+
+The launching registers then hang on the leaf buffer and the macro on the
+gate, so hold at the macro inputs rests on the two cells having similar
+delays, where release 1.1 rests on one leaf. The hold checks of the sign-off
+command at SS, TT and FF cover these paths.
+
+17.4 Power
+----------
+
+Release 1.1 draws 65.7 mW on the workload at TT and 1.0 GHz, and the
+macros' clock pins take about half of it. The split below is the sign-off
+command's power report of release 1.1 in run 21, on the ECO layout of
+run 10.
+
+=====================  ===========
+Figure                 Release 1.1
+=====================  ===========
+``power_mw``, total    65.702 mW
+macros                 55.804 mW
+clock network          2.786 mW
+sequential             4.161 mW
+combinational          2.951 mW
+internal               40.726 mW
+switching              3.855 mW
+leakage                1.122 mW
+=====================  ===========
+
+The four groups sum to the total. The three kinds sum to 45.703 mW, which
+leaves 20.0 mW, the stated 2.5 mW of each of the eight macros.
+
+Each macro clock pin draws 1.345 pJ at every rising and every falling edge,
+whatever the enables, so an ungated pin draws 2 x 1.345 pJ x f. Gated, a pin
+sees edges only in the cycles in which its port writes or reads. Even with
+both streams delivering a beat in every cycle and the estimator reading in
+every cycle, a write clock passes one cycle in four, since consecutive beats
+go to different banks. In a read cycle two of the eight read clocks pass,
+since a read at four lanes takes two beats of one group. The table below
+derives the figures.
+
+==================  =====  ==========  =========  =============  =========
+Macro clock pins    Pins   Frequency   Ungated    Edges passed   Gated,
+                                                                 at most
+==================  =====  ==========  =========  =============  =========
+read, both groups   8      1,000 MHz   21.5 mW    2 of 8 pins    5.4 mW
+write, group 1      4      491.52 MHz  5.3 mW     1 in 4 cycles  1.3 mW
+write, group 2      4      737.28 MHz  7.9 mW     1 in 4 cycles  2.0 mW
+all                 16                 34.7 mW                   8.7 mW
+==================  =====  ==========  =========  =============  =========
+
+Gating removes at least 26.0 mW of clock-pin power from release 1.1's
+65.7 mW, which leaves at most about 39.7 mW, 5.3 mW under the goal of
+45 mW. That figure leaves out the sixteen ICGx8DC cells, which see every
+edge of their clocks, and the sign-off figure includes them. The macro has
+no power model of its own, so every figure of this section is an estimate
+resting on its Liberty view.
+
+The low-power build's sign-off gives 33.016 mW on the workload (record
+25), split as below against release 1.1's. The workload enables a macro
+read in 4.92% of core cycles and a write in 10.00% and 6.67% of the
+front-end cycles, so its gated clock pins draw 2.116 mW, and the sixteen
+gates 0.027 mW. At the bound above the build would draw about 39.6 mW.
+
+=====================  ===========  ===============
+Figure                 Release 1.1  Low-power build
+=====================  ===========  ===============
+``power_mw``, total    65.702 mW    33.016 mW
+macros                 55.804 mW    23.178 mW
+macro clock pins       34.744 mW    2.116 mW
+clock network          2.786 mW     2.680 mW
+sequential             4.161 mW     4.140 mW
+combinational          2.951 mW     3.019 mW
+leakage                1.122 mW     1.144 mW
+=====================  ===========  ===============
+
+17.5 Verification
+-----------------
+
+The low-power build is verified on its own sources as follows.
+
+* The locked testbench runs its twelve runs on the gated RTL and on the
+  build's netlists.
+* ``make gating-proof`` proves the gated pilot buffer equal to release
+  1.1's at its ports and at the macro pins in every cycle, with wr_clk and
+  rd_clk independent and ``rd_rst``, ``scan_en`` and every data input free.
+  Each macro is replaced by a stand-in that keeps one watched row, chosen
+  freely in every step, so that a dropped or added write reaches the read
+  data. The gates are the latch models of the proofs' kit cells.
+* The sweep of section 13 runs the noise and stall runs at 1.0 ns and the
+  random-start run over its seeds and start states on the gated RTL.
+* The mutation check of the sign-off command draws its mutants on the new
+  configuration. ``make proofs-lp`` proves its survivors unobservable on
+  the gated copy. Mutant 14, the macro's ``wen_in`` held at 1 behind its
+  write gate, is proved with ``scan_en`` low, since in shift every edge
+  passes and the mutant writes at each, into contents that no function
+  defines after a shift.
+* The equivalence checker proves every netlist of the build equal to the
+  gated RTL, and ``make lp-gate-drivers`` requires every macro clock pin of
+  the final netlist to be driven by its bank's gate for that port.
+
+The results are given in record 25.
+
+17.6 Sign-off
+-------------
+
+The configuration ``rlm_top_lp`` holds the build to release 1.1's targets
+and adds the power goal, as listed below.
+
+==================================  ==============================================
+Target                              Value
+==================================  ==============================================
+setup                               SS with 5% OCV, uncertainty 3% of each period
+hold                                SS, TT and FF, func and shift
+skew                                80 ps in each functional domain
+insertion delay                     350 ps in each functional domain
+hold buffers                        under 8% of standard-cell area
+SLVT cells                          at most 32% of cells
+static IR drop                      3% per rail
+scan chains                         eight, balanced
+workload power (``power_mw``)       at most 45 mW at TT
+==================================  ==============================================
+
+The project's checks of section 14 must pass on its final layout:
+placement, the comparison of its LEF with release 1.0's, the macro gate
+drivers, the scan shift through all eight chains, the four-state reset
+simulation of the gated RTL, the shift exception proof, the clock check
+and the cell check. ``make signoff`` builds the low-power build after the
+grade, runs its sign-off configuration and these checks, the power split
+against release 1.1 and the gating proof, and then the bench sweep and the
+count of free M7 tracks on all four abstracts. CI runs the build's bench,
+its flow to placement, the placement check and the early sign-off beside
+the other steps.

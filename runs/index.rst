@@ -26,6 +26,11 @@ checkout, with the grade identical to run 15, and its row gives the grade. Runs 
 after extraction, and runs 13 and 15 by the sign-off command. Runs 13 to 15
 have 2,247 um2 of macros in their area.
 
+Runs 23 to 25 build the low-power build at 1.0 GHz. Run 23's slack is at
+placement with ideal clocks and run 24's after the trees, both from the
+flow's own timer, and run 25's row gives its second sign-off. Record 22
+reads release 1.1's power report and built no layout, so it has no row.
+
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
                                                         flow
@@ -44,9 +49,12 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 13    GDS, timing checks   +25.4      0         +9.2    15      0           60704  11017       `013_fast_floorplan.rst`_
 14    GDS                  +15.7      0         +8.8    0       0           60662  11016       `013_fast_floorplan.rst`_
 15    whole sign-off       +24.2      0         +8.9    0       0           60643  11016       `015_fast_signoff.rst`_
-16    clean release, OPEN  +24.2      0         +8.9    0       0           60643  11016       `016_release_2_0.rst`_
+16    clean build, OPEN    +24.2      0         +8.9    0       0           60643  11016       `016_fast_first_build.rst`_
 20    sign-off, PASS       +24.2      0         +8.9    0       0           60643  11016       `020_fast_signoff_pass.rst`_
 21    clean release, PASS  +24.2      0         +8.9    0       0           60643  11016       `021_release_2_0.rst`_
+23    placement            +56.7      0         --      --      --          --     10510       `023_lp_first_placement.rst`_
+24    clock trees          +26.9      0         +1.8    --      --          --     --          `024_lp_first_clock_tree.rst`_
+25    sign-off, PASS       +31.3      0         +9.0    0       0           58930  10907       `025_lp_signoff.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -72,9 +80,13 @@ with every configuration signed off. Its row gives the grade.
 .. _012_fast_first_placement.rst: 012_fast_first_placement.rst
 .. _013_fast_floorplan.rst: 013_fast_floorplan.rst
 .. _015_fast_signoff.rst: 015_fast_signoff.rst
-.. _016_release_2_0.rst: 016_release_2_0.rst
+.. _016_fast_first_build.rst: 016_fast_first_build.rst
 .. _017_bench_any_period.rst: 017_bench_any_period.rst
 .. _018_bench_sweep.rst: 018_bench_sweep.rst
 .. _019_m7_margins.rst: 019_m7_margins.rst
 .. _020_fast_signoff_pass.rst: 020_fast_signoff_pass.rst
 .. _021_release_2_0.rst: 021_release_2_0.rst
+.. _022_power_cause.rst: 022_power_cause.rst
+.. _023_lp_first_placement.rst: 023_lp_first_placement.rst
+.. _024_lp_first_clock_tree.rst: 024_lp_first_clock_tree.rst
+.. _025_lp_signoff.rst: 025_lp_signoff.rst

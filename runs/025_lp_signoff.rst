@@ -1,0 +1,112 @@
+.. ----------------------------------------------------------------------------
+.. 025_lp_signoff.rst : sign-off of the low-power build
+.. ----------------------------------------------------------------------------
+
+========================================
+Run 25: sign-off of the low-power build
+========================================
+
+Run 25 takes run 24's trees through routing (``make lp-layout``) and signs
+the layout off with ``signoff run signoff/rlm_top_lp.toml``. The first
+sign-off failed one check. The layout was built again with one more repair
+step, and the second sign-off, with ``--record``, gave SIGNOFF PASS in 20.6
+minutes (commit 61547dd's flow).
+
+First sign-off
+==============
+
+Global routing ended with no overflow, and the router with no violation.
+The sign-off command passed 27 checks and failed ``electrical``:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 238 s
+            fail slew/func/SS: 1 pins over; worst hold9636/Y 0.343 ns (at most 0.32)
+
+The delay cell ``hold9636`` (HB1xp67) was placed by the hold repair on the
+global routes, after that stage's slew repair. It drove ``wdata_in[30]`` of
+the macros of banks 1 and 3 of group 1, 18 um apart, from 26 um away. The
+clock tree step already repairs slew after its hold repair, and the route
+stage did not. The build's layout options now add ``hold_slew_repair``,
+which runs that repair on the global routes too. The option changes
+nothing in the other builds.
+
+Second sign-off
+===============
+
+The trees are the same as in run 24 (the same DEF after the clock tree
+step). All 28 checks that apply pass, the record check wrote its 14
+figures, and the project's checks pass on the final layout.
+
+==============================  ====================  ===================
+Figure                          Release 1.1 (run 21)  Run 25
+==============================  ====================  ===================
+setup at SS with OCV            +25.2 ps              +31.3 ps
+hold, all modes and corners     +7.7 ps               +9.0 ps
+core_clk skew, insertion (SS)   41.5, 304.8 ps        40.6, 304.4 ps
+fe1_clk skew, insertion (SS)    39.7, 312.3 ps        27.7, 284.5 ps
+fe2_clk skew, insertion (SS)    41.1, 334.9 ps        32.4, 299.6 ps
+hold cells                      2.76% of area         2.98% of area
+SLVT cells                      9.70%                 12.67%
+standard cells (final)          58,484                58,930
+static IR drop (VDD)            1.43%                 0.83%
+coverage, lines and branches    94.60%, 90.51%        94.60%, 90.51%
+mutants caught, all / control   28 of 30, 16 of 20    27 of 30, 16 of 20
+workload power                  65.702 mW             33.016 mW
+==============================  ====================  ===================
+
+The project's checks on the final layout: the placement check, the LEF
+against release 1.0's (equal), every macro clock pin driven by its bank's
+gate, the clock check at SS, TT and FF, the cell check, the scan shift
+through all eight chains, the four-state reset simulation of the gated
+RTL (8 of 8 items), the shift exception proof and the view check (45 of 45
+items) all pass, and the abstract has 965 free M7 tracks over the die.
+
+.. image:: ../doc/images/rlm_top_lp_final.png
+   :width: 600
+   :alt: Routed layout of rlm_top_lp, run 25
+
+The picture is drawn by ``flow/image.tcl`` from the final DEF of run 25
+(``make lp-layout``). It shows release 1.0's outline, macro blocks, M7
+bands and pins, with the 10.8 um passage between each block's macro rows.
+
+Power
+=====
+
+``make power-split`` gives the parts against release 1.1's sign-off of
+run 21. The sixteen gates take 0.027 mW.
+
+======================  =========  =========  =========
+Part                    Release    Run 25     Change
+                        1.1 (mW)   (mW)       (mW)
+======================  =========  =========  =========
+``power_mw``            65.702     33.016     -32.686
+macros                  55.804     23.178     -32.626
+- clock pins            34.744     2.116      -32.628
+- stated                20.000     20.000     0
+clock network           2.786      2.680      -0.106
+sequential              4.161      4.140      -0.021
+combinational           2.951      3.019      +0.067
+leakage                 1.122      1.144      +0.022
+======================  =========  =========  =========
+
+The macro clock pins draw 2.116 mW, the figure that record 22 estimated
+from release 1.1's enables. The workload reads a macro in 4.92% of core
+cycles and writes in 10.00% and 6.67% of the front-end cycles. With both
+streams and the estimator busy in every cycle the pins would draw at most
+8.7 mW (specification, section 17.4), about 39.6 mW in all. Every figure
+rests on the macro's Liberty view and its stated 2.5 mW, so it is an
+estimate.
+
+Mutants
+=======
+
+The mutation check caught 27 of 30 mutants and 16 of 20 on control, and
+proved 2 and 3 others equivalent. Seven survive. Mutant 14 is new and lies
+in the gating lines: the macro's ``wen_in`` held at 1 behind its write
+gate. With ``scan_en`` low the macro writes on the same edges, and ``make
+proofs-lp`` proves it so on the gated copy. With ``scan_en`` high every
+edge passes and the mutant writes on each, which changes contents that no
+function defines after a shift, so that proof holds ``scan_en`` low. The
+other six are release 1.1's survivors under new numbers, proved again on
+the gated copy by the same target.
