@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. 016_release_2_0.rst : clean-checkout sign-off with the 1.1 GHz grade
+.. 016_fast_first_build.rst : first clean-checkout build of the 1.1 GHz grade
 .. ----------------------------------------------------------------------------
 
-======================================================
-Run 16: clean-checkout sign-off with the 1.1 GHz grade
-======================================================
+=======================================================
+Run 16: first clean-checkout build of the 1.1 GHz grade
+=======================================================
 
 ``make signoff`` ran on a fresh clone of commit 9dd7f57, with an empty
 build folder and an empty home folder, on eight threads. It rebuilt release
@@ -85,5 +85,5 @@ empty home folder in 18.2 minutes, and again on commit aec817f in
 13.7 minutes, and its ``--damaged`` run failed as it must. That commit
 changes only the proofs and documents after commit 9dd7f57.
 
-Release 2.0, the grade, is therefore commit 9dd7f57 with its sign-off open
-on the bench items alone. It is handed over as not signed off.
+Commit 9dd7f57 is therefore the grade's first build, with its sign-off
+open on the bench items alone. It is not a release.
