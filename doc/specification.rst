@@ -1618,9 +1618,10 @@ Make target               Holds                               Damage seen to fai
 ``lp-gate-drivers``       every macro clock pin driven by     release 1.1's final netlist, whose
                           its bank's gate for that port       macro clocks are not gated (run by the
                                                               target each time)
-``proofs-lp``             the low-power build's surviving     both gated proofs damaged so that they
-                          mutants unobservable on the gated   are refuted (``tests/cases``, run by
-                          copy                                the target each time)
+``proofs-lp``             the low-power build's seven         mutants 5 and 14 damaged, and mutant
+                          surviving mutants unobservable on   106 with release 1.0's identifier, each
+                          the gated copy                      refuted (``tests/cases``, run by the
+                                                              target each time)
 ========================  ==================================  ==========================================
 
 Run 7 found a third weakness: the chain walk followed only cells named BUF,

@@ -109,4 +109,7 @@ proofs-lp`` proves it so on the gated copy. With ``scan_en`` high every
 edge passes and the mutant writes on each, which changes contents that no
 function defines after a shift, so that proof holds ``scan_en`` low. The
 other six are release 1.1's survivors under new numbers, proved again on
-the gated copy by the same target.
+the gated copy by the same target, which read release 1.1's package. All
+seven passed in 16.4 minutes (16, 105, 73, 694, 4, 65 and 11 s for
+survivors 5, 14, 21, 90, 107, 109 and 112). Mutant 90's proof took 694 s
+of its 900 s limit, more than in any earlier run.

@@ -149,18 +149,18 @@ gating-proof:
 	bash tests/run_gating_proof.sh $(BUILD)/gating_proof
 	bash tests/run_gating_proof.sh --damaged $(BUILD)/gating_proof_damaged
 
-# The low-power build's surviving mutants: the proofs on the gated copy, and
-# the damaged run required to fail on both proofs by a counterexample and on
-# the ring node's file.
+# The low-power build's surviving mutants: all seven proofs on the gated copy,
+# and the damaged run required to refute its three proofs by a counterexample,
+# the ring node's among them on release 1.1's block ID.
 .PHONY: proofs-lp
 proofs-lp:
 	bash tests/run_proofs.sh --lp $(BUILD)/proofs_lp
 	@mkdir -p $(BUILD)/proofs_lp_damaged
 	@bash tests/run_proofs.sh --lp --damaged $(BUILD)/proofs_lp_damaged > $(BUILD)/proofs_lp_damaged/summary.txt; \
 	  status=$$?; cat $(BUILD)/proofs_lp_damaged/summary.txt; \
-	  [ $$status = 1 ] && [ $$(grep -c ' FAIL  .* refuted at ' $(BUILD)/proofs_lp_damaged/summary.txt) = 2 ] \
-	    && grep -q '^rlm_ring_node\.sv  *FAIL ' $(BUILD)/proofs_lp_damaged/summary.txt \
-	    && grep -qx '2 passed, 3 failed' $(BUILD)/proofs_lp_damaged/summary.txt \
+	  [ $$status = 1 ] && [ $$(grep -c ' FAIL  .* refuted at ' $(BUILD)/proofs_lp_damaged/summary.txt) = 3 ] \
+	    && grep -q '^ring_input_position  *FAIL  .* refuted at ring_input_position_miter\.sv:' $(BUILD)/proofs_lp_damaged/summary.txt \
+	    && grep -qx '0 passed, 3 failed' $(BUILD)/proofs_lp_damaged/summary.txt \
 	    || { echo "the damaged run did not fail as it must"; exit 1; }
 
 # -----------------------------------------------------------------------------

@@ -7,12 +7,10 @@
 # --damaged alone only the pilot buffer proof runs, against the observable
 # mutation of tests/cases/damaged_005_read_row.sed, and it must fail.
 #
-# --lp proves the low-power build's survivors in the files that the gating
-# patch changes on the gated copy, and checks that the files of its other
-# survivors equal those that the proofs on rtl/ read. With --lp --damaged
-# both proofs take their damaged_*.sed case and must fail, and so must the
-# comparison of the ring node, read from a copy that
-# tests/cases/damaged_lp_ring_node.sed has changed.
+# --lp proves all seven survivors of the low-power build on the gated copy,
+# which holds release 1.1's package. With --lp --damaged the gated pilot
+# buffer, bank and ring node proofs take their damaged_*.sed cases, and each
+# must be refuted.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -47,7 +45,7 @@ jobs=${PROOF_JOBS:-4}
 # ---------------------------------------------------------------------------
 # Proofs
 # ---------------------------------------------------------------------------
-# name, mutated RTL file, mutation
+# name, mutated RTL file, mutation, survivor of the low-power build
 proofs=(
   "buffer_read_row          rlm_pilot_buffer.sv mutant_005_read_row.sed"
   "estimator_address_parity rlm_estimator.sv    mutant_021_address_parity.sed"
@@ -61,27 +59,26 @@ if [ "$damaged" = 1 ]; then
 fi
 
 # Low-power build
+# Its mutants are numbered afresh, so 107, 109 and 112 carry the mutations
+# of 106, 108 and 111 above.
 if [ "$lp" = 1 ]; then
   proofs=(
-    "buffer_read_row_gated    rlm_pilot_buffer.sv mutant_005_read_row.sed"
-    "bank_write_enable        rlm_sram_128x64.sv  mutant_014_write_enable.sed"
+    "buffer_read_row_gated    rlm_pilot_buffer.sv mutant_005_read_row.sed       5"
+    "bank_write_enable        rlm_sram_128x64.sv  mutant_014_write_enable.sed   14"
+    "estimator_address_parity rlm_estimator.sv    mutant_021_address_parity.sed 21"
+    "estimator_product_parity rlm_estimator.sv    mutant_090_product_parity.sed 90"
+    "ring_input_position      rlm_ring_node.sv    mutant_106_input_position.sed 107"
+    "estimator_data_cancel    rlm_estimator.sv    mutant_108_data_cancel.sed    109"
+    "ingest_open              rlm_ingest.sv       mutant_111_ingest_open.sed    112"
   )
   if [ "$damaged" = 1 ]; then
     proofs=(
-      "buffer_read_row_gated    rlm_pilot_buffer.sv damaged_005_read_row.sed"
-      "bank_write_enable        rlm_sram_128x64.sv  damaged_014_write_enable.sed"
+      "buffer_read_row_gated    rlm_pilot_buffer.sv damaged_005_read_row.sed       5"
+      "bank_write_enable        rlm_sram_128x64.sv  damaged_014_write_enable.sed   14"
+      "ring_input_position      rlm_ring_node.sv    damaged_106_release_1_0_id.sed 107"
     )
   fi
 fi
-
-# Survivors of the low-power build that the proofs on rtl/ cover, as long as
-# their files are the same in the gated copy, in release 1.1's and in rtl/
-unchanged=(
-  "rlm_estimator.sv 21, 90, 109"
-  "rlm_ring_node.sv 107"
-  "rlm_ingest.sv    112"
-)
-unchanged_damage=damaged_lp_ring_node.sed
 
 passed=0
 failed=0
@@ -107,26 +104,24 @@ done
 # ---------------------------------------------------------------------------
 # Gated copy
 # ---------------------------------------------------------------------------
-# The proofs read rtl/, or with --lp the low-power copy and release 1.1's
-# copy, both made in this folder.
+# The proofs read rtl/, or with --lp the low-power copy made in this folder.
+# Both the original and the mutant are built from it.
 source=rtl
 if [ "$lp" = 1 ]; then
-  items=$(( ${#proofs[@]} + ${#unchanged[@]} ))
-  for tool in make patch sha256sum timeout; do
+  for tool in make patch timeout; do
     if ! command -v "$tool" > /dev/null; then
       echo "missing tool: $tool"
-      echo "0 passed, $items failed"
+      echo "0 passed, ${#proofs[@]} failed"
       exit 1
     fi
   done
   mkdir -p "$build"
   if ! make --no-print-directory lp-source BUILD="$build/sources" > "$build/lp_source.log" 2>&1; then
     echo "make lp-source failed, see $build/lp_source.log"
-    echo "0 passed, $items failed"
+    echo "0 passed, ${#proofs[@]} failed"
     exit 1
   fi
   source=$build/sources/lp/src/rtl
-  release=$build/sources/eco/src/rtl
 fi
 
 # ---------------------------------------------------------------------------
@@ -203,7 +198,7 @@ refuted() {
 # ---------------------------------------------------------------------------
 mkdir -p "$build"
 for entry in "${proofs[@]}"; do
-  read -r name target mutation <<< "$entry"
+  read -r name target mutation survivor <<< "$entry"
   work=$build/$name
   if ! message=$(prepare "$work" "$target" "$mutation" 2>&1); then
     report "$name" FAIL "$message"
@@ -222,42 +217,9 @@ for entry in "${proofs[@]}"; do
     fi
     report "$name" FAIL "$message after $seconds s, see $work/sby.log"
   else
-    report "$name" PASS "$seconds s, $mutation"
+    report "$name" PASS "$seconds s, $mutation${survivor:+, survivor $survivor}"
   fi
 done
-
-# ---------------------------------------------------------------------------
-# Files of the other survivors
-# ---------------------------------------------------------------------------
-# With --damaged the gated copy's files are read from a copy that
-# damaged_lp_ring_node.sed has changed.
-if [ "$lp" = 1 ]; then
-  gated=$source
-  if [ "$damaged" = 1 ]; then
-    gated=$build/damaged_rtl
-    rm -rf "$gated"
-    mkdir -p "$gated"
-    cp "$source"/*.sv "$gated/"
-    sed -f "tests/cases/$unchanged_damage" "$source/rlm_ring_node.sv" > "$gated/rlm_ring_node.sv"
-    if cmp -s "$source/rlm_ring_node.sv" "$gated/rlm_ring_node.sv"; then
-      echo "$unchanged_damage does not change rlm_ring_node.sv"
-    fi
-  fi
-
-  for entry in "${unchanged[@]}"; do
-    read -r file survivors <<< "$entry"
-    sums=()
-    for copy in "$gated" "$release" rtl; do
-      sum=$(sha256sum "$copy/$file" 2> /dev/null | cut -d' ' -f1)
-      sums+=("${sum:-missing}")
-    done
-    if [ "${sums[0]}" = "${sums[1]}" ] && [ "${sums[0]}" = "${sums[2]}" ] && [ "${sums[0]}" != missing ]; then
-      report "$file" PASS "sha256 ${sums[0]:0:16} in the gated copy, release 1.1's and rtl/, survivors $survivors"
-    else
-      report "$file" FAIL "sha256 ${sums[0]:0:16} in the gated copy, ${sums[1]:0:16} in release 1.1's, ${sums[2]:0:16} in rtl/, survivors $survivors"
-    fi
-  done
-fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
