@@ -132,11 +132,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -max_
 # same domain. Both have the register latency of the balanced tree. A leaf
 # takes one macro at most, and its buffer is raised to BUFx16f, which keeps
 # the register pins on that leaf near the tree's slew. A macro gate instead
-# hangs on the net that feeds the chosen leaf's buffer, so that the gate
-# takes that buffer's place for the macro and adds no stage. For a gate the
-# distance is taken from that net's driver, which is raised to BUFx16f, as a
-# weaker one slows the leaf below it by tens of ps. Gates leave the leaf and
-# its buffer as they are, and may share a leaf.
+# takes the place of the chosen leaf's buffer, below a copy of the buffer
+# that feeds it, so that it adds no stage. For a gate the distance is taken
+# from that feed's driver. Gates leave the leaf and its buffer as they are,
+# and may share a leaf.
 set macro_reach 30.0
 
 # First cell above a clock net that is neither buffer nor inverter: the
@@ -169,6 +168,7 @@ foreach inst [$block getInsts] {
 }
 
 set macro_leaves [dict create]
+set gate_feeds [dict create]
 set hang_report [open $reports/macro_clocks.rpt w]
 foreach entry $hung_pins {
   lassign $entry inst_name clock_pin mux launch gate_name
@@ -212,13 +212,46 @@ foreach entry $hung_pins {
     continue
   }
   set feed [[[[driver_iterm $best] getInst] findITerm A] getNet]
-  [[$block findInst $gate_name] findITerm CLK] connect $feed
-  set feed_driver [[driver_iterm $feed] getInst]
-  if {[regexp {^BUFx} [[$feed_driver getMaster] getName]]} {
-    replace_cell [$feed_driver getName] BUFx16f_ASAP7_75t_L
-  }
-  puts $hang_report [format "%-40s %-5s %-28s %-7s %5.1f um  gate %s on %s" \
+  dict lappend gate_feeds [$feed getName] $gate_name
+  puts $hang_report [format "%-40s %-5s %-28s %-7s %5.1f um  gate %s below %s" \
     $inst_name $clock_pin [$best getName] $best_choice $best_distance $gate_name [$feed getName]]
+}
+
+# The gates below one feed share a BUFx16f driven from the net above the
+# feed's driver, so that the buffer stands at that driver's level. Hung on
+# the feed itself, two read gates took 84 ps of slew at TT over 50 to 60 um
+# of wire, and slowed the feed's own gates. The buffer is placed halfway
+# between the feed's driver and the gates, since placed among the gates its
+# input wire raised the slew at the register gates of the net above to
+# 62 ps.
+set gate_buffer_count 0
+dict for {feed_name gates} $gate_feeds {
+  set feed_driver [[driver_iterm [$block findNet $feed_name]] getInst]
+  if {![regexp {^BUFx} [[$feed_driver getMaster] getName]]} {
+    foreach gate $gates {
+      [[$block findInst $gate] findITerm CLK] connect [$block findNet $feed_name]
+    }
+    puts $hang_report "gates on $feed_name itself, driven by [$feed_driver getName]"
+    continue
+  }
+  set upper [[$feed_driver findITerm A] getNet]
+  lassign [$feed_driver getLocation] feed_x feed_y
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    set inst [$block findInst $gate]
+    [$inst findITerm CLK] connect $upper
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  incr gate_buffer_count
+  set name macro_gate_feed_$gate_buffer_count
+  insert_buffer -net [$upper getName] -load_pins [lmap gate $gates {get_pins $gate/CLK}] \
+    -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name $name -net_name $name \
+    -location [list [microns [expr {($feed_x + $sum_x / [llength $gates]) / 2}]] \
+                    [microns [expr {($feed_y + $sum_y / [llength $gates]) / 2}]]]
+  puts $hang_report "$name on [$upper getName], in the place of [$feed_driver getName], for [llength $gates] gates"
 }
 close $hang_report
 
