@@ -72,8 +72,8 @@ proc rise_arrival {pin} {
 set block [ord::get_db_block]
 set lines {}
 set ungated {}
-lappend lines [format "%-36s %-4s %-18s %6s %8s %8s %7s %8s %8s %8s %8s" \
-  macro pin driver "um" "gate ps" "pin ps" "slew" "ENA su" "ENA hd" "setup" "hold"]
+lappend lines [format "%-36s %-4s %-18s %6s %8s %7s %8s %7s %8s %8s %8s %8s" \
+  macro pin driver "um" "gate ps" "slew" "pin ps" "slew" "ENA su" "ENA hd" "setup" "hold"]
 set missing 0
 set unclocked 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -110,6 +110,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 
     set distance "-"
     set gate_arrival ""
+    set gate_slew ""
     set enable_setup ""
     set enable_hold ""
     if {[string match ICG* $master]} {
@@ -117,6 +118,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       lassign [$driver getLocation] x y
       set distance [format %.1f [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / [$block getDbUnitsPerMicron]}]]
       set gate_arrival [rise_arrival [get_pins [$driver getName]/CLK]]
+      set gate_slew [get_property [get_pins [$driver getName]/CLK] slew_max]
       set enable_setup [worst_slack_to [get_pins [$driver getName]/ENA] max]
       set enable_hold  [worst_slack_to [get_pins [$driver getName]/ENA] min]
     }
@@ -127,13 +129,29 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       lappend lines "$name $clock_pin has no clock arrival"
       continue
     }
-    lappend lines [format "%-36s %-4s %-18s %6s %8s %8s %7s %8s %8s %8s %8s" \
+    lappend lines [format "%-36s %-4s %-18s %6s %8s %7s %8s %7s %8s %8s %8s %8s" \
       $name $clock_pin [string map {_ASAP7_75t_L "" _ASAP7_75t_R "" _ASAP7_75t_SL ""} $master] $distance \
-      [number $gate_arrival] [number [rise_arrival $pin]] [number [get_property $pin slew_max]] \
+      [number $gate_arrival] [number $gate_slew] [number [rise_arrival $pin]] [number [get_property $pin slew_max]] \
       [number $enable_setup] [number $enable_hold] \
       [number [worst_slack_to $data_pins max]] [number [worst_slack_to $data_pins min]]]
   }
 }
+
+# -----------------------------------------------------------------------------
+# Every clock gate
+# -----------------------------------------------------------------------------
+# The macro gates share nets with the register gates, so the worst clock-pin
+# slew over all gates is given too.
+set gate_slews {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {[finite $slew]} {
+      lappend gate_slews [list $slew [$inst getName]]
+    }
+  }
+}
+set gate_slews [lsort -real -index 0 -decreasing $gate_slews]
 
 # -----------------------------------------------------------------------------
 # Functional trees
@@ -180,11 +198,17 @@ if {$mode eq "func" && $tree_built} {
 set report [open $report_file w]
 puts $report "Macro clock pins at $corner in $mode, [expr {$tree_built ? "propagated" : "ideal"}] clocks"
 puts $report "database $database, parasitics $parasitics"
-puts $report "um: gate to pin; gate ps and pin ps: rising arrival; slew ps at the pin;"
+puts $report "um: gate to pin; gate ps and pin ps: rising arrival at the gate's CLK and the macro pin,"
+puts $report "each followed by its slew in ps;"
 puts $report "ENA su and hd: setup and hold slack at the gate's ENA;"
 puts $report "setup and hold: worst slack at the macro's inputs of that clock"
 puts $report ""
 puts $report [join $lines \n]
+puts $report ""
+puts $report "Clock-pin slew of the [llength $gate_slews] clock gates, the worst three"
+foreach entry [lrange $gate_slews 0 2] {
+  puts $report [format "  %7.1f ps  %s" {*}$entry]
+}
 if {[llength $domains]} {
   puts $report ""
   puts $report "Functional trees, no derates, rise arrival from the clock port"
