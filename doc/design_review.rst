@@ -463,16 +463,19 @@ The findings are listed below.
      - high
      - The wrapper's parameter ``DRIVE`` picks ICGx8DC for the macro gates.
        Hold at every macro pin is read at SS, TT and FF in both modes.
-     - first tree: slew at most 37.5 ps, insertion at most 323.3 ps,
-       macro-pin hold at least 1.8 ps (record 24); sign-off (record 25)
+     - first trees: macro-pin slew at most 37.1 ps, insertion at most
+       331.3 ps, macro-pin hold at least 15.4 ps (record 24); sign-off
+       (record 25)
    * - P2
      - The clock tree step found a macro's launching leaf from the pin's
        old driver. With a gate in front it would stop, or hang the pin on
        an ungated leaf, so the gate drives nothing and power returns to
        65.7 mW.
      - medium
-     - The step hangs the gate's clock pin on the net feeding the leaf's
-       buffer, and acts only where a gate drives a macro clock pin.
+     - The step gives each gate the place of its launching leaf's buffer,
+       below a buffer of the gates' own at the feed driver's level (hung
+       on the feed itself, the gates saw 84 ps of slew at TT, record 24),
+       and acts only where a gate drives a macro clock pin.
      - ``make lp-gate-drivers`` on the final netlist (fails on release
        1.1's), equivalence, releases rebuilt with the same DEFs (record 26)
    * - P3
@@ -507,7 +510,7 @@ The findings are listed below.
        a heavier workload reads higher than the sign-off figure.
      - medium
      - The specification gives that bound with the measured figure, about
-       39.6 mW at full load against the goal of 45 mW, both estimates.
+       39.5 mW at full load against the goal of 45 mW, both estimates.
      - ``make power-split`` (records 22 and 25)
    * - P7
      - ``scan_en`` is held in both modes' constraints, so its change before

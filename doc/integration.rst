@@ -440,13 +440,13 @@ Core period                      1.0 ns            0.909091 ns       1.0 ns
 func SDC                         release 1.0's     the grade's       release 1.0's
 Abstract                         release 1.0's     equal to release  equal to release
                                                    1.0's             1.0's
-Workload power at TT (estimate)  65.702 mW         68.541 mW         33.016 mW
+Workload power at TT (estimate)  65.702 mW         68.541 mW         32.922 mW
                                  (run 21)          (run 20)          (run 25)
 ===============================  ================  ================  ===================
 
 Each figure comes from the build's sign-off: release 1.1's in run 21, the
 grade's in run 20 and the low-power build's in run 25. The low-power
-figure rests on the workload's enables, and would rise to about 39.6 mW
+figure rests on the workload's enables, and would rise to about 39.5 mW
 with both streams and the estimator busy in every cycle. The three builds share the register map,
 the ports, the transfer rules and the scan ports, and the RLM block
 interface does not change for any of them. The identifier reads 0x524C4D02

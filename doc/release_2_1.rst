@@ -10,7 +10,7 @@ Release 2.1 of the RLM block is the low-power build, ``rlm_top_lp``. It runs
 core_clk at 1.0 GHz with the function of release 1.1, gates the clock of
 each pilot buffer macro per bank, and drops into the slot of release 1.0's
 abstract (RLM block specification, section 17). Its workload power is
-33.0 mW against release 1.1's 65.7 mW, both estimates.
+32.9 mW against release 1.1's 65.7 mW, both estimates.
 
 1. Changes at the block's boundary
 ==================================
@@ -29,7 +29,7 @@ Registers, events, identifier    as release 1.1 (``ID`` 0x524C4D02)
 Scan chains                      1,053 or 1,054 flops each, patterns to be made
                                  again from the build's netlist
 scan_en loads                    sixteen more, the macro gates' test enables
-Workload power (estimate)        33.0 mW (release 1.1: 65.7 mW)
+Workload power (estimate)        32.9 mW (release 1.1: 65.7 mW)
 ===============================  ==================================================
 
 The RLM block interface does not change. In shift mode the macro gates are
@@ -50,9 +50,10 @@ register sees a difference.
 
 The gating is a patch of its own (``lp/gating.patch``), applied to release
 1.1's patched copy of the sources. No frozen file changed, and releases
-1.0, 1.1 and 2.0 build as before. The clock tree step hangs each macro gate
-on the net that feeds the leaf buffer of the macro's launching registers,
-so the gate adds no stage. The route stage of the build repairs slew once
+1.0, 1.1 and 2.0 build as before. The clock tree step gives each macro
+gate the place of the leaf buffer of the macro's launching registers, below
+a buffer of the gates' own at the level of that leaf's feed, so the gate
+adds no stage (record 24). The route stage of the build repairs slew once
 more after its hold repair (record 25).
 
 3. Hand-off
@@ -89,23 +90,23 @@ each macro.
 Figure                                 Release 1.1          Release 2.1
 =====================================  ===================  ===================
 Core clock                             1.0 GHz              1.0 GHz
-Setup WNS at SS, TNS                   +25.2 ps, 0          +31.3 ps, 0
-Hold, worst (all modes and corners)    +7.7 ps              +9.0 ps
-Skew, insertion delay (worst, SS)      41.5 ps, 334.9 ps    40.6 ps, 304.4 ps
-Hold cells, SLVT cells                 2.76%, 9.70%         2.98%, 12.67%
-Static IR drop (estimate)              1.43% (10.0 mV)      0.83% (5.8 mV)
-Workload power (estimate)              65.7 mW              33.0 mW
+Setup WNS at SS, TNS                   +25.2 ps, 0          +30.7 ps, 0
+Hold, worst (all modes and corners)    +7.7 ps              +8.9 ps
+Skew, insertion delay (worst, SS)      41.5 ps, 334.9 ps    63.7 ps, 313.4 ps
+Hold cells, SLVT cells                 2.76%, 9.70%         2.83%, 7.99%
+Static IR drop (estimate)              1.43% (10.0 mV)      0.76% (5.3 mV)
+Workload power (estimate)              65.7 mW              32.9 mW
 Line and branch coverage               94.60%, 90.51%       94.60%, 90.51%
 Mutants caught, control mutants        28 of 30, 16 of 20   27 of 30, 16 of 20
 Global route overflow                  172 (release 1.0)    0
-Placed instances                       58,484               58,930
+Placed instances                       58,484               58,716
 Die area                               19,517.6 um2         19,517.6 um2
 =====================================  ===================  ===================
 
-Of the build's 33.0 mW the macros take 23.2 mW, 20.0 mW of it their stated
+Of the build's 32.9 mW the macros take 23.2 mW, 20.0 mW of it their stated
 power and 2.1 mW their gated clock pins. The workload reads a macro in
 about 5% of core cycles. With both streams and the estimator busy in every
-cycle the build would draw about 39.6 mW.
+cycle the build would draw about 39.5 mW.
 
 6. Open items
 =============
@@ -117,8 +118,10 @@ cycle the build would draw about 39.6 mW.
   stand-in that keeps one watched row.
 * The change of ``scan_en`` before a capture edge is not timed, for the
   macro gates as for the register gates.
-* Ten of the sixteen macro gates hang on a feed whose driver stands 34 to
-  61 um from the pin, which only the skew measures (record 24).
+* The macro read pins set both ends of core_clk's skew, 63.7 ps at SS
+  against the 80 ps limit, and the worst clock-pin slew of a register gate
+  is 59.6 ps at TT, at a gate whose net also feeds two macro gate buffers.
+  Sign-off holds only register clock pins to 60 ps (record 25).
 * The macros' timing and power figures are estimates, and the Liberty views
   leave out paths through timing exceptions with ``-through`` or ``-to``.
 * Mutant 90's proof took 694 s on the gated copy against the 900 s limit

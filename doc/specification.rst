@@ -1956,14 +1956,17 @@ uses 8, and every register gate keeps ICGx1.
 
 Section 11 hangs each macro clock pin on the leaf net of the registers that
 launch into the macro. Where a gate drives the macro pin, the clock tree
-step instead places the gate beside the pin and hangs the gate's clock pin
-on the net that feeds that leaf's buffer. The gate takes the buffer's place
-for the macro and adds no stage. The leaf is chosen by the distance from
-the feed's driver to the pin, and that driver is raised to BUFx16f, since
-the first tree of the build showed a BUFx4 feed slowed by about 70 ps
-(record 24). The leaf and its buffer stay as they are, and gates may share
-a leaf. The step changes only where a gate drives a macro clock pin, so
-releases 1.0 and 1.1 and the grade are built as before.
+step instead places the gate beside the pin and gives it the place of that
+leaf's buffer, so that it adds no stage. The leaf is chosen by the distance
+from the driver of the net that feeds the leaf's buffer. The gates below
+one such feed share a BUFx16f of their own, driven from the net above the
+feed's driver and placed halfway between that driver and the gates, so the
+buffer stands at the driver's level. Hung on the feed itself, the gates saw
+84 ps of clock-pin slew at TT over 50 to 60 um of wire and slowed the
+feed's register gates, and a buffer placed among the gates slowed the
+register gates of the net above (record 24). The leaf and its buffer stay
+as they are. The step changes only where a gate drives a macro clock pin,
+so releases 1.0 and 1.1 and the grade are built as before.
 
 The build's layout options add a repair of slew after the hold repair on
 the global routes (``hold_slew_repair``), because a delay cell placed there
@@ -2025,22 +2028,23 @@ edge of their clocks, and the sign-off figure includes them. The macro has
 no power model of its own, so every figure of this section is an estimate
 resting on its Liberty view.
 
-The low-power build's sign-off gives 33.016 mW on the workload (record
+The low-power build's sign-off gives 32.922 mW on the workload (record
 25), split as below against release 1.1's. The workload enables a macro
 read in 4.92% of core cycles and a write in 10.00% and 6.67% of the
 front-end cycles, so its gated clock pins draw 2.116 mW, and the sixteen
-gates 0.027 mW. At the bound above the build would draw about 39.6 mW.
+gates 0.025 mW with their seven buffers 0.093 mW. At the bound above the
+build would draw about 39.5 mW.
 
 =====================  ===========  ===============
 Figure                 Release 1.1  Low-power build
 =====================  ===========  ===============
-``power_mw``, total    65.702 mW    33.016 mW
+``power_mw``, total    65.702 mW    32.922 mW
 macros                 55.804 mW    23.178 mW
 macro clock pins       34.744 mW    2.116 mW
-clock network          2.786 mW     2.680 mW
-sequential             4.161 mW     4.140 mW
-combinational          2.951 mW     3.019 mW
-leakage                1.122 mW     1.144 mW
+clock network          2.786 mW     2.701 mW
+sequential             4.161 mW     4.128 mW
+combinational          2.951 mW     2.915 mW
+leakage                1.122 mW     1.117 mW
 =====================  ===========  ===============
 
 17.5 Verification

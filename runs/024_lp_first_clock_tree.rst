@@ -13,70 +13,80 @@ mode's constraints as they stand. The layout tool's timer passes the edge
 through a gate whose SE is held at 1, so the shift rows are timed with
 ``scan_en`` at 1, and the report fails on a macro pin that no edge reaches.
 OpenROAD's timer with the kit's Liberty passes no such edge, so it is not
-used for this report.
+used for this report. The way the step hangs the macro gates took four
+tries, each read on this report and, for the last two, on the final layout.
 
-First try
-=========
+Tries
+=====
 
-The clock tree step first cut each gate's clock pin, placed the gate beside
-its macro pin and hung it on the net feeding the leaf nearest the pin, by
-the distance from the leaf's buffer. The four read pins of the two macros
-in each block's far row found no core_clk leaf within 30 um, since the
-read registers beside them sit behind their own gates. Two of them, in
-group 1, took a leaf 52.5 um away whose feed is driven by a BUFx4. The
-gates' pins and the long wire to them delayed that BUFx4's leaf by about
-70 ps, and the gates came on top of it.
+In every try the step cuts each gate's clock pin before the trees are
+built, places the gate beside its macro pin and, after the trees, picks the
+leaf nearest the pin among the leaves of the macro's launching registers
+(else of its domain). The gate must take that leaf buffer's place.
 
-=============  ==================  ==============  ================
-Clock at SS    First try           Second try      Limit
-=============  ==================  ==============  ================
-core_clk       373.5 / 91.2 ps     323.3 / 44.3    350 / 80 ps
-fe1_clk        326.0 / 42.9 ps     306.9 / 25.1    350 / 80 ps
-fe2_clk        334.7 / 43.6 ps     314.7 / 28.4    350 / 80 ps
-ring_clk       297.8 / 3.7 ps      297.7 / 3.6     350 / 80 ps
-=============  ==================  ==============  ================
+1. The gate hung on the net feeding the leaf's buffer, the leaf chosen by
+   the distance from that buffer. The four read pins in each block's far
+   row found no core_clk leaf within 30 um, since the read registers beside
+   them sit behind their own gates. Two group 1 gates took a leaf 52.5 um
+   away whose feed is driven by a BUFx4, and the gates' pins and wire
+   delayed that feed's leaf by about 70 ps.
+2. The leaf chosen by the distance from the feed's driver, and that driver
+   raised to BUFx16f (commit 6889a1b). The trees met their limits, but the
+   group 2 read gates, all four on one feed 51 to 61 um away, saw 78.7 ps
+   of clock-pin slew at TT here and 84.4 ps in the first routed layout
+   (record 25), over the 60 ps that sign-off sets for register clock pins,
+   and the feed's two register gates rose to 71 ps.
+3. The gates below one feed on a BUFx16f of their own, driven from the net
+   above the feed's driver, so that the buffer stands at that driver's
+   level and the gate at its leaf buffer's. Placed among the gates, the
+   buffer's input wire raised the register gates on the net above to
+   61.6 ps at TT in the routed layout.
+4. As 3, with the buffer placed halfway between the feed's driver and its
+   gates. This is the build's tree.
 
-Each cell gives insertion delay and skew over the register and latch clock
-pins and both clock pins of every macro, without derates. The latest
-core_clk sinks of the first try were the two gated read pins (373.5 ps)
-and the registers on the slowed leaf (360.4 ps).
+================  ===============  ===============  ===============  ===============
+At SS, CTS        Try 1            Try 2            Try 3            Try 4
+================  ===============  ===============  ===============  ===============
+core_clk          373.5 / 91.2 ps  323.3 / 44.3 ps  332.6 / 65.5 ps  331.3 / 65.2 ps
+fe1_clk           326.0 / 42.9 ps  306.9 / 25.1 ps  303.0 / 20.0 ps  302.0 / 18.9 ps
+fe2_clk           334.7 / 43.6 ps  314.7 / 28.4 ps  309.5 / 15.2 ps  314.0 / 20.4 ps
+macro gate slew   --               78.7 ps (TT)     33.8 ps (TT)     43.0 ps (TT)
+================  ===============  ===============  ===============  ===============
 
-Fix
-===
+Each clock cell gives insertion delay and skew over the register and latch
+clock pins and both clock pins of every macro, without derates, and the
+last row the worst clock-pin slew at a macro gate. In try 4 the core_clk
+extremes are macro read pins: group 1's banks 0 and 2 (the earliest) hang
+below the net above a leaf, and banks 1 and 3 (the latest) below a feed
+deeper in the tree. Seven gate buffers serve the sixteen gates.
 
-For a gate, the step now measures the distance from the feed's driver, and
-raises that driver to BUFx16f, as it raises a leaf buffer that takes an
-ungated macro (commit 6889a1b). Macros without a gate are hung as before.
-
-Second try
-==========
+Try 4
+=====
 
 Every macro clock pin is driven by its ICGx8DC, 2.2 to 6.3 um away. The
 table gives the worst figure over the sixteen macro clock pins in each
-corner and mode: slew at the pin, hold slack at the macro's inputs, and
-setup and hold slack at the gates' ENA pins.
+corner and mode: slew at the gate's clock pin and at the macro pin, hold
+slack at the macro's inputs, and setup and hold slack at the gates' ENA
+pins.
 
-=====  ======  =========  ===========  =========  =========  ===========
-Mode   Corner  Pin slew   Hold at the  ENA setup  ENA hold   Hold in the
-               (ps, max)  macro (ps)   (ps)       (ps)       design (ps)
-=====  ======  =========  ===========  =========  =========  ===========
-func   SS      37.5       60.6         272.6      161.9      29.1
-func   TT      26.5       23.7         440.1      105.3      16.5
-func   FF      20.9       1.8          533.3      72.6       1.8
-shift  SS      37.5       60.6         --         161.9      29.1
-shift  TT      26.5       23.7         --         105.3      16.5
-shift  FF      20.9       1.8          --         72.6       1.8
-=====  ======  =========  ===========  =========  =========  ===========
+=====  ======  =========  =========  ===========  =========  =========  ===========
+Mode   Corner  Gate slew  Pin slew   Hold at the  ENA setup  ENA hold   Hold in the
+               (ps, max)  (ps, max)  macro (ps)   (ps)       (ps)       design (ps)
+=====  ======  =========  =========  ===========  =========  =========  ===========
+func   SS      49.0       37.1       81.9         271.8      170.9      27.6
+func   TT      43.0       26.3       39.7         418.1      109.4      16.7
+func   FF      41.9       20.8       15.4         496.2      74.8       10.0
+shift  SS      49.0       37.1       81.9         --         170.9      27.6
+shift  TT      43.0       26.3       39.7         --         109.4      16.7
+shift  FF      41.9       20.8       15.4         --         74.8       10.0
+=====  ======  =========  =========  ===========  =========  =========  ===========
 
-Hold includes the 10 ps of hold uncertainty. Ten of the sixteen gates
-hang on a feed whose driver stands more than 30 um away (36.2 to 61.2 um),
-and all four of group 2's read gates share one feed. Nothing flags such a
-hang, and the skew above is the only measure of it. The worst macro pin at FF is
-group 2's bank 3 write side (1.8 ps), where the gate's clock arrives from
-the feed net and the launching ingest registers from the leaf below it.
-The shift figures equal the functional ones at the macro pins because both
-modes time the same trees from the clock muxes. The enable setup in shift
-is against the 10 ns scan period and is not listed. Setup at SS is met by
-26.9 ps in functional mode, and the hold repair added 2,894 cells, 2.07% of
-the cell area. Routing repairs hold again on the global routes, and the
-sign-off command judges the final figures.
+Hold includes the 10 ps of hold uncertainty. The shift figures equal the
+functional ones at the macro pins because both modes time the same trees
+from the clock muxes. The enable setup in shift is against the 10 ns scan
+period and is not listed. Over all 167 clock gates the worst clock-pin slew
+at TT is 61.3 ps here, at ``u_ingest1.u_input_gate``, whose net above also
+feeds two gate buffers, and 59.6 ps in the routed layout (record 25).
+Setup at SS is met by 25.2 ps in functional mode, and the hold repair added
+2,840 cells, 2.03% of the cell area. Routing repairs hold again on the
+global routes, and the sign-off command judges the final figures.

@@ -54,7 +54,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 21    clean release, PASS  +24.2      0         +8.9    0       0           60643  11016       `021_release_2_0.rst`_
 23    placement            +56.7      0         --      --      --          --     10510       `023_lp_first_placement.rst`_
 24    clock trees          +26.9      0         +1.8    --      --          --     --          `024_lp_first_clock_tree.rst`_
-25    sign-off, PASS       +31.3      0         +9.0    0       0           58930  10907       `025_lp_signoff.rst`_
+25    sign-off, PASS       +30.7      0         +8.9    0       0           58716  10872       `025_lp_signoff.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
