@@ -1952,7 +1952,8 @@ the gate of release 1.1's register banks, would drive it with about 200 ps
 of slew at TT and 150 ps of delay at SS. The wrapper ``rlm_clock_gate``
 therefore takes a parameter ``DRIVE``, which chooses ICGx8DC for 8
 (``g_strong``) and ICGx1 for 1 (``g_weak``, the default). Every macro gate
-uses 8, and every register gate keeps ICGx1.
+uses 8, and every register gate keeps the default, which the layout's
+repair may upsize as in release 1.1.
 
 Section 11 hangs each macro clock pin on the leaf net of the registers that
 launch into the macro. Where a gate drives the macro pin, the clock tree
@@ -1970,12 +1971,13 @@ so releases 1.0 and 1.1 and the grade are built as before.
 
 The build's layout options add a repair of slew after the hold repair on
 the global routes (``hold_slew_repair``), because a delay cell placed there
-in the first build drove two macro data pins 26 um apart at 343 ps of slew
-(record 25).
+in the first build drove two macro data pins from 26 um away at 343 ps of
+slew (record 25).
 
-The launching registers then hang on the leaf buffer and the macro on the
-gate, so hold at the macro inputs rests on the two cells having similar
-delays, where release 1.1 rests on one leaf. The hold checks of the sign-off
+The launching registers then hang below the feed's driver and the leaf
+buffer, and the macro below the gate buffer and the gate, so hold at the
+macro inputs rests on those pairs having similar delays, where release 1.1
+rests on one leaf. The hold checks of the sign-off
 command at SS, TT and FF cover these paths.
 
 17.4 Power

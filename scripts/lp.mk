@@ -10,7 +10,7 @@
 # of its own at release 1.0's core period, with the grade's floorplan options
 # (the passage between the macro rows and tie cells in the group bounds).
 # Slew is repaired again after the hold repair on the global routes, since a
-# delay cell there once drove two macro data pins 26 um apart at 343 ps.
+# delay cell there once drove two macro data pins from 26 um away at 343 ps.
 LP_BUILD       := $(BUILD)/lp
 LP_SRC         := $(LP_BUILD)/src
 LP_PATCHES     := $(sort $(wildcard lp/*.patch))
