@@ -6,11 +6,14 @@
 RLM block release 2.1 notes
 =============================
 
-Release 2.1 of the RLM block is the low-power build, ``rlm_top_lp``. It runs
-core_clk at 1.0 GHz with the function of release 1.1, gates the clock of
-each pilot buffer macro per bank, and drops into the slot of release 1.0's
-abstract (RLM block specification, section 17). Its workload power is
-32.9 mW against release 1.1's 65.7 mW, both estimates.
+Release 2.1 of the RLM block is the low-power build, ``rlm_top_lp``, from
+commit d5455f2 of this repository. It runs core_clk at 1.0 GHz with the
+function of release 1.1, gates the clock of each pilot buffer macro per
+bank, and drops into the slot of release 1.0's abstract (RLM block
+specification, section 17). Its workload power is 32.9 mW against release
+1.1's 65.7 mW, both estimates. It is signed off: ``make signoff`` on a clean
+checkout of that commit gave SIGNOFF PASS for release 1.0, release 1.1, the
+grade and the low-power build, and every project check passed (run 26).
 
 1. Changes at the block's boundary
 ==================================
@@ -78,7 +81,20 @@ gated copy, mutant 14 with ``scan_en`` low. Every netlist of the build is
 equivalent to the gated RTL, and every macro clock pin of the final netlist
 is driven by its bank's gate.
 
-5. Figures
+5. Sign-off
+===========
+
+``make signoff`` builds release 1.0, the ECO of release 1.1, the grade and
+the low-power build from a clean checkout, signs off each under its own
+configuration, and runs the project's checks on the four layouts, the power
+split, the gating proof, the bench sweep and the count of free M7 tracks.
+Run 26 did this on a fresh clone of commit d5455f2 with an empty build
+folder and an empty home folder in 103.7 minutes. All 39 steps passed, the
+four configurations gave SIGNOFF PASS, and the final DEFs of releases 1.0,
+1.1 and 2.0 are identical to those of runs 7, 10 and 15. CI passed all 20
+steps on a clean clone of commit 8df273e in 22.4 minutes.
+
+6. Figures
 ==========
 
 The figures below come from the build's sign-off (run 25) and its project
@@ -108,7 +124,7 @@ power and 2.1 mW their gated clock pins. The workload reads a macro in
 about 5% of core cycles. With both streams and the estimator busy in every
 cycle the build would draw about 39.5 mW.
 
-6. Open items
+7. Open items
 =============
 
 * Mutant 14's proof holds ``scan_en`` low. In shift every edge passes the

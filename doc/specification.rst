@@ -2105,4 +2105,5 @@ grade, runs its sign-off configuration and these checks, the power split
 against release 1.1 and the gating proof, and then the bench sweep and the
 count of free M7 tracks on all four abstracts. CI runs the build's bench,
 its flow to placement, the placement check and the early sign-off beside
-the other steps.
+the other steps. Run 26 ran ``make signoff`` on a clean checkout of commit
+d5455f2, release 2.1, and passed all 39 steps.

@@ -28,7 +28,9 @@ have 2,247 um2 of macros in their area.
 
 Runs 23 to 25 build the low-power build at 1.0 GHz. Run 23's slack is at
 placement with ideal clocks and run 24's after the trees, both from the
-flow's own timer, and run 25's row gives its second sign-off. Record 22
+flow's own timer, and run 25's row gives its third layout. Run 26 rebuilt
+all four layouts from a clean checkout, each identical to its run, and its
+row gives the low-power build. Record 22
 reads release 1.1's power report and built no layout, so it has no row.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
@@ -55,6 +57,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 23    placement            +56.7      0         --      --      --          --     10510       `023_lp_first_placement.rst`_
 24    clock trees          +26.9      0         +1.8    --      --          --     --          `024_lp_first_clock_tree.rst`_
 25    sign-off, PASS       +30.7      0         +8.9    0       0           58716  10872       `025_lp_signoff.rst`_
+26    clean release, PASS  +30.7      0         +8.9    0       0           58716  10872       `026_release_2_1.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -90,3 +93,4 @@ with every configuration signed off. Its row gives the grade.
 .. _023_lp_first_placement.rst: 023_lp_first_placement.rst
 .. _024_lp_first_clock_tree.rst: 024_lp_first_clock_tree.rst
 .. _025_lp_signoff.rst: 025_lp_signoff.rst
+.. _026_release_2_1.rst: 026_release_2_1.rst
