@@ -17,6 +17,11 @@ TOOL_VERSIONS   = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; \
 SYNTH_SCRIPT    = tools/synth.tcl
 SYNTHESIZE      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
+# A metal-only change on the spare cell types. The script takes CUT_RTL,
+# CUT_DIR and LIB_FILES from the environment.
+SPARE_SYNTH_SCRIPT = tools/synth_spares.tcl
+SPARE_SYNTHESIZE   = $(SYNTH_TOOL) $(SPARE_SYNTH_SCRIPT)
+
 # -----------------------------------------------------------------------------
 # Place and route
 # -----------------------------------------------------------------------------
