@@ -136,7 +136,7 @@ $(BUILD)/global_place/$(DESIGN).odb: $(BUILD)/global_place/inputs.sha
 	$(call pnr_stage,global_place)
 
 $(BUILD)/scan_stitch/inputs.sha: $(BUILD)/global_place/$(DESIGN).odb $(FLOW_COMMON) \
-                                 flow/scan_stitch.tcl FORCE
+                                 flow/scan_stitch.tcl flow/spares.tcl FORCE
 	$(call stamp,$(PNR_SETTINGS))
 
 $(BUILD)/scan_stitch/$(DESIGN).odb: $(BUILD)/scan_stitch/inputs.sha

@@ -9,6 +9,12 @@ load_stage global_place 0
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# Spare modules of a variant (option spares), stitched with the other flops
+if {[flow_option spares 0]} {
+  source flow/spares.tcl
+  insert_spares
+}
+
 # -----------------------------------------------------------------------------
 # Flops by domain
 # -----------------------------------------------------------------------------

@@ -152,9 +152,18 @@ while {[gets $floorplan line] >= 0} {
 }
 close $floorplan
 
-set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+# Spare cells, which enter after global placement, count in as well.
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $spare_area) / ($core_width * $core_height)}]
 verdict utilization [expr {abs($utilization - 52.0) <= 2.0}] \
-  [format "%.1f %% at the floorplan, target 52 +- 2" $utilization]
+  [format "%.1f %% at the floorplan%s, target 52 +- 2" $utilization \
+     [expr {$spare_area > 0 ? [format " with %.1f um2 of spare cells" $spare_area] : ""}]]
 
 set aspect [expr {$die_width / $die_height}]
 verdict aspect_ratio [expr {abs($aspect - 1.6) <= 0.016}] \
@@ -700,6 +709,124 @@ if {$stitched != $scan_flops} {
 }
 verdict scan_chains $chain_ok \
   [expr {$chain_ok ? "8 chains of $shortest to $longest flops, $latch_count lockup latches" : [join [lrange $notes 0 5] "; "]}]
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# With the option spares, every module holds the specification's mix of LVT
+# cells under its own names (none removed or resized), and every point of
+# the rows lies within 15 um of a whole module's centre. A spare is free
+# while no input leaves its module's tie net; the flop while its D does not.
+set spares 0
+if {[info exists ::env(FLOW_OPTIONS)]} {
+  foreach item $::env(FLOW_OPTIONS) {
+    regexp {^spares=(.*)$} $item -> spares
+  }
+}
+if {$spares} {
+  set spare_mix {
+    lo TIELOx1 hi TIEHIx1 inv0 INVx1 inv1 INVx1 nand NAND2x1 nor NOR2x1
+    aoi21 AOI21x1 oai21 OAI21x1 aoi22_0 AOI22x1 aoi22_1 AOI22x1 buf BUFx2
+    delay0 HB2xp67 delay1 HB2xp67 flop SDFHx1
+  }
+  set spare_reach 15.0
+  set spare_ok 1
+  set notes {}
+  array unset module_cells
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> index role]} {
+      lappend module_cells($index) [list $role $inst]
+    }
+  }
+  set whole {}
+  set counts {}
+  set used {}
+  foreach index [lsort -integer [array names module_cells]] {
+    set roles {}
+    set sx 0.0
+    set sy 0.0
+    foreach entry $module_cells($index) {
+      lassign $entry role inst
+      if {![dict exists $spare_mix $role]} {
+        set spare_ok 0
+        lappend notes "spare_${index}_$role is no spare of the mix"
+        continue
+      }
+      set expected [dict get $spare_mix $role]
+      set master [[$inst getMaster] getName]
+      if {$master ne "${expected}_ASAP7_75t_L"} {
+        set spare_ok 0
+        lappend notes "spare_${index}_$role is $master"
+      }
+      dict incr counts $expected
+      lappend roles $role
+      set box [$inst getBBox]
+      set sx [expr {$sx + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      set sy [expr {$sy + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+      set tie [$block findNet spare_${index}_lo]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && $role ne "lo"} {
+          set pin [[$iterm getMTerm] getName]
+          if {$role eq "flop" && $pin ne "D"} {
+            continue
+          }
+          if {$tie eq "NULL" || [$iterm getNet] ne $tie} {
+            dict incr used $expected
+            break
+          }
+        }
+      }
+    }
+    set missing {}
+    foreach {role cell} $spare_mix {
+      if {[lsearch -exact $roles $role] < 0} {
+        lappend missing $role
+      }
+    }
+    if {$missing ne {}} {
+      set spare_ok 0
+      lappend notes "spare_$index lacks [join $missing {, }]"
+      continue
+    }
+    set count [llength $module_cells($index)]
+    lappend whole [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  }
+  set summary {}
+  dict for {cell count} $counts {
+    set in_use [expr {[dict exists $used $cell] ? [dict get $used $cell] : 0}]
+    lappend summary "$count $cell ($in_use used)"
+  }
+  if {[llength $whole] == 0} {
+    set spare_ok 0
+    lappend notes "no whole module"
+  }
+  verdict spare_cells $spare_ok \
+    [expr {$spare_ok ? "[llength $whole] modules: [join $summary {, }]" : [join [lrange $notes 0 5] "; "]}]
+
+  # Distance from every point of the rows, sampled each micron along each
+  # row, to the nearest whole module
+  set worst {0.0 0.0 0.0}
+  set step [expr {int($units)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    for {set xd [$box xMin]} {$xd <= [$box xMax]} {incr xd $step} {
+      set x [microns $xd]
+      set nearest 1e30
+      foreach centre $whole {
+        set d [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+        if {$d < $nearest} {
+          set nearest $d
+        }
+      }
+      if {$nearest > [lindex $worst 0]} {
+        set worst [list $nearest $x $y]
+      }
+    }
+  }
+  verdict spare_reach [expr {[lindex $worst 0] <= $spare_reach}] \
+    [format "farthest row point %.1f um from a module (at %.1f, %.1f um), target %.1f um" {*}$worst $spare_reach]
+}
 
 # -----------------------------------------------------------------------------
 # Legal placement

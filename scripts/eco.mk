@@ -5,7 +5,9 @@
 
 ECO_DIR        := $(BUILD)/eco
 ECO_SRC        := $(ECO_DIR)/src
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+# Release 1.1's T312 patches; the hold patches of release 2.2 go on the
+# low-power copy (lp_eco.mk).
+ECO_PATCHES    := eco/bench.patch eco/model.patch eco/rtl.patch
 ECO_TREES      := rtl model tb macros sim
 ECO_COPIED     := $(sort $(shell find $(ECO_TREES) -type f)) design.json
 

@@ -14,7 +14,7 @@
 LP_BUILD       := $(BUILD)/lp
 LP_SRC         := $(LP_BUILD)/src
 LP_PATCHES     := $(sort $(wildcard lp/*.patch))
-LP_OPTIONS     ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1
+LP_OPTIONS     ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1 spares=1
 LP_SIGNOFF     := signoff/$(DESIGN)_lp.toml
 LP_RTL_FILES   := $(patsubst $(ECO_SRC)/%,$(LP_SRC)/%,$(ECO_RTL_FILES))
 
@@ -70,6 +70,26 @@ LP_STAGE       ?= place
 
 lp-check: lp-source
 	$(LP_MAKE) check CHECK_STAGE=$(LP_STAGE)
+	@$(LP_MAKE) lp-spare-case CHECK_STAGE=$(LP_STAGE)
+
+# The placement check must fail on the same layout with one spare module
+# taken out: the spares' reach, and the scan chains that lost its flop.
+SPARE_CASE_WORK = $(BUILD)/check/spare_case
+
+.PHONY: lp-spare-case
+lp-spare-case:
+	@mkdir -p $(SPARE_CASE_WORK)
+	@CASE_DEF=$(CHECK_DEF) CASE_OUT=$(SPARE_CASE_WORK)/module_removed.def \
+	  openroad -threads 4 -no_init -no_splash -exit tests/cases/spares_module_removed.tcl \
+	  > $(SPARE_CASE_WORK)/damage.log 2>&1 || { tail -n 20 $(SPARE_CASE_WORK)/damage.log; exit 1; }
+	@CHECK_DEF=$(SPARE_CASE_WORK)/module_removed.def FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def \
+	  CHECK_SDC=$(SDC_FILE) CHECK_LAYOUT=1 CHECK_LEGAL=0 \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/check_placement.tcl \
+	  > $(SPARE_CASE_WORK)/check.log 2>&1 \
+	  && { echo "the placement check passed a layout with a spare module removed"; exit 1; } \
+	  || grep -E '^FAIL  spare_reach' $(SPARE_CASE_WORK)/check.log \
+	  || { tail -n 30 $(SPARE_CASE_WORK)/check.log; echo "the check failed on the damaged layout for another reason"; exit 1; }
+	@grep -h '^removed' $(SPARE_CASE_WORK)/damage.log
 
 lp-equivalence: lp-source
 	$(LP_MAKE) equivalence
