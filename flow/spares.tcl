@@ -279,7 +279,7 @@ proc insert_spares {} {
     set run 0
     lassign [lindex $spans $run] row x
     set y [[$row getBBox] yMin]
-    set lo_net [odb::dbNet_create $block ${prefix}_lo]
+    set lo_net [odb::dbNet_create $block ${prefix}_tie]
     lassign [spare_clock $flops $cx $cy] domain clock_net
     foreach {cell role} $::spare_module {
       if {$cell eq "-"} {

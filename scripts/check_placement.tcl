@@ -763,7 +763,7 @@ if {$spares} {
       set box [$inst getBBox]
       set sx [expr {$sx + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
       set sy [expr {$sy + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-      set tie [$block findNet spare_${index}_lo]
+      set tie [$block findNet spare_${index}_tie]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && $role ne "lo"} {
           set pin [[$iterm getMTerm] getName]

@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-foreach name [list spare_${nearest}_lo spare_${nearest}_qn] {
+foreach name [list spare_${nearest}_tie spare_${nearest}_qn] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     $net setDoNotTouch 0
