@@ -539,8 +539,9 @@ after the bank performs it, and so does a CLEAR.
    * - 0x04
      - G1_T310
      - RW
-     - [15:0] T310 in frames, [23:16] T312 in frames, [24] T312 enable
-     - T310 100, T312 0, disabled
+     - [15:0] T310 in frames, [23:16] T312 in frames, [24] T312 enable,
+       [25] hold enable
+     - T310 100, T312 0, both disabled
    * - 0x05
      - G2_IND
      - RW
@@ -576,7 +577,7 @@ after the bank performs it, and so does a CLEAR.
      - G1_STATUS
      - RO
      - [0] T310 running, [1] event overflow (sticky), [2] T312 running,
-       [15:8] N310 count, [23:16] N311 count
+       [3] hold, [15:8] N310 count, [23:16] N311 count
      - 0
    * - 0x29
      - G1_DROPS
@@ -597,7 +598,8 @@ after the bank performs it, and so does a CLEAR.
      - CLEAR
      - WO
      - writing 1 to [0] clears group 1's overflow flag and drop count,
-       [1] likewise for group 2; reads 0
+       [1] likewise for group 2, [2] releases group 1's hold, [3] group
+       2's hold; reads 0
      - 0
    * - 0x2D
      - TIMEBASE
@@ -607,8 +609,9 @@ after the bank performs it, and so does a CLEAR.
    * - 0x2E
      - ID
      - RO
-     - block identifier, 0x524C4D02 (0x524C4D01 in release 1.0)
-     - 0x524C4D02
+     - block identifier, 0x524C4D03 (0x524C4D02 in releases 1.1 to 2.1,
+       0x524C4D01 in release 1.0)
+     - 0x524C4D03
    * - 0x2F
      - T312_START
      - WO
@@ -627,6 +630,23 @@ reliably declared out of sync. A noise-only resource of 48 pilots gives in
 sync in about 16% of single decisions at k = 0, an estimate from a unit
 testbench that was not kept. Out of sync on a noise-only link therefore needs
 k >= 2 or N310 above 1 (RLM block specification, section 5.4).
+
+The hold stops the evaluation of a group's indications after a radio link
+failure until software releases it. While the group's hold enable
+(``Gn_T310[25]``) is 1, a T310 or T312 expiry sets the group's hold, which
+``Gn_STATUS[3]`` shows. While the hold is set, from the expiry's own strobe
+on, no IS or OOS indication of the group is evaluated, so both counts stay at
+0 and neither T310 nor T312 starts. The expiry words are issued as before,
+and measurement reports continue. A decision that reaches a period boundary
+while the hold is set is consumed there without an indication. Writing 1 to
+``CLEAR[2]`` releases group 1's hold and ``CLEAR[3]`` group 2's, and a
+boundary is evaluated again from the cycle after the bank performs the
+write. A release while the hold is clear has no effect. The hold is also
+cleared in every cycle in which its enable is 0, so software that writes
+``Gn_T310`` with bit 25 at 0 never sees a hold. With both enables at 0 the
+block behaves as release 2.1, whatever the holds, apart from the identifier
+and the bits of this paragraph, which are new after release 2.1. A read of
+``Gn_T310`` returns the enable in bit 25 as written.
 
 6.2 Resource settings
 ---------------------
@@ -690,9 +710,9 @@ Addr  Name    Access  Fields                                                    
 -----------------
 
 Space 3 holds one register. Register 0 is ID, read-only, and reads the block
-identifier of the core bank's ``ID`` register (0x524C4D02, and 0x524C4D01 in
-release 1.0), also while the core is in reset. Every other register of space
-3 is unmapped.
+identifier of the core bank's ``ID`` register (0x524C4D03, 0x524C4D02 in
+releases 1.1 to 2.1 and 0x524C4D01 in release 1.0), also while the core is in
+reset. Every other register of space 3 is unmapped.
 
 7. Resets
 =========
@@ -714,9 +734,9 @@ core_rst_n
    completes while the core is seen in reset is dropped. Frame strobes are
    not counted during the reset and for 6 core cycles after it. Frame
    counters, period phases, N310, N311, T310 and T312 restart from zero, and
-   occasion numbers from 0. Ring requests to space 0 end with ERROR. After
-   the reset no indication is issued until the group has made a new
-   decision.
+   occasion numbers from 0. Both hold enables and both holds are cleared.
+   Ring requests to space 0 end with ERROR. After the reset no indication is
+   issued until the group has made a new decision.
 
 fe1_rst_n, fe2_rst_n
    The group's ready is low, and the front-end bank returns to its reset
@@ -729,15 +749,18 @@ fe1_rst_n, fe2_rst_n
    held decision is discarded and new decisions are ignored, so no indication
    is issued until the group has made a new decision. The N310 and N311
    counts, T310, T312, the frame counter, the period phase and the occasion
-   number carry on, and neither timer advances while no strobes arrive. Ring requests
-   to that space end with ERROR. The other group is not affected.
+   number carry on, and neither timer advances while no strobes arrive. The
+   group's hold enable and hold are kept. Ring requests to that space end
+   with ERROR. The other group is not affected.
 
 ring_rst_n
    ``ring_out_valid`` is low, and packets inside the node are lost. After the
    reset the node forwards nothing until ``ring_in_valid`` has been low for
    one cycle. A mailbox access in flight is withdrawn and its result is never
-   reported. A write cut this way may or may not take effect. The register
-   banks keep their contents, and pilots and indications go on.
+   reported. A write cut this way may or may not take effect, so a cut
+   ``CLEAR`` write may or may not release a hold. The register banks keep
+   their contents, the hold enables and holds among them, and pilots and
+   indications go on.
 
 7.2 Minimum reset lengths
 -------------------------
@@ -816,9 +839,26 @@ must accept both.
        both counts are cleared once.
    * - T310 stops after N311 IS indications, or expires, while T312 runs
      - T312 stops with no event of its own.
-   * - A T312 start request while T312 runs, T310 does not run, or T312 is
-       disabled
-     - The request is ignored and issues no event.
+   * - A T310 or T312 expiry while the group's hold enable is 1
+     - The hold is set, and the strobe's indication is not evaluated. The
+       expiry words are issued and both counts are cleared, and no IS, OOS
+       or T310 start word follows them.
+   * - An expiry in the cycle in which a release of that group's hold takes
+       effect, the cycle after the bank performs the ``CLEAR`` write
+     - The expiry wins. The strobe is not evaluated and the hold is set at
+       the end of the cycle. No timer runs while a hold is set, so the hold
+       was clear and the release had nothing to release.
+   * - A period boundary in the cycle in which a release of that group's set
+       hold takes effect
+     - The release wins, and the boundary evaluates the held decision.
+   * - ``Gn_T310`` written with bit 25 at 0 while the group's hold is set
+     - The enable is 0 from the next cycle, as for any write. Indications
+       are evaluated from that cycle on, and the hold is cleared at its end,
+       so ``Gn_STATUS[3]`` reads 0 from the cycle after it.
+   * - A T312 start request while T312 runs, T310 does not run, T312 is
+       disabled or the group's hold is set
+     - The request is ignored and issues no event. T310 never runs while
+       the hold is set.
    * - A T312 start request while the group's front-end reset is seen
      - The request follows the same rule. A started T312 does not advance
        until strobes arrive again.
@@ -840,7 +880,8 @@ must accept both.
      - The new value takes effect from the next cycle. A budget applies to
        the next deadline, a T310 setting and the T312 setting and enable to
        the next start, so a running T312 is left as it is, and a lower
-       N310, N311 or period to the next indication or strobe.
+       N310, N311 or period to the next indication or strobe. The hold
+       enable applies to expiries from the next cycle on.
    * - A ring write to a resource register or the BLER table while its
        group's occasion is measured
      - Order free. That occasion may be measured or mapped with the old or

@@ -2107,3 +2107,174 @@ count of free M7 tracks on all four abstracts. CI runs the build's bench,
 its flow to placement, the placement check and the early sign-off beside
 the other steps. Run 26 ran ``make signoff`` on a clean checkout of commit
 d5455f2, release 2.1, and passed all 39 steps.
+
+18. Spare cells and the hold after radio link failure
+=====================================================
+
+18.1 Change
+-----------
+
+After a radio link failure, TS 38.331 starts RRC re-establishment for the
+MCG (section 5.3.7) and the SCG failure information procedure for the SCG
+(section 5.7.3). Radio link monitoring of that group does not resume until
+the network configures the group again. Release 2.1 keeps evaluating. A T310
+or T312 expiry clears both counters, the same strobe's indication is then
+evaluated on them, and with N310 = 1 a new T310 starts at that strobe, which
+software must filter out.
+
+The change gives each group a hold. While the group's hold enable
+(``Gn_T310[25]``) is 1, a T310 or T312 expiry sets the hold (``Gn_STATUS[3]``),
+and from the expiry's own strobe on no IS or OOS indication of the group is
+evaluated until software releases the hold through ``CLEAR[2]`` or
+``CLEAR[3]``. The counters stay at 0 and neither timer starts, while expiry
+events and measurement reports are issued as before. The hold is cleared in
+every cycle in which its enable is 0, and a core reset clears the enables
+and the holds, which a front-end reset leaves. The identifier becomes
+0x524C4D03. The registers, the outcomes of concurrent requests and the
+resets are specified in the RLM block interface, sections 6.1, 7.1 and 8.
+
+The change is made on the low-power build's sources by the patches
+``eco/hold_model.patch``, ``eco/hold_rtl.patch`` and ``eco/hold_bench.patch``,
+in that order. It adds the six registers listed below and no clock gate,
+port or pin. No register is removed or renamed.
+
+=============================================  ========  ==================================
+Register                                       Clock     Content
+=============================================  ========  ==================================
+``u_core_regs.g_group[g].hold_enable_value``   core_clk  hold enable, ``Gn_T310[25]``
+``u_core_regs.hold_release[g]``                core_clk  release pulse from ``CLEAR[2 + g]``
+``g_indication[g].u_indication.failure_hold``  core_clk  hold, ``Gn_STATUS[3]``
+=============================================  ========  ==================================
+
+All six are on the ungated core clock and reset by the core reset. The
+release pulse is registered like ``status_clear``, so a release reaches the
+indication unit in the cycle after the bank performs the write. With both
+enables at 0 the mask below is 0 whatever the holds are, so the block
+behaves as release 2.1 from any hold value, apart from the identifier and
+the new bits.
+
+18.2 Order of one cycle with the hold
+-------------------------------------
+
+Each indication unit forms a hold mask in every cycle. The mask is 1 when
+the hold enable is 1 and either T310 or T312 expires in this cycle, or the
+hold is set and no release pulse arrives. The mask gates the valid that the
+period boundary evaluates, that of the decision of the same cycle or of the
+held slot, and the hold takes the mask at the end of the cycle. With the
+hold, one strobe is processed in the order below:
+
+#. a decision in the same cycle is taken into the held slot
+#. the T310 and T312 timers step, on the state from before the strobe, and
+   either or both may expire
+#. the hold mask is formed from the enable, this cycle's expiries, the hold
+   and the release pulse
+#. the period boundary's indication is evaluated on the counters after any
+   expiry, unless the mask is 1, and the held decision is consumed in either
+   case
+#. T310 starts or stops, and a stop also stops T312
+#. a start request in the same cycle is evaluated by the rule of section 7.3
+#. the hold takes the mask
+
+An expiry therefore wins over a release pulse of the same cycle. No timer
+runs while a hold is set, because both timers stop at the expiry that sets
+it and neither can start under the mask, so such a release finds the hold
+clear. A release pulse without an expiry clears the mask in its own cycle,
+and a boundary in that cycle is evaluated. A strobe under the mask issues
+at most the two expiry words, so the event queue bound of section 7.4 still
+holds.
+
+18.3 Cut points
+---------------
+
+The change is made on the routed layout at the nets below and nowhere
+else. The low-power base keeps each of them by name (``lp/cut_points.patch``,
+which changes no function). At a cut net the loads move to a new net, and
+the old net then drives only the new gates. Every other net that the new
+logic reads gains loads but keeps its driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Cut net
+     - Driver
+     - New net at its loads
+   * - ``current_valid`` of ``g_indication[g].u_indication``
+     - the OR of the mapper's register ``u_mapper.decision_valid[g]`` and
+       the held slot's register ``held_valid``
+     - ``evaluated_valid = current_valid && !hold_mask``, in
+       ``indicate_is`` and ``indicate_oos``
+   * - ``u_core_regs.read_word[25]``
+     - the read multiplexer
+     - with ``hold_enable_value`` at ``G1_T310`` and ``G2_T310``
+   * - ``u_core_regs.read_word[3]``
+     - the read multiplexer
+     - with ``failure_hold`` at ``G1_STATUS`` and ``G2_STATUS``
+   * - ``u_core_regs.read_word[0]``
+     - the read multiplexer
+     - 1 at ``ID``
+   * - ``u_ring.reply_word[0]``
+     - the reply multiplexer
+     - 1 in a node ID reply (``reply`` at ``REPLY_ID``)
+
+The nets read are listed below.
+
+======================================================  ======================================
+Net                                                     Read by
+======================================================  ======================================
+``link_failure`` of each indication unit                the hold mask
+``u_core_regs.clear_write``                             the release pulses' D
+``enable_or_reset`` of                                  the hold enable's D, which loads in
+``u_core_regs.g_group[g].u_t310_gate``                  the cycles in which the gate opens
+``mb_wdata`` bits 2, 3 and 25, from ``u_ring``          the release pulses' and enable's D
+registers
+``mb_addr``, from ``u_ring`` registers                  the read bits' decodes
+``u_ring.reply``, a register                            the reply bit
+======================================================  ======================================
+
+The held slot's own next state and the mapper's ``grid_settled`` term in
+the top keep the unmasked valids, so the held slot takes and drops
+decisions as before. ``read_word`` feeds the read data registers
+``u_core_regs.mb_rdata`` through the write and refusal gate, and those
+registers are clocked only when an access starts, so a changed read bit is
+seen only by the next read. The base's flops give their inverted outputs,
+so the register inputs above are taken inverted.
+
+18.4 Cell estimate
+------------------
+
+The new logic is estimated below for both groups in ASAP7 cells of up to
+five inputs. The address decodes are counted as new logic on ``mb_addr``
+and are not taken from the read multiplexer. An inverter is counted on each
+new flop's output, since the base's flops (DFFHQNx1) give the inverted
+output.
+
+=============================================  ===========  =====
+Logic                                          Logic cells  Flops
+=============================================  ===========  =====
+hold mask and the hold's D                     6            2
+valid masks at ``current_valid``               4
+hold enable's D, with its reset                4            2
+release pulse's D                              2            2
+``Gn_STATUS[3]`` and ``Gn_T310[25]`` read      8
+bits
+``ID`` bit 0, core bank and ring reply         4
+address and flop output inverters              8
+total                                          36           6
+=============================================  ===========  =====
+
+The change thus takes about 42 cells, 6 of them flops, which the spare
+modules of section 18.5 must provide. A fresh synthesis of the whole
+patched RTL does not measure the change, because an edit anywhere moves the
+order in which synthesis maps the flat design, and the whole netlist then
+differs by hundreds of cells in unchanged logic.
+
+18.5 Spare modules
+------------------
+
+(written with the base layout)
+
+18.6 ECO flow
+-------------
+
+(written with the base layout)
