@@ -14,6 +14,7 @@ include scripts/hold_risks.mk
 include scripts/eco.mk
 include scripts/fast.mk
 include scripts/lp.mk
+include scripts/lp_eco.mk
 include scripts/sweep.mk
 
 .DEFAULT_GOAL := all
@@ -296,9 +297,10 @@ CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_STEPS      := function units sweep flow check exceptions scan xreset equivalence early eco \
                  fast-function fast-flow fast-check fast-early documents
 
-# The low-power build's steps share no build files with the others, so they
-# run beside them once both patched copies exist, and report at the end.
-CI_LP_STEPS   := lp-function lp-flow lp-check lp-early
+# The low-power build's steps, and the function of its hold ECO, share no
+# build files with the others, so they run beside them once the patched
+# copies exist, and report at the end.
+CI_LP_STEPS   := lp-function lp-flow lp-check lp-early lp-eco-function
 
 define ci_lane
 	for step in $(1); do \
@@ -312,7 +314,7 @@ endef
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco-source lp-source > $(BUILD)/ci/sources.log 2>&1 \
+	@$(MAKE) --no-print-directory eco-source lp-source lp-eco-source > $(BUILD)/ci/sources.log 2>&1 \
 	  || { cat $(BUILD)/ci/sources.log; echo "ci: the patched sources cannot be made"; exit 1; }
 	@{ $(call ci_lane,$(CI_LP_STEPS)); } > $(BUILD)/ci/lp_lane.txt 2>&1 & lane=$$!; \
 	{ $(call ci_lane,$(CI_STEPS)); } > $(BUILD)/ci/main_lane.txt 2>&1; \
@@ -383,7 +385,9 @@ SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells \
                  fast-layout fast-run fast-check fast-lef fast-scan fast-xreset fast-exceptions \
                  fast-clocks fast-cells \
                  lp-layout lp-run lp-check lp-lef lp-gate-drivers lp-scan lp-xreset lp-exceptions \
-                 lp-clocks lp-cells power-split gating-proof sweep m7-tracks
+                 lp-clocks lp-cells power-split gating-proof \
+                 lp-eco-layout lp-eco-run lp-eco-check lp-eco-scan lp-eco-xreset lp-eco-exceptions \
+                 lp-eco-clocks lp-eco-cells hold-proof sweep m7-tracks
 
 .PHONY: signoff signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
         signoff-exceptions signoff-clocks signoff-cells signoff-m7-tracks \
