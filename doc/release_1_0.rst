@@ -10,7 +10,10 @@ Release 1.0 of the RLM block is commit fd084cc of this repository. It
 delivers ``rlm_top``, the dual-connectivity radio link monitor, as one flat
 hard macro in ASAP7 at 1.0 GHz, 176.742 x 110.43 um, with eight
 ``fakeregfile_128x64`` macros and 57,976 placed cells. The RTL is the one
-frozen at commit b297ff4.
+frozen at commit b297ff4. The testbench and the reference model were
+sharpened after the freeze (commit 3bac91d) to catch two more mutants, with
+no change of the RTL. From run 7 on, synthesis keeps the pilot buffer's
+ports, which changed the netlist but not the RTL, and the outline is fixed.
 
 1. Hand-off
 ===========
@@ -96,4 +99,5 @@ From a clean checkout with the installed tools, ``make signoff`` rebuilds the
 layout from the RTL and runs the sign-off command and the project's checks,
 and ``make views`` then writes the hand-off views. ``make ci`` is the test
 command that CI runs. ``tools/README.rst`` names the tools and their
-versions.
+versions. ``make report-data-flow`` reports the distances at the macro
+blocks and the nets that cross their edges.

@@ -57,7 +57,8 @@ clone of commit 404b2de with an empty build folder and an empty home folder
 in 57.5 minutes, gave SIGNOFF PASS for both configurations and passed all 16
 steps. Both layouts came out identical to those of runs 7 and 10. CI passed
 all 11 steps on a clean clone of the same commit in 15.9 minutes. The main
-figures of release 1.1 are listed below (run 10).
+figures of release 1.1 are listed below (run 10). The ECO's size is held
+to goals of 1,600 cells added, 1,500 removed and 4,300 nets rerouted.
 
 =====================================  =============================
 Figure                                 Release 1.1
@@ -102,3 +103,10 @@ changed.
   the bench. It does so on release 1.0's RTL too. The bench's random-start
   run uses seed 7, where it does not fire, and the frozen RTL was not
   changed for it.
+
+5. Rebuilding
+=============
+
+``make eco`` makes the T312 ECO on release 1.0's final database from the
+patches in ``eco/`` with ``flow/eco.tcl``. ``make views-eco`` writes release
+1.1's views alone.

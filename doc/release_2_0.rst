@@ -8,12 +8,12 @@ RLM block release 2.0 notes
 
 Release 2.0 of the RLM block is the 1.1 GHz speed grade, ``rlm_top_fast``,
 from commit 433a46a of this repository. It runs core_clk at 1.1 GHz with the
-function of release 1.1 and drops into the slot of release 1.0's abstract
-(RLM block specification, section 16). It is signed off: ``make signoff``
-on a clean checkout of that commit gave SIGNOFF PASS for release 1.0,
-release 1.1 and the grade, and every project check passed (run 21).
-Commit 9dd7f57 is the grade's first build, whose sign-off ended open on the
-bench, and is not a release.
+function of release 1.1, whose RTL it takes unchanged, and drops into the slot
+of release 1.0's abstract (RLM block specification, section 16). It is signed
+off: ``make signoff`` on a clean checkout of that commit gave SIGNOFF PASS for
+release 1.0, release 1.1 and the grade, and every project check passed (run
+21). Commit 9dd7f57 is the grade's first build, whose sign-off ended open on
+the bench released with 1.1 (runs 15 and 16), and is not a release.
 
 1. Changes at the block's boundary
 ==================================
@@ -72,20 +72,26 @@ bench-sweep`` runs 212 runs over seven core periods, two ring periods,
 seeds and start states and passes them all (record 18). ``make
 bench-order-damage`` requires the noise run to fail on RTL with the T312
 same-cycle order swapped. Both run in ``make signoff``, and short forms in
-CI.
+CI (``make bench-sweep-short``).
+
+No mutant proof uses Yices any more, unlike release 1.1's two. The
+induction step of mutants 90 and 108 is split into tasks that z3 decides
+one by one (RLM block specification, section 13), and ``make proofs`` takes
+about 14 minutes.
 
 4. Sign-off
 ===========
 
-``make signoff`` builds release 1.0, the ECO of release 1.1 and the grade
-from a clean checkout, signs off each under its own configuration, and runs
-the project's checks on the three layouts, the bench sweep and the count of
-free M7 tracks. Run 21 did this on a fresh clone of commit 433a46a with an
-empty build folder and an empty home folder in 72.6 minutes. All 27 steps
-passed, the three configurations gave SIGNOFF PASS, and the three final
-DEFs are identical to those of runs 7, 10 and 15, so releases 1.0 and 1.1
-were built unchanged. CI passed all 16 steps on a clean clone of the same
-commit in 21.0 minutes.
+``make signoff`` builds release 1.0, the ECO of release 1.1 and the grade from
+a clean checkout, signs off each under its own configuration, and runs the
+project's checks on the three layouts, the bench sweep, the T312 order damage
+and the count of free M7 tracks. The grade's layout is that of run 15, and run
+20 signed it off with the changed bench. Run 21 did this on a fresh clone of
+commit 433a46a with an empty build folder and an empty home folder in 72.6
+minutes. All 27 steps passed, the three configurations gave SIGNOFF PASS, and
+the three final DEFs are identical to those of runs 7, 10 and 15, so releases
+1.0 and 1.1 were built unchanged. CI passed all 16 steps on a clean clone of
+the same commit in 21.0 minutes.
 
 5. Figures
 ==========
@@ -113,12 +119,18 @@ Die area                               19,517.6 um2         19,517.6 um2
 =====================================  ===================  ===================
 
 Release 1.1's coverage is that of its changed bench (record 17). The
+grade's floorplan removes the global-route overflow of releases 1.0 and 1.1
+(runs 12 to 14). The
 workload power rises by 2.8 mW (4.3%). Of the grade's 68.5 mW the macros
 take 58.0 mW, the stated power and their clock pins, so the rest of the
 block draws 10.6 mW.
 
 6. Open items
 =============
+
+``signoff/pending`` does not exist. ``tb/pending``, which listed the bench
+runs that the bench released with 1.1 could not pass at the grade's period,
+was removed with the bench change. The items below are open.
 
 * Mutant 90's proof took 500 to 673 s against the 900 s limit of ``make
   proofs``, and a proof that reaches the limit fails.
@@ -134,3 +146,25 @@ The grade's review adds three software notes, which the integration notes
 carry: budgets and the timebase count 1,100 cycles per us, a decision near
 a period boundary can be evaluated one period earlier than in release 1.1,
 and the identifier does not tell the grades apart.
+
+7. Rebuilding
+=============
+
+The grade has its own targets, listed below.
+
+=============================  =============================================
+Command                        Result
+=============================  =============================================
+``make fast-layout``           the grade from synthesis to GDS and SPEF, in
+                               ``build/fast``
+``make fast-place``            the grade to detailed placement
+``make fast-views``            the grade's views alone
+``make fast-lef``              the grade's LEF against release 1.0's
+``make fast-path-classes``     worst setup slack by class of paths
+                               (``FAST_STAGE=place`` or ``final``)
+``make fast-congestion-map``   the global route's overflow drawn over the
+                               floorplan
+``make fast-hold-risks``       the hold reports on the grade's layout
+``make m7-tracks``             free M7 tracks over the die in each build's
+                               LEF, 921 required
+=============================  =============================================

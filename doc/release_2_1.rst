@@ -43,21 +43,22 @@ open, and the macros see every scan_clk edge as in release 1.1.
 
 Release 1.1's macros were clocked on every edge, and their Liberty view
 charges 1.345 pJ for every rising and falling edge of ``rclk`` and ``wclk``
-whatever the enables. The sixteen macro clock pins drew 34.7 mW of release
-1.1's 65.7 mW (record 22). Each bank wrapper now gates the macro's write
-clock with its write enable and its read clock with its read enable,
-through the clock gate wrapper with a strong gate cell (ICGx8DC) beside the
-macro's clock pin. A gated macro sees exactly the edges at which it writes
-or reads, and holds its contents and read data at the others, so no port or
-register sees a difference.
+whatever the enables. The sixteen macro clock pins drew 34.744 mW of release
+1.1's 65.702 mW (record 22). Each bank wrapper now gates the macro's write
+clock with its write enable and its read clock with its read enable, through
+the clock gate wrapper with a strong gate cell (ICGx8DC) beside the macro's
+clock pin. A gated macro sees exactly the edges at which it writes or reads,
+and holds its contents and read data at the others, so no port or register
+sees a difference.
 
 The gating is a patch of its own (``lp/gating.patch``), applied to release
-1.1's patched copy of the sources. No frozen file changed, and releases
-1.0, 1.1 and 2.0 build as before. The clock tree step gives each macro
-gate the place of the leaf buffer of the macro's launching registers, below
-a buffer of the gates' own at the level of that leaf's feed, so the gate
-adds no stage (record 24). The route stage of the build repairs slew once
-more after its hold repair (record 25).
+1.1's patched copy of the sources. No frozen file changed, and releases 1.0,
+1.1 and 2.0 build as before. The build is laid out anew, not as an ECO, with
+the grade's floorplan options. The clock tree step gives each macro gate the
+place of the leaf buffer of the macro's launching registers, below a buffer of
+the gates' own at the level of that leaf's feed, so the gate adds no stage
+(record 24). The route stage of the build repairs slew once more after its
+hold repair (record 25).
 
 3. Hand-off
 ===========
@@ -90,9 +91,11 @@ configuration, and runs the project's checks on the four layouts, the power
 split, the gating proof, the bench sweep and the count of free M7 tracks.
 Run 26 did this on a fresh clone of commit d5455f2 with an empty build
 folder and an empty home folder in 103.7 minutes. All 39 steps passed, the
-four configurations gave SIGNOFF PASS, and the final DEFs of releases 1.0,
-1.1 and 2.0 are identical to those of runs 7, 10 and 15. CI passed all 20
-steps on a clean clone of commit 8df273e in 22.4 minutes.
+four configurations gave SIGNOFF PASS, and the four final DEFs are identical
+to those of runs 7, 10, 15 and 25. Run 25 had signed the build's layout off
+first, with SIGNOFF PASS at 32.922 mW on the workload against 65.702 mW for
+release 1.1. CI passed all 20 steps on a clean clone of commit 8df273e in
+22.4 minutes, with the build's four steps run beside the others.
 
 6. Figures
 ==========
@@ -127,6 +130,9 @@ cycle the build would draw about 39.5 mW.
 7. Open items
 =============
 
+``tb/pending`` and ``signoff/pending`` do not exist. The items below are
+open.
+
 * Mutant 14's proof holds ``scan_en`` low. In shift every edge passes the
   gate and the mutated macro writes at each, into contents that no function
   defines after a shift.
@@ -142,3 +148,24 @@ cycle the build would draw about 39.5 mW.
   leave out paths through timing exceptions with ``-through`` or ``-to``.
 * Mutant 90's proof took 694 s on the gated copy against the 900 s limit
   of ``make proofs-lp`` (500 to 673 s in ``make proofs``).
+
+8. Rebuilding
+=============
+
+The build has its own targets, listed below.
+
+=============================  =============================================
+Command                        Result
+=============================  =============================================
+``make lp-layout``             the build from synthesis to GDS and SPEF, in
+                               ``build/lp`` (``lp-place`` and ``lp-cts`` for
+                               its stages)
+``make lp-macro-gates``        the macro gates' enable timing, clock
+                               arrivals, slew and macro-pin hold, one
+                               session a corner and mode
+                               (``GATE_STAGE=place``, ``cts`` or ``final``)
+``make lp-gate-drivers``       every macro clock pin of the final netlist
+                               driven by its bank's gate
+``make power-split``           release 1.1's workload power against the
+                               build's, part by part
+=============================  =============================================
