@@ -1449,24 +1449,25 @@ a miter of the RTL and a copy with the mutation applied (``tests/cases``),
 which share every input and one free power-up state, and compares every
 output in every cycle after the first reset edge. The inputs are free except
 for the rules of this specification named below. Where the argument needs a
-fact about the original alone, a lemma is proved first by PDR and assumed in
-the miter, whose last step is one induction step over the pipeline registers.
-The proofs, timed in one run on four processes (14.0 minutes in all), are
-listed below.
+fact about the original alone, a lemma is proved first, by PDR or as part of
+an invariant that holds in one induction step, and assumed in the miter,
+whose last step is one induction step over the pipeline registers. The
+proofs, timed in one run of ``make proofs`` on four processes on a machine
+shared with other jobs (4.3 minutes in all), are listed below.
 
 ======  =========================  =============================  ==============  ======
 Mutant  Proof                      Scope                          Engines         Time
 ======  =========================  =============================  ==============  ======
-5       buffer_read_row            u_buffer1, macros replaced     abc pdr         7 s
+5       buffer_read_row            u_buffer1, macros replaced     abc pdr         13 s
                                    by a stand-in
-21      estimator_address_parity   arbiter and estimator          abc pdr,        157 s
+21      estimator_address_parity   arbiter and estimator          abc pdr,        101 s
                                                                   smtbmc z3
-90      estimator_product_parity   arbiter, estimator, mapper     abc pdr,        612 s
+90      estimator_product_parity   arbiter, estimator, mapper     abc pdr,        58 s
                                                                   smtbmc z3
-106     ring_input_position        u_ring                         abc pdr         3 s
-108     estimator_data_cancel      arbiter, estimator, mapper     abc pdr,        50 s
+106     ring_input_position        u_ring                         abc pdr         5 s
+108     estimator_data_cancel      arbiter, estimator, mapper     abc pdr,        69 s
                                                                   smtbmc z3
-111     ingest_open                u_ingest1, u_hand1, the        abc pdr,        8 s
+111     ingest_open                u_ingest1, u_hand1, the        abc pdr,        11 s
                                    arbiter, reset synchronizers   smtbmc z3
 ======  =========================  =============================  ==============  ======
 
@@ -1486,6 +1487,18 @@ The arguments are those below.
   the aborted group's latest grid, and that the next read after a cancelled
   one starts a resource and reloads the sums. The extra results meet the
   group's front-end reset at the mapper (``clear_group``) and are dropped.
+* For mutant 90 the first lemma follows from a stronger invariant, that
+  every entry from the next run to the total stage carries its group's
+  current grant parity. A group's parity turns at the edge that accepts the
+  grant of its next grid. That edge comes at least five cycles after the
+  last read of the group's earlier grid was in the input stage, and the
+  read leaves the total stage at the same edge, so the design has no cycle
+  to spare. The invariant also states where the group must have no entry:
+  up to the sum stage at its grant, up to the product stage while its
+  occasion is pending, up to the partial stage in the cycle after its
+  request was low or its source in reset, up to the input stage while it
+  holds no occasion, and behind the last read of each grid. Together these
+  facts hold in one induction step.
 * Mutant 106, the ring node's input position reset to 1, lasts one cycle
   after the node's reset, in which the node is not aligned and its pipeline
   is empty.
@@ -1506,17 +1519,20 @@ split into tasks, the estimator's checks first and then each mapper stage
 in turn, each task assuming the checks that the tasks before it proved. z3
 decides each task within about a minute when it takes the unrolled step
 afresh, where the whole step had not been decided in 20 minutes. No proof
-uses Yices, which is not trusted on sums of this width. Mutant 90's proof
-spends most of its time in three PDR lemmas, which took 250 to 610 s in
-different runs, and the whole proof took 673 s on a clean clone of commit
-cb02c45 beside a sign-off run. That leaves about a quarter of the 900 s
-limit of ``tests/run_proofs.sh`` in hand, and a proof that reaches the
-limit fails. ``tests/run_proofs.sh
---damaged`` runs the buffer proof against the carry of bank 0 stuck at 0,
-which a read from a beat of bank 3 shows at the read data, and fails. The
-lemmas were also seen to fail when damaged (the ring proof with the aligned
-flag reset to 1, the address-stage miter without its lemma, and the ingest
-lemma with a reset of 2 to 4 fe1_clk periods). The proofs cover units in
+uses Yices, which is not trusted on sums of this width. Mutant 90's parity
+facts were first proved by PDR, one task for each stage, and the search
+took 3 to 12 minutes per task in different runs, so that the whole proof
+took up to 694 s of the 900 s limit of ``tests/run_proofs.sh``.
+The pipeline invariant replaces those three tasks, and z3 decides it in
+seconds. Only the reload lemma is left to PDR. A proof that reaches the
+limit fails. ``tests/run_proofs.sh --damaged`` runs the buffer proof
+against the carry of bank 0 stuck at 0, which a read from a beat of bank 3
+shows at the read data, and fails. The lemmas were also seen to fail when
+damaged (the ring proof with the aligned flag reset to 1, the address-stage
+miter without its lemma, the ingest lemma with a reset of 2 to 4 fe1_clk
+periods, and the pipeline invariant on an estimator that reports a grid
+done from the data stage, one cycle early, where a bounded search also
+refutes the parity facts in 20 cycles). The proofs cover units in
 functional mode, not the whole level or shift mode.
 
 14. Sign-off
@@ -1561,8 +1577,12 @@ Make target               Holds                               Damage seen to fai
                           pins that scan_en blocks            estimator's SI pins (2,120 pins)
 ``check-clocks``          350 ps insertion delay and 80 ps    eight register clock pins moved to the
                           skew in each functional domain at   clock root (210 ps skew), a leaf wire
-                          SS, TT and FF                       made 40 times longer (1,039 ps), a cut or
-                                                              empty SPEF, a missing Liberty file
+                          SS, TT and FF, 60 ps of slew at     made 40 times longer (1,039 ps), a cut or
+                          every clock pin of a clock gate     empty SPEF, a missing Liberty file, the
+                          or macro at TT in both modes        first net into a clock gate given eight
+                                                              times its resistance and capacitance
+                                                              (``make check-clocks-damaged``, 311 ps
+                                                              on release 1.0's layout, ``tests/cases``)
 ``check-cells``           hold cells under 8% of standard-    6,000 cells renamed as hold cells
                           cell area, SLVT at most 32% of      (9.4%), 19,000 cells swapped to SLVT
                           cells                               (40.0%)

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# check_clocks.tcl : clock insertion delay and skew at one corner
+# check_clocks.tcl : clock insertion delay, skew and pin slew at one corner
 # -----------------------------------------------------------------------------
 set corner      $::env(CLOCK_CORNER)
 set mode        $::env(CLOCK_MODE)
@@ -8,6 +8,8 @@ set failures    0
 
 set functional_clocks {core_clk fe1_clk fe2_clk ring_clk}
 set scan_clock        scan_clk
+set pin_slew_limit    $::env(CLOCK_PIN_SLEW_PS)
+set slew_corners      $::env(CLOCK_SLEW_CORNERS)
 
 proc verdict {name pass text} {
   if {$pass} {
@@ -188,6 +190,116 @@ proc unannotated_clock_drivers {sinks} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock-pin slew of clock gates and macros
+# -----------------------------------------------------------------------------
+# Sign-off holds only register clock pins to its slew limit. The clock pins
+# of the gates and macros are held to the same limit at the corners where
+# sign-off applies it, in both modes, and read at the others for information.
+proc gate_and_macro_clock_pins {} {
+  set classes [dict create]
+  set pins [dict create gate {} macro {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $classes $name]} {
+      set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+      set class ""
+      if {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]} {
+        set class gate
+      } elseif {[$master isBlock]} {
+        set class macro
+      }
+      set clock_pins {}
+      if {$class ne ""} {
+        foreach lib_pin [get_lib_pins -of_objects $lib_cell] {
+          if {[get_property $lib_pin is_clock] && [get_property $lib_pin direction] eq "input"} {
+            lappend clock_pins [get_name $lib_pin]
+          }
+        }
+        if {[llength $clock_pins] == 0} {
+          error "the Liberty view of $name has no clock pin"
+        }
+      }
+      dict set classes $name [list $class $clock_pins]
+    }
+
+    lassign [dict get $classes $name] class clock_pins
+    if {$class eq ""} {
+      continue
+    }
+    foreach pin_name $clock_pins {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "[$inst getName] has no connected $pin_name pin"
+      }
+      dict lappend pins $class [sta::db_to_sta_pin $iterm]
+    }
+  }
+  return $pins
+}
+
+proc check_pin_slews {mode} {
+  global corner pin_slew_limit
+  set judged [expr {$corner in $::slew_corners}]
+  set pins [gate_and_macro_clock_pins]
+
+  set report [open $::report_file a]
+  puts $report ""
+  puts $report [format "Clock-pin slew of clock gates and macros, %s mode, limit %s ps%s" $mode $pin_slew_limit \
+    [expr {$judged ? "" : ", for information at this corner"}]]
+  puts $report ""
+  puts $report [format "%-6s %6s %9s %6s  %s" class pins "worst ps" over "worst pin"]
+
+  set over_lines {}
+  foreach class {gate macro} {
+    set slews {}
+    set unmeasured {}
+    foreach pin [dict get $pins $class] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || abs($slew) > 1e20} {
+        lappend unmeasured [get_full_name $pin]
+      } else {
+        lappend slews [list $slew [get_full_name $pin]]
+      }
+    }
+    if {[llength $slews] == 0 || [llength $unmeasured]} {
+      verdict "$corner $mode $class slew" 0 [format "%d %s clock pins, %d without a slew%s" \
+        [llength $slews] $class [llength $unmeasured] \
+        [expr {[llength $unmeasured] ? ", such as [lindex $unmeasured 0]" : ""}]]
+      puts $report [format "%-6s %6d %9s %6s  %s" $class [llength $slews] - - -]
+      continue
+    }
+
+    set slews [lsort -real -decreasing -index 0 $slews]
+    lassign [lindex $slews 0] worst worst_pin
+    set over {}
+    foreach entry $slews {
+      if {[lindex $entry 0] > $pin_slew_limit} {
+        lappend over $entry
+      }
+    }
+    set text [format "worst %.1f ps at %s (limit %s), %d of %d pins over" \
+      $worst $worst_pin $pin_slew_limit [llength $over] [llength $slews]]
+    if {$judged} {
+      verdict "$corner $mode $class slew" [expr {[llength $over] == 0}] $text
+    } else {
+      puts [format "INFO  %-22s %s, not judged" "$corner $mode $class slew" $text]
+    }
+    puts $report [format "%-6s %6d %9.1f %6d  %s" $class [llength $slews] $worst [llength $over] $worst_pin]
+    foreach entry $over {
+      lappend over_lines [format "%-6s %9.1f ps  %s" $class {*}$entry]
+    }
+  }
+
+  if {[llength $over_lines]} {
+    puts $report ""
+    puts $report "Pins over the limit"
+    puts $report [join $over_lines "\n"]
+  }
+  close $report
+}
+
+# -----------------------------------------------------------------------------
 # Functional mode
 # -----------------------------------------------------------------------------
 proc check_functional {} {
@@ -269,13 +381,16 @@ proc check_functional {} {
   puts $report ""
   puts $report [join $extremes "\n"]
   close $report
+
+  check_pin_slews func
 }
 
 # -----------------------------------------------------------------------------
 # Shift mode
 # -----------------------------------------------------------------------------
-# For information only. The arrivals at the clock muxes and over all sinks
-# are reported and not judged.
+# The arrivals at the clock muxes and over all sinks are reported and not
+# judged. The clock-pin slew of gates and macros is judged as in functional
+# mode.
 proc check_shift {} {
   global corner scan_clock
 
@@ -329,6 +444,8 @@ proc check_shift {} {
 
   puts [format "INFO  %-22s spread %.1f ps over %d sinks, not judged" "$corner $scan_clock" \
     [expr {$latest - $earliest}] [llength $timed]]
+
+  check_pin_slews shift
 }
 
 # -----------------------------------------------------------------------------

@@ -37,14 +37,18 @@ check-xreset:
 # Clock trees
 # -----------------------------------------------------------------------------
 # Each corner is timed in a session of its own with only its own Liberty,
-# because corners loaded together mix their latencies. The functional mode
-# is judged, and the shift mode is reported for information.
+# because corners loaded together mix their latencies. The trees are judged
+# in the functional mode and reported in the shift mode. The clock pins of
+# gates and macros are held in both modes to sign-off's slew limit for
+# register clock pins, at the corner where sign-off applies it.
 CLOCK_STAGE        ?= final
 CLOCK_DB            = $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
 CLOCK_SPEF         ?= $(BUILD)/final/$(DESIGN).spef
 CLOCK_WORK          = $(BUILD)/check_clocks
 CLOCK_INSERTION_PS := 350
 CLOCK_SKEW_PS      := 80
+CLOCK_PIN_SLEW_PS  := 60
+CLOCK_SLEW_CORNERS := tt
 CLOCK_CORNERS      := ss tt ff
 clock_libs_ss       = $(LIB_FILES)
 clock_libs_tt       = $(LIB_FILES_TT)
@@ -62,12 +66,41 @@ check-clocks: $(CLOCK_DB) $(CLOCK_SPEF)
 	    CLOCK_CORNER=$(corner) CLOCK_MODE=$$mode CLOCK_LIBS="$(clock_libs_$(corner))" \
 	      CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(CLOCK_WORK)/$(corner).rpt \
 	      CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) \
+	      CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS) CLOCK_SLEW_CORNERS="$(CLOCK_SLEW_CORNERS)" \
 	      $(PNR_RUN) scripts/check_clocks.tcl > $$log 2>&1 || status=1; \
 	  done; \
 	  [ -f $(CLOCK_WORK)/$(corner).rpt ] && cat $(CLOCK_WORK)/$(corner).rpt && echo; \
 	  grep -hE '^(PASS|FAIL|INFO|Error)' $(CLOCK_WORK)/$(corner)_func.log $(CLOCK_WORK)/$(corner)_shift.log; \
 	  echo;) \
 	exit $$status
+
+# The slew items seen to fail at TT on a copy of the SPEF whose first net
+# into a clock gate has eight times its resistance and capacitance. Every
+# gate on that net must be listed over the limit.
+CLOCK_DAMAGE_WORK   = $(CLOCK_WORK)/damaged
+
+.PHONY: check-clocks-damaged
+check-clocks-damaged: private PNR_THREADS = 4
+check-clocks-damaged: $(CLOCK_DB) $(CLOCK_SPEF)
+	@mkdir -p $(CLOCK_DAMAGE_WORK)
+	@awk -f tests/cases/clock_gate_slow_net.awk $(CLOCK_SPEF) \
+	  > $(CLOCK_DAMAGE_WORK)/$(DESIGN).spef 2> $(CLOCK_DAMAGE_WORK)/slowed.txt
+	@cat $(CLOCK_DAMAGE_WORK)/slowed.txt
+	@rm -f $(CLOCK_DAMAGE_WORK)/tt.rpt
+	@CLOCK_CORNER=tt CLOCK_MODE=func CLOCK_LIBS="$(clock_libs_tt)" \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_DAMAGE_WORK)/$(DESIGN).spef CLOCK_REPORT=$(CLOCK_DAMAGE_WORK)/tt.rpt \
+	  CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) \
+	  CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS) CLOCK_SLEW_CORNERS="$(CLOCK_SLEW_CORNERS)" \
+	  $(PNR_RUN) scripts/check_clocks.tcl > $(CLOCK_DAMAGE_WORK)/tt_func.log 2>&1; status=$$?; \
+	  rm -f $(CLOCK_DAMAGE_WORK)/$(DESIGN).spef; \
+	  grep -E '^(PASS|FAIL|Error)' $(CLOCK_DAMAGE_WORK)/tt_func.log; \
+	  [ $$status = 1 ] && grep -q '^FAIL  tt func gate slew' $(CLOCK_DAMAGE_WORK)/tt_func.log \
+	    || { echo "the check did not fail on the slowed gate net"; exit 1; }; \
+	  for gate in $$(sed -n 's/.*, gates //p' $(CLOCK_DAMAGE_WORK)/slowed.txt); do \
+	    grep -E '^gate ' $(CLOCK_DAMAGE_WORK)/tt.rpt | grep -qF " ps  $$gate/" \
+	      || { echo "$$gate is not listed over the limit"; exit 1; }; \
+	  done; \
+	  echo "check-clocks-damaged: the slew check failed as it must"
 
 # -----------------------------------------------------------------------------
 # Hold cells and SLVT share

@@ -45,6 +45,14 @@ jobs=${PROOF_JOBS:-4}
 # ---------------------------------------------------------------------------
 # Proofs
 # ---------------------------------------------------------------------------
+# A proof can be split into the tasks of its sby script, and every task
+# must pass. Lemma tasks prove facts about the original alone. The
+# miter's induction step can be split into parts, each assuming the facts
+# and the checks proved before it, and the last part proves the outputs
+# equal. Mutant 90's facts about aborted grids come from one invariant of
+# the read pipeline that holds in a single induction step, and only its
+# reload lemma is left to PDR.
+#
 # name, mutated RTL file, mutation, survivor of the low-power build
 proofs=(
   "buffer_read_row          rlm_pilot_buffer.sv mutant_005_read_row.sed"

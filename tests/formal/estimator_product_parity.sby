@@ -2,10 +2,8 @@
 # estimator_product_parity.sby : mutant 90, product stage parity stuck at 1
 # -----------------------------------------------------------------------------
 [tasks]
-product lemma
-sum lemma
-total lemma
-reload lemma
+pipeline lemma
+reload lemma pdr
 estimator part
 mapper part
 stage0 stage part
@@ -22,23 +20,23 @@ miter
 
 [options]
 mode prove
-~lemma: depth 1
+~pdr: depth 1
 
 [engines]
-lemma: abc pdr
+# The pipeline lemma is inductive in one step and needs no PDR, whose search
+# for the same facts took 3 to 12 minutes a task and varied from run to run.
+pdr: abc pdr
 # z3 decides each task within a minute when it takes the unrolled step afresh
 # and can preprocess it whole, while run incrementally it had not decided one
 # mapper stage after ten minutes
-~lemma: smtbmc --unroll z3 -- --noincr
+~pdr: smtbmc --unroll z3 -- --noincr
 
 [script]
 # Both copies, with the RTL's own checks left out
 read_slang --best-effort-hierarchy --ignore-assertions --top core_grid_path --top mut_core_grid_path original/rlm_pkg.sv original/rlm_clock_gate.sv original/rlm_arbiter.sv original/rlm_gold.sv original/rlm_lane.sv original/rlm_estimator.sv original/rlm_db_table.sv original/rlm_db_sum_table.sv original/rlm_mapper.sv original/core_grid_path.sv mutant/rlm_pkg.sv mutant/rlm_clock_gate.sv mutant/rlm_arbiter.sv mutant/rlm_gold.sv mutant/rlm_lane.sv mutant/rlm_estimator.sv mutant/rlm_db_table.sv mutant/rlm_db_sum_table.sv mutant/rlm_mapper.sv mutant/core_grid_path.sv kit_cells.sv
 # Miter and its input rules
-product: read_slang -D LEMMA -G LEMMAS=1 --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv estimator_product_parity_miter.sv
-sum: read_slang -D LEMMA -G LEMMAS=2 --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv estimator_product_parity_miter.sv
-total: read_slang -D LEMMA -G LEMMAS=4 --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv estimator_product_parity_miter.sv
-reload: read_slang -D LEMMA -G LEMMAS=8 --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv estimator_product_parity_miter.sv
+pipeline: read_slang -D LEMMA -G LEMMAS=1 --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv estimator_product_parity_miter.sv
+reload: read_slang -D LEMMA -G LEMMAS=2 --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv estimator_product_parity_miter.sv
 ~lemma: read_slang --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv estimator_product_parity_miter.sv
 hierarchy -top estimator_product_parity_miter
 proc
