@@ -385,7 +385,7 @@ SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells \
                  fast-layout fast-run fast-check fast-lef fast-scan fast-xreset fast-exceptions \
                  fast-clocks fast-cells \
                  lp-layout lp-run lp-check lp-lef lp-gate-drivers lp-scan lp-xreset lp-exceptions \
-                 lp-clocks lp-cells power-split gating-proof \
+                 lp-clocks lp-clocks-damaged lp-cells power-split gating-proof \
                  lp-eco-layout lp-eco-run lp-eco-check lp-eco-scan lp-eco-xreset lp-eco-exceptions \
                  lp-eco-clocks lp-eco-cells hold-proof sweep m7-tracks
 

@@ -2292,9 +2292,98 @@ differs by hundreds of cells in unchanged logic.
 18.5 Spare modules
 ------------------
 
-(written with the base layout)
+The low-power build's base carries spare cells for this change and for
+later ones, since the mix and the density are frozen with the base layers.
+The mix follows from two changes. Mapped onto gates of two inputs (``make
+lp-eco-cut``), this change takes 43 gates and 6 flops: 14 inverters, 8
+NOR2, 7 NAND2, 7 AOI21, 5 OAI21 and 2 AOI22. Release 1.1's T312 change
+added 1,445 cells, 42 of them registers (one in 34) and 14 hold delay
+cells, and most of its logic was AND, OR, AO and OA gates of three to six
+inputs, which spares build from NAND2, NOR2, AOI21 and OAI21 with
+inverters. The kit has no 2-input multiplexer that the flow may use, so
+two AOI22 and an inverter stand for one. A register-level change such as
+these needs one flop for each seven to ten gates, so each module holds one.
+
+=================  =====  ==============================================
+Cell (LVT)         Count  Use
+=================  =====  ==============================================
+INVx1              2      polarity, multiplexer output
+NAND2x1, NOR2x1    1, 1   decodes, AND and OR
+AOI21x1, OAI21x1   1, 1   enables and masks
+AOI22x1            2      a 2-input multiplexer, or two AND terms
+BUFx2              1      a long net
+HB2xp67            2      hold on a new short path
+SDFHx1             1      a register, already clocked and on a chain
+TIEHIx1, TIELOx1   1, 1   the module's tied inputs and a change's constants
+=================  =====  ==============================================
+
+A module is 14 cells, 1.46 um2, in two runs of 2.16 and 3.24 um along a
+row, so that one fits the 6 um of rows in a macro block's channel.
+``flow/spares.tcl`` places the modules after global placement (option
+``spares``): one column of a 20 um grid runs along the middle of group 1's
+channel, the rows divide the core's height evenly at no more than 20 um
+(21.2 um, five rows), and the grid's steps are halved over the south band,
+the box of the registers of the core bank, the ring node and the
+indication units between their 5th and 95th percentiles, from the core's
+south edge up. A module stands within 5 um of its grid point or not at
+all, and where a point of the rows is then more than 15 um from every
+module, a module is added there. The farthest point of a square grid of
+20 um is 14.1 um from its nearest module. The cells are locked and their
+inputs tied to the module's own TIELO; all but the flop are dont_touch, so
+that repair neither resizes, removes nor uses them. The flop is left free
+of dont_touch, which the tree builder refuses on a sink, and keeps its
+place by the lock. It takes an ungated leaf net of the domain that most of
+its 16 nearest registers belong to, is stitched into the chains with the
+other flops, and holds its D at 0.
+
+On the base of record 27 the band was x 82.1 to 136.5 um and y 2.2 to
+55.5 um, and 65 modules were placed, 6 of them in gaps: 910 cells of
+94.8 um2, 1.5% of the placed cells and 1.1% of their area, which raise the
+starting utilization from 52.3% to 52.8%. The flops are 53 on core_clk, 4
+on fe1_clk, 6 on fe2_clk and 2 on ring_clk, and the chains hold 1,061 or
+1,062 flops. The placement check (``make lp-check``) counts the spares by
+type and master, so that a removed or resized spare fails it, and samples
+every micron of every row for its distance to the nearest whole module,
+against 15 um; it is seen to fail on the same layout with one module
+removed (22.4 um).
 
 18.6 ECO flow
 -------------
 
-(written with the base layout)
+The change is made on the base's final database by ``flow/eco_hold.tcl``
+(``make lp-eco``), and nothing else in the base changes: no cell is added,
+removed, moved or resized, fill included, so no antenna diode can be
+added.
+
+#. The change at the cut points is written as RTL against the base's nets
+   (``eco/hold_cut.sv``) and mapped onto the spare types alone by the
+   synthesis tool (``make lp-eco-cut``). The base's flops give QN, so
+   register inputs are taken inverted, and the change's flops map to
+   DFFHQNx1, whose pins the spare scan flop shares.
+#. Each gate is bound to the nearest free spare of its type to the mean of
+   the points that it connects to: the pins of the base nets that it reads
+   or replaces and the gates bound before it. The gate with the most such
+   points goes first. The flops are taken only from core_clk spares.
+#. The loads of each cut net move to a new net that the gate of its
+   replacement drives, except loads whose logic reaches only registers that
+   the change leaves unmasked: synthesis shares ``current_valid`` with the
+   held slot's next state, whose AND gate stays on the old net. A spare's
+   inputs leave its tie net; a flop keeps its clock, scan enable, scan input
+   and QN net, which goes on to the chain.
+#. Hold is timed on incremental global routes in all six scenes, and an end
+   behind a changed net that misses 5 ps gets the nearest free spare delay
+   cell, up to six rounds.
+#. Only the changed nets lose their wires. They keep to M2 to M6
+   (``set_net_routing``), since M7 and above are frozen, and are routed
+   from the incremental global routes with the base's macro pin keepouts.
+   The script stops if the wiring check finds a fault or if any cell was
+   added, removed, moved or changed master.
+
+The ECO's configuration, ``signoff/rlm_top_lp_eco.toml`` (level
+``rlm_top_lp-eco``), includes the low-power build's locked limits and holds
+in its [frozen] table the base's ports, pins, pin order, outline, base
+layers and clock trees, and the M7, M8 and M9 wires with the vias V6 to V8.
+Its goals are no cell added, removed or moved and at most 500 nets
+rerouted, about four for each of the roughly 120 changed nets of the plan.
+Sign-off's equivalence proves the ECO's netlist against the patched RTL,
+resynthesized (``make lp-eco-synth``).

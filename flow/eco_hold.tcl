@@ -93,6 +93,14 @@ set cut_outputs [dict create \
   reply_word_0_new        reply_word_0 \
 ]
 
+# Loads of a cut net that stay on it: those whose logic reaches only these
+# registers. The held slot takes and drops decisions on the unmasked valid,
+# and synthesis shares current_valid with its next state.
+set cut_keep_loads [dict create \
+  {current_valid_held[0]} {{g_indication\[0\].u_indication.held_*}} \
+  {current_valid_held[1]} {{g_indication\[1\].u_indication.held_*}} \
+]
+
 # The registers of the change are clocked by the spare flop's own leaf
 set cut_clock clk
 set cut_domain core_clk
@@ -317,13 +325,78 @@ proc release_dont_touch {inst} {
 }
 set held_nets {}
 
+# The registers that a load's logic reaches, through gates and buffers
+proc is_register_inst {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF|fakeregfile)} [[$inst getMaster] getName]]
+}
+
+proc reached_registers {iterm} {
+  set found {}
+  set seen {}
+  set work [list [$iterm getInst]]
+  while {[llength $work] > 0} {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[is_register_inst $inst]} {
+      lappend found [$inst getName]
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$out getNet] getBTerms]] > 0} {
+        lappend found "port"
+      }
+      foreach load [[$out getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend work [$load getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc load_stays {port iterm} {
+  if {![dict exists $::cut_keep_loads $port]} {
+    return 0
+  }
+  set patterns [dict get $::cut_keep_loads $port]
+  set reached [reached_registers $iterm]
+  set kept 0
+  foreach register $reached {
+    set register [string map {"\\" ""} $register]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $register]} {
+        set match 1
+      }
+    }
+    incr kept $match
+  }
+  if {$kept > 0 && $kept < [llength $reached]} {
+    error "eco: a load of the cut for $port reaches both kept and masked registers: $reached"
+  }
+  return [expr {$kept > 0}]
+}
+
 # Cut nets first: each replaced net's loads move to a new net, which the
-# gate of the output port drives.
+# gate of the output port drives, but for the loads that stay.
+set kept_loads {}
 foreach port [dict keys $cut_outputs] {
   set old [dict get $cut_inputs [dict get $cut_outputs $port]]
   set new [odb::dbNet_create $block eco_hold_[regsub -all {[^A-Za-z0-9]+} $port _]]
   foreach iterm [$old getITerms] {
     if {[$iterm isInputSignal]} {
+      if {[load_stays $port $iterm]} {
+        lappend kept_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
       $iterm disconnect
       $iterm connect $new
     }
@@ -428,6 +501,20 @@ proc drop_changed_wires {} {
   }
 }
 
+# M7 and above are frozen with the base, so the changed nets keep to M2 to
+# M6; none of them had wire on M7 in the base.
+proc keep_below_m7 {} {
+  set nets {}
+  foreach name $::changed_nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [get_nets -quiet $name]
+    }
+  }
+  set_net_routing -layers M2-M6 $nets
+}
+
+keep_below_m7
 drop_changed_wires
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
@@ -498,6 +585,7 @@ for {set round 0} {$round < 6} {incr round} {
     $net setDoNotTouch 1
   }
   set changed_nets [lsort -unique $changed_nets]
+  keep_below_m7
   drop_changed_wires
   global_route -end_incremental -congestion_report_file $out/congestion.rpt
   estimate_parasitics -global_routing
@@ -531,6 +619,10 @@ foreach inst [$block getInsts] {
 detailed_route -output_drc $out/drc.rpt -verbose 1
 foreach obstruction $pin_keepout {
   odb::dbObstruction_destroy $obstruction
+}
+set wiring_faults [check_wiring]
+if {$wiring_faults > 0} {
+  error "eco: $wiring_faults wiring faults after routing"
 }
 
 # -----------------------------------------------------------------------------
@@ -593,6 +685,11 @@ puts $report ""
 puts $report "Hold delay cells: [llength $delays_used]"
 foreach entry $delays_used {
   puts $report "  $entry"
+}
+puts $report ""
+puts $report "Loads kept on their cut nets: [llength $kept_loads]"
+foreach name $kept_loads {
+  puts $report "  $name"
 }
 puts $report ""
 puts $report "Nets changed: [llength $changed_nets]"

@@ -218,7 +218,8 @@ lp-lef: lp-source
 LP_SIGNOFF_OUT := $(BUILD)/signoff/lp
 
 .PHONY: signoff-lp-layout signoff-lp-run signoff-lp-check signoff-lp-scan signoff-lp-xreset \
-        signoff-lp-exceptions signoff-lp-clocks signoff-lp-cells signoff-lp-lef signoff-lp-gate-drivers \
+        signoff-lp-exceptions signoff-lp-clocks signoff-lp-clocks-damaged signoff-lp-cells signoff-lp-lef \
+        signoff-lp-gate-drivers \
         signoff-power-split signoff-gating-proof
 
 signoff-lp-layout: lp-layout
@@ -250,6 +251,10 @@ signoff-lp-clocks: lp-source
 
 signoff-lp-cells: lp-source
 	$(LP_MAKE) check-cells
+
+# The clock-pin slew items seen to fail on the base's slowed gate net
+signoff-lp-clocks-damaged: lp-source
+	$(LP_MAKE) check-clocks-damaged
 
 signoff-lp-lef: lp-lef
 

@@ -13,7 +13,7 @@ LP_ECO_SIGNOFF   := signoff/$(DESIGN)_lp_eco.toml
 LP_ECO_RTL_FILES := $(patsubst $(LP_SRC)/%,$(LP_ECO_SRC)/%,$(LP_RTL_FILES))
 
 # The ECO's stage, named from the base's folder for the shared check rules
-LP_ECO_STAGE     := ../lp_eco/final
+LP_ECO_STAGE     := ../$(notdir $(LP_ECO_BUILD))/final
 LP_ECO_FINAL     := $(LP_ECO_BUILD)/final
 LP_BASE_FINAL    := $(LP_BUILD)/final
 
@@ -125,6 +125,15 @@ LP_ECO_VIEW_FILES = $(addprefix $(LP_ECO_FINAL)/$(DESIGN),.odb .def .v .gds .spe
 lp-eco-views: lp-eco
 	$(MAKE) --no-print-directory views-release BUILD=$(LP_ECO_BUILD) HANDOFF_SIGNOFF=$(LP_ECO_SIGNOFF) \
 	  FLOW_OPTIONS="$(LP_OPTIONS)" $(addprefix -o ,$(LP_ECO_VIEW_FILES))
+
+# -----------------------------------------------------------------------------
+# Hold disabled against release 2.1
+# -----------------------------------------------------------------------------
+# The proof of the indication unit from any hold value, then the damaged run
+# that must be refuted.
+hold-proof: lp-eco-source
+	bash tests/run_hold_proof.sh $(BUILD)/hold_proof
+	bash tests/run_hold_proof.sh --damaged $(BUILD)/hold_proof_damaged
 
 # -----------------------------------------------------------------------------
 # Sign-off of the ECO

@@ -6,10 +6,14 @@ include = "signoff/rlm_top_lp.limits.toml"
 name    = "rlm_top_lp-eco"
 design  = "design_lp_eco.json"
 
+# The ECO's folder, which a trial layout may replace (-D layout=...)
+[vars]
+layout = "build/lp_eco"
+
 [files]
 synth = "build/lp_eco/synth/rlm_top.v"
-def   = "build/lp_eco/final/rlm_top.def"
-gds   = "build/lp_eco/final/rlm_top.gds"
+def   = "$layout/final/rlm_top.def"
+gds   = "$layout/final/rlm_top.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
