@@ -2387,3 +2387,23 @@ Its goals are no cell added, removed or moved and at most 500 nets
 rerouted, about four for each of the roughly 120 changed nets of the plan.
 Sign-off's equivalence proves the ECO's netlist against the patched RTL,
 resynthesized (``make lp-eco-synth``).
+
+18.7 Verification
+-----------------
+
+``make hold-proof`` proves that an indication unit whose hold enable is 0
+in every cycle is equal to release 2.1's at every output except
+``failure_hold``. The proof starts with ``failure_hold`` at either value and
+every other register free but equal in the two units, and leaves every
+other input free, the core reset and the release pulse included, so it
+covers a hold that is still set when software clears its enable, which a
+proof from reset never reaches. It is unbounded (k-induction) and also
+requires every register pair to agree in every cycle. The same proof is
+refuted by a mask that ignores the enable and by a hold that is kept with
+the enable at 0, and the second of these cannot show from reset, because no
+hold is set there while the enable is 0. The clock gates of the event and
+report queues are taken as enables. The proof does not cover the core
+register bank, which drives the enable and the release pulse, nor the unit
+with an enable of 1, nor any netlist, which sign-off's equivalence compares
+with the patched RTL. In the run of ``make hold-proof`` made with this
+section, the proof was decided in 3 s.
