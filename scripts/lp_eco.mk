@@ -178,6 +178,23 @@ signoff-lp-eco-cells: lp-source
 signoff-hold-proof: hold-proof
 
 # -----------------------------------------------------------------------------
+# Surviving mutants
+# -----------------------------------------------------------------------------
+# The new level's seven survivors are the low-power build's, in units that
+# the hold patches leave alone: all seven proofs on the patched copy, and
+# the damaged run required to refute its three proofs by a counterexample.
+.PHONY: proofs-lp-eco
+proofs-lp-eco:
+	bash tests/run_proofs.sh --lp-eco $(BUILD)/proofs_lp_eco
+	@mkdir -p $(BUILD)/proofs_lp_eco_damaged
+	@bash tests/run_proofs.sh --lp-eco --damaged $(BUILD)/proofs_lp_eco_damaged > $(BUILD)/proofs_lp_eco_damaged/summary.txt; \
+	  status=$$?; cat $(BUILD)/proofs_lp_eco_damaged/summary.txt; \
+	  [ $$status = 1 ] && [ $$(grep -c ' FAIL  .* refuted at ' $(BUILD)/proofs_lp_eco_damaged/summary.txt) = 3 ] \
+	    && grep -q '^ring_input_position  *FAIL  .* refuted at ring_input_position_miter\.sv:' $(BUILD)/proofs_lp_eco_damaged/summary.txt \
+	    && grep -qx '0 passed, 3 failed' $(BUILD)/proofs_lp_eco_damaged/summary.txt \
+	    || { echo "the damaged run did not fail as it must"; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Continuous integration of the ECO's function
 # -----------------------------------------------------------------------------
 .PHONY: ci-lp-eco-function

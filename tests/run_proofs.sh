@@ -2,8 +2,9 @@
 # -----------------------------------------------------------------------------
 # run_proofs.sh : equivalence proofs of the surviving mutants
 # -----------------------------------------------------------------------------
-# Usage: tests/run_proofs.sh [--lp] [--damaged] [BUILD_DIR]
-# BUILD_DIR defaults to build/proofs, or build/proofs_lp with --lp. With
+# Usage: tests/run_proofs.sh [--lp | --lp-eco] [--damaged] [BUILD_DIR]
+# BUILD_DIR defaults to build/proofs, or build/proofs_lp with --lp, or
+# build/proofs_lp_eco with --lp-eco. With
 # --damaged alone only the pilot buffer proof runs, against the observable
 # mutation of tests/cases/damaged_005_read_row.sed, and it must fail.
 #
@@ -11,22 +12,27 @@
 # which holds release 1.1's package. With --lp --damaged the gated pilot
 # buffer, bank and ring node proofs take their damaged_*.sed cases, and each
 # must be refuted.
+#
+# --lp-eco runs the same proofs on the low-power copy with the hold patches
+# of release 2.2, whose mutants are those of the low-power build.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=
 damaged=0
 lp=0
+copy=lp
 for arg in "$@"; do
   case "$arg" in
     --damaged) damaged=1 ;;
     --lp) lp=1 ;;
+    --lp-eco) lp=1; copy=lp_eco ;;
     -*) echo "unknown option $arg"; exit 2 ;;
     *) build=$arg ;;
   esac
 done
 if [ "$lp" = 1 ]; then
-  build=${build:-$root/build/proofs_lp}
+  build=${build:-$root/build/proofs_$copy}
 else
   build=${build:-$root/build/proofs}
 fi
@@ -124,12 +130,12 @@ if [ "$lp" = 1 ]; then
     fi
   done
   mkdir -p "$build"
-  if ! make --no-print-directory lp-source BUILD="$build/sources" > "$build/lp_source.log" 2>&1; then
-    echo "make lp-source failed, see $build/lp_source.log"
+  if ! make --no-print-directory ${copy//_/-}-source BUILD="$build/sources" > "$build/${copy}_source.log" 2>&1; then
+    echo "make ${copy//_/-}-source failed, see $build/${copy}_source.log"
     echo "0 passed, ${#proofs[@]} failed"
     exit 1
   fi
-  source=$build/sources/lp/src/rtl
+  source=$build/sources/$copy/src/rtl
 fi
 
 # ---------------------------------------------------------------------------
