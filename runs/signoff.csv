@@ -42,16 +42,30 @@ rlm_top_fast,synth_cells,52810
 rlm_top_fast,timed_endpoints,35406
 rlm_top_fast,wire_length_um,358524
 rlm_top_lp,bench_grid_cycles,256
-rlm_top_lp,cell_area_um2,8625.35
+rlm_top_lp,cell_area_um2,8677.23
 rlm_top_lp,core_area_um2,18295.7
 rlm_top_lp,die_area_um2,19517.6
 rlm_top_lp,excepted_endpoints,4877
 rlm_top_lp,exceptions,40
-rlm_top_lp,hold_slack_ns,0.008859
+rlm_top_lp,hold_slack_ns,0.007851
 rlm_top_lp,max_delays_ns,19.3908
 rlm_top_lp,period_ns,1
-rlm_top_lp,power_mw,32.9216
-rlm_top_lp,setup_slack_ns,0.030736
-rlm_top_lp,synth_cells,51115
-rlm_top_lp,timed_endpoints,35438
-rlm_top_lp,wire_length_um,345521
+rlm_top_lp,power_mw,33.0998
+rlm_top_lp,setup_slack_ns,0.027459
+rlm_top_lp,synth_cells,50639
+rlm_top_lp,timed_endpoints,35568
+rlm_top_lp,wire_length_um,346654
+rlm_top_lp-eco,bench_grid_cycles,256
+rlm_top_lp-eco,cell_area_um2,8677.23
+rlm_top_lp-eco,core_area_um2,18295.7
+rlm_top_lp-eco,die_area_um2,19517.6
+rlm_top_lp-eco,excepted_endpoints,4885
+rlm_top_lp-eco,exceptions,40
+rlm_top_lp-eco,hold_slack_ns,0.007851
+rlm_top_lp-eco,max_delays_ns,19.3908
+rlm_top_lp-eco,period_ns,1
+rlm_top_lp-eco,power_mw,33.1004
+rlm_top_lp-eco,setup_slack_ns,0.027493
+rlm_top_lp-eco,synth_cells,51161
+rlm_top_lp-eco,timed_endpoints,35580
+rlm_top_lp-eco,wire_length_um,347599
