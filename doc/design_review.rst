@@ -24,6 +24,10 @@ bench was reviewed again once it ran (G9 to G11). The plan of the
 low-power build was reviewed against the requirements, the released RTL,
 the clock tree script and the records (P1 to P4), and the change as built
 was reviewed again against its patch, scripts and first layout (P5 to P7).
+The plan for spare cells in the low-power base and the hold after radio
+link failure as a metal-only change was reviewed against the requirements,
+the released RTL, the ECO script, the libraries and the records (H1 to
+H4).
 Each
 finding below gives the failing case, its severity, the fix now in the RLM
 block specification and the bench run (``+test=NAME``) or flow check that
@@ -522,3 +526,51 @@ The findings are listed below.
      - Listed. The gate's latch keeps the gated clock free of glitches, and
        no capture mode is specified.
      - not covered
+   * - H1
+     - Release 1.1's ECO copied the fan-in cone of every register whose cone
+       changed. The mask adds the hold and enable to 54 registers of each
+       group after the IS and OOS decisions, 108 in all, plus four read
+       bits; at 4.6 cells a cone that is about 500 cells, nearly every
+       spare, most far from the south band.
+     - high
+     - The change is made at named cut points only: the valid into each
+       group's evaluation, the read word's bits 0, 3 and 25, the node reply's
+       bit 0, read nets for the expiry, the CLEAR write and the T310 gate's
+       enable. The base keeps those nets by name (``lp/cut_points.patch``).
+       Sign-off's equivalence proves the result against the resynthesized
+       patched RTL.
+     - ``make lp-eco``: 49 spares used, no cell added, removed or moved
+       (record 29)
+   * - H2
+     - A driver of release 2.1 rewrites ``Gn_T310`` with bit 25 at 0, so
+       after a reconfiguration a hold would stay set with its enable at 0
+       and mask the next OOS, unlike release 2.1. A proof from reset never
+       sees a set hold.
+     - medium
+     - A hold is cleared in any cycle in which its enable is 0, and the
+       proof of equality with release 2.1 starts from any hold value.
+     - ``+test=hold_expiry`` (enable cleared while held), ``make
+       hold-proof`` (refuted on a hold kept without its enable)
+   * - H3
+     - The plan's module named a 2-input multiplexer, which the kit's
+       libraries in use lack. The change needs about 52 cells, at least
+       eight modules of the south row at a 20 um pitch, so several gates
+       would sit 20 to 40 um from their pins. The mix is frozen with the
+       base layers.
+     - medium
+     - Each module holds two AOI22 in place of the multiplexer, and the
+       pitch is halved over the south band of the core bank, ring node and
+       indication units. The specification derives the mix and density.
+     - specification section 18.5; the ECO's distance from each used spare
+       to its pins (record 29)
+   * - H4
+     - With four flops the release comes from the write decode, a cycle
+       earlier than a CLEAR takes effect. A release performed in one cycle
+       and an expiry in the next would then meet in one cycle, with the
+       hold already 0 and set again.
+     - low
+     - Each release goes through a registered pulse like the other CLEAR
+       bits, six flops in all; an expiry wins over a release of the same
+       cycle.
+     - ``+test=hold_release`` (release at an expiry, release at a
+       boundary)

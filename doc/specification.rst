@@ -1642,6 +1642,12 @@ Make target               Holds                               Damage seen to fai
                           surviving mutants unobservable on   106 with release 1.0's identifier, each
                           the gated copy                      refuted (``tests/cases``, run by the
                                                               target each time)
+``lp-check``              spare cells by type and master,     the same layout with one module taken
+                          every row point within 15 um of a   out (22.4 um, ``tests/cases``, run by
+                          whole module                        the target each time)
+``hold-proof``            the patched indication unit equal   a mask that ignores the enable, and a
+                          to release 2.1's with both hold     hold kept without it, each refuted
+                          enables at 0, from any hold value   (``tests/cases``, run by the target)
 ========================  ==================================  ==========================================
 
 Run 7 found a third weakness: the chain walk followed only cells named BUF,

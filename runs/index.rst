@@ -33,6 +33,11 @@ all four layouts from a clean checkout, each identical to its run, and its
 row gives the low-power build. Record 22
 reads release 1.1's power report and built no layout, so it has no row.
 
+Runs 27 to 29 build release 2.2: run 27's row gives the third layout of the
+low-power base with its spare cells at placement, with ideal clocks from the
+flow's own timer, run 28 its sign-off, and run 29 the metal-only hold ECO
+on it, whose overflow counts only the nets that it routed again.
+
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
                                                         flow
@@ -58,6 +63,9 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 24    clock trees          +26.9      0         +1.8    --      --          --     --          `024_lp_first_clock_tree.rst`_
 25    sign-off, PASS       +30.7      0         +8.9    0       0           58716  10872       `025_lp_signoff.rst`_
 26    clean release, PASS  +30.7      0         +8.9    0       0           58716  10872       `026_release_2_1.rst`_
+27    placement            +30.0      0         --      --      --          --     10563       `027_spare_placement.rst`_
+28    sign-off, PASS       +27.5      0         +7.9    0       0           58956  10924       `028_lp_base_signoff.rst`_
+29    hold ECO, PASS       +27.5      0         +7.9    0       0           58956  10924       `029_hold_eco.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -94,3 +102,6 @@ with every configuration signed off. Its row gives the grade.
 .. _024_lp_first_clock_tree.rst: 024_lp_first_clock_tree.rst
 .. _025_lp_signoff.rst: 025_lp_signoff.rst
 .. _026_release_2_1.rst: 026_release_2_1.rst
+.. _027_spare_placement.rst: 027_spare_placement.rst
+.. _028_lp_base_signoff.rst: 028_lp_base_signoff.rst
+.. _029_hold_eco.rst: 029_hold_eco.rst
