@@ -459,3 +459,47 @@ shift mode these gates are open and the macros see every scan_clk edge as
 before. In a capture cycle a macro sees the scan_clk edge only where its
 port's enable is high, which leaves its contents as they would otherwise
 be.
+
+13. Release 2.2: spare cells and the hold
+=========================================
+
+Release 2.2 is the low-power build laid out again with spare cells in its
+base, and on that base the hold after radio link failure made as a
+metal-only ECO (RLM block specification, section 18). For the top it drops
+into the same slot as before.
+
+===============================  ==================================================
+Item                             Release 2.2 against release 2.1
+===============================  ==================================================
+Ports, pin shapes, pin order     unchanged; the abstracts of the base and the ECO
+                                 equal release 1.0's
+Outline, M7 bands, supply pins   unchanged, 965 free M7 tracks
+Masks                            the base is a new layout, so every mask is new
+                                 against release 2.1; the ECO changes only M1 to
+                                 M6 and V1 to V5 of the base, and a later change
+                                 on this base can be made the same way
+Sign-off configuration           ``rlm_top_lp-eco`` (base ``rlm_top_lp``)
+Liberty views, SDC               from the ECO's own layout, release 1.0's
+                                 constraints
+Scan chains                      1,061 or 1,062 flops each with the 65 spare
+                                 flops; patterns to be made again
+Workload power (estimate)        33.1 mW (run 29), release 2.1 32.9 mW (run 25)
+===============================  ==================================================
+
+For software the register map gains four bits and the identifier changes.
+
+* ``Gn_T310[25]`` enables the hold of group n and reads back as written.
+  It is 0 after a core reset. A driver must set it to use the hold. A
+  driver of release 2.1 writes it as 0 whenever it sets T310, and then sees
+  release 2.1's behaviour, also if a hold was set before.
+* ``Gn_STATUS[3]`` reads the hold: set by a T310 or T312 expiry while the
+  enable is 1; while it is set no IS or OOS indication of the group is
+  evaluated, the counters stay at 0 and neither timer starts.
+* Writing 1 to ``CLEAR[2]`` releases group 1's hold and ``CLEAR[3]`` group
+  2's, in the cycle after the bank performs the write.
+* ``ID`` and the ring node's identifier reply read 0x524C4D03, which tells
+  release 2.2 from releases 1.1 to 2.1 (0x524C4D02) and 1.0
+  (0x524C4D01).
+
+The outcomes where requests meet are those of the RLM block interface,
+sections 6.1, 7.1 and 8.
