@@ -282,7 +282,7 @@ test:
 	bash tests/run_units.sh $(BUILD)/units
 
 # The proofs that the surviving mutants cannot be seen at the ports. They
-# take about 14 minutes and run outside CI.
+# take about 3 minutes and run outside CI.
 .PHONY: proofs
 proofs:
 	bash tests/run_proofs.sh $(BUILD)/proofs

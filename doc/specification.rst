@@ -1453,21 +1453,20 @@ fact about the original alone, a lemma is proved first, by PDR or as part of
 an invariant that holds in one induction step, and assumed in the miter,
 whose last step is one induction step over the pipeline registers. The
 proofs, timed in one run of ``make proofs`` on four processes on a machine
-shared with other jobs (4.3 minutes in all), are listed below.
+shared with other jobs (3.0 minutes in all), are listed below.
 
 ======  =========================  =============================  ==============  ======
 Mutant  Proof                      Scope                          Engines         Time
 ======  =========================  =============================  ==============  ======
-5       buffer_read_row            u_buffer1, macros replaced     abc pdr         13 s
+5       buffer_read_row            u_buffer1, macros replaced     abc pdr         9 s
                                    by a stand-in
-21      estimator_address_parity   arbiter and estimator          abc pdr,        101 s
-                                                                  smtbmc z3
-90      estimator_product_parity   arbiter, estimator, mapper     abc pdr,        58 s
+21      estimator_address_parity   arbiter and estimator          smtbmc z3       8 s
+90      estimator_product_parity   arbiter, estimator, mapper     abc pdr,        65 s
                                                                   smtbmc z3
 106     ring_input_position        u_ring                         abc pdr         5 s
-108     estimator_data_cancel      arbiter, estimator, mapper     abc pdr,        69 s
+108     estimator_data_cancel      arbiter, estimator, mapper     abc pdr,        77 s
                                                                   smtbmc z3
-111     ingest_open                u_ingest1, u_hand1, the        abc pdr,        11 s
+111     ingest_open                u_ingest1, u_hand1, the        abc pdr,        10 s
                                    arbiter, reset synchronizers   smtbmc z3
 ======  =========================  =============================  ==============  ======
 
@@ -1487,18 +1486,19 @@ The arguments are those below.
   the aborted group's latest grid, and that the next read after a cancelled
   one starts a resource and reloads the sums. The extra results meet the
   group's front-end reset at the mapper (``clear_group``) and are dropped.
-* For mutant 90 the first lemma follows from a stronger invariant, that
-  every entry from the next run to the total stage carries its group's
-  current grant parity. A group's parity turns at the edge that accepts the
-  grant of its next grid. That edge comes at least five cycles after the
-  last read of the group's earlier grid was in the input stage, and the
-  read leaves the total stage at the same edge, so the design has no cycle
-  to spare. The invariant also states where the group must have no entry:
-  up to the sum stage at its grant, up to the product stage while its
-  occasion is pending, up to the partial stage in the cycle after its
-  request was low or its source in reset, up to the input stage while it
-  holds no occasion, and behind the last read of each grid. Together these
-  facts hold in one induction step.
+* For mutants 21 and 90 the lemma on the pipeline stages follows from a
+  stronger invariant, that every entry from the next run to the total stage
+  carries its group's current grant parity. A group's parity turns at the
+  edge that accepts the grant of its next grid. That edge comes at least
+  five cycles after the last read of the group's earlier grid was in the
+  input stage, and the read leaves the total stage at the same edge, so the
+  design has no cycle to spare. The invariant also states where the group
+  must have no entry: up to the sum stage at its grant, up to the product
+  stage while its occasion is pending, up to the partial stage in the cycle
+  after its request was low or its source in reset, up to the input stage
+  while it holds no occasion, and behind the last read of each grid.
+  Together these facts hold in one induction step. They need only the
+  handshake's start rule, and mutant 21's proof assumes no more.
 * Mutant 106, the ring node's input position reset to 1, lasts one cycle
   after the node's reset, in which the node is not aligned and its pipeline
   is empty.
@@ -1522,18 +1522,29 @@ afresh, where the whole step had not been decided in 20 minutes. No proof
 uses Yices, which is not trusted on sums of this width. Mutant 90's parity
 facts were first proved by PDR, one task for each stage, and the search
 took 3 to 12 minutes per task in different runs, so that the whole proof
-took up to 694 s of the 900 s limit of ``tests/run_proofs.sh``.
-The pipeline invariant replaces those three tasks, and z3 decides it in
-seconds. Only the reload lemma is left to PDR. A proof that reaches the
-limit fails. ``tests/run_proofs.sh --damaged`` runs the buffer proof
-against the carry of bank 0 stuck at 0, which a read from a beat of bank 3
-shows at the read data, and fails. The lemmas were also seen to fail when
-damaged (the ring proof with the aligned flag reset to 1, the address-stage
-miter without its lemma, the ingest lemma with a reset of 2 to 4 fe1_clk
-periods, and the pipeline invariant on an estimator that reports a grid
-done from the data stage, one cycle early, where a bounded search also
-refutes the parity facts in 20 cycles). The proofs cover units in
-functional mode, not the whole level or shift mode.
+took up to 694 s of the 900 s limit of ``tests/run_proofs.sh``. Mutant
+21's lemma, also proved by PDR, took 72 s in a run of ``make proofs-lp``
+and 573 s in a run of ``make proofs-lp-eco`` on a busy machine. The
+pipeline invariant replaces those four tasks, and z3 decides it in seconds
+in both proofs. Mutant 90's reload lemma and mutant 108's lemma are still
+proved by PDR. A proof that reaches the limit fails, and every proof must
+end within half of it. In the runs of ``make proofs-lp`` and
+``make proofs-lp-eco`` that followed the timed run above, mutant 21's proof
+took 7 s and 6 s, and no proof took more than 106 s.
+
+``tests/run_proofs.sh --damaged`` runs the buffer proof against the carry
+of bank 0 stuck at 0, which a read from a beat of bank 3 shows at the read
+data, and fails. The lemmas were also seen to fail when damaged (the ring
+proof with the aligned flag reset to 1, the address-stage miter without
+its lemma, the ingest lemma with a reset of 2 to 4 fe1_clk periods, and
+the pipeline invariant in the proofs of mutants 21 and 90 on an estimator
+that reports a grid done from the data stage, one cycle early). On that
+estimator the invariant's induction step fails in both proofs. A bounded
+search refutes the parity facts of mutant 90 in 20 cycles, and in mutant
+21's proof it finds a group idle with a read still in the input stage
+after 16 cycles and an entry of an earlier grant in the total stage after
+20. The proofs cover units in functional mode, not the whole level or
+shift mode.
 
 14. Sign-off
 ============

@@ -80,6 +80,34 @@ used flops among them), ``lp-eco-exceptions``, ``lp-eco-clocks``,
 ``lp-eco-cells`` and ``lp-eco-xreset`` on the patched RTL, and ``make
 lp-eco-views`` wrote and checked its views (45 items).
 
+The 84 rerouted nets are listed below, as ``flow/eco_hold.tcl`` names them
+in ``eco.rpt`` and the sign-off's [frozen] check counted them. The 43 nets
+named ``eco_hold_*`` are new, and the rest are nets of the base.
+
+.. code-block:: text
+
+   _000847_ _000848_ _000849_ _000850_ _000851_ _000852_ _001482_ _001483_
+   _001505_ _007276_ _007277_ _007279_ _039687_ _047001_ eco_hold_007
+   eco_hold_008 eco_hold_009 eco_hold_010 eco_hold_011 eco_hold_012
+   eco_hold_013 eco_hold_014 eco_hold_015 eco_hold_016 eco_hold_017
+   eco_hold_018 eco_hold_019 eco_hold_020 eco_hold_021 eco_hold_022
+   eco_hold_023 eco_hold_024 eco_hold_025 eco_hold_026 eco_hold_027
+   eco_hold_028 eco_hold_029 eco_hold_030 eco_hold_031 eco_hold_032
+   eco_hold_033 eco_hold_034 eco_hold_035 eco_hold_036 eco_hold_037
+   eco_hold_038 eco_hold_039 eco_hold_040 eco_hold_041 eco_hold_042
+   eco_hold_043 eco_hold_current_valid_held_0_ eco_hold_current_valid_held_1_
+   eco_hold_read_word_0_new eco_hold_read_word_25_new
+   eco_hold_read_word_3_new eco_hold_reply_word_0_new
+   g_indication[0].u_indication.current_valid
+   g_indication[0].u_indication.link_failure
+   g_indication[1].u_indication.current_valid
+   g_indication[1].u_indication.link_failure spare_13_qn spare_22_qn
+   spare_23_qn spare_24_qn spare_28_qn spare_29_qn u_core_regs.clear_write
+   u_core_regs.read_word[0] u_core_regs.read_word[25]
+   u_core_regs.read_word[3] u_ring.reply_word[0] spare_13_tie spare_16_tie
+   spare_22_tie spare_23_tie spare_24_tie spare_28_tie spare_29_tie
+   spare_32_tie spare_33_tie spare_40_tie spare_41_tie spare_42_tie
+
 Spares used
 ===========
 

@@ -55,9 +55,10 @@ jobs=${PROOF_JOBS:-4}
 # must pass. Lemma tasks prove facts about the original alone. The
 # miter's induction step can be split into parts, each assuming the facts
 # and the checks proved before it, and the last part proves the outputs
-# equal. Mutant 90's facts about aborted grids come from one invariant of
-# the read pipeline that holds in a single induction step, and only its
-# reload lemma is left to PDR.
+# equal. The facts of mutants 21 and 90 about aborted grids come from one
+# invariant of the read pipeline that holds in a single induction step.
+# In the estimator proofs only mutant 90's reload lemma and mutant 108's
+# lemma task are left to PDR.
 #
 # name, mutated RTL file, mutation, survivor of the low-power build
 proofs=(

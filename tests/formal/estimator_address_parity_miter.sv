@@ -20,7 +20,67 @@ module estimator_address_parity_miter
   input  logic [READ_BEATS*64-1:0] rd1_data,
   input  logic [READ_BEATS*64-1:0] rd2_data,
   input  res_cfg_t [RESOURCES-1:0] res_cfg1,
-  input  res_cfg_t [RESOURCES-1:0] res_cfg2
+  input  res_cfg_t [RESOURCES-1:0] res_cfg2,
+
+  // Probes into the original and the input rules
+  (* probe = "original.u_estimator.valid_address" *)
+  input  logic                     valid_address,
+  (* probe = "original.u_estimator.valid_data" *)
+  input  logic                     valid_data,
+  (* probe = "original.u_estimator.valid_input" *)
+  input  logic                     valid_input,
+  (* probe = "original.u_estimator.valid_partial" *)
+  input  logic                     valid_partial,
+  (* probe = "original.u_estimator.valid_product" *)
+  input  logic                     valid_product,
+  (* probe = "original.u_estimator.valid_sum" *)
+  input  logic                     valid_sum,
+  (* probe = "original.u_estimator.valid_total" *)
+  input  logic                     valid_total,
+  (* probe = "original.u_estimator.tag_address" *)
+  input  logic [10:0]              tag_address,
+  (* probe = "original.u_estimator.tag_data" *)
+  input  logic [10:0]              tag_data,
+  (* probe = "original.u_estimator.tag_input" *)
+  input  logic [10:0]              tag_input,
+  (* probe = "original.u_estimator.tag_partial" *)
+  input  logic [10:0]              tag_partial,
+  (* probe = "original.u_estimator.tag_product" *)
+  input  logic [10:0]              tag_product,
+  (* probe = "original.u_estimator.tag_sum" *)
+  input  logic [10:0]              tag_sum,
+  (* probe = "original.u_estimator.total_group" *)
+  input  logic                     total_group,
+  (* probe = "original.u_estimator.total_parity" *)
+  input  logic                     total_parity,
+  (* probe = "original.u_estimator.grid_parity" *)
+  input  logic [1:0]               grid_parity,
+  (* probe = "original.u_estimator.runs_left" *)
+  input  logic [RUN_W-1:0]         runs_left,
+  (* probe = "original.u_estimator.grid_group" *)
+  input  logic                     grid_group,
+  (* probe = "original.u_estimator.next_valid" *)
+  input  logic                     next_valid,
+  (* probe = "original.u_estimator.next_group" *)
+  input  logic                     next_group,
+  (* probe = "original.u_estimator.next_parity" *)
+  input  logic                     next_parity,
+  (* probe = "original.u_estimator.next_last_run" *)
+  input  logic                     next_last_run,
+  (* probe = "original.u_estimator.read_en" *)
+  input  logic [1:0]               read_en,
+  (* probe = "original.u_estimator.read_tag" *)
+  input  logic [10:0]              read_tag,
+  (* probe = "original.u_estimator.read_last_of_run" *)
+  input  logic                     read_last_of_run,
+  (* probe = "original.u_estimator.run_last_run" *)
+  input  logic                     run_last_run,
+  (* probe = "original.u_arbiter.pending" *)
+  input  logic [1:0]               pending,
+  (* probe = "original.u_arbiter.active" *)
+  input  logic [1:0]               active,
+  (* probe = "u_rules.request_previous" *)
+  input  logic [1:0]               request_previous
 );
 
   logic [1:0]               hand_start;
@@ -140,17 +200,25 @@ module estimator_address_parity_miter
   end
 
   // An abort finds the address stage empty or holding the aborted group's
-  // latest grid, so the parity compare there never decides. The lemma task
-  // proves this on the original alone, and the miter task assumes it.
+  // latest grid, so the parity compare there never decides. The pipeline
+  // task proves this on the original alone, and the miter task assumes it.
   logic parity_decides;
 
   assign parity_decides = address_valid && abort[0][address_group]
                           && (address_parity != grant_parity[address_group]);
 
 `ifdef LEMMA
+  // Every entry of the read pipeline carries its group's current grant
+  // parity, the address stage's included.
+  read_pipeline_invariant u_invariant (
+    .grant_valid (grant_valid[0]),
+    .grant_group (grant_group[0]),
+    .*
+  );
+
   always_comb begin
     if (started) begin
-      assert (!parity_decides);
+      address_fact : assert (!parity_decides);
     end
   end
 `else

@@ -35,8 +35,8 @@ pdr: abc pdr
 # Both copies, with the RTL's own checks left out
 read_slang --best-effort-hierarchy --ignore-assertions --top core_grid_path --top mut_core_grid_path original/rlm_pkg.sv original/rlm_clock_gate.sv original/rlm_arbiter.sv original/rlm_gold.sv original/rlm_lane.sv original/rlm_estimator.sv original/rlm_db_table.sv original/rlm_db_sum_table.sv original/rlm_mapper.sv original/core_grid_path.sv mutant/rlm_pkg.sv mutant/rlm_clock_gate.sv mutant/rlm_arbiter.sv mutant/rlm_gold.sv mutant/rlm_lane.sv mutant/rlm_estimator.sv mutant/rlm_db_table.sv mutant/rlm_db_sum_table.sv mutant/rlm_mapper.sv mutant/core_grid_path.sv kit_cells.sv
 # Miter and its input rules
-pipeline: read_slang -D LEMMA -G LEMMAS=1 --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv estimator_product_parity_miter.sv
-reload: read_slang -D LEMMA -G LEMMAS=2 --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv estimator_product_parity_miter.sv
+pipeline: read_slang -D LEMMA -G LEMMAS=1 --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv read_pipeline_invariant.sv estimator_product_parity_miter.sv
+reload: read_slang -D LEMMA -G LEMMAS=2 --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv read_pipeline_invariant.sv estimator_product_parity_miter.sv
 ~lemma: read_slang --top estimator_product_parity_miter original/rlm_pkg.sv handover_rules.sv estimator_product_parity_miter.sv
 hierarchy -top estimator_product_parity_miter
 proc
@@ -84,5 +84,6 @@ original
 mutant
 kit_cells.sv
 handover_rules.sv
+read_pipeline_invariant.sv
 estimator_product_parity_miter.sv
 prepare_miter.py

@@ -254,101 +254,14 @@ module estimator_product_parity_miter
   // ---------------------------------------------------------------------------
   // Pipeline invariant
   // ---------------------------------------------------------------------------
-  // Every entry of the read pipeline, from the next run to the total stage,
-  // carries its group's current grant parity, which gives the first three
-  // facts for any abort. A group's parity turns only when its next grid is
-  // granted, and the conditions below show that by then nothing of its
-  // earlier grid is left before the total stage. Together they are inductive
-  // in one step, so the task needs no search for further lemmas.
-  logic       read_valid;
-  logic [8:0] stale;
-  logic [1:0] in_fetch;
-  logic [1:0] in_next;
-  logic [1:0] in_read;
-  logic [1:0] in_address;
-  logic [1:0] in_data;
-  logic [1:0] in_input;
-  logic [1:0] in_partial;
-  logic [1:0] in_product;
-  logic [1:0] in_sum;
-
-  assign read_valid = |read_en;
-
-  assign stale[0] = next_valid    && (next_parity    != grid_parity[next_group]);
-  assign stale[1] = read_valid    && (read_tag[9]    != grid_parity[read_tag[10]]);
-  assign stale[2] = valid_address && (tag_address[9] != grid_parity[tag_address[10]]);
-  assign stale[3] = valid_data    && (tag_data[9]    != grid_parity[tag_data[10]]);
-  assign stale[4] = valid_input   && (tag_input[9]   != grid_parity[tag_input[10]]);
-  assign stale[5] = valid_partial && (tag_partial[9] != grid_parity[tag_partial[10]]);
-  assign stale[6] = valid_product && (tag_product[9] != grid_parity[tag_product[10]]);
-  assign stale[7] = valid_sum     && (tag_sum[9]     != grid_parity[tag_sum[10]]);
-  assign stale[8] = valid_total   && (total_parity   != grid_parity[total_group]);
-
-  for (genvar group = 0; group < 2; group++) begin : g_entries
-    assign in_fetch[group]   = (runs_left != '0) && (grid_group == group);
-    assign in_next[group]    = next_valid && (next_group == group);
-    assign in_read[group]    = read_valid && (read_tag[10] == group);
-    assign in_address[group] = valid_address && (tag_address[10] == group);
-    assign in_data[group]    = valid_data && (tag_data[10] == group);
-    assign in_input[group]   = valid_input && (tag_input[10] == group);
-    assign in_partial[group] = valid_partial && (tag_partial[10] == group);
-    assign in_product[group] = valid_product && (tag_product[10] == group);
-    assign in_sum[group]     = valid_sum && (tag_sum[10] == group);
-  end
-
+  // Every entry of the read pipeline carries its group's current grant
+  // parity, which gives the first three facts for any abort.
   if (LEMMAS[0]) begin : g_pipeline
+    read_pipeline_invariant u_invariant (.*);
+
     always_comb begin
       if (started) begin
-        pipeline_facts      : assert (&facts[2:0]);
-        pipeline_parity     : assert (stale == '0);
-        pipeline_last_read  : assert (!read_tag[0] || (run_last_run && read_last_of_run));
-        pipeline_grant_runs : assert (!grant_valid || (runs_left == '0));
-        pipeline_grant      : assert (!grant_valid || (active[grant_group] && !pending[grant_group]));
-      end
-    end
-
-    // Tag bit 0 marks the last read of a grid, and run_last_run the reads of
-    // its last run.
-    for (genvar group = 0; group < 2; group++) begin : g_group
-      always_comb begin
-        if (started) begin
-          occasion_state   : assert (!(pending[group] && active[group]));
-          occasion_request : assert (!(pending[group] || active[group]) || request_previous[group]);
-
-          // Group empty up to a stage
-          empty_at_grant :
-          assert (!(grant_valid && (grant_group == group))
-                  || !(in_next[group] || in_read[group] || in_address[group] || in_data[group]
-                       || in_input[group] || in_partial[group] || in_product[group] || in_sum[group]));
-          empty_when_pending :
-          assert (!pending[group]
-                  || !(in_fetch[group] || in_next[group] || in_read[group] || in_address[group]
-                       || in_data[group] || in_input[group] || in_partial[group] || in_product[group]));
-          empty_when_released :
-          assert (request_previous[group]
-                  || !(in_fetch[group] || in_next[group] || in_read[group] || in_address[group]
-                       || in_data[group] || in_input[group] || in_partial[group]));
-          empty_when_idle :
-          assert (pending[group] || active[group]
-                  || !(in_fetch[group] || in_next[group] || in_read[group] || in_address[group]
-                       || in_data[group] || in_input[group]));
-
-          // Nothing of a group behind the last run or read of its grid
-          behind_next :
-          assert (!(in_next[group] && next_last_run) || !in_fetch[group]);
-          behind_read :
-          assert (!(in_read[group] && run_last_run) || !(in_fetch[group] || in_next[group]));
-          behind_address :
-          assert (!(in_address[group] && tag_address[0])
-                  || !(in_fetch[group] || in_next[group] || in_read[group]));
-          behind_data :
-          assert (!(in_data[group] && tag_data[0])
-                  || !(in_fetch[group] || in_next[group] || in_read[group] || in_address[group]));
-          behind_input :
-          assert (!(in_input[group] && tag_input[0])
-                  || !(in_fetch[group] || in_next[group] || in_read[group] || in_address[group]
-                       || in_data[group]));
-        end
+        pipeline_facts : assert (&facts[2:0]);
       end
     end
   end
