@@ -133,7 +133,15 @@ runs that the bench released with 1.1 could not pass at the grade's period,
 was removed with the bench change. The items below are open.
 
 * Mutant 90's proof took 500 to 673 s against the 900 s limit of ``make
-  proofs``, and a proof that reaches the limit fails.
+  proofs``, and a proof that reaches the limit fails. From release 2.2 a
+  pipeline invariant decides it in about a minute.
+* From release 2.2 the project's clock check holds the clock pins of clock
+  gates and macros to sign-off's 60 ps slew limit for register clock pins.
+  The grade's layout (run 15) fails it at two macro read clock pins of
+  group 1, ``u_buffer1.g_bank[1]`` at 83.5 ps and ``u_buffer1.g_bank[3]``
+  at 71.5 ps at TT. The leaf buffer of bank 1's pin drives about 54 fF from
+  some 78 um away. Sign-off passes the layout, which judges only register
+  clock pins there, and mending it takes a new grade layout.
 * The macros' timing and power figures are estimates, since the macros have
   only a typical view and no power model of their own.
 * The Liberty views leave out paths through timing exceptions with

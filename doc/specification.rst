@@ -2424,3 +2424,11 @@ register bank, which drives the enable and the release pulse, nor the unit
 with an enable of 1, nor any netlist, which sign-off's equivalence compares
 with the patched RTL. In the run of ``make hold-proof`` made with this
 section, the proof was decided in 3 s.
+
+The bench patch adds the runs ``hold_expiry``, ``hold_release`` and
+``hold_reset``, joined to the existing entries ``review``, ``noise`` and
+``reset_core`` because a design file holds at most twelve runs. Sign-off
+runs them on the patched RTL and on the ECO's netlists. The mutation check
+of ``rlm_top_lp-eco`` drew the low-power build's mutants and left its seven
+survivors, all in units that the hold patches do not touch, and ``make
+proofs-lp-eco`` proves them unobservable on the patched copy (run 29).
