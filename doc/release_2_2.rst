@@ -10,7 +10,9 @@ Release 2.2 of the RLM block is ``rlm_top_lp-eco``: the low-power build laid
 out again with spare cells in its base, and on that base the first change
 made as a metal-only ECO, a hold of radio link monitoring after a radio
 link failure, which software turns on per group (RLM block specification,
-section 18). The base is ``rlm_top_lp`` of this release. Release 2.1's
+section 18). The base is ``rlm_top_lp`` of this release. Release 2.2 is
+commit cceb023 of this repository: ``make signoff`` on a clean checkout of
+it gave SIGNOFF PASS for all five configurations (run 30). Release 2.1's
 layout, which has no spare cells, is rebuilt from its own commit, d5455f2.
 
 1. Changes at the block's boundary
@@ -98,7 +100,13 @@ ECO's netlist against the resynthesized patched RTL.
 and its ECO from a clean checkout, signs off each under its own
 configuration and runs the project's checks. Run 28 signed off the base
 (SIGNOFF PASS) and run 29 the ECO (SIGNOFF PASS, no cell added, removed or
-moved, 84 nets rerouted). The clean-checkout run is record 30.
+moved, 84 nets rerouted). Run 30 did the whole on a fresh clone of commit
+cceb023 with empty build and home folders in 134.6 minutes: release 1.0,
+release 1.1, the grade, the base and the ECO each gave SIGNOFF PASS, and
+the five final DEFs are identical to those of runs 7, 10, 15, 28 and 29.
+48 of 49 steps passed; the one that failed is the project's clock check on
+the grade's held layout (section 7). CI passed all 21 steps on a clean
+clone of the same commit in 23.4 minutes.
 
 6. Figures
 ==========

@@ -36,7 +36,10 @@ reads release 1.1's power report and built no layout, so it has no row.
 Runs 27 to 29 build release 2.2: run 27's row gives the third layout of the
 low-power base with its spare cells at placement, with ideal clocks from the
 flow's own timer, run 28 its sign-off, and run 29 the metal-only hold ECO
-on it, whose overflow counts only the nets that it routed again.
+on it, whose overflow counts only the nets that it routed again. Run 30
+rebuilt all five layouts from a clean checkout, each identical to its run,
+and its row gives the hold ECO; its one failed step is the grade's clock
+check.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
@@ -66,6 +69,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 27    placement            +30.0      0         --      --      --          --     10563       `027_spare_placement.rst`_
 28    sign-off, PASS       +27.5      0         +7.9    0       0           58956  10924       `028_lp_base_signoff.rst`_
 29    hold ECO, PASS       +27.5      0         +7.9    0       0           58956  10924       `029_hold_eco.rst`_
+30    clean release, PASS  +27.5      0         +7.9    0       0           58956  10924       `030_release_2_2.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -105,3 +109,4 @@ with every configuration signed off. Its row gives the grade.
 .. _027_spare_placement.rst: 027_spare_placement.rst
 .. _028_lp_base_signoff.rst: 028_lp_base_signoff.rst
 .. _029_hold_eco.rst: 029_hold_eco.rst
+.. _030_release_2_2.rst: 030_release_2_2.rst
