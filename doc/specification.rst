@@ -2338,8 +2338,8 @@ A module is 14 cells, 1.46 um2, in two runs of 2.16 and 3.24 um along a
 row, so that one fits the 6 um of rows in a macro block's channel.
 ``flow/spares.tcl`` places the modules after global placement (option
 ``spares``): one column of a 20 um grid runs along the middle of group 1's
-channel, the rows divide the core's height evenly at no more than 20 um
-(21.2 um, five rows), and the grid's steps are halved over the south band,
+channel, the rows divide the core's height evenly into the number of steps
+nearest to 20 um (five rows, 21.2 um apart), and the grid's steps are halved over the south band,
 the box of the registers of the core bank, the ring node and the
 indication units between their 5th and 95th percentiles, from the core's
 south edge up. A module stands within 5 um of its grid point or not at

@@ -216,8 +216,8 @@ proc insert_spares {} {
 
   # Grid points. The columns stand at the pitch and one runs along the
   # middle of the west macro block's channel. The rows divide the core's
-  # height evenly at no more than the pitch. The fine grid halves both steps
-  # over the band, and holds the coarse grid's points.
+  # height evenly into the number of steps nearest the pitch. The fine grid
+  # halves both steps over the band, and holds the coarse grid's points.
   set core [$block getCoreArea]
   set llx [microns [$core xMin]]
   set lly [microns [$core yMin]]

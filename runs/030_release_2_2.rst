@@ -110,4 +110,5 @@ commit cceb023 with an empty home folder in 23.4 minutes, with the
 low-power build's five steps, the hold ECO's lock, design and bench among
 them, in a lane beside the others, while this run went on beside it. The
 commits after cceb023 change the mutant proofs, which ``make signoff`` does
-not run, a comment of the Makefile, and documents.
+not run, comments of the Makefile and of ``flow/spares.tcl``, and
+documents.
