@@ -83,3 +83,8 @@ max = 272
 [[goal]]
 figure = "die_area_um2"
 max = 19520
+
+# Workload power at TT with the macro clocks gated per bank (68.5 mW ungated)
+[[goal]]
+figure = "power_mw"
+max = 45
