@@ -94,6 +94,22 @@ keep_congestion_report $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_scenes $reports/slack_global_repaired.rpt
 
+# The setup repair sizes every cell for area, and under case analysis it
+# sees no slew on the scan_en tree, so it can shrink a driver there below
+# its wire. A variant repairs the scan_en tree once more on the finished
+# global routes, with scan_en freed (option scan_en_slew).
+if {[flow_option scan_en_slew 0]} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}[design_repair_options]
+  reread_constraints
+  join_bounds
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Detailed routing is started only on a route that nearly meets setup at SS.
 set setup_floor -20.0
 set worst [worst_slack -max -scene ss_func]
@@ -138,5 +154,10 @@ foreach scene {ss_func tt_func ff_func ss_shift} {
   report_clock_latency -scenes $scene > $reports/latency_$scene.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+if {[flow_option scan_en_slew 0]} {
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -violators > $reports/electrical_scan_en.rpt
+  reread_constraints
+}
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $reports/hold_paths.rpt
