@@ -295,12 +295,13 @@ proofs:
 # on the placed DEF.
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_STEPS      := function units sweep flow check exceptions scan xreset equivalence early eco \
-                 fast-function fast-flow fast-check fast-early documents
+                 documents
 
-# The low-power build's steps, and the function of its hold ECO, share no
-# build files with the others, so they run beside them once the patched
-# copies exist, and report at the end.
+# The low-power build's steps with the function of its hold ECO, and the
+# grade's steps, share no build files with the others, so each runs in a
+# lane of its own once the patched copies exist, and reports at the end.
 CI_LP_STEPS   := lp-function lp-flow lp-check lp-early lp-eco-function
+CI_FAST_STEPS := fast-function fast-flow fast-check fast-early
 
 define ci_lane
 	for step in $(1); do \
@@ -316,13 +317,15 @@ ci:
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory eco-source lp-source lp-eco-source > $(BUILD)/ci/sources.log 2>&1 \
 	  || { cat $(BUILD)/ci/sources.log; echo "ci: the patched sources cannot be made"; exit 1; }
-	@{ $(call ci_lane,$(CI_LP_STEPS)); } > $(BUILD)/ci/lp_lane.txt 2>&1 & lane=$$!; \
+	@{ $(call ci_lane,$(CI_LP_STEPS)); } > $(BUILD)/ci/lp_lane.txt 2>&1 & lp_lane=$$!; \
+	{ $(call ci_lane,$(CI_FAST_STEPS)); } > $(BUILD)/ci/fast_lane.txt 2>&1 & fast_lane=$$!; \
 	{ $(call ci_lane,$(CI_STEPS)); } > $(BUILD)/ci/main_lane.txt 2>&1; \
-	wait $$lane; \
-	cat $(BUILD)/ci/main_lane.txt $(BUILD)/ci/lp_lane.txt; \
-	passed=$$(cat $(BUILD)/ci/main_lane.txt $(BUILD)/ci/lp_lane.txt | grep -c '^PASS  '); \
-	failed=$$(cat $(BUILD)/ci/main_lane.txt $(BUILD)/ci/lp_lane.txt | grep -c '^FAIL  '); \
-	expected=$(words $(CI_STEPS) $(CI_LP_STEPS)); \
+	wait $$lp_lane $$fast_lane; \
+	lanes="$(BUILD)/ci/main_lane.txt $(BUILD)/ci/fast_lane.txt $(BUILD)/ci/lp_lane.txt"; \
+	cat $$lanes; \
+	passed=$$(cat $$lanes | grep -c '^PASS  '); \
+	failed=$$(cat $$lanes | grep -c '^FAIL  '); \
+	expected=$(words $(CI_STEPS) $(CI_FAST_STEPS) $(CI_LP_STEPS)); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $$expected ]
 
@@ -382,12 +385,12 @@ SIGNOFF_OUT   := $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells \
                  eco-layout eco-run eco-check eco-scan eco-xreset eco-exceptions eco-clocks eco-cells \
-                 fast-layout fast-run fast-check fast-lef fast-scan fast-xreset fast-exceptions \
-                 fast-clocks fast-cells \
                  lp-layout lp-run lp-check lp-lef lp-gate-drivers lp-scan lp-xreset lp-exceptions \
                  lp-clocks lp-clocks-damaged lp-cells power-split gating-proof \
                  lp-eco-layout lp-eco-run lp-eco-check lp-eco-scan lp-eco-xreset lp-eco-exceptions \
-                 lp-eco-clocks lp-eco-cells hold-proof sweep m7-tracks
+                 lp-eco-clocks lp-eco-cells hold-proof \
+                 fast-layout fast-run fast-check fast-lef fast-gate-drivers fast-scan fast-xreset \
+                 fast-exceptions fast-clocks fast-cells fast-power-split sweep m7-tracks
 
 .PHONY: signoff signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
         signoff-exceptions signoff-clocks signoff-cells signoff-m7-tracks \

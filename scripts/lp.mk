@@ -110,10 +110,12 @@ lp-congestion-map: lp-source
 
 # Macro clock gates, one session a corner and mode: the gate's enable setup,
 # the arrivals and slew at each macro clock pin, and setup and hold at the
-# macro's inputs. GATE_STAGE place gives ideal clocks at SS in func.
+# macro's inputs. GATE_STAGE place gives ideal clocks at SS in func. The
+# rule reads GATE_BUILD's layout under SDC_FILE, so that the grade can use it.
 GATE_STAGE     ?= cts
-GATE_WORK       = $(LP_BUILD)/macro_gates
-GATE_SPEF       = $(if $(filter final,$(GATE_STAGE)),$(LP_BUILD)/final/$(DESIGN).spef)
+GATE_BUILD     ?= $(LP_BUILD)
+GATE_WORK       = $(GATE_BUILD)/macro_gates
+GATE_SPEF       = $(if $(filter final,$(GATE_STAGE)),$(GATE_BUILD)/final/$(DESIGN).spef)
 GATE_RUNS       = $(if $(filter place,$(GATE_STAGE)),ss_func,ss_func tt_func ff_func ss_shift tt_shift ff_shift)
 gate_libs_ss    = $(LIB_FILES)
 gate_libs_tt    = $(LIB_FILES_TT)
@@ -121,7 +123,11 @@ gate_libs_ff    = $(LIB_FILES_FF)
 gate_sdc_func   = $(SDC_FILE)
 gate_sdc_shift  = $(SDC_SHIFT)
 
+.PHONY: macro-gates
 lp-macro-gates: lp-source
+	@$(MAKE) --no-print-directory macro-gates GATE_BUILD=$(LP_BUILD)
+
+macro-gates:
 	@mkdir -p $(GATE_WORK)
 	@status=0; \
 	for run in $(GATE_RUNS); do \
@@ -129,7 +135,7 @@ lp-macro-gates: lp-source
 	  case $$corner in ss) libs="$(gate_libs_ss)";; tt) libs="$(gate_libs_tt)";; ff) libs="$(gate_libs_ff)";; esac; \
 	  case $$mode in func) sdc=$(gate_sdc_func);; shift) sdc=$(gate_sdc_shift);; esac; \
 	  GATE_CORNER=$$corner GATE_MODE=$$mode GATE_LIBS="$$libs" GATE_SDC=$$sdc \
-	    GATE_DB=$(LP_BUILD)/$(GATE_STAGE)/$(DESIGN).odb GATE_SPEF="$(GATE_SPEF)" \
+	    GATE_DB=$(GATE_BUILD)/$(GATE_STAGE)/$(DESIGN).odb GATE_SPEF="$(GATE_SPEF)" \
 	    GATE_TREE=$(if $(filter place,$(GATE_STAGE)),0,1) \
 	    GATE_REPORT=$(GATE_WORK)/$(GATE_STAGE)_$$run.rpt \
 	    $(PNR_TOOL) -threads 1 -no_init -no_splash -exit scripts/report_macro_gates.tcl \

@@ -98,7 +98,7 @@ M7_TRACKS_REQUIRED := 921
 M7_TRACK_LAYOUTS    = $(BUILD) $(BUILD)/eco $(BUILD)/fast $(BUILD)/lp
 M7_CASE             = tests/cases/lef_m7_margins_blocked.sed
 
-m7-tracks: eco eco-source lp-source
+m7-tracks: eco eco-source lp-source lp-eco-source
 	@$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef
 	@$(MAKE) --no-print-directory BUILD=$(BUILD)/eco $(addprefix -o ,$(ECO_VIEW_FILES)) \
 	  $(BUILD)/eco/views/$(DESIGN).lef
