@@ -1,11 +1,11 @@
 # -----------------------------------------------------------------------------
 # sweep.mk : bench runs over clock periods and seeds
 # -----------------------------------------------------------------------------
-.PHONY: bench-sweep bench-sweep-short bench-order-damage ci-sweep signoff-sweep
+.PHONY: bench-sweep bench-sweep-short bench-order-damage bench-hold-damage ci-sweep signoff-sweep
 
-# The benches of release 1.0, release 1.1 and the low-power build, each built
-# once under $(SWEEP_DIR). The script makes eco-source and lp-source first.
-# A run that outlasts SWEEP_SECONDS is a failure.
+# The benches of release 1.0, release 1.1, the grade and the low-power build,
+# each built once under $(SWEEP_DIR). The script makes eco-source, lp-source
+# and lp-eco-source first. A run that outlasts SWEEP_SECONDS is a failure.
 SWEEP_DIR      = $(BUILD)/sweep
 SWEEP_JOBS    ?= 8
 SWEEP_SECONDS ?= 120
@@ -20,11 +20,18 @@ bench-sweep-short:
 # The noise run must fail on RTL that takes a T312 request ahead of the
 # strobe of its own cycle.
 bench-order-damage:
-	bash tests/run_order_damage.sh $(BUILD)/order_damage
+	bash tests/run_order_damage.sh -j $(SWEEP_JOBS) $(BUILD)/order_damage
+
+# The grade's hold runs in the short form must fail on RTL whose hold mask
+# ignores the hold enable.
+HOLD_DAMAGE    = tests/cases/hold_mask_without_enable.sed
+
+bench-hold-damage:
+	$(SWEEP_RUN) --short --damage $(HOLD_DAMAGE) $(SWEEP_DIR)/hold_damage
 
 # -----------------------------------------------------------------------------
 # CI and sign-off steps
 # -----------------------------------------------------------------------------
-ci-sweep: bench-sweep-short bench-order-damage
+ci-sweep: bench-sweep-short bench-order-damage bench-hold-damage
 
-signoff-sweep: bench-sweep bench-order-damage
+signoff-sweep: bench-sweep bench-order-damage bench-hold-damage

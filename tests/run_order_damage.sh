@@ -2,11 +2,21 @@
 # -----------------------------------------------------------------------------
 # run_order_damage.sh : noise runs on RTL with the T312 order swapped
 # -----------------------------------------------------------------------------
-# Usage: tests/run_order_damage.sh [BUILD_DIR]
+# Usage: tests/run_order_damage.sh [-j JOBS] [BUILD_DIR]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${1:-$root/build/order_damage}
+build=
+jobs=4
+while [ $# -gt 0 ]; do
+  case "$1" in
+    -j) jobs=${2:?-j needs a number}; shift ;;
+    -*) echo "unknown option $1"; exit 2 ;;
+    *) build=$1 ;;
+  esac
+  shift
+done
+build=${build:-$root/build/order_damage}
 case "$build" in
   /*) ;;
   *) build=$PWD/$build ;;
@@ -16,41 +26,55 @@ cd "$root"
 for tool in verilator python3 make; do
   command -v "$tool" > /dev/null || { echo "ORDER DAMAGE CHECK FAIL: $tool is missing"; exit 1; }
 done
-make --no-print-directory eco-source > /dev/null || { echo "ORDER DAMAGE CHECK FAIL: make eco-source failed"; exit 1; }
+make --no-print-directory lp-eco-source > /dev/null || { echo "ORDER DAMAGE CHECK FAIL: make lp-eco-source failed"; exit 1; }
 
-# Damaged copy of the patched sources
+# The grade's sources, one tree of patched copies
 rm -rf "$build"
 mkdir -p "$build"
-cp -r build/eco/src "$build/src"
-target=$build/src/rtl/rlm_indication.sv
-sed -f tests/cases/t312_order_swapped.sed build/eco/src/rtl/rlm_indication.sv > "$target"
-if cmp -s build/eco/src/rtl/rlm_indication.sv "$target"; then
-  echo "ORDER DAMAGE CHECK FAIL: tests/cases/t312_order_swapped.sed changed nothing"
-  exit 1
-fi
-diff build/eco/src/rtl/rlm_indication.sv "$target"
-
-
-# The grade's file list, for the patched sources and the damaged copy
-for copy in good damaged; do
-  source_dir=build/eco/src
-  [ $copy = damaged ] && source_dir=$build/src
-  python3 - design_fast.json "$source_dir" > "$build/files_$copy.txt" <<'PYEOF' \
-    || { echo "ORDER DAMAGE CHECK FAIL: design_fast.json cannot be read"; exit 1; }
+python3 - design_fast.json > "$build/files.txt" <<'PYEOF' \
+  || { echo "ORDER DAMAGE CHECK FAIL: design_fast.json cannot be read"; exit 1; }
 import json
+import re
 import sys
 
 design = json.load(open(sys.argv[1]))
-for path in design["files"] + ["sim/kit_cells.sv"] + design["bench"]["files"]:
-    print(path.replace("build/eco/src", sys.argv[2], 1))
+trees = set()
+for path in design["files"]:
+    match = re.fullmatch(r"(.*)rtl/[^/]+\.sv", path)
+    trees.add(match.group(1) if match else "")
+if len(trees) != 1 or "" in trees:
+    sys.exit("the RTL does not come from one patched tree")
+tree = trees.pop()
+print(tree)
+for path in design["files"] + [tree + "sim/kit_cells.sv"] + design["bench"]["files"]:
+    print(path)
 PYEOF
+mapfile -t sources < "$build/files.txt"
+tree=${sources[0]}
+sources=("${sources[@]:1}")
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || { echo "ORDER DAMAGE CHECK FAIL: missing source $file"; exit 1; }
 done
 
+# Damaged copy
+cp -r "$tree" "$build/src"
+target=$build/src/rtl/rlm_indication.sv
+sed -f tests/cases/t312_order_swapped.sed "${tree}rtl/rlm_indication.sv" > "$target"
+if cmp -s "${tree}rtl/rlm_indication.sv" "$target"; then
+  echo "ORDER DAMAGE CHECK FAIL: tests/cases/t312_order_swapped.sed changed nothing"
+  exit 1
+fi
+diff "${tree}rtl/rlm_indication.sv" "$target"
+printf '%s\n' "${sources[@]}" > "$build/files_good.txt"
+printf '%s\n' "${sources[@]/#$tree/$build/src/}" > "$build/files_damaged.txt"
+
+# The two builds share the jobs.
+threads=$(( jobs / 2 > 0 ? jobs / 2 : 1 ))
 build_bench() {
   local copy=$1 files
   mapfile -t files < "$build/files_$copy.txt"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-    --timescale 1ns/1ps --top-module rlm_tb -j 4 --Mdir "$build/obj_$copy" -o bench "${files[@]}" \
+    --timescale 1ns/1ps --top-module rlm_tb -j "$threads" --Mdir "$build/obj_$copy" -o bench "${files[@]}" \
     > "$build/build_$copy.log" 2>&1
 }
 build_bench good &
