@@ -144,10 +144,11 @@ signoff-fast-cells: lp-eco-source
 
 signoff-fast-gate-drivers: fast-gate-drivers
 
-# The grade's power against the low-power build's at 1.0 GHz, part by part
+# The grade's power against the low-power build's at 1.0 GHz, part by part.
+# The damaged cases need ungated macro clocks, so they take release 1.1's run.
 signoff-fast-power-split:
 	$(MAKE) power-split POWER_BEFORE=$(LP_SIGNOFF_OUT) POWER_AFTER=$(FAST_SIGNOFF_OUT) \
-	  POWER_WORK=$(BUILD)/power_split_fast
+	  POWER_CASES=$(ECO_SIGNOFF_OUT) POWER_WORK=$(BUILD)/power_split_fast
 
 # -----------------------------------------------------------------------------
 # Continuous integration of the grade

@@ -197,11 +197,12 @@ proofs-lp:
 # The report must also fail on damaged copies of release 1.1's inputs.
 POWER_BEFORE   ?= $(BUILD)/signoff/eco
 POWER_AFTER    ?= $(BUILD)/signoff/lp
+POWER_CASES    ?= $(POWER_BEFORE)
 POWER_WORK      = $(BUILD)/power_split
 
 power-split:
 	@mkdir -p $(POWER_WORK)
-	bash tests/run_power_cases.sh $(POWER_BEFORE) $(POWER_WORK)/cases
+	bash tests/run_power_cases.sh $(POWER_CASES) $(POWER_WORK)/cases
 	set -o pipefail; python3 scripts/report_power.py $(POWER_BEFORE) $(POWER_AFTER) | tee $(POWER_WORK)/report.txt
 
 # -----------------------------------------------------------------------------
