@@ -27,7 +27,10 @@ was reviewed again against its patch, scripts and first layout (P5 to P7).
 The plan for spare cells in the low-power base and the hold after radio
 link failure as a metal-only change was reviewed against the requirements,
 the released RTL, the ECO script, the libraries and the records (H1 to
-H4).
+H4). The plan for the grade's next base, release 2.2's function with gated
+macro clocks at 1.1 GHz, was reviewed against the requirements, the
+released records, the specification, the patches and the scripts (N1 to
+N3).
 Each
 finding below gives the failing case, its severity, the fix now in the RLM
 block specification and the bench run (``+test=NAME``) or flow check that
@@ -574,3 +577,45 @@ The findings are listed below.
        cycle.
      - ``+test=hold_release`` (release at an expiry, release at a
        boundary)
+   * - N1
+     - The placement check passes at most 54%. Release 2.0's netlist holds
+       7,488.6 um2 (53.2%), which leaves 143.9 um2. The spares take
+       94.8 um2 (up to about 111 um2 on other grids), the gating patch grew
+       synthesis by 47.5 um2 in run 23 though its sixteen gates are
+       11.2 um2, and the hold takes about 4.5 um2. The sum, 7,635.4 um2 or
+       54.02%, fails the placement check in CI and in ``make signoff``.
+       Spares enter after global placement, so their share cannot be read
+       after synthesis.
+     - medium
+     - The budget is stated in um2, at most about 7,520 um2 of synthesized
+       cells before spares (53.4%). Area is recovered in the grade's first
+       synthesis, where needed, by SLVT in place of upsizing and by
+       downsizing on paths with slack, never by fewer spares. The
+       utilization with spares is read at the first placement
+       (specification, section 19.2).
+     - run 31 (7,459.1 um2 synthesized with no recovery, 53.6% with
+       97.7 um2 of spares at the first placement)
+   * - N2
+     - A goal of 50 mW, scaled by the clock ratio, no longer checks the
+       gating. Only core-clocked cells scale with the clock, so the grade
+       is expected near 33.8 mW. A fault that ties the write gates' enable
+       to 1 opens all eight write gates and adds about 12.1 mW. The
+       resulting 45.9 mW passes 50 mW and fails the low-power build's
+       45 mW.
+     - low
+     - The grade's locked limits take the 45 mW goal (specification,
+       section 19.5).
+     - run 33 (sign-off power 33.9 mW against 45 mW), the power split
+       (``make signoff-fast-power-split``)
+   * - N3
+     - The plan named the grade's source as the T312, gating and hold
+       patches in that order. The hold's release pulse uses
+       ``clear_write``, which only ``lp/cut_points.patch`` declares, so a
+       copy made in the stated order fails to elaborate.
+     - low
+     - The grade's source is the patched copy that ``rlm_top_lp-eco`` is
+       proved against, made by the same rule, with the T312 patches, the
+       cut points, the gating patch and then the hold patches
+       (specification, section 19.1).
+     - run 33 (sign-off's equivalence and bench on the grade against that
+       copy)

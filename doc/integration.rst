@@ -143,8 +143,9 @@ The flops behind these gates are already in the list.
 ================
 
 The block is one node of the 8-bit register ring. Its node number is 1
-(``RING_NODE``), and its ID register (space 3, register 0) reads 0x524C4D02
-(0x524C4D01 in release 1.0).
+(``RING_NODE``), and its ID register (space 3, register 0) reads 0x524C4D03
+in release 2.2 and in the 1.1 GHz grade from release 2.3 (section 14),
+0x524C4D02 in releases 1.1 to 2.1 and 0x524C4D01 in release 1.0.
 Every byte passes the node with a latency of 7 ring_clk cycles. The ring
 master must send each packet as six contiguous bytes and repeat a request
 until it is answered with ACK or ERROR. The node serves one master at a time.
@@ -503,3 +504,61 @@ For software the register map gains four bits and the identifier changes.
 
 The outcomes where requests meet are those of the RLM block interface,
 sections 6.1, 7.1 and 8.
+
+14. Release 2.3: the grade's next base
+======================================
+
+From release 2.3 the 1.1 GHz grade is laid out on a new base that
+carries release 2.2's function, with the macro clocks gated per bank and
+spare cells in its base (RLM block specification, section 19). For the top
+it drops into the same slot as before, at the same core period. The
+grade of sections 11 and 12 is release 2.0's, which keeps release 1.1's
+function and identifier.
+
+The top sees the changes below against release 2.0.
+
+===============================  ==================================================
+Item                             Release 2.3 grade against release 2.0
+===============================  ==================================================
+Abstract                         release 1.0's LEF, with outline, pins, pin
+                                 order, layers, M7 bands and supply pins
+                                 unchanged
+Masks                            all new, since this is a new base and not a
+                                 metal change. A later change on this base can
+                                 be made in metal on its spare cells
+Sign-off configuration           ``rlm_top_fast``, with a workload power goal of
+                                 45 mW
+func SDC                         the grade's, core_clk 909.091 ps
+Liberty views                    new arcs and insertion delays from the new
+                                 layout, in both modes and at every corner
+Scan chains                      1,062 or 1,063 flops each with the spare flops
+                                 (run 31, at placement), patterns to be made
+                                 again
+scan_en loads                    sixteen more, the macro gates' test enables
+Capture masks, scan_en report    written again from the new layout
+Workload power (estimate)        33.9 mW (run 33), release 2.0 68.5 mW
+===============================  ==================================================
+
+The workload power is expected near 34 mW, because the macro clock pins
+now see only the edges at which their port writes or reads, as in the
+low-power build (section 12).
+In shift mode the macro gates are open, and in a capture cycle a macro
+sees the scan_clk edge only where its port's enable is high.
+
+For software the grade now has release 2.2's register map, identifier and
+transfer rules. The RLM block interface, sections 6.1, 7.1 and 8, gives
+the bits below and the outcomes where requests meet.
+
+* ``Gn_T310[25]`` enables the hold of group n and reads back as written.
+  It is 0 after a core reset, and a driver that writes it as 0 never sees
+  a hold.
+* ``Gn_STATUS[3]`` reads the hold, which a T310 or T312 expiry sets while
+  the enable is 1.
+* Writing 1 to ``CLEAR[2]`` releases group 1's hold and ``CLEAR[3]``
+  group 2's.
+* ``ID`` and the ring node's identifier reply read 0x524C4D03.
+
+Release 2.2 and the grade from release 2.3 read the same identifier, so
+the part number, not the block, tells the grades apart. ``TIMEBASE`` and
+``Gn_BUDGET`` still count 1,100 core cycles per us in the grade, as in
+section 11.

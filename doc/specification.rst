@@ -1415,15 +1415,21 @@ release of the first core reset, since a random start state can break one
 before any reset has acted.
 
 The sign-off bench keeps its twelve runs. ``make bench-sweep`` runs the
-noise and stall runs of both releases' benches at core periods of 0.5,
-0.625, 0.8, 0.909091, 0.93, 0.97 and 1.0 ns, each with ring_clk at 10 and
-10.01 ns and seeds 1 to 3, the noise run at 0.909091 ns with four seeds
-whose drawn ring start lies 50 to 62 ps after a core edge, and the
-random-start run over seeds 1 to 16, all zeros and all ones. The
-low-power build's bench (section 17) runs the noise and stall runs at
-1.0 ns with the same ring periods and seeds, and the random-start run at
-1.0 ns (242 runs in all). ``make signoff`` runs it, and CI runs a short
-form of 58 runs. ``make bench-order-damage`` builds the grade's bench
+noise and stall runs of release 1.0's bench and of the grade's bench at
+core periods of 0.5, 0.625, 0.8, 0.909091, 0.93, 0.97 and 1.0 ns, each
+with ring_clk at 10 and 10.01 ns and seeds 1 to 3, the noise run at
+0.909091 ns with four seeds whose drawn ring start lies 50 to 62 ps after
+a core edge, and the random-start run over seeds 1 to 16, all zeros and
+all ones. From release 2.3 the grade's bench is that of release 2.2's
+patched copy, and its three hold runs (section 18.7) run beside the noise
+and stall runs at every period, ring period and seed, since sign-off runs
+them at one period only. Release 1.1's bench and the low-power build's
+(section 17) run the noise and stall runs at 1.0 ns with the same ring
+periods and seeds, and the random-start run at 1.0 ns (410 runs in all).
+``make signoff`` runs it, and CI runs a short form of 96 runs. ``make
+bench-hold-damage`` runs the short form of the grade's hold runs on a copy
+whose hold mask ignores the hold enable, and requires a run to fail on a
+wrong event or register. ``make bench-order-damage`` builds the grade's bench
 on a copy of the RTL in which a T312 request is judged on T310 as it stood
 before its cycle's strobe, and requires the noise run to fail at 1.0,
 0.909091 and 0.93 ns on a wrong event or register, where the same runs pass
@@ -1627,6 +1633,8 @@ Make target               Holds                               Damage seen to fai
                           and start states                    bench at seeds 57, 615, 734 and 1822
 ``bench-order-damage``    the noise run fails on a swapped    (the check itself requires the failure,
                           T312 order                          ``tests/cases``, each time)
+``bench-hold-damage``     a hold run fails on a hold mask     (the check itself requires the failure,
+                          that ignores its enable             ``tests/cases``, each time)
 ``m7-tracks``             921 free M7 tracks over the die in  release 1.0's LEF with both margins
                           each release's abstract             blocked again (897, ``tests/cases``,
                                                               run by the target each time)
@@ -1660,6 +1668,15 @@ Make target               Holds                               Damage seen to fai
                           to release 2.1's with both hold     hold kept without it, each refuted
                           enables at 0, from any hold value   (``tests/cases``, run by the target)
 ========================  ==================================  ==========================================
+
+From release 2.3 three of these checks also run on the grade's layout.
+``fast-check`` counts the spares by type and master and samples their
+reach, ``fast-gate-drivers`` requires every macro clock pin to be driven
+by its bank's gate, and ``signoff-fast-power-split`` splits the grade's
+power against the low-power build's. The first two share their scripts
+with ``lp-check`` and ``lp-gate-drivers``, whose targets run the damaged
+cases, and the power split runs its damaged cases on the low-power
+build's inputs each time.
 
 Run 7 found a third weakness: the chain walk followed only cells named BUF,
 INV and HB, and stopped at a clock inverter that repair had put on a chain.
@@ -1765,12 +1782,17 @@ exception proof, the clock check and the cell check.
 16.1 Grade
 ----------
 
-The 1.1 GHz grade runs core_clk at 909.091 ps with the function of release
-1.1, and replaces release 1.0's abstract in the same slot of the top. Its
-RTL is the copy that the ECO synthesizes, the frozen RTL with
-``eco/rtl.patch`` applied, and no timing patch follows it. The grade keeps
+The 1.1 GHz grade runs core_clk at 909.091 ps and replaces release 1.0's
+abstract in the same slot of the top. From release 2.3 it carries release
+2.2's function, with the hold after radio link failure, and reads release
+2.2's identifier, 0x524C4D03 (section 19). The part number tells the grades
+apart.
+
+Release 2.0's grade, which this section describes, carries the function of
+release 1.1. Its RTL is the copy that the ECO synthesizes, the frozen RTL
+with ``eco/rtl.patch`` applied, and no timing patch follows it. It keeps
 release 1.1's identifier, and its registers and ports behave in core cycles
-exactly as in release 1.1. The part number tells the grades apart.
+exactly as in release 1.1.
 
 The grade is laid out anew from synthesis at the new period
 (``make fast-layout``, in ``build/fast``). The outline, every pin's place,
@@ -1781,7 +1803,8 @@ top. The other clocks, the port budgets in ns, the skew and insertion
 limits, the Vt and hold-cell shares, the IR drop limit and the eight chains
 are unchanged. The level is ``rlm_top_fast``, signed off by
 ``signoff/rlm_top_fast.toml`` under the locked limits of
-``signoff/rlm_top_fast.limits.toml``.
+``signoff/rlm_top_fast.limits.toml``, which from release 2.3 also hold the
+workload power goal of section 19.5.
 
 16.2 Timing budget
 ------------------
@@ -1838,7 +1861,8 @@ which leaves 0.54 x 18,295.7 - 2,247.2 = 7,632.5 um2 of standard cells,
 348.4 um2 more than release 1.0. Synthesis at the new period gives
 7,488.6 um2 and starts at 53.2% (run 12), so 143.9 um2 remain. A new
 register stage would have to fit that, about 490 flop bits before scan,
-which the narrowest cut after the lane sums (3 x 37 bits) would.
+which the narrowest cut after the lane sums (3 x 37 bits) would. The new
+base of release 2.3 has an area budget of its own (section 19.2).
 
 16.4 Floorplan
 --------------
@@ -1860,9 +1884,10 @@ bound and stand at their pins, where release 1.0 leaves them free beyond
 the inner column. Repair of slew keeps 5% of the library's limit in hand,
 because the sign-off extraction reads slews a few ps above the flow's
 estimate. The three changes are the layout options ``row_gap=10.8``,
-``tie_bounds=1`` and ``slew_margin=5`` (``FAST_OPTIONS`` in
-``scripts/fast.mk``). Without options every stage builds release 1.0's
-layout. The grade's global route ends with no overflow (runs 14 and 15).
+``tie_bounds=1`` and ``slew_margin=5``, which release 2.0's layout uses.
+Without options every stage builds release 1.0's layout. Release 2.0's
+global route ends with no overflow (runs 14 and 15). From release 2.3 the
+grade takes the low-power build's options (section 19.1).
 
 16.5 Vt plan and clock trees
 ----------------------------
@@ -1870,29 +1895,31 @@ layout. The grade's global route ends with no overflow (runs 14 and 15).
 Flops, latches, clock gates and clock buffers stay LVT: synthesis reads
 only the LVT sequential library, and the tree builder takes only LVT
 buffers. The logic mixes LVT, RVT and SLVT, and synthesis and repair choose
-SLVT for the paths short of the period, within 32% of the cells. The grade
-uses 12.9% of its cells as SLVT, against 9.7% in release 1.1 (run 15).
+SLVT for the paths short of the period, within 32% of the cells. Release
+2.0's grade uses 12.9% of its cells as SLVT, against 9.7% in release 1.1
+(run 15).
 
 The trees are built as in section 11, to 350 ps of insertion delay and
 80 ps of skew in each functional domain at every corner. The plan held a
 shorter core tree in reserve against the cost of 5% OCV on the unshared
-part of the tree, and the grade closed without it. The core tree's mean
+part of the tree, and release 2.0 closed without it. Its core tree's mean
 register latency at SS is 252 ps (run 15).
 
 16.6 Closure
 ------------
 
-Closure was physical, in the order of the plan's means. Synthesis at the
-new period and repair, with sizing, buffering and SLVT, closed every class
-of paths, and no class needed placement by pipeline stage, a shorter tree
-or an RTL change (runs 12 to 15). The worst path at sign-off is the port
-path ``ind1_ready`` into the stream registers, at +24.2 ps at SS, and the
-worst core path lies in the lane products, at +27.3 ps (run 15).
+Release 2.0 closed physically, in the order of the plan's means.
+Synthesis at the new period and repair, with sizing, buffering and SLVT,
+closed every class of paths, and no class needed placement by pipeline
+stage, a shorter tree or an RTL change (runs 12 to 15). The worst path at
+sign-off is the port path ``ind1_ready`` into the stream registers, at
++24.2 ps at SS, and the worst core path lies in the lane products, at
++27.3 ps (run 15).
 
 16.7 Sign-off
 -------------
 
-The grade's bench is release 1.1's, run with ``+period_ns=0.909091``. The
+Release 2.0's bench is release 1.1's, run with ``+period_ns=0.909091``. The
 bench released with 1.1 failed the noise run at this period, because its
 clocks were rounded to the 1 ps time precision and its T312 aim took
 ring_clk and core_clk as locked, and the stall run's seed 1, which drew a
@@ -1902,12 +1929,15 @@ its coverage, its mutants and its netlist runs now pass. The pending list
 ``tb/pending`` was removed. The sweep of section 13 runs the grade's bench at 0.909091 ns and
 at six other core periods.
 
-``make signoff`` builds the grade after release 1.0 and the ECO of release
-1.1 and runs its sign-off configuration and the project's checks on its
-layout: placement, the comparison of its LEF with release 1.0's, the scan
-shift through all eight chains, the four-state reset simulation, the shift
-exception proof, the clock check and the cell check. It then runs the bench
-sweep and the count of free M7 tracks on all three releases' abstracts.
+In release 2.0, ``make signoff`` built the grade after release 1.0 and the
+ECO of release 1.1 and ran its sign-off configuration and the project's
+checks on its layout: placement, the comparison of its LEF with release
+1.0's, the scan shift through all eight chains, the four-state reset
+simulation, the shift exception proof, the clock check and the cell check.
+It then ran the bench sweep and the count of free M7 tracks on all three
+releases' abstracts. From release 2.3 ``make signoff`` builds the new base
+instead (section 19.7), and release 2.0's layout is rebuilt from its own
+commit, 433a46a.
 
 17. Low-power build at 1.0 GHz
 ==============================
@@ -2004,7 +2034,8 @@ buffer stands at the driver's level. Hung on the feed itself, the gates saw
 feed's register gates, and a buffer placed among the gates slowed the
 register gates of the net above (record 24). The leaf and its buffer stay
 as they are. The step changes only where a gate drives a macro clock pin,
-so releases 1.0 and 1.1 and the grade are built as before.
+so releases 1.0, 1.1 and 2.0 are built as before. The grade's new base of
+release 2.3 takes the same step (section 19.3).
 
 The build's layout options add a repair of slew after the hold repair on
 the global routes (``hold_slew_repair``), because a delay cell placed there
@@ -2432,3 +2463,242 @@ runs them on the patched RTL and on the ECO's netlists. The mutation check
 of ``rlm_top_lp-eco`` drew the low-power build's mutants and left its seven
 survivors, all in units that the hold patches do not touch, and ``make
 proofs-lp-eco`` proves them unobservable on the patched copy (run 29).
+
+19. The 1.1 GHz grade's next base
+=================================
+
+19.1 Base
+---------
+
+Release 2.0's layout of the grade fails the project's clock check, which
+from release 2.2 holds every clock pin of a clock gate or macro to 60 ps of
+slew at TT. Two macro read clock pins of group 1 reach 83.5 ps and 71.5 ps
+there (run 30). In that layout each macro read pin hangs on the leaf net of
+the registers that launch into it (section 11), and a macro clock pin loads
+as much as 40 register clock pins. The leaf buffer of bank 1's pin drives
+about 54 fF from some 78 um away. Sign-off holds only register clock
+pins to that limit and passes the layout. The same layout draws 68.5 mW on
+the workload, most of it in the macro clock pins, and carries release
+1.1's function, so software sees another identifier and register map on
+the grade than on release 2.2. The slew can only be mended by a new
+layout, and the next base of a production block takes every change made
+in RTL since: the T312 patch, the per-bank macro clock gating, and the
+hold after radio link failure, which release 2.2 made in metal.
+
+From release 2.3 the grade is therefore built anew from the patched copy
+that ``rlm_top_lp-eco`` is proved against, made by the same rule (``make
+lp-eco-source``, in ``build/lp_eco/src``). The patches are applied to the
+frozen RTL in the order below.
+
+#. the T312 patches of ``eco/`` (section 15.1)
+#. ``lp/cut_points.patch`` (section 18.3)
+#. ``lp/gating.patch`` (section 17.1)
+#. ``eco/hold_model.patch``, ``eco/hold_rtl.patch`` and
+   ``eco/hold_bench.patch`` (section 18.1)
+
+The cut points must come before the hold patches, because the hold's
+release pulse reads ``u_core_regs.clear_write``, which only the cut points
+patch declares. The grade and release 2.2 thus carry one function, with
+release 2.2's registers, ports, identifier 0x524C4D03 and transfer rules.
+The frozen RTL files stay as they are. A further RTL change needs a timing
+report that no physical means can close, and it then goes in a patch of
+its own with its reason.
+
+The level stays ``rlm_top_fast``, signed off by ``signoff/rlm_top_fast.toml``
+and built in ``build/fast`` (``make fast-layout``). Its layout options are
+the low-power build's (``FAST_OPTIONS``): the passage and the tie cells of
+section 16.4, 5% of slew margin, the slew repair after hold repair of
+section 17.3, and the spare modules of section 19.4. The outline, pins,
+M7 bands and supply pins are release 1.0's, and setup closes at the
+909.1 ps of section 16.2, as in release 2.0. Release 2.0's layout is
+rebuilt from its own commit, 433a46a, and no longer by ``make signoff``.
+
+19.2 Area
+---------
+
+The outline is fixed, so the budget is area. The core holds 18,295.7 um2,
+of which the macros take 2,247.2 um2, and the placement check's band ends
+at 54%, which leaves 7,632.5 um2 of standard cells, spares included
+(section 16.3). Release 2.0's netlist holds 7,488.6 um2 (53.2%), so
+143.9 um2 remain. The table below adds the new base's items to that
+netlist.
+
+=========================================  ===========  ==========================
+Item                                       Area (um2)   Source
+=========================================  ===========  ==========================
+release 2.0's netlist                      7,488.6      run 12
+spare modules, 65 of 1.46 um2              94.8         record 27
+growth of synthesis with the gating patch  47.5         run 23, of which the
+                                                        sixteen gates 11.2
+hold logic, about 50 cells                 4.5          estimate, section 18.4
+sum                                        7,635.4      54.02% of the core
+=========================================  ===========  ==========================
+
+The sum lies 2.9 um2 over the band, and the spares alone reach about
+111 um2 on another grid tried in record 27 (76 modules). Spares enter
+after global placement, so their share cannot be read after synthesis. The
+synthesized cells before spares are therefore held to the band less the
+largest spare share, 7,632.5 - 111 um2, which gives a budget of at most
+about 7,520 um2 (53.4%). Where a first synthesis exceeds that, area is
+recovered in the synthesis itself, by SLVT in place of upsizing on the
+worst paths (a Vt swap keeps a cell's footprint, and release 2.0 uses
+12.9% SLVT cells against 32% allowed) and by downsizing on paths with
+slack. Area is never recovered by fewer spares or a smaller design. The
+utilization with spares is read at the first placement and must stay
+within the band.
+
+The first synthesis of the new source, with the synthesis script
+unchanged, gave the figures below, so no area was recovered. Its worst
+slack, with ideal clocks and wires by fan-out before repair, lies in the
+lane product stage, as in release 2.0.
+
+==================================  ============  ============
+Figure                              Release 2.0   Release 2.3
+                                    (run 12)      (run 31)
+==================================  ============  ============
+cells after synthesis               52,810        52,431
+flip-flops                          8,425         8,431
+standard-cell area                  7,488.6 um2   7,459.1 um2
+utilization before spares           53.2%         53.1%
+spare cells                         --            97.7 um2
+utilization with spares             --            53.6%
+worst slack before repair           -209 ps       -194.3 ps
+==================================  ============  ============
+
+19.3 Clock trees and macro gates
+--------------------------------
+
+Each macro clock pin is driven by its own ICGx8DC beside it, as in the
+low-power build, so the slew fault is mended at its cause and not by a
+stronger leaf buffer. The clock tree step of section 17.3 hangs each gate
+on the feed of the leaf buffer of the registers that launch into its
+macro, so that the gate takes that leaf buffer's place and adds no stage.
+The gates below one feed share a BUFx16f of their own at the level of the
+feed's driver, since gates wired to the feed itself saw 84 ps of slew at
+TT (record 24). The low-power build's macro clock pins reached 26.3 ps at TT
+at its first clock tree (record 24) and 24.4 ps in its signed-off base
+(run 28).
+
+The gate's enable is timed against the edge at the gate's clock pin. At
+1.0 GHz the worst enable had 271.8 ps of setup at SS at the first clock
+tree (record 24). At 1.1 GHz it loses the 88.2 ps of section 16.2, which
+leaves about 183 ps. The hold logic, about 50 cells, lies in the south
+band of section 18.5, off the core's worst paths.
+
+The macros hang below their gates while the registers that launch into
+them stay ungated, so hold at the macro inputs rests on the gate and its
+buffer against the launching leaf. ``make fast-macro-gates`` reads it at
+the first clock tree at SS, TT and FF in both modes, as for the
+low-power build, with the enable setup and the slew at every gate and
+macro clock pin. Skew and insertion delay are held to 80 ps and 350 ps in
+each functional domain, with the macro clock pins counted. At the grade's
+first clock tree the worst enable had 283.8 ps of setup at SS, the macro
+clock pins reached at most 26.0 ps of slew at TT, and hold at the macro
+inputs was at least +15.3 ps at FF before hold repair (run 32).
+
+19.4 Spare modules
+------------------
+
+The base carries the spare modules of section 18.5, with the same mix,
+grid rules and 15 um reach, placed by ``flow/spares.tcl`` on this
+floorplan, so the grade too can take a metal-only change. The module count
+follows from the grade's own placement. The first placement gave the
+figures below (run 31).
+
+==============================  ========================================
+Figure                          Run 31
+==============================  ========================================
+modules                         67
+spare cells                     938, 97.7 um2
+farthest row point              14.4 um from a module (limit 15)
+scan chains                     8 of 1,062 or 1,063 flops
+setup at placement (flow)       +36.1 ps, ideal clocks
+==============================  ========================================
+
+The placement check (``make fast-check``) counts the spares by type and
+master and samples the reach of every row point, as for the low-power
+base.
+
+19.5 Power
+----------
+
+The grade's locked limits take the low-power build's workload goal, at
+most 45 mW at TT (``power_mw``). Only the cells on core_clk scale with the
+clock. The macros' stated 20 mW, the write clocks and the read pins'
+energy per access do not, because the front ends set the workload's
+accesses per second. The low-power build's clock network, sequential and
+combinational parts draw 9.7 mW together (record 25), so the grade is
+expected near 34 mW, at most about 1 mW above release 2.2's 33.1 mW.
+
+The goal is not scaled by the clock ratio to 50 mW, because that would no
+longer check the gating. A fault that ties the write gates' enable to 1
+opens all eight write gates. Their pins draw 13.2 mW ungated (section
+17.4) against about 1.1 mW at the workload's write rates, so the fault
+adds about 12.1 mW and brings the grade to about 46 mW, which passes
+50 mW and fails 45 mW. ``make signoff-fast-power-split`` sets the grade's
+sign-off power against the low-power build's, part by part.
+
+19.6 Verification
+-----------------
+
+The testbench, the reference model and the T312 and hold patches of both
+are locked, and an item that is still open may stand on the pending list.
+The grade is verified on its own source as follows.
+
+* The bench runs its twelve runs, with the hold runs joined to three of
+  them, at ``+period_ns=0.909091`` on the patched copy and on the grade's
+  netlists.
+* Sign-off's equivalence proves every netlist of the grade against the
+  patched copy.
+* The mutation check of ``rlm_top_fast`` draws its mutants on the patched
+  copy, and ``make proofs-fast`` proves its survivors unobservable there.
+* ``make fast-gate-drivers`` requires every macro clock pin of the final
+  netlist to be driven by its bank's gate for that port.
+* The four-state reset simulation runs on the patched copy.
+
+The gating proof and the hold proof concern RTL that the grade shares with
+release 2.2, and ``make signoff`` runs them once.
+
+19.7 Sign-off
+-------------
+
+The configuration ``rlm_top_fast`` holds the new base to the targets
+below, those of section 16 with the power goal of section 19.5.
+
+==================================  ==============================================
+Target                              Value
+==================================  ==============================================
+core clock                          909.091 ps
+setup                               SS with 5% OCV, uncertainty 3% of each period
+hold                                SS, TT and FF, func and shift
+skew                                80 ps in each functional domain
+insertion delay                     350 ps in each functional domain
+clock-pin slew                      60 ps at TT at every register, clock gate
+                                    and macro clock pin
+hold buffers                        under 8% of standard-cell area
+SLVT cells                          at most 32% of cells
+utilization with spares             within the placement check's band,
+                                    at most 54%
+spare modules                       section 18.5 mix, every row point within
+                                    15 um of a whole module
+abstract                            LEF equal to release 1.0's, at least 921
+                                    free M7 tracks over the die
+static IR drop                      3% per rail
+scan chains                         eight, balanced
+estimator cycles per grid           at most 272
+workload power (``power_mw``)       at most 45 mW at TT
+==================================  ==============================================
+
+The project's checks of section 14 must pass on the final layout:
+placement with the spares, the comparison of its LEF with release 1.0's,
+the macro gate drivers, the scan shift through all eight chains, the
+four-state reset simulation, the shift exception proof, the clock check,
+the cell check and the power split. ``make signoff`` builds release 1.0,
+the ECO of release 1.1, the low-power base and its hold ECO, with the same
+final DEFs as runs 7, 10, 28 and 29, and then the grade. It signs off
+each of the five under its own configuration, runs the project's checks on
+each layout, and ends with the bench sweep and the count of free M7
+tracks. The release is the first commit whose clean-checkout ``make
+signoff`` passes every step with SIGNOFF PASS for all five
+configurations. CI runs the grade's bench, its flow to placement, the
+placement check and the early sign-off in a lane of their own.

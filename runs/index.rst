@@ -41,6 +41,12 @@ rebuilt all five layouts from a clean checkout, each identical to its run,
 and its row gives the hold ECO; its one failed step is the grade's clock
 check.
 
+Runs 31 to 33 build release 2.3, the grade's new base at 1.1 GHz, and their
+slack is against 909 ps: run 31's row gives the first placement with ideal
+clocks from the flow's own timer, run 32's
+the first clock trees from the flow's own timer, and run 33's the second
+layout signed off.
+
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
                                                         flow
@@ -70,6 +76,9 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 28    sign-off, PASS       +27.5      0         +7.9    0       0           58956  10924       `028_lp_base_signoff.rst`_
 29    hold ECO, PASS       +27.5      0         +7.9    0       0           58956  10924       `029_hold_eco.rst`_
 30    clean release, PASS  +27.5      0         +7.9    0       0           58956  10924       `030_release_2_2.rst`_
+31    placement            +36.1      0         --      --      --          --     10733       `031_fast_base_placement.rst`_
+32    clock trees          +19.8      0         +10.0   --      --          --     --          `032_fast_base_clock_tree.rst`_
+33    sign-off, PASS       +21.0      0         +8.7    0       0           61260  11074       `033_fast_base_signoff.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -110,3 +119,6 @@ with every configuration signed off. Its row gives the grade.
 .. _028_lp_base_signoff.rst: 028_lp_base_signoff.rst
 .. _029_hold_eco.rst: 029_hold_eco.rst
 .. _030_release_2_2.rst: 030_release_2_2.rst
+.. _031_fast_base_placement.rst: 031_fast_base_placement.rst
+.. _032_fast_base_clock_tree.rst: 032_fast_base_clock_tree.rst
+.. _033_fast_base_signoff.rst: 033_fast_base_signoff.rst

@@ -28,19 +28,19 @@ rlm_top-eco,synth_cells,50522
 rlm_top-eco,timed_endpoints,35406
 rlm_top-eco,wire_length_um,366620
 rlm_top_fast,bench_grid_cycles,256
-rlm_top_fast,cell_area_um2,8769.04
+rlm_top_fast,cell_area_um2,8826.7
 rlm_top_fast,core_area_um2,18295.7
 rlm_top_fast,die_area_um2,19517.6
-rlm_top_fast,excepted_endpoints,4877
+rlm_top_fast,excepted_endpoints,4889
 rlm_top_fast,exceptions,40
-rlm_top_fast,hold_slack_ns,0.008854
+rlm_top_fast,hold_slack_ns,0.008714
 rlm_top_fast,max_delays_ns,20.2999
 rlm_top_fast,period_ns,0.909091
-rlm_top_fast,power_mw,68.5408
-rlm_top_fast,setup_slack_ns,0.024211
-rlm_top_fast,synth_cells,52810
-rlm_top_fast,timed_endpoints,35406
-rlm_top_fast,wire_length_um,358524
+rlm_top_fast,power_mw,33.9322
+rlm_top_fast,setup_slack_ns,0.020983
+rlm_top_fast,synth_cells,52431
+rlm_top_fast,timed_endpoints,35596
+rlm_top_fast,wire_length_um,351212
 rlm_top_lp,bench_grid_cycles,256
 rlm_top_lp,cell_area_um2,8677.23
 rlm_top_lp,core_area_um2,18295.7
