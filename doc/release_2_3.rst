@@ -13,8 +13,8 @@ spare cells in the base (RLM block specification, section 19). Each macro
 clock pin is driven by its own gate beside it, which closes release 2.0's
 clock-pin slew miss in the new base. The miss stays with release 2.0's own
 layout, which is rebuilt from its own commit, 433a46a. Release 2.3 is
-commit @@ of this repository, and ``make signoff`` on a clean checkout of
-it gave SIGNOFF PASS for all five configurations (run @@).
+commit 4d91cc3 of this repository, and ``make signoff`` on a clean checkout of
+it gave SIGNOFF PASS for all five configurations (run 34).
 
 1. Changes at the block's boundary
 ==================================
@@ -99,12 +99,13 @@ base and its hold ECO, and then the grade, from a clean checkout. It signs
 off each under its own configuration and runs the project's checks on the
 five layouts, the two power splits, the gating and hold proofs, the bench
 sweep and the count of free M7 tracks. Run 33 signed the grade off with
-the verdict SIGNOFF PASS at 33.9 mW of workload power against the 45 mW goal. Run @@
-did the whole on a fresh clone of commit @@ with empty build and home
-folders in @@ minutes. All @@ steps passed, the five configurations gave
+the verdict SIGNOFF PASS at 33.9 mW of workload power against the 45 mW
+goal. Run 34 did the whole on a fresh clone of commit 4d91cc3 with empty
+build and home folders in 173.1 minutes. All 51 steps passed, the five configurations gave
 SIGNOFF PASS, and the final DEFs of releases 1.0 and 1.1, the base and the
-ECO are identical to those of runs 7, 10, 28 and 29. CI passed all @@
-steps on a clean clone of the same commit in @@ minutes, with the grade's
+ECO are identical to those of runs 7, 10, 28 and 29, and the grade's to
+run 33's. CI passed all 21
+steps on a clean clone of the same commit in 22.1 minutes, with the grade's
 four steps in a lane of their own.
 
 5. Targets and results
@@ -149,7 +150,8 @@ for each macro.
 6. Open items
 =============
 
-No row stood in ``tb/pending`` or ``signoff/pending`` at the release. The items below are open.
+No row stood in ``tb/pending`` or ``signoff/pending`` at the release. The
+items below are open.
 
 * Release 2.0's own layout keeps its slew miss at two macro read clock
   pins (83.5 ps and 71.5 ps at TT). Parts from that layout are not changed
@@ -166,7 +168,20 @@ No row stood in ``tb/pending`` or ``signoff/pending`` at the release. The items 
   change with more flops or delay cells near one place may find too few.
 * The macros' timing and power figures are estimates, and the Liberty
   views leave out paths through timing exceptions with ``-through`` or
-  ``-to``.
+  ``-to``. The views are written in one session for each mode and corner,
+  from constraints without ``set_driving_cell``.
+* At SS, which the clock check reports for information, one register
+  clock gate in the lanes reaches 61.6 ps of clock-pin slew (50.0 ps at
+  TT, against the 60 ps limit there).
+* The eight ring edges from the first byte of a write to the mailbox
+  request are a constant of the bench. The latency check catches a wrong
+  value at every period, but the bench does not derive it.
+* The bench switches its assertions off and on for the whole design, which
+  holds only while every assertion is on core_clk.
+* The sweep runs the RTL only. The netlists run the sign-off bench at the
+  grade's period.
+* The spares in the grade's base are placed and counted, and no change has
+  yet been made on them.
 
 7. Rebuilding
 =============

@@ -45,7 +45,9 @@ Runs 31 to 33 build release 2.3, the grade's new base at 1.1 GHz, and their
 slack is against 909 ps: run 31's row gives the first placement with ideal
 clocks from the flow's own timer, run 32's
 the first clock trees from the flow's own timer, and run 33's the second
-layout signed off.
+layout signed off. Run 34 rebuilt all five layouts from a clean checkout,
+each identical to its run, with every step passed, and its row gives the
+grade.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
@@ -79,6 +81,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 31    placement            +36.1      0         --      --      --          --     10733       `031_fast_base_placement.rst`_
 32    clock trees          +19.8      0         +10.0   --      --          --     --          `032_fast_base_clock_tree.rst`_
 33    sign-off, PASS       +21.0      0         +8.7    0       0           61260  11074       `033_fast_base_signoff.rst`_
+34    clean release, PASS  +21.0      0         +8.7    0       0           61260  11074       `034_release_2_3.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -122,3 +125,4 @@ with every configuration signed off. Its row gives the grade.
 .. _031_fast_base_placement.rst: 031_fast_base_placement.rst
 .. _032_fast_base_clock_tree.rst: 032_fast_base_clock_tree.rst
 .. _033_fast_base_signoff.rst: 033_fast_base_signoff.rst
+.. _034_release_2_3.rst: 034_release_2_3.rst
