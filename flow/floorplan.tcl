@@ -20,11 +20,26 @@ set block [ord::get_db_block]
 # The outline was frozen with the RTL: a 1.6:1 die at 52% starting
 # utilization of that netlist, with a margin of eight rows. It stays fixed
 # whatever netlist is read, so that a later change cannot move the die.
+# A derivative with a slot of its own gives its core as the option core
+# (width x height in um), which must lie on the site and row grid; the
+# margin stays.
 set margin      2.16
 set core_width  172.422
 set core_height 106.11
 set site_width  0.054
 set row_height  0.27
+set core_option [flow_option core ""]
+if {$core_option ne ""} {
+  if {![regexp {^([0-9.]+)x([0-9.]+)$} $core_option -> core_width core_height]} {
+    error "option core=$core_option is not WIDTHxHEIGHT"
+  }
+  foreach {size pitch what} [list $core_width $site_width sites $core_height $row_height rows] {
+    set count [expr {round($size / $pitch)}]
+    if {abs($count * $pitch - $size) > 1e-6} {
+      error "option core=$core_option is not a whole number of $what"
+    }
+  }
+}
 set die_width   [expr {$core_width + 2.0 * $margin}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
 
@@ -33,8 +48,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-puts [format "Floorplan: core %.3f x %.2f um, die %.3f x %.2f um, starting utilization %.1f %%" \
-        $core_width $core_height $die_width $die_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+puts [format "Floorplan: core %.3f x %.2f um (%d sites, %d rows), die %.3f x %.2f um (%.1f um2), starting utilization %.1f %% (%.1f um2 of cells and macros)" \
+        $core_width $core_height [expr {round($core_width / $site_width)}] [expr {round($core_height / $row_height)}] \
+        $die_width $die_height [expr {$die_width * $die_height}] [expr {100.0 * $cell_area / ($core_width * $core_height)}] $cell_area]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -160,17 +160,46 @@ foreach inst [$block getInsts] {
     set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
+# The release's outline was sized to 52 +- 2 %. A derivative with a slot of
+# its own (option core) states its figure with the spares in (option
+# utilization), and is held to it within one point, so that a netlist that
+# grows or shrinks fails.
+set core_option ""
+set utilization_target 52.0
+set utilization_band 2.0
+if {[info exists ::env(FLOW_OPTIONS)]} {
+  foreach item $::env(FLOW_OPTIONS) {
+    regexp {^core=(.*)$} $item -> core_option
+    if {[regexp {^utilization=(.*)$} $item -> utilization_target]} {
+      set utilization_band 1.0
+    }
+  }
+}
+if {$core_option ne "" && $utilization_band != 1.0} {
+  error "option core=$core_option needs the derivative's stated utilization (option utilization)"
+}
 set utilization [expr {100.0 * ($cell_area + $spare_area) / ($core_width * $core_height)}]
-verdict utilization [expr {abs($utilization - 52.0) <= 2.0}] \
-  [format "%.1f %% at the floorplan%s, target 52 +- 2" $utilization \
-     [expr {$spare_area > 0 ? [format " with %.1f um2 of spare cells" $spare_area] : ""}]]
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
+  [format "%.1f %% at the floorplan%s, target %.1f +- %.0f" $utilization \
+     [expr {$spare_area > 0 ? [format " with %.1f um2 of spare cells" $spare_area] : ""}] \
+     $utilization_target $utilization_band]
 
 set aspect [expr {$die_width / $die_height}]
 verdict aspect_ratio [expr {abs($aspect - 1.6) <= 0.016}] \
   [format "%.3f (%.2f x %.2f um), target 1.6 wider than tall" $aspect $die_width $die_height]
 
 # The outline was frozen with the RTL and holds for every later netlist.
+# A derivative's slot is its core (option core) with the release's margin
+# of eight rows on each side.
 set frozen_die {176.742 110.43}
+if {$core_option ne ""} {
+  if {![regexp {^([0-9.]+)x([0-9.]+)$} $core_option -> slot_width slot_height]} {
+    error "option core=$core_option is not WIDTHxHEIGHT"
+  }
+  set frozen_die [list [expr {$slot_width + 2 * 2.16}] [expr {$slot_height + 2 * 2.16}]]
+  verdict core [expr {abs($core_width - $slot_width) < 0.001 && abs($core_height - $slot_height) < 0.001}] \
+    [format "core %.3f x %.3f um, slot %.3f x %.3f um" $core_width $core_height $slot_width $slot_height]
+}
 verdict outline [expr {abs($die_width - [lindex $frozen_die 0]) < 0.001 && abs($die_height - [lindex $frozen_die 1]) < 0.001}] \
   [format "die %.3f x %.3f um (%.1f um2), frozen at %.3f x %.3f um" $die_width $die_height \
      [expr {$die_width * $die_height}] {*}$frozen_die]
@@ -465,6 +494,48 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_edges [expr {[llength $misplaced] == 0}] \
   [expr {[llength $misplaced] == 0 ? "every port on its edge, none north" : "[llength $misplaced] ports off their edge: [lrange $misplaced 0 4]"}]
+
+# The ports stand along each edge in the order of the pin order file, south
+# to north on the west and east edges and west to east on the south edge,
+# so a derivative's abstract keeps release 1.0's order on its own outline.
+set cfg_order {}
+set cfg [open flow/pin_order.cfg]
+while {[gets $cfg line] >= 0} {
+  set line [string trim [regsub {#.*} $line ""]]
+  if {$line eq ""} {
+    continue
+  }
+  set side [lindex $line 0]
+  foreach pattern [lrange $line 1 end] {
+    set matched {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    foreach port [lsort -dictionary $matched] {
+      dict lappend cfg_order $side $port
+    }
+  }
+}
+close $cfg
+set order_ok [expr {[dict size $cfg_order] > 0}]
+set order_notes {}
+dict for {side ports} $cfg_order {
+  set placed {}
+  foreach port $ports {
+    set box [[$block findBTerm $port] getBBox]
+    set along [expr {$side eq "south" ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+    lappend placed [list $port $along]
+  }
+  set placed [lmap entry [lsort -integer -index 1 $placed] {lindex $entry 0}]
+  if {$placed ne $ports} {
+    set order_ok 0
+    lappend order_notes "$side edge out of order"
+  }
+  lappend order_notes "[llength $ports] $side"
+}
+verdict pin_order $order_ok "ports in the pin order file's order: [join $order_notes {, }]"
 
 # -----------------------------------------------------------------------------
 # Layers
