@@ -13,6 +13,7 @@ include scripts/handoff.mk
 include scripts/hold_risks.mk
 include scripts/eco.mk
 include scripts/fast.mk
+include scripts/compact.mk
 include scripts/lp.mk
 include scripts/lp_eco.mk
 include scripts/sweep.mk
@@ -299,9 +300,10 @@ CI_STEPS      := function units sweep flow check exceptions scan xreset equivale
 
 # The low-power build's steps with the function of its hold ECO, and the
 # grade's steps, share no build files with the others, so each runs in a
-# lane of its own once the patched copies exist, and reports at the end.
+# lane of its own once the patched copies exist, and reports at the end. The
+# compact derivative's steps follow the grade's in its lane.
 CI_LP_STEPS   := lp-function lp-flow lp-check lp-early lp-eco-function
-CI_FAST_STEPS := fast-function fast-flow fast-check fast-early
+CI_FAST_STEPS := fast-function fast-flow fast-check fast-early compact-flow compact-check compact-early
 
 define ci_lane
 	for step in $(1); do \
@@ -375,41 +377,76 @@ ci-documents:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# The level is built through the final stage, then judged by the sign-off
-# command and the project's own checks on the final layout. The ECO is then
-# made on that layout and judged the same way under its own configuration.
+# Each level is built through the final stage, then judged by the sign-off
+# command and the project's own checks on the final layout. An ECO is made on
+# its base's layout and judged the same way under its own configuration.
 # Each step runs even when an earlier one fails, and the last line counts
 # them. A run passes only with the verdict SIGNOFF PASS, since the command
 # also exits 0 when every miss is pending.
+#
+# The patched copies are made first, since every later build reads them and
+# each copy rule deletes its folder. Then two chains of builds that share no
+# files run side by side, each layout and sign-off run at its pinned eight
+# threads: release 1.0, its ECO and the grade in one, the low-power base,
+# its hold ECO and the compact derivative in the other. The steps that read
+# both chains' results come last.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
-SIGNOFF_STEPS := layout run check scan xreset exceptions clocks cells \
-                 eco-layout eco-run eco-check eco-scan eco-xreset eco-exceptions eco-clocks eco-cells \
-                 lp-layout lp-run lp-check lp-lef lp-gate-drivers lp-scan lp-xreset lp-exceptions \
-                 lp-clocks lp-clocks-damaged lp-cells power-split gating-proof \
-                 lp-eco-layout lp-eco-run lp-eco-check lp-eco-scan lp-eco-xreset lp-eco-exceptions \
-                 lp-eco-clocks lp-eco-cells hold-proof \
-                 fast-layout fast-run fast-check fast-lef fast-gate-drivers fast-scan fast-xreset \
-                 fast-exceptions fast-clocks fast-cells fast-power-split sweep m7-tracks
+SIGNOFF_CHAIN_A := layout run check scan xreset exceptions clocks cells \
+                   eco-layout eco-run eco-check eco-scan eco-xreset eco-exceptions eco-clocks eco-cells \
+                   fast-layout fast-run fast-check fast-lef fast-gate-drivers fast-scan fast-xreset \
+                   fast-exceptions fast-clocks fast-cells
+SIGNOFF_CHAIN_B := lp-layout lp-run lp-check lp-scan lp-xreset lp-exceptions lp-clocks \
+                   lp-clocks-damaged lp-cells gating-proof \
+                   lp-eco-layout lp-eco-run lp-eco-check lp-eco-scan lp-eco-xreset lp-eco-exceptions \
+                   lp-eco-clocks lp-eco-cells hold-proof \
+                   compact-layout compact-run compact-check compact-scan compact-xreset \
+                   compact-exceptions compact-clocks compact-cells compact-gate-drivers
+SIGNOFF_JOINT := lp-lef lp-gate-drivers power-split fast-power-split compact-power-split \
+                 sweep m7-tracks compact-m7-tracks
+SIGNOFF_STEPS := sources $(SIGNOFF_CHAIN_A) $(SIGNOFF_CHAIN_B) $(SIGNOFF_JOINT)
 
-.PHONY: signoff signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
+.PHONY: signoff signoff-sources signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
         signoff-exceptions signoff-clocks signoff-cells signoff-m7-tracks \
         signoff-eco-layout signoff-eco-run signoff-eco-check signoff-eco-scan signoff-eco-xreset \
         signoff-eco-exceptions signoff-eco-clocks signoff-eco-cells
 
-signoff:
-	@mkdir -p $(BUILD)/signoff/steps
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+# One verdict line a step, and its time in seconds in times.txt
+define signoff_chain
+	for step in $(1); do \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory signoff-$$step > $(BUILD)/signoff/steps/$$step.log 2>&1; then \
-	    echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    echo "PASS  $$step"; \
 	  else \
 	    echo "FAIL  $$step (log $(BUILD)/signoff/steps/$$step.log)"; tail -n 30 $(BUILD)/signoff/steps/$$step.log; \
-	    failed=$$((failed + 1)); \
 	  fi; \
-	done; \
+	  echo "$$step $$(( $$(date +%s) - start ))" >> $(BUILD)/signoff/steps/times.txt; \
+	done
+endef
+
+signoff:
+	@rm -rf $(BUILD)/signoff/steps; mkdir -p $(BUILD)/signoff/steps
+	@steps=$(BUILD)/signoff/steps; \
+	{ $(call signoff_chain,sources); } > $$steps/sources.txt 2>&1; \
+	cat $$steps/sources.txt; \
+	if grep -q '^PASS  sources' $$steps/sources.txt; then \
+	  echo "signoff: two chains side by side, verdicts at the end"; \
+	  { $(call signoff_chain,$(SIGNOFF_CHAIN_B)); } > $$steps/chain_b.txt 2>&1 & chain_b=$$!; \
+	  { $(call signoff_chain,$(SIGNOFF_CHAIN_A)); } > $$steps/chain_a.txt 2>&1; \
+	  wait $$chain_b; \
+	  cat $$steps/chain_a.txt $$steps/chain_b.txt; \
+	  { $(call signoff_chain,$(SIGNOFF_JOINT)); } > $$steps/joint.txt 2>&1; \
+	  cat $$steps/joint.txt; \
+	fi; \
+	results=$$(cat $$steps/sources.txt $$steps/chain_a.txt $$steps/chain_b.txt $$steps/joint.txt 2>/dev/null); \
+	passed=$$(grep -c '^PASS  ' <<< "$$results"); \
+	failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The three patched copies, as CI makes them
+signoff-sources:
+	$(MAKE) --no-print-directory eco-source lp-source lp-eco-source
 
 signoff-layout: final $(BUILD)/final/$(DESIGN).spef
 

@@ -23,8 +23,8 @@ VIEW_SDC_shift = $(SDC_SHIFT)
 
 # Release 1.0's views in $(BUILD)/views, then release 1.1's, made by the
 # same rules from the ECO layout, and the 1.1 GHz grade's, the low-power
-# build's and its hold ECO's in their own folders.
-views: views-release views-eco fast-views lp-views lp-eco-views
+# build's, its hold ECO's and the compact derivative's in their own folders.
+views: views-release views-eco fast-views lp-views lp-eco-views compact-views
 
 # The scan_en report and the capture masks go with the netlist
 # (scripts/handoff.mk).
