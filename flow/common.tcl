@@ -49,6 +49,15 @@ proc design_repair_options {} {
   return {}
 }
 
+# Routability-driven global placement (option routability), for a build
+# whose first global route leaves overflow where the cells stand densest.
+proc placement_options {} {
+  if {[flow_option routability 0]} {
+    return [list -routability_driven]
+  }
+  return {}
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

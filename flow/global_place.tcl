@@ -11,6 +11,6 @@ create_bounds
 # stitched by these places and placement is redone with them. A build
 # whose cells start above the flow's density of 0.65 gives its own (option
 # density), since the placer cannot pack below its start.
-global_placement -density [flow_option density 0.65]
+global_placement -density [flow_option density 0.65] {*}[placement_options]
 
 save_stage global_place

@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # -----------------------------------------------------------------------------
 # The lockup latches enter unplaced, so placement goes on from the first one,
 # at the density of the first placement.
-global_placement -timing_driven -incremental -density [flow_option density 0.65]
+global_placement -timing_driven -incremental -density [flow_option density 0.65] {*}[placement_options]
 
 # scan_en is held by case analysis in both modes, so repair would see no
 # slew on its tree, which reaches every scan flop and clock gate. It is

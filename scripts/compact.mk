@@ -11,13 +11,16 @@
 # own at release 1.0's core period. Its layout takes the low-power build's
 # options (the passage between the macro rows, tie cells in the group bounds,
 # slew repaired after hold repair, and spare cells) and the grade's last slew
-# repair of the scan_en tree, and three of its own: the slot's core of 3,024
-# sites by 372 rows, the placement density that the denser rows need, and
-# the starting utilization that the placement check holds it to.
+# repair of the scan_en tree, and four of its own: the slot's core of 3,024
+# sites by 372 rows, the placement density that the denser rows need, the
+# starting utilization that the placement check holds it to, and
+# routability-driven placement, which cleared the one overflowing edge of the
+# first global route, where lane cells had spread into the rows north of
+# group 2's block.
 COMPACT_BUILD     := $(BUILD)/compact
 COMPACT_CORE      := 163.296x100.44
 COMPACT_OPTIONS   ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1 spares=1 \
-                     scan_en_slew=1 core=$(COMPACT_CORE) density=0.72 utilization=59.0
+                     scan_en_slew=1 core=$(COMPACT_CORE) density=0.72 utilization=59.0 routability=1
 COMPACT_SIGNOFF   := signoff/$(DESIGN)_compact.toml
 COMPACT_RTL_FILES  = $(LP_ECO_RTL_FILES)
 
