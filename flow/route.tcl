@@ -49,7 +49,10 @@ foreach inst [$block getInsts] {
 
 # The router writes its congestion report only where some gcell edge is
 # over capacity. An empty report is written otherwise, so that the reports
-# that read it tell a clean route from a missing one.
+# that read it tell a clean route from a missing one. A report left by an
+# earlier run in the same folder is removed first, or it would stand for a
+# clean route.
+file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
 proc keep_congestion_report {path} {
   if {![file exists $path]} {
     set report [open $path w]
