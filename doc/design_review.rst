@@ -30,7 +30,9 @@ the released RTL, the ECO script, the libraries and the records (H1 to
 H4). The plan for the grade's next base, release 2.2's function with gated
 macro clocks at 1.1 GHz, was reviewed against the requirements, the
 released records, the specification, the patches and the scripts (N1 to
-N3).
+N3). The plan for the compact derivative, release 2.2's function at
+1.0 GHz in a slot 10% smaller, was reviewed against the requirements, the
+specification, the flow scripts, the Makefile and the records (C1 to C6).
 Each
 finding below gives the failing case, its severity, the fix now in the RLM
 block specification and the bench run (``+test=NAME``) or flow check that
@@ -619,3 +621,66 @@ The findings are listed below.
        (specification, section 19.1).
      - run 33 (sign-off's equivalence and bench on the grade against that
        copy)
+   * - C1
+     - The flow places at a density of 0.65, but the derivative's rows
+       start near 64%. The placer cannot reach a target below its start,
+       so a lower density cannot be a remedy for congestion.
+     - high
+     - The derivative has its own density option, 0.72, checked against
+       the start density in the placer's log at the first placement. The
+       remedies are routability-driven placement and cell padding within
+       the room that the density leaves (specification, sections 20.4 and
+       20.8).
+     - run 35 (minimum feasible density 0.660 against the target of 0.72)
+   * - C2
+     - The specification's outline is 1.6:1 at 52% starting utilization.
+       At 52% the derivative's netlist needs about 19,640 um2 of die, over
+       the goal of 17,560 um2.
+     - high
+     - Not a fault, since the slot is the derivative's own requirement,
+       but taken in part. The derivative's starting utilization, 59.0% with
+       the spares, is stated in its specification before the first
+       placement, and the placement check holds it to 59.0 +- 1 points,
+       so a netlist that grows or shrinks fails (specification, section
+       20.2).
+     - placement check (``make compact-check``)
+   * - C3
+     - The stated outline of 167.6 x 104.8 um gives 17,564.5 um2 and the
+       stated core 17,570 um2, both over the goal of 17,560 um2.
+     - medium
+     - The slot is fixed on the site and row grid, a core of 163.296 x
+       100.44 um (3,024 sites by 372 rows) and a die of 167.616 x
+       104.76 um (17,559.5 um2) (specification, section 20.2).
+     - sign-off's die area goal (run 38,
+       17,559.5 um2), the placement check's items
+       ``core`` and ``outline``
+   * - C4
+     - The plan's area used the low-power base's netlist and the macros'
+       Liberty area (2,201.5 um2). The floorplan counts their LEF area
+       (2,247.2 um2), and the patched copy's netlist has 51,161 cells,
+       522 more.
+     - medium
+     - The starting area is read from the patched copy's netlist at
+       1.0 GHz with the LEF areas (specification, section 20.3).
+     - run 35 (9,602.9 um2, 58.5% before the spares and 59.0% with them)
+   * - C5
+     - Four chains side by side at eight threads each ask 32 threads of
+       15 cores, and the chains share the patched copies, which each copy
+       rule deletes and makes again.
+     - medium
+     - ``make signoff`` makes the three copies first and then runs two
+       chains of builds that share no files, at most about sixteen
+       threads. The derivative's CI steps run in the grade's lane
+       (specification, section 14).
+     - run 39 (step times, six DEF checksums and the run's time), CI's
+       time on a clean clone (run 39)
+   * - C6
+     - A larger fence raised the overflow from 260 to 349 tracks (run 7,
+       trial c), and hold buffers outside the fence raised it to 260
+       against 183 (run 7, trial b).
+     - medium
+     - Neither is used. The macro-input hold buffers stay inside the
+       fence, and the first global route is set against run 27's
+       (specification, section 20.8).
+     - run 36 (8,216 tracks after the first pass against run 27's 9,072,
+       and one track at the end)

@@ -562,3 +562,74 @@ Release 2.2 and the grade from release 2.3 read the same identifier, so
 the part number, not the block, tells the grades apart. ``TIMEBASE`` and
 ``Gn_BUDGET`` still count 1,100 core cycles per us in the grade, as in
 section 11.
+
+15. Release 2.4: the compact derivative
+=======================================
+
+Release 2.4 is the compact derivative, ``rlm_top_compact``. It carries
+release 2.2's function at 1.0 GHz, with the macro clocks gated per bank
+and spare cells in its base, in a slot 10% smaller than release 1.0's (RLM
+block specification, section 20). It does not fit release 1.0's slot
+unchanged. The top gives it a slot of its own, 167.616 x 104.76 um
+(17,559.5 um2), 1.6:1 as before.
+
+The top sees the changes below against release 2.2.
+
+===============================  ==================================================
+Item                             Compact derivative against release 2.2
+===============================  ==================================================
+Abstract                         a new LEF with the outline 167.616 x 104.76 um,
+                                 core 163.296 x 100.44 um at (2.16, 2.16) um
+Pins                             the same edges, layers and order, spread evenly
+                                 over the shorter core spans, about 1.18 um apart
+                                 on the west and east edges and 1.48 um on the
+                                 south edge (1.25 and 1.57 um before)
+M7 bands                         27.216 um wide, at 4.3 to 31.5 um and 136.1 to
+                                 163.4 um from the block's west edge
+Supply pins                      M9 straps of the same width and pitch over the
+                                 narrower core
+Masks                            all new, since this is a new layout
+Sign-off configuration           ``rlm_top_compact``, with a die area goal of
+                                 17,560 um2 and a workload power goal of 45 mW
+func SDC                         release 1.0's, core_clk 1.0 ns
+Liberty views                    new arcs and insertion delays from the
+                                 derivative's layout, in both modes and at every
+                                 corner, close to the low-power build's
+Scan chains                      1,060 or 1,061 flops each with the spare flops
+                                 (run 35, at placement), patterns to be made
+                                 again
+Capture masks, scan_en report    written again from the derivative's layout
+Workload power (estimate)        33.2 mW (run 38), against release 2.2's
+                                 33.1 mW (run 29)
+===============================  ==================================================
+
+The LEF leaves M7 open over both bands and over the die margins, 0 to
+2.16 um and 165.456 to 167.616 um from the west edge, as in section 7. The
+die has about 2,619 M7 tracks, and at least 873, a third, must be free.
+The derivative's abstract has
+916 free tracks (run 38). The block's
+own static IR drop stays within 3% of the supply, measured as in section
+7, and is 0.55% on the worse rail (run 38), an
+estimate. The top's drop to the pins adds to
+it.
+
+The views are written by ``make views`` (or ``make compact-views`` alone)
+into ``build/compact/views/`` and checked as in section 8. The top times
+the derivative with its own views, at release 1.0's core period.
+
+For software the derivative has release 2.2's register map, identifier
+and transfer rules. The RLM block interface, sections 6.1, 7.1 and 8,
+gives the bits below and the outcomes where requests meet.
+
+* ``Gn_T310[25]`` enables the hold of group n and reads back as written.
+  It is 0 after a core reset, and a driver that writes it as 0 never sees
+  a hold.
+* ``Gn_STATUS[3]`` reads the hold, which a T310 or T312 expiry sets while
+  the enable is 1.
+* Writing 1 to ``CLEAR[2]`` releases group 1's hold and ``CLEAR[3]``
+  group 2's.
+* ``ID`` and the ring node's identifier reply read 0x524C4D03.
+
+Release 2.2, the grade from release 2.3 and the derivative read the same
+identifier, so the part number tells them apart. ``TIMEBASE`` and
+``Gn_BUDGET`` count 1,000 core cycles per us, as in release 2.2.

@@ -1096,7 +1096,8 @@ These were estimates until the first netlist set the cell area. At RTL
 freeze the same derivation, applied to the frozen netlist (7,267 um2 of cells
 and 2,247 um2 of macros), gave the outline below, which the floorplan script
 now sets as fixed values. A later netlist therefore cannot move the die, and
-the placement check holds the die to this size.
+the placement check holds the die to this size. A derivative with a slot of
+its own gives its core as a layout option instead (section 20.2).
 
 =====================================  ==========================
 Quantity                               Value
@@ -1426,10 +1427,11 @@ and stall runs at every period, ring period and seed, since sign-off runs
 them at one period only. Release 1.1's bench and the low-power build's
 (section 17) run the noise and stall runs at 1.0 ns with the same ring
 periods and seeds, and the random-start run at 1.0 ns (410 runs in all).
-``make signoff`` runs it, and CI runs a short form of 96 runs. ``make
-bench-hold-damage`` runs the short form of the grade's hold runs on a copy
-whose hold mask ignores the hold enable, and requires a run to fail on a
-wrong event or register. ``make bench-order-damage`` builds the grade's bench
+``make signoff`` runs it, and CI runs a short form of 96 runs. The compact
+derivative of section 20 runs the grade's source at 1.0 ns, which the
+sweep already covers, so it adds no run. ``make bench-hold-damage`` runs
+the short form of the grade's hold runs on a copy whose hold mask ignores
+the hold enable, and requires a run to fail on a wrong event or register. ``make bench-order-damage`` builds the grade's bench
 on a copy of the RTL in which a T312 request is judged on T310 as it stood
 before its cycle's strobe, and requires the noise run to fail at 1.0,
 0.909091 and 0.93 ns on a wrong event or register, where the same runs pass
@@ -1667,6 +1669,18 @@ Make target               Holds                               Damage seen to fai
 ``hold-proof``            the patched indication unit equal   a mask that ignores the enable, and a
                           to release 2.1's with both hold     hold kept without it, each refuted
                           enables at 0, from any hold value   (``tests/cases``, run by the target)
+``compact-check``         ports along each edge in the order  the same layout with two west-edge
+                          of the pin order file               ports swapped (``tests/cases``, run by
+                                                              the target each time)
+``compact-check``         a derivative's core equal to its    the layout held to release 1.0's core
+                          slot, its die equal to the slot     (``core``, ``outline``), and its
+                          with the margin, its starting       floorplan with the netlist grown by 5%
+                          utilization within 1 point of the   (``utilization``, ``tests/cases``, run
+                          stated figure                       by the target each time)
+``compact-m7-tracks``     873 free M7 tracks over the die in  the same abstract with M7 blocked over
+                          the derivative's abstract           the die margins (849 free,
+                                                              ``tests/cases``, run by the target
+                                                              each time)
 ========================  ==================================  ==========================================
 
 From release 2.3 three of these checks also run on the grade's layout.
@@ -1678,6 +1692,14 @@ with ``lp-check`` and ``lp-gate-drivers``, whose targets run the damaged
 cases, and the power split runs its damaged cases on the low-power
 build's inputs each time.
 
+From release 2.4 the same checks run on the compact derivative's layout
+(section 20). ``compact-check`` counts the spares and samples their reach
+as ``lp-check`` does, and runs that target's damaged case on the
+derivative's layout. ``compact-gate-drivers`` shares the script of
+``lp-gate-drivers``, and ``signoff-compact-power-split`` splits the
+derivative's power against the low-power base's, with its damaged cases on
+release 1.1's run.
+
 Run 7 found a third weakness: the chain walk followed only cells named BUF,
 INV and HB, and stopped at a clock inverter that repair had put on a chain.
 It now follows the clock inverters too. Two weaknesses were found earlier. The utilization item takes the cells of
@@ -1687,6 +1709,33 @@ on the checked layout. The reset simulation missed an
 indication valid register without its reset while the streams were held
 ready, because the register reloaded itself at the first clock, so the
 streams are now held not ready there.
+
+``make signoff`` holds six configurations, ``rlm_top``, ``rlm_top-eco``,
+``rlm_top_fast``, ``rlm_top_lp``, ``rlm_top_lp-eco`` and
+``rlm_top_compact``. It makes the three patched copies first (step
+``sources``), because every later build reads them and each copy rule
+deletes its folder and makes it again. It then runs two chains of builds
+that share no files side by side, each layout and sign-off run at its
+pinned eight threads, so that about sixteen threads run at most. One chain
+holds release 1.0, its ECO and the grade, and the other the low-power
+base, its hold ECO and the compact derivative. The steps that read both
+chains' results come last, listed below.
+
+* ``lp-lef``, ``lp-gate-drivers``
+* ``power-split``, ``fast-power-split``, ``compact-power-split``
+* ``sweep``
+* ``m7-tracks``, ``compact-m7-tracks``
+
+Each step runs even when an earlier one fails, and its time is kept. The
+chains do not start without the patched copies. The last line counts the
+63 steps, and a step that did not run counts as failed.
+
+CI makes the patched copies and then runs 24 steps in three lanes side by
+side. The main lane holds twelve steps, release 1.0's with the sweep, the
+ECO's function and the documents. A second lane holds the low-power
+build's four steps and the hold ECO's function, and a third the grade's
+four steps followed by the compact derivative's three
+(``compact-flow``, ``compact-check`` and ``compact-early``).
 
 15. Release 1.1 ECO
 ===================
@@ -2702,3 +2751,328 @@ tracks. The release is the first commit whose clean-checkout ``make
 signoff`` passes every step with SIGNOFF PASS for all five
 configurations. CI runs the grade's bench, its flow to placement, the
 placement check and the early sign-off in a lane of their own.
+
+20. The compact derivative
+==========================
+
+20.1 Derivative
+---------------
+
+The compact derivative gives the block a smaller slot in a derivative chip.
+It carries release 2.2's function at 1.0 GHz, with the macro clocks gated
+per bank and spare cells in its base, in a 1.6:1 die of 167.616 x
+104.76 um (17,559.5 um2), 10% less than the 19,517.6 um2 of release 1.0's
+outline. Its registers, ports, identifier 0x524C4D03 and transfer rules
+are release 2.2's, as the RLM block interface gives them.
+
+The derivative is built from the patched copy that ``rlm_top_lp-eco`` and
+the grade of section 19 are proved against, made by the same rule (``make
+lp-eco-source``, section 19.1). The frozen RTL files stay as they are. The
+level is ``rlm_top_compact``, signed off by ``signoff/rlm_top_compact.toml``
+with the hold ECO's design file and the locked limits of
+``signoff/rlm_top_compact.limits.toml``. These are the low-power build's
+limits with a die area goal of 17,560 um2 and the workload power goal of
+45 mW. The build folder is ``build/compact``, and the targets are those of
+``scripts/compact.mk`` (``make compact-layout`` from synthesis to GDS and
+SPEF).
+
+The layout takes the grade's options and four of its own, listed below.
+The four new options act on this build alone, and every other build is
+laid out as before.
+
+========================  =====================================================
+Option                    Effect
+========================  =====================================================
+``row_gap=10.8``          passage between the macro rows (section 16.4)
+``tie_bounds=1``          tie cells in the group bounds (section 16.4)
+``slew_margin=5``         5% of the library's slew limit kept in hand
+``hold_slew_repair=1``    slew repair after hold repair (section 17.3)
+``spares=1``              spare modules (section 18.5)
+``scan_en_slew=1``        a last slew repair of the scan_en tree after the
+                          global route (run 33)
+``core=163.296x100.44``   the slot's core (section 20.2)
+``density=0.72``          target density of both global placements
+                          (section 20.4)
+``utilization=59.0``      starting utilization held by the placement check
+                          (section 20.2)
+``routability=1``         routability-driven global placement, both
+                          placements (section 20.8)
+========================  =====================================================
+
+20.2 Slot
+---------
+
+The slot keeps release 1.0's shape and margin and is fixed on the site and
+row grid, as listed below. A die of 167.6 x 104.8 um would hold
+17,564.5 um2, over the goal, so the core is taken as whole sites and rows
+and the die follows from it with the margin of 2.16 um (eight rows).
+
+=====================================  ==========================
+Quantity                               Value
+=====================================  ==========================
+die                                    167.616 x 104.76 um
+die area                               17,559.5 um2
+aspect ratio                           1.600
+core                                   163.296 x 100.44 um
+core area                              16,401.5 um2
+sites and rows                         3,024 sites by 372 rows
+core origin                            (2.16, 2.16) um
+=====================================  ==========================
+
+The floorplan script takes the core from the option ``core`` and stops
+unless both sizes are whole numbers of sites (0.054 um) and rows
+(0.27 um). The placement check's item ``core`` requires the layout's core
+to equal the slot, and its item ``outline`` requires the die to equal the
+slot with the margin.
+
+Release 1.0's outline was sized for 52% starting utilization (section
+10.1). That stays the target of ``rlm_top`` and of every build that keeps
+release 1.0's outline, whose placement check holds 52 +- 2 points. The
+derivative's cells and macros alone would need a core of 18,467 um2 at
+52%, more than the whole slot. Its starting utilization is therefore
+stated here, before the first placement, as 59.0% with the spares, which
+is 9,684.5 um2 of cells, macros and spares in the core of 16,401.5 um2. The
+placement check holds it to 59.0 +- 1 points (option ``utilization``), so
+a netlist that grows or shrinks by more than about 164 um2 fails.
+
+20.3 Area
+---------
+
+The area budget is given below. The standard cells are read from the
+patched copy's netlist, synthesized at 1.0 GHz, and the macros are counted
+at their LEF area, as the floorplan counts them. Their Liberty area is
+45.7 um2 smaller.
+
+=============================================  =====================  =============================
+Item                                           Area (um2)             Source
+=============================================  =====================  =============================
+standard cells after synthesis (51,161)        7,355.7                run 35
+macros, eight at their LEF area                2,247.2                LEF
+cells and macros at the floorplan              9,602.9                run 35, 58.5% of the core
+spare modules, 56 of 14 cells                  81.6                   run 35
+start with the spares                          9,684.5                run 35, 59.0% of the core
+spare modules of the signed-off layout, 53     77.3                   run 38, still 59.0%
+scan swap, 8,431 flops at 0.073 um2 each       about 614              SDFHx1 against DFFHQNx1
+rows for standard cells                        about 12,565           the core less the macros,
+                                                                      their 2 um halos and the
+                                                                      strips beside the outer
+                                                                      columns
+standard cells expected after layout           about 8,677            the low-power base (run 28),
+                                                                      about 69% of the rows
+standard cells after layout                    8,683.2                run 38, 69.1% of the rows
+=============================================  =====================  =============================
+
+The standard cells start at 7,437.3 um2 with the spares, 59% of the rows,
+and grow by the scan swap, the clock trees, the hold buffers and repair.
+The low-power base ended at 8,677 um2 of standard cells, and the
+derivative is expected near that figure.
+
+20.4 Placement density
+----------------------
+
+Global placement spreads the movable cells to a target density, 0.65 in
+the flow. The placer cannot pack below the density at which the cells
+start, so for the derivative a lower target is no remedy for congestion.
+At the first placement 7,439.1 um2 of movable cells outside the group
+bounds stood on 11,275.9 um2 of free rows, and the placer reported a
+minimum feasible density of 0.660 (run 35). The derivative places at 0.72
+(option ``density``, in ``flow/global_place.tcl`` and ``flow/place.tcl``),
+which leaves room above the start for cell padding (section 20.8). Every
+other build keeps 0.65. Each group bound holds 265.6 um2 of cells on about
+621 um2 of rows, 43.9% of the free rows by the placer's count (run 35).
+
+20.5 Floorplan
+--------------
+
+The floorplan script derives every place from the core (section 10), so
+the derivative's floorplan is the low-power base's scaled to the slot. The
+M7 bands, the macro blocks, the pins, the group bounds, the spare grid and
+the power grid are all found by query of the floorplan. The table below
+sets the two side by side, with places measured from the die's south-west
+corner.
+
+=======================================  ========================  ========================
+Item                                     Low-power base            Compact derivative
+=======================================  ========================  ========================
+core                                     172.422 x 106.11 um       163.296 x 100.44 um
+M7 band width, a sixth of the core       28.7 um                   27.216 um
+west M7 band                             4.3 to 33.0 um            4.3 to 31.5 um
+east M7 band                             143.7 to 172.5 um         136.1 to 163.4 um
+macro block, with the passage            26.72 x 78.0 um           26.72 x 78.0 um
+rows below and above each block          15.1 and 13.0 um          10.8 and 11.6 um
+centre between the blocks                about 110.8 um            about 105 um
+pins west, east and south                84, 84, 109               84, 84, 109
+=======================================  ========================  ========================
+
+Each macro block lies in its band, flush with the band's inner edge, and
+is centred vertically on the 2.16 um macro grid, which leaves about
+11.2 um of rows above and below it. The passage of 10.8 um between the
+macro rows and the channel of 10 um between the columns are unchanged.
+The estimator lanes fill the centre, about 105 um wide.
+
+The pin order file is unchanged, and the pins keep their edges and layers
+and are spread evenly over each edge's core span. On the shorter edges
+they stand closer, about 1.18 um apart on the west and east edges and
+1.48 um apart on the south edge, against 1.25 and 1.57 um in release 1.0.
+The west and east edges have about 2,090 M4 tracks for 84 pins and the
+south edge about 3,400 M5 tracks for 109, so pin density is still no
+constraint. The placement check's item ``pin_order`` requires the ports
+along each edge in the order of the pin order file.
+
+The group bounds are filled by query as in section 10.3 and, with the
+passage, reach no rows above or below the block. In run 35 they spanned
+x 2.16 to 31.47 um and 136.19 to 165.46 um and y 12.96 to 90.96 um, each
+with 459 registers and about 1,030 logic cells, and reached 0 um beyond
+the macro block.
+
+The spare grid keeps the rules of section 18.5. Its rows divide the
+core's height into five steps of about 20.1 um, and its pitch is halved
+over the south band, which run 35 found at x 18.7 to 89.0 um and y 2.2 to
+37.4 um. The power grid keeps the layers, widths and pitches of section
+10.6, with the M7 pairs beside each band at the band's new place and the
+pairs between the bands spread at about 10.8 um. The first placement gave
+the figures below.
+
+==============================  ========================================
+Figure                          Run 35
+==============================  ========================================
+modules                         56, 7 of them in gaps
+spare cells                     784, 81.6 um2
+starting utilization            58.5% before the spares, 59.0% with them
+farthest row point              14.7 um from a module (limit 15)
+scan chains                     8 of 1,060 or 1,061 flops, 3 lockup
+                                latches
+setup at placement (flow)       +31.7 ps, ideal clocks, SS
+==============================  ========================================
+
+20.6 Free M7 tracks
+-------------------
+
+The top keeps a third of the M7 tracks over the die, as in section 10.5.
+The die is 167.616 um wide, about 2,619 tracks at the 0.064 um pitch, so
+at least 873 must be free in the derivative's abstract. The two bands of
+27.216 um give about 850 and the die margins of 2.16 um about 67, about
+917 in all. ``make compact-m7-tracks`` counts them in the derivative's
+abstract with the script of ``make m7-tracks`` and requires 873. The
+abstract of run 38 holds 916 free tracks (34 and 33 in the margins, 425
+and 424 in the bands).
+
+20.7 Power and IR drop
+----------------------
+
+The derivative's cells, clock trees and macro gates are those of release
+2.2, so its workload power is expected close to the hold ECO's 33.1 mW
+(run 29), against the goal of 45 mW at TT. The power split of ``make
+signoff-compact-power-split`` sets the derivative's sign-off power against
+the low-power base's, part by part. The sign-off figure is
+33.179 mW (run 38).
+
+The same power on 10% less area raises the current density, so static IR
+drop is read again against 3% per rail at the typical corner, with 2.5 mW
+for each macro (section 10.6). The grid keeps its layers, and each macro
+is still fed sideways on M6 from the M7 pair beside its band. Release
+2.2's drop is 0.74% (run 29), and the derivative's is
+0.55% on VDD and 0.53% on VSS (run 38).
+
+20.8 Congestion
+---------------
+
+The derivative routes the netlist of the hold ECO's level on 10% less
+area than the low-power base. The first global route (run 36) is judged before any later step, with its
+congestion map, and set against run 27's, the low-power base's spare
+layout, whose router reported 9,072 tracks of overflow after the first
+pass and 0 at the end. The places most likely to congest are these:
+
+* the pilot buses, where they enter the channels on M5 and M6
+* the passage between the macro rows
+* the centre, where the lanes' adder trees meet the read data
+
+The means are taken in the order below.
+
+#. routability-driven placement
+#. cell padding where the map shows a hot spot, within the room that the
+   density of 0.72 leaves above the start of 0.660
+#. the channel logic's placement inside its bounds
+
+A larger fence raised the overflow from 260 to 349 tracks (run 7, trial
+c), and so did hold buffers outside the fence at the macro inputs (trial
+b, 260 tracks against 183 with them inside). Neither is used, and the
+macro-input hold buffers stay inside the fence. The outline, the M7 bands
+and the spares are never changed to pass. A miss that remains after three
+well-founded layouts stays listed with its best figure. The first global
+route gave 8,216 tracks of overflow after the first pass and one track on
+one M2 edge at the end, at the west end of the rows north of group 2's
+block, where estimator lane cells had spread out of the centre (run 36).
+The second layout added routability-driven placement alone (option
+``routability``) and ended global routing with no overflow, with setup at
+global route up from +5.7 to +22.0 ps in the flow's timer. That layout is
+the one signed off.
+
+20.9 Verification
+-----------------
+
+The derivative is verified on its own source as follows.
+
+* The bench runs its twelve runs, with the hold runs joined to three of
+  them, at 1.0 ns on the patched copy and on the derivative's netlists.
+* Sign-off's equivalence proves every netlist of the derivative against
+  the patched copy. The synthesized netlist is byte-identical to the one
+  that ``make signoff`` writes for the hold ECO's level (run 35).
+* The mutation check of ``rlm_top_compact`` draws on the source and
+  period of the hold ECO's level and leaves that level's seven survivors,
+  which ``make proofs-compact`` proves unobservable on the patched copy.
+  Its damaged run must refute the proofs of mutants 5, 14 and 106 on
+  their damaged cases (section 14).
+* ``make compact-gate-drivers`` requires every macro clock pin of the
+  final netlist to be driven by its bank's gate for that port.
+* The four-state reset simulation runs on the patched copy.
+* The sweep of section 13 runs this source's bench, as the grade's, at
+  1.0 ns among its periods.
+
+The gating proof and the hold proof concern RTL that the derivative shares
+with release 2.2, and ``make signoff`` runs them once.
+
+20.10 Sign-off
+--------------
+
+The configuration ``rlm_top_compact`` holds the derivative to the targets
+below, those of section 17.6 with the slot of section 20.2.
+
+==================================  ==============================================
+Target                              Value
+==================================  ==============================================
+core clock                          1,000 ps
+setup                               SS with 5% OCV, uncertainty 3% of each period
+hold                                SS, TT and FF, func and shift
+skew                                80 ps in each functional domain
+insertion delay                     350 ps in each functional domain
+clock-pin slew                      60 ps at TT at every register, clock gate
+                                    and macro clock pin
+hold buffers                        under 8% of standard-cell area
+SLVT cells                          at most 32% of cells
+die area                            at most 17,560 um2, the slot of section 20.2
+utilization with spares             59.0 +- 1 points at the floorplan
+spare modules                       section 18.5 mix, every row point within
+                                    15 um of a whole module
+pins                                release 1.0's edges, layers and order
+free M7 tracks                      at least 873 over the die
+static IR drop                      3% per rail
+scan chains                         eight, balanced
+estimator cycles per grid           at most 272
+workload power (``power_mw``)       at most 45 mW at TT
+==================================  ==============================================
+
+The project's checks of section 14 must pass on the final layout:
+placement with the spares, the slot, the utilization and the pin order,
+the macro gate drivers, the scan shift through all eight chains, the
+four-state reset simulation, the shift exception proof, the clock check,
+the cell check, the power split and the count of free M7 tracks. The
+derivative's abstract has an outline of its own, so it is not compared
+with release 1.0's. ``make signoff`` builds and signs it off in the chain
+of the low-power base and its hold ECO (section 14). Release 1.0, its ECO,
+the low-power base, its hold ECO and the grade must be rebuilt unchanged,
+with the final DEFs of runs 7, 10, 28, 29 and 33. The release is the first
+commit whose clean-checkout ``make signoff`` passes every step with
+SIGNOFF PASS for all six configurations (run 39). CI runs the derivative's
+flow to placement, its placement check and its early sign-off after the
+grade's steps, in the grade's lane.

@@ -49,6 +49,12 @@ layout signed off. Run 34 rebuilt all five layouts from a clean checkout,
 each identical to its run, with every step passed, and its row gives the
 grade.
 
+Runs 35 to 38 build release 2.4, the compact derivative in a slot of
+17,559.5 um2: run 35's row gives the first placement with ideal clocks from
+the flow's own timer, run 36's the second layout's global route with the
+flow's timer, run 37's the first layout's clock trees, and run 38's the
+second layout signed off.
+
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
                                                         flow
@@ -82,6 +88,10 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 32    clock trees          +19.8      0         +10.0   --      --          --     --          `032_fast_base_clock_tree.rst`_
 33    sign-off, PASS       +21.0      0         +8.7    0       0           61260  11074       `033_fast_base_signoff.rst`_
 34    clean release, PASS  +21.0      0         +8.7    0       0           61260  11074       `034_release_2_3.rst`_
+35    placement            +31.7      0         --      --      --          --     10584       `035_compact_placement.rst`_
+36    global routing       +22.0      0         +1.6    0       --          --     --          `036_compact_global_route.rst`_
+37    clock trees          +19.4      0         +9.3    --      --          --     --          `037_compact_clock_tree.rst`_
+38    sign-off, PASS       +27.2      0         +8.3    0       0           59683  10930       `038_compact_signoff.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -126,3 +136,7 @@ with every configuration signed off. Its row gives the grade.
 .. _032_fast_base_clock_tree.rst: 032_fast_base_clock_tree.rst
 .. _033_fast_base_signoff.rst: 033_fast_base_signoff.rst
 .. _034_release_2_3.rst: 034_release_2_3.rst
+.. _035_compact_placement.rst: 035_compact_placement.rst
+.. _036_compact_global_route.rst: 036_compact_global_route.rst
+.. _037_compact_clock_tree.rst: 037_compact_clock_tree.rst
+.. _038_compact_signoff.rst: 038_compact_signoff.rst
