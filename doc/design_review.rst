@@ -672,8 +672,9 @@ The findings are listed below.
        chains of builds that share no files, at most about sixteen
        threads. The derivative's CI steps run in the grade's lane
        (specification, section 14).
-     - run 39 (step times, six DEF checksums and the run's time), CI's
-       time on a clean clone (run 39)
+     - run 39 (117.9 minutes, the chains 108.2 and 112.2 minutes side by
+       side, six DEFs equal to their runs), CI's time on a clean clone
+       (19.0 minutes, run 39)
    * - C6
      - A larger fence raised the overflow from 260 to 349 tracks (run 7,
        trial c), and hold buffers outside the fence raised it to 260

@@ -11,8 +11,9 @@ Release 2.4 of the RLM block is the compact derivative,
 the macro clocks gated per bank and spare cells in its base, in a 1.6:1
 slot of 167.616 x 104.76 um (17,559.5 um2), 10% smaller than release
 1.0's 19,517.6 um2 (RLM block specification, section 20). Release 2.4 is
-the commit whose clean-checkout ``make signoff`` record 39 gives, with
-the verdicts of all six configurations.
+commit 83356c6 of this repository, and ``make signoff`` on a clean
+checkout of it passed all 63 steps with SIGNOFF PASS for all six
+configurations in 117.9 minutes (run 39).
 
 1. Changes at the block's boundary
 ==================================
@@ -107,8 +108,11 @@ layout, with routability-driven placement, ended with none (run 36). Run
 38 signed the derivative off with SIGNOFF PASS, +27.2 ps of setup, +8.3 ps
 of hold and 33.179 mW of workload power.
 
-Record 39 gives the clean-checkout ``make signoff`` of the release, its
-time, its steps and the six final DEFs, and CI's time on a clean clone.
+Run 39 did the whole on a fresh clone in 117.9 minutes, the two chains
+taking 108.2 and 112.2 minutes side by side, and the final DEFs of release
+1.0, its ECO, the low-power base, its hold ECO and the grade are those of
+runs 7, 10, 28, 29 and 33. CI passed all 24 steps on a clean clone of
+commit 83356c6 in 19.0 minutes (run 39).
 
 5. Targets and results
 ======================

@@ -50,6 +50,14 @@ near their capacity. Detailed routing of this layout ended with 0
 violations, and the sign-off run on it passed every item but the record
 row.
 
+.. image:: ../doc/images/rlm_top_compact_congestion.png
+   :width: 600
+   :alt: Congestion map of the first layout's global route, run 36
+
+The map, drawn by ``scripts/draw_congestion.py`` from the route stage's
+report, marks the one edge over capacity in red over the macros (grey) and
+the M7 bands (blue). The second layout's map has no mark.
+
 Second layout
 =============
 

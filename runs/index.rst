@@ -53,7 +53,9 @@ Runs 35 to 38 build release 2.4, the compact derivative in a slot of
 17,559.5 um2: run 35's row gives the first placement with ideal clocks from
 the flow's own timer, run 36's the second layout's global route with the
 flow's timer, run 37's the first layout's clock trees, and run 38's the
-second layout signed off.
+second layout signed off. Run 39 rebuilt all six layouts from a clean
+checkout, each identical to its run, with every step passed, and its row
+gives the derivative.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
@@ -92,6 +94,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 36    global routing       +22.0      0         +1.6    0       --          --     --          `036_compact_global_route.rst`_
 37    clock trees          +19.4      0         +9.3    --      --          --     --          `037_compact_clock_tree.rst`_
 38    sign-off, PASS       +27.2      0         +8.3    0       0           59683  10930       `038_compact_signoff.rst`_
+39    clean release, PASS  +27.2      0         +8.3    0       0           59683  10930       `039_release_2_4.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -140,3 +143,4 @@ with every configuration signed off. Its row gives the grade.
 .. _036_compact_global_route.rst: 036_compact_global_route.rst
 .. _037_compact_clock_tree.rst: 037_compact_clock_tree.rst
 .. _038_compact_signoff.rst: 038_compact_signoff.rst
+.. _039_release_2_4.rst: 039_release_2_4.rst
