@@ -40,7 +40,7 @@ uncertainty_ns = [0.010, 0.300]
 
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
