@@ -17,6 +17,7 @@ include scripts/compact.mk
 include scripts/lp.mk
 include scripts/lp_eco.mk
 include scripts/sweep.mk
+include scripts/capture.mk
 
 .DEFAULT_GOAL := all
 .PHONY: ci ci-function ci-units ci-flow ci-check ci-exceptions ci-scan ci-xreset ci-equivalence ci-early ci-documents \
@@ -52,6 +53,7 @@ MACRO_LEF     := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 RTL_FILES     ?= rtl/rlm_pkg.sv $(filter-out rtl/rlm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE      ?= constraints/rlm_top_func.sdc
 SDC_SHIFT     ?= constraints/rlm_top_shift.sdc
+SDC_CAPTURE   ?= constraints/rlm_top_capture.sdc
 SDC_SOURCES   := $(wildcard constraints/*.tcl)
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
@@ -175,6 +177,8 @@ LIB_FILES_TT  := $(strip $(call corner_libs,TT))
 LIB_FILES_FF  := $(strip $(call corner_libs,FF))
 CORNER_LIBS    = $(LIB_FILES_TT) $(LIB_FILES_FF)
 SDC_ALL       := $(SDC_FILE) $(SDC_SHIFT) $(SDC_SOURCES)
+# The capture constraints are read by a layout only with the option capture.
+SDC_ALL       += $(if $(filter capture=1,$(FLOW_OPTIONS)),$(SDC_CAPTURE))
 
 # The cell GDS are merged into the routed DEF by KLayout. The register file
 # macro has no layout, so its empty cell is allowed.
@@ -182,7 +186,7 @@ CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY := fakeregfile_128x64
 
-export LIB_FILES_TT LIB_FILES_FF SDC_SHIFT GDS_ALLOW_EMPTY
+export LIB_FILES_TT LIB_FILES_FF SDC_SHIFT SDC_CAPTURE GDS_ALLOW_EMPTY
 
 cts:    $(BUILD)/cts/$(DESIGN).odb
 route:  $(BUILD)/route/$(DESIGN).odb
@@ -392,18 +396,19 @@ ci-documents:
 # both chains' results come last.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
-SIGNOFF_CHAIN_A := layout run check scan xreset exceptions clocks cells \
-                   eco-layout eco-run eco-check eco-scan eco-xreset eco-exceptions eco-clocks eco-cells \
-                   fast-layout fast-run fast-check fast-lef fast-gate-drivers fast-scan fast-xreset \
-                   fast-exceptions fast-clocks fast-cells
-SIGNOFF_CHAIN_B := lp-layout lp-run lp-check lp-scan lp-xreset lp-exceptions lp-clocks \
+SIGNOFF_CHAIN_A := layout run capture check scan xreset exceptions clocks cells \
+                   eco-layout eco-run eco-capture eco-check eco-scan eco-xreset eco-exceptions eco-clocks \
+                   eco-cells \
+                   fast-layout fast-run fast-capture fast-check fast-lef fast-gate-drivers fast-scan \
+                   fast-xreset fast-exceptions fast-clocks fast-cells
+SIGNOFF_CHAIN_B := lp-layout lp-run lp-capture lp-check lp-scan lp-xreset lp-exceptions lp-clocks \
                    lp-clocks-damaged lp-cells gating-proof \
-                   lp-eco-layout lp-eco-run lp-eco-check lp-eco-scan lp-eco-xreset lp-eco-exceptions \
-                   lp-eco-clocks lp-eco-cells hold-proof \
-                   compact-layout compact-run compact-check compact-scan compact-xreset \
+                   lp-eco-layout lp-eco-run lp-eco-capture lp-eco-check lp-eco-scan lp-eco-xreset \
+                   lp-eco-exceptions lp-eco-clocks lp-eco-cells hold-proof \
+                   compact-layout compact-run compact-capture compact-check compact-scan compact-xreset \
                    compact-exceptions compact-clocks compact-cells compact-gate-drivers
 SIGNOFF_JOINT := lp-lef lp-gate-drivers power-split fast-power-split compact-power-split \
-                 sweep m7-tracks compact-m7-tracks
+                 sweep m7-tracks compact-m7-tracks capture-cases
 SIGNOFF_STEPS := sources $(SIGNOFF_CHAIN_A) $(SIGNOFF_CHAIN_B) $(SIGNOFF_JOINT)
 
 .PHONY: signoff signoff-sources signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \

@@ -15,6 +15,7 @@
 # release 1.1's RTL, is built from its own commit.
 FAST_BUILD     := $(BUILD)/fast
 FAST_SDC       := constraints/rlm_top_fast_func.sdc
+FAST_SDC_CAPTURE := constraints/rlm_top_fast_capture.sdc
 FAST_SOURCES   := $(wildcard constraints/*.tcl) constraints/rlm_top_func.sdc
 FAST_OPTIONS   ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1 spares=1 \
                   scan_en_slew=1
@@ -22,7 +23,7 @@ FAST_SIGNOFF   := signoff/$(DESIGN)_fast.toml
 FAST_RTL_FILES  = $(LP_ECO_RTL_FILES)
 
 FAST_MAKE       = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) \
-                  RTL_FILES="$(FAST_RTL_FILES)" SDC_FILE=$(FAST_SDC) \
+                  RTL_FILES="$(FAST_RTL_FILES)" SDC_FILE=$(FAST_SDC) SDC_CAPTURE=$(FAST_SDC_CAPTURE) \
                   SDC_SOURCES="$(FAST_SOURCES)" FLOW_OPTIONS="$(FAST_OPTIONS)"
 
 # -----------------------------------------------------------------------------
@@ -86,11 +87,11 @@ fast-gate-drivers: lp-eco-source
 # against release 1.0's, which it must equal for a drop-in. The comparison
 # must also fail on release 1.0's abstract with one pin moved.
 fast-views: lp-eco-source
-	$(FAST_MAKE) views-release HANDOFF_SIGNOFF=$(FAST_SIGNOFF)
+	$(FAST_MAKE) views-release HANDOFF_SIGNOFF=$(FAST_SIGNOFF) CAPTURE_HOLDS=$(capture_holds_fast)
 
 fast-lef: lp-eco-source
 	@$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef
-	@$(FAST_MAKE) $(FAST_BUILD)/views/$(DESIGN).lef
+	@$(FAST_MAKE) CAPTURE_HOLDS=$(capture_holds_fast) $(FAST_BUILD)/views/$(DESIGN).lef
 	@mkdir -p $(FAST_BUILD)/views/logs
 	@sed -f tests/cases/lef_moved_pin.sed $(BUILD)/views/$(DESIGN).lef > $(FAST_BUILD)/views/logs/moved_pin.lef
 	@! tclsh scripts/compare_lef.tcl $(BUILD)/views/$(DESIGN).lef $(FAST_BUILD)/views/logs/moved_pin.lef \
