@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # handoff.mk : scan_en timing and capture masks for integration
 # -----------------------------------------------------------------------------
-.PHONY: scan-enable-report capture-masks handoff-cases
+.PHONY: scan-enable-report capture-masks capture-masks-all capture-masks-cases handoff-cases
 
 # This file may be read ahead of the Makefile's own settings, so
 # prerequisites name their files directly and recipes use the settings.
@@ -48,19 +48,71 @@ $(SCAN_ENABLE_REPORT): $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_CONSTRAINTS) $(HA
 # -----------------------------------------------------------------------------
 # Capture masks
 # -----------------------------------------------------------------------------
+# The masks are the flops excepted in the capture constraints: SDC_CAPTURE,
+# then the level's own hold exceptions, if it has a file. The views rules of
+# every level run here with BUILD set to the level's folder, so the default
+# file follows that folder's name.
 CAPTURE_MASKS        = $(HANDOFF_DIR)/$(DESIGN)_capture_masks.txt
+capture_holds_folder = $(if $(filter compact,$(1)),, \
+                         $(if $(filter eco fast lp lp_eco,$(1)),constraints/capture/$(DESIGN)_$(1).tcl, \
+                           constraints/capture/$(DESIGN).tcl))
+CAPTURE_HOLDS       ?= $(strip $(call capture_holds_folder,$(notdir $(BUILD))))
 
 capture-masks: $(CAPTURE_MASKS)
 
 $(CAPTURE_MASKS): private PNR_THREADS = 4
-$(CAPTURE_MASKS): $(HANDOFF_DB) $(HANDOFF_CONSTRAINTS) flow/clock_domains.tcl scripts/list_capture_masks.tcl
+$(CAPTURE_MASKS): $(HANDOFF_DB) $(HANDOFF_CONSTRAINTS) $(CAPTURE_HOLDS) flow/clock_domains.tcl \
+                  scripts/list_capture_masks.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	@echo "capture-masks: $(HANDOFF_DB), log in $(HANDOFF_LOGS)/capture_masks.log"
-	@CAPTURE_DB=$(HANDOFF_DB) CAPTURE_SDC=$(HANDOFF_SDC) CAPTURE_LIBS="$(LIB_FILES)" CAPTURE_LIST=$@ \
-	  $(PNR_RUN) scripts/list_capture_masks.tcl > $(HANDOFF_LOGS)/capture_masks.log 2>&1; status=$$?; \
+	@echo "capture-masks: $(HANDOFF_DB) with $(SDC_CAPTURE) $(CAPTURE_HOLDS), log in $(HANDOFF_LOGS)/capture_masks.log"
+	@CAPTURE_DB=$(HANDOFF_DB) CAPTURE_CONSTRAINTS="$(SDC_CAPTURE) $(CAPTURE_HOLDS)" CAPTURE_LIBS="$(LIB_FILES)" \
+	  CAPTURE_LIST=$@ $(PNR_RUN) scripts/list_capture_masks.tcl > $(HANDOFF_LOGS)/capture_masks.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|Error)' $(HANDOFF_LOGS)/capture_masks.log; \
 	  [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 	@echo "capture-masks: $@"
+
+# -----------------------------------------------------------------------------
+# Capture masks of each level
+# -----------------------------------------------------------------------------
+# make capture-masks-LEVEL lists the masks of one level of scripts/capture.mk
+# under $(CAPTURE_DIR)/LEVEL. The database is named in the recipe alone,
+# because as a prerequisite a changed layout stamp would start a rebuild of
+# the layout. A level without an exception file must list no flop.
+capture-masks-all:
+	@status=0; passed=0; \
+	for level in $(CAPTURE_LEVELS); do \
+	  output=$$($(MAKE) --no-print-directory capture-masks-$$level 2>&1) || status=1; \
+	  if result=$$(grep -E '^(PASS|FAIL)  capture-masks-' <<< "$$output"); then \
+	    echo "$$result"; \
+	  else \
+	    echo "FAIL  capture-masks-$$level: no result"; echo "$$output" | tail -5; status=1; \
+	  fi; \
+	  grep -q '^PASS' <<< "$$result" && passed=$$((passed + 1)); \
+	done; \
+	echo "capture-masks-all: $$passed of $(words $(CAPTURE_LEVELS)) levels pass"; \
+	exit $$status
+
+capture-masks-%: private PNR_THREADS = 4
+capture-masks-%:
+	@if [ -z "$(filter $*,$(CAPTURE_LEVELS))" ]; then \
+	  echo "FAIL  capture-masks-$*: no such level, the levels are $(CAPTURE_LEVELS)"; exit 1; \
+	fi
+	@mkdir -p $(CAPTURE_DIR)/$*
+	@rm -f $(CAPTURE_DIR)/$*/capture_masks.txt
+	@list=$(CAPTURE_DIR)/$*/capture_masks.txt; log=$(CAPTURE_DIR)/$*/capture_masks.log; \
+	CAPTURE_DB=$(capture_layout_$*)/final/$(DESIGN).odb CAPTURE_CONSTRAINTS="$(capture_sdc_$*) $(capture_holds_$*)" \
+	  CAPTURE_LIBS="$(LIB_FILES)" CAPTURE_LIST=$$list \
+	  $(PNR_RUN) scripts/list_capture_masks.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Error)' $$log; \
+	if [ $$status -ne 0 ] || [ ! -f $$list ]; then \
+	  first=$$(grep -m 1 -E '^(FAIL|Error)' $$log | sed -E 's/^FAIL +//; s/ {2,}/ /'); \
+	  echo "FAIL  capture-masks-$*: $${first:-the session ended without a result}, log $$log"; exit 1; \
+	fi; \
+	flops=$$(grep -cEv '^(#|[[:space:]]*$$)' $$list); \
+	if [ -z "$(strip $(capture_holds_$*))" ] && [ "$$flops" -ne 0 ]; then \
+	  echo "FAIL  capture-masks-$*: $$flops flops listed for a level without exceptions"; rm -f $$list; exit 1; \
+	fi; \
+	echo "PASS  capture-masks-$*: $$flops flops in $$list"
 
 # -----------------------------------------------------------------------------
 # Damaged inputs
@@ -75,4 +127,17 @@ handoff-cases:
 	@echo "handoff-cases: logs in $(HANDOFF_CASES)"
 	@PNR_RUN="$(PNR_RUN)" CASE_LIBS="$(LIB_FILES)" CASE_DB=$(HANDOFF_DB) CASE_SPEF=$(HANDOFF_SPEF) \
 	  CASE_SDC=$(HANDOFF_SDC) CASE_SIGNOFF=$(HANDOFF_SIGNOFF) \
+	  CASE_CAPTURE_SDC=$(SDC_CAPTURE) CASE_CAPTURE_HOLDS=$(CAPTURE_HOLDS) \
 	  tests/cases/handoff_cases.sh $(HANDOFF_CASES)
+
+# The exceptions check and the list check on release 1.0's database and
+# exception file, each damaged once
+CAPTURE_MASK_CASES  ?= $(CAPTURE_DIR)/mask_cases
+
+capture-masks-cases: private PNR_THREADS = 4
+capture-masks-cases:
+	@mkdir -p $(CAPTURE_MASK_CASES)
+	@echo "capture-masks-cases: logs in $(CAPTURE_MASK_CASES)"
+	@PNR_RUN="$(PNR_RUN)" CASE_LIBS="$(LIB_FILES)" CASE_DB=$(capture_layout_release)/final/$(DESIGN).odb \
+	  CASE_CAPTURE_SDC=$(SDC_CAPTURE) CASE_CAPTURE_HOLDS=$(capture_holds_release) \
+	  tests/cases/capture_masks_cases.sh $(CAPTURE_MASK_CASES)

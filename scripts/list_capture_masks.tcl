@@ -3,8 +3,9 @@
 # -----------------------------------------------------------------------------
 source flow/clock_domains.tcl
 
-set list_file $::env(CAPTURE_LIST)
-set failures  0
+set list_file  [expr {[info exists ::env(CAPTURE_LIST)] ? $::env(CAPTURE_LIST) : ""}]
+set check_file [expr {[info exists ::env(CAPTURE_LIST_CHECK)] ? $::env(CAPTURE_LIST_CHECK) : ""}]
+set failures   0
 
 proc verdict {name pass text} {
   if {$pass} {
@@ -15,9 +16,12 @@ proc verdict {name pass text} {
   }
 }
 
+# A list given for checking is left as it is on a failure.
 proc finish {} {
   if {$::failures > 0} {
-    file delete -force $::list_file
+    if {$::check_file eq "" && $::list_file ne ""} {
+      file delete -force $::list_file
+    }
     puts "CAPTURE MASK LIST FAILED: $::failures items"
     exit 1
   }
@@ -52,7 +56,10 @@ proc load_netlist {} {
   if {[llength $libraries] == 0} {
     error "no Liberty files given"
   }
-  foreach path [concat $::env(CAPTURE_DB) $::env(CAPTURE_SDC) $libraries] {
+  if {[llength $::env(CAPTURE_CONSTRAINTS)] == 0} {
+    error "no constraint files given"
+  }
+  foreach path [concat $::env(CAPTURE_DB) $::env(CAPTURE_CONSTRAINTS) $libraries] {
     if {![file isfile $path]} {
       error "$path is missing"
     }
@@ -69,10 +76,11 @@ proc load_netlist {} {
 # -----------------------------------------------------------------------------
 # Constraints as read
 # -----------------------------------------------------------------------------
-# While the shift SDC is read, every exception is recorded with its text,
-# every object query is tried again pattern by pattern, and every sourced
-# file is kept for its comments. A query with -quiet is left alone.
-set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay}
+# While the capture constraints are read, every exception is recorded with
+# its text, every object query is tried again pattern by pattern, and every
+# sourced file is kept for its comments. A query with -quiet is left alone.
+set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay
+                        set_clock_groups set_disable_timing set_data_check}
 set query_commands     {get_pins get_cells get_ports get_nets get_clocks}
 set exceptions         {}
 set unresolved         {}
@@ -112,36 +120,44 @@ proc check_patterns {command arguments} {
 }
 
 proc read_constraints {path} {
-  foreach command [concat $::exception_commands $::query_commands source] {
+  set wrapped [lmap command [concat $::exception_commands $::query_commands source] {
+    if {[llength [info commands $command]] == 0} continue
+    set command
+  }]
+  foreach command $wrapped {
     rename $command recorded_$command
   }
   foreach command $::exception_commands {
-    proc $command {args} [format {
-      record_exception %1$s $args
-      uplevel 1 [list recorded_%1$s {*}$args]
-    } $command]
+    if {$command in $wrapped} {
+      proc $command {args} [format {
+        record_exception %1$s $args
+        uplevel 1 [list recorded_%1$s {*}$args]
+      } $command]
+    }
   }
   foreach command $::query_commands {
-    proc $command {args} [format {
-      check_patterns %1$s $args
-      uplevel 1 [list recorded_%1$s {*}$args]
-    } $command]
+    if {$command in $wrapped} {
+      proc $command {args} [format {
+        check_patterns %1$s $args
+        uplevel 1 [list recorded_%1$s {*}$args]
+      } $command]
+    }
   }
   proc source {args} {
     lappend ::constraint_files [lindex $args end]
     uplevel 1 [list recorded_source {*}$args]
   }
 
+  lappend ::constraint_files $path
   set status [catch {read_sdc $path} message]
 
-  foreach command [concat $::exception_commands $::query_commands source] {
+  foreach command $wrapped {
     rename $command {}
     rename recorded_$command $command
   }
   if {$status} {
     error "$path cannot be read: $message"
   }
-  set ::constraint_files [linsert $::constraint_files 0 $path]
 }
 
 # -----------------------------------------------------------------------------
@@ -166,207 +182,167 @@ proc comment_above {lines index} {
   return [join $found " "]
 }
 
-# {file line comment} of a command's text or of a variable's definition
-proc locate {pattern {exact 1}} {
+# {file line comment} of a command's text
+proc locate {text} {
   foreach path $::constraint_files {
     if {![file isfile $path]} {
       continue
     }
-    set text [read_text $path]
-    if {$exact} {
-      set start [string first $pattern $text]
-    } elseif {[regexp -indices -lineanchor $pattern $text match]} {
-      set start [lindex $match 0]
-    } else {
-      set start -1
-    }
+    set content [read_text $path]
+    set start [string first $text $content]
     if {$start >= 0} {
-      set index [regexp -all "\n" [string range $text 0 $start]]
-      return [list [file tail $path] [expr {$index + 1}] [comment_above [split $text "\n"] $index]]
+      set index [regexp -all "\n" [string range $content 0 $start]]
+      return [list [file tail $path] [expr {$index + 1}] [comment_above [split $content "\n"] $index]]
     }
   }
   return {}
 }
 
 # -----------------------------------------------------------------------------
-# Netlist queries
-# -----------------------------------------------------------------------------
-proc full_names {objects} {
-  set names [dict create]
-  foreach object $objects {
-    dict set names [get_full_name $object] $object
-  }
-  return $names
-}
-
-proc output_pins {objects} {
-  set pins {}
-  foreach object $objects {
-    if {[sta::object_type $object] eq "Instance"} {
-      set instance $object
-    } elseif {[get_property $object direction] eq "output"} {
-      lappend pins $object
-      continue
-    } else {
-      set instance [get_cells -of_objects $object]
-    }
-    lappend pins {*}[get_pins -quiet -of_objects $instance -filter "direction == output"]
-  }
-  return $pins
-}
-
-proc input_pins {objects} {
-  set pins {}
-  foreach object $objects {
-    if {[sta::object_type $object] eq "Instance"} {
-      lappend pins {*}[get_pins -quiet -of_objects $object -filter "direction == input"]
-    } else {
-      lappend pins $object
-    }
-  }
-  return $pins
-}
-
-# A D pin of a scan flop or an ENA pin of a clock gate, or nothing
-proc capture_kind {pin} {
-  set cell [get_cells -of_objects $pin]
-  set name [get_property $pin name]
-  if {[get_property $cell is_clock_gate]} {
-    return [expr {$name eq "ENA" ? "gate" : ""}]
-  }
-  if {[is_scan_flop [sta::sta_to_db_inst $cell]]} {
-    return [expr {$name eq "D" ? "flop" : ""}]
-  }
-  return ""
-}
-
-# Scan flops clocked through a gate, past buffers, inverters and further
-# gates
-proc gated_flops {gate} {
-  set flops {}
-  set seen [dict create]
-  set frontier [list [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set cell [sta::db_to_sta_inst $inst]
-        if {[is_scan_flop $inst]} {
-          lappend flops $cell
-        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter] ||
-                  [get_property $cell is_clock_gate]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $flops
-}
-
-# -----------------------------------------------------------------------------
 # Exceptions
 # -----------------------------------------------------------------------------
-# Splits the recorded arguments. Returns {kind from to unsupported}, where
-# kind is "port" for an exception that names a port.
-proc split_exception {command arguments} {
-  set from {}
-  set to {}
-  set flags {}
-  set unsupported {}
-  set names_port 0
+# Each class of the exception files has its own variable.
+set class_variables {
+  capture_hold_first_stages first-stage
+  capture_hold_held_data    held-data
+  capture_hold_input_ports  port
+  capture_hold_other        other
+}
+
+# Pins of a -to list, with the objects that are no pins
+proc to_pins {objects} {
+  set pins {}
+  set others {}
+  foreach object $objects {
+    if {[catch {sta::object_type $object} type]} {
+      set found [get_pins -quiet $object]
+      if {[llength $found]} {
+        lappend pins {*}$found
+      } else {
+        lappend others "name $object"
+      }
+    } elseif {$type eq "Pin"} {
+      lappend pins $object
+    } else {
+      lappend others "[string tolower $type] [get_full_name $object]"
+    }
+  }
+  return [list $pins $others]
+}
+
+# Only a hold false path to the D pins of scan flops can be covered by
+# masks. Returns {pins problems}.
+proc check_exception {command arguments} {
+  set problems {}
+  if {$command ne "set_false_path"} {
+    return [list {} [list "$command is no hold false path"]]
+  }
+  set pins {}
+  set others {}
+  set hold 0
+  set to_count 0
   for {set index 0} {$index < [llength $arguments]} {incr index} {
     set word [lindex $arguments $index]
     switch -- $word {
-      -from - -to {
-        set objects [lindex $arguments [incr index]]
-        foreach object $objects {
-          if {[catch {sta::object_type $object} type]} {
-            set type "name $object"
-          }
-          switch -- $type {
-            Port {
-              set names_port 1
-            }
-            Pin - Instance {
-              lappend [string range $word 1 end] $object
-            }
-            default {
-              lappend unsupported "$word $type"
-            }
-          }
-        }
+      -hold {
+        set hold 1
+      }
+      -to {
+        incr to_count
+        lassign [to_pins [lindex $arguments [incr index]]] found other
+        lappend pins {*}$found
+        lappend others {*}$other
       }
       -comment {
         incr index
       }
-      -through - -rise_from - -fall_from - -rise_to - -fall_to - -rise_through - -fall_through {
-        lappend unsupported $word
+      -from - -through - -rise_from - -fall_from - -rise_to - -fall_to - -rise_through - -fall_through {
+        lappend problems "has $word"
         incr index
       }
-      -setup - -hold - -rise - -fall - -start - -end - -ignore_clock_latency - -reset_path {
-        lappend flags $word
-      }
       default {
-        if {![string is double -strict $word]} {
-          lappend unsupported $word
-        }
+        lappend problems "has $word"
       }
     }
   }
-  if {$names_port} {
-    return [list port {} {} {}]
+  if {!$hold} {
+    lappend problems "is not for hold alone"
   }
-  return [list "$command [join $flags]" $from $to $unsupported]
+  if {$to_count != 1 || [llength $pins] == 0} {
+    lappend problems "names no -to pins"
+  }
+  foreach other $others {
+    lappend problems "ends at the $other"
+  }
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin name] ne "D" || ![is_scan_flop [sta::sta_to_db_inst $cell]]} {
+      lappend problems "ends at [get_full_name $pin], no scan flop's D pin"
+    }
+  }
+  return [list $pins $problems]
 }
 
-# The groups of an exception are the variables of its text whose objects
-# all stand in its -from or -to list.
-proc exception_groups {text from to} {
-  set from_names [full_names $from]
-  set to_names   [full_names $to]
-  set groups [dict create from {} to {}]
-  foreach variable [lsort -unique [regexp -all -inline {\$\w+} $text]] {
+proc exception_class {text} {
+  set classes {}
+  foreach variable [regexp -all -inline {\$\w+} $text] {
     set variable [string range $variable 1 end]
-    if {![info exists ::$variable] || [catch {dict keys [full_names [set ::$variable]]} names] ||
-        [llength $names] == 0} {
+    if {[dict exists $::class_variables $variable]} {
+      lappend classes [dict get $::class_variables $variable]
+    }
+  }
+  return [lsort -unique $classes]
+}
+
+# -----------------------------------------------------------------------------
+# Mask lists
+# -----------------------------------------------------------------------------
+# The instance names of a list, the first word of each line that is no
+# comment. A name listed twice is a problem.
+proc read_list {path} {
+  if {![file isfile $path]} {
+    error "$path is missing"
+  }
+  set names [dict create]
+  set problems {}
+  set number 0
+  foreach line [split [read_text $path] "\n"] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
       continue
     }
-    foreach side {from to} names_on_side [list $from_names $to_names] {
-      set inside 1
-      foreach name $names {
-        if {![dict exists $names_on_side $name]} {
-          set inside 0
-          break
-        }
-      }
-      if {$inside} {
-        dict lappend groups $side $variable
-      }
+    regexp {^\s*(\S+)} $line -> name
+    if {[dict exists $names $name]} {
+      lappend problems "line $number lists $name again"
     }
+    dict set names $name $number
   }
-  return $groups
+  return [list $names $problems]
 }
 
-proc group_of {groups pin} {
-  foreach variable [dict get $groups to] {
-    if {[dict exists [full_names [set ::$variable]] [get_full_name $pin]]} {
-      return $variable
+proc compare_list {path flops} {
+  lassign [read_list $path] names problems
+  set missing {}
+  foreach name [dict keys $flops] {
+    if {![dict exists $names $name]} {
+      lappend missing $name
     }
   }
-  return ""
+  set extra {}
+  foreach name [dict keys $names] {
+    if {![dict exists $flops $name]} {
+      lappend extra $name
+    }
+  }
+  if {[llength $missing]} {
+    lappend problems "excepted flops missing: [llength $missing], such as [lindex [lsort $missing] 0]"
+  }
+  if {[llength $extra]} {
+    lappend problems "flops listed but not excepted: [llength $extra], such as [lindex [lsort $extra] 0]"
+  }
+  verdict list [expr {[llength $problems] == 0}] [expr {[llength $problems] ? \
+    "[file tail $path]: [join $problems {; }]" : \
+    "[file tail $path] holds exactly the [dict size $flops] excepted flops"}]
 }
 
 # -----------------------------------------------------------------------------
@@ -375,8 +351,13 @@ proc group_of {groups pin} {
 proc list_masks {} {
   global exceptions unresolved
 
+  if {$::check_file eq "" && $::list_file eq ""} {
+    error "neither CAPTURE_LIST nor CAPTURE_LIST_CHECK is set"
+  }
   load_netlist
-  read_constraints $::env(CAPTURE_SDC)
+  foreach path $::env(CAPTURE_CONSTRAINTS) {
+    read_constraints $path
+  }
 
   verdict patterns [expr {[llength $unresolved] == 0}] \
     [expr {[llength $unresolved] ? "[llength $unresolved] patterns match nothing: [lrange $unresolved 0 4]" : \
@@ -385,128 +366,74 @@ proc list_masks {} {
   set masks [dict create]
   set mask_cells [dict create]
   set legend {}
-  set gates {}
-  set ports {}
   set number 0
   foreach exception $exceptions {
     lassign $exception command arguments text
+    set label "E[incr number]"
     set place [locate $text]
     if {$text eq "" || [llength $place] == 0} {
-      verdict exception_text 0 "the text of a $command cannot be found in the constraints"
+      verdict $label 0 "the text of a $command cannot be found in the constraints"
       continue
     }
-    lassign $place file line comment
+    lassign $place file line reason
     set single_line [regsub -all {\s+} $text " "]
 
-    lassign [split_exception $command $arguments] kind from to unsupported
-    if {$kind eq "port"} {
-      lappend ports "$file line $line"
-      continue
+    lassign [check_exception $command $arguments] pins problems
+    set classes [exception_class $text]
+    if {[llength $classes] != 1} {
+      lappend problems "names [expr {[llength $classes] ? {more than one} : {none}}] of the class variables"
     }
-    set label "E[incr number]"
-    if {[llength $unsupported] || ([llength $from] == 0 && [llength $to] == 0)} {
-      verdict $label 0 "$file line $line cannot be resolved ([join $unsupported ", "]): $single_line"
+    if {$reason eq ""} {
+      lappend problems "has no comment giving its reason"
+    }
+    if {[llength $problems]} {
+      verdict $label 0 "$file line $line [join [lsort -unique $problems] {, }]: $single_line"
       continue
     }
 
-    # Capture pins that the exception covers
-    if {[llength $from]} {
-      set reached [get_fanout -from [output_pins $from] -endpoints_only -flat]
-      if {[llength $to]} {
-        set targets [full_names [input_pins $to]]
-        set covered {}
-        foreach pin $reached {
-          if {[dict exists $targets [get_full_name $pin]]} {
-            lappend covered $pin
-          }
-        }
-      } else {
-        set covered $reached
-      }
-      set category held-data
-    } else {
-      set covered [input_pins $to]
-      set category first-stage
-    }
-
-    set groups [exception_groups $text $from $to]
+    set category [lindex $classes 0]
     set flop_count 0
-    set gate_count 0
-    foreach pin $covered {
-      set capture [capture_kind $pin]
-      if {$capture eq ""} {
-        continue
-      }
+    foreach pin $pins {
       set cell [get_cells -of_objects $pin]
-      if {$category eq "held-data"} {
-        set group [join [dict get $groups from] " "]
-      } else {
-        set group [group_of $groups $pin]
-      }
-      set reason $comment
-      if {$group ne ""} {
-        set definition [locate "^\\s*set\\s+[lindex $group 0]\\s" 0]
-        if {[llength $definition] && [lindex $definition 2] ne ""} {
-          set reason [lindex $definition 2]
-        }
-      }
-      if {$capture eq "flop"} {
-        dict set mask_cells [get_full_name $cell] $cell
-        dict lappend masks [get_full_name $cell] [list $label $category $reason]
+      set name [get_full_name $cell]
+      if {![dict exists $mask_cells $name]} {
         incr flop_count
-      } else {
-        lappend gates [list $cell $label $reason]
-        incr gate_count
       }
+      dict set mask_cells $name $cell
+      dict lappend masks $name [list $label $category $reason]
     }
-    verdict $label [expr {$flop_count > 0}] \
-      "$file line $line, $flop_count scan flops and $gate_count clock gates"
-    lappend legend [list $label $file $line $single_line $category $flop_count $gate_count $comment]
+    verdict $label 1 "$file line $line, $category, $flop_count scan flop D pins"
+    lappend legend [list $label $file $line $single_line $category $flop_count $reason]
   }
   if {$number == 0} {
-    verdict exceptions 0 "the constraints hold no exception between registers"
-  }
-
-  # A gate whose enable is captured wrongly clocks its flops wrongly too.
-  set gate_rows {}
-  foreach entry $gates {
-    lassign $entry gate label reason
-    set flops [gated_flops $gate]
-    foreach flop $flops {
-      dict set mask_cells [get_full_name $flop] $flop
-      dict lappend masks [get_full_name $flop] [list $label gated "clocked through [get_full_name $gate]. $reason"]
-    }
-    lappend gate_rows [list [get_full_name $gate] [clock_domain [sta::sta_to_db_inst $gate]] $label [llength $flops]]
+    verdict exceptions 1 "the capture constraints hold no exception, so no flop is masked"
   }
 
   # Tree of every flop
   set rows {}
   set treeless {}
-  set order {first-stage 0 held-data 1 gated 2}
   dict for {name entries} $masks {
     set tree [clock_domain [sta::sta_to_db_inst [dict get $mask_cells $name]]]
     if {$tree eq ""} {
       lappend treeless $name
     }
-    set ranked [lsort -integer -index 0 [lmap entry $entries {list [dict get $order [lindex $entry 1]] {*}$entry}]]
-    lassign [lindex $ranked 0] rank label category reason
-    set labels     [lsort -unique [lmap entry $ranked {lindex $entry 1}]]
-    set categories [lsort -unique [lmap entry $ranked {lindex $entry 2}]]
-    set categories [lsort -command [list by_rank $order] $categories]
-    lappend rows [list $rank $name $tree [join $labels ,] [join $categories ,] $reason]
+    set labels     [join [lsort -unique [lmap entry $entries {lindex $entry 0}]] ,]
+    set categories [join [lsort -unique [lmap entry $entries {lindex $entry 1}]] ,]
+    lappend rows [list $name $tree $labels $categories [lindex $entries 0 2]]
   }
   verdict trees [expr {[llength $treeless] == 0}] \
     [expr {[llength $treeless] ? "[llength $treeless] flops on no single tree, such as [lindex $treeless 0]" : \
-      "[llength $rows] flops, each on one clock tree"}]
+      [expr {[llength $rows] ? "[llength $rows] flops, each on one clock tree" : "no flop to place on a tree"}]}]
 
   if {$::failures} {
     return
   }
-  write_list $rows $legend $gate_rows $ports
-}
-
-proc by_rank {order first second} {
-  return [expr {[dict get $order $first] - [dict get $order $second]}]
+  if {$::check_file ne ""} {
+    compare_list $::check_file $mask_cells
+    return
+  }
+  write_list $rows $legend
+  compare_list $::list_file $mask_cells
 }
 
 proc wrapped {text prefix {width 88}} {
@@ -526,74 +453,67 @@ proc wrapped {text prefix {width 88}} {
   return [join $lines "\n"]
 }
 
-proc write_list {rows legend gate_rows ports} {
+proc write_list {rows legend} {
   set width 40
   foreach row $rows {
-    set width [expr {max($width, [string length [lindex $row 1]])}]
+    set width [expr {max($width, [string length [lindex $row 0]])}]
   }
 
-  set list [open $::list_file w]
+  set list [open $::list_file.next w]
   puts $list "# Scan flops whose captured value ATPG must mask"
   puts $list "#"
-  puts $list "# Written by scripts/list_capture_masks.tcl from the shift constraints on the netlist below."
+  puts $list "# Written by scripts/list_capture_masks.tcl from the capture constraints on the netlist below."
   puts $list "# database     [file_identity $::env(CAPTURE_DB)]"
-  foreach path [lsort -unique $::constraint_files] {
-    if {[string match constraints/* $path] || [file dirname $path] eq [file dirname $::env(CAPTURE_SDC)]} {
+  set given $::env(CAPTURE_CONSTRAINTS)
+  set folders [lsort -unique [lmap path $given {file dirname $path}]]
+  foreach path $::constraint_files {
+    if {$path in $given || [file dirname $path] in $folders} {
       puts $list "# constraints  [file_identity $path]"
     }
   }
   puts $list "#"
   puts $list "# A capture cycle (test_mode 1, scan_en 0) clocks the four trees from scan_clk"
-  puts $list "# and is timed in no mode. The functional constraints lift hold between clocks,"
-  puts $list "# which no longer differ, and the shift constraints lift it at the pins below"
-  puts $list "# because scan_en blocks D in shift. A flop captures a crossing unchecked if"
-  puts $list "# its D pin ends an excepted path, or if it is clocked through a gate whose"
-  puts $list "# enable does."
-  puts $list "#"
-  puts $list "# Exceptions between registers"
-  set reasons [dict create]
-  foreach entry $legend {
-    lassign $entry label file line text category flops gates comment
-    puts $list [format "# %-4s %s line %d, %s, %d flops, %d gates" $label $file $line $category $flops $gates]
-    puts $list "#      $text"
-    dict lappend reasons $comment $label
-  }
-  dict for {comment labels} $reasons {
+  puts $list "# and is timed in the capture mode. The capture constraints of a fixed layout"
+  puts $list "# lift hold at the D pins of the flops below, whose capture from another tree"
+  puts $list "# fails hold at some corner. Their captured values are unchecked, so ATPG must"
+  puts $list "# mask them. Every other capture is timed for setup and hold."
+
+  if {[llength $legend]} {
     puts $list "#"
-    puts $list "# Reason given for [join $labels ", "]:"
-    puts $list [wrapped $comment "#      "]
-  }
-  if {[llength $ports]} {
-    puts $list "#"
-    puts $list "# Exceptions that name ports bound the tester's timing and are not listed:"
-    puts $list "#      [join $ports ", "]"
-  }
-  if {[llength $gate_rows]} {
-    puts $list "#"
-    puts $list "# Clock gates whose enable ends an excepted path"
-    foreach row [lsort -index 0 $gate_rows] {
-      puts $list [format "# %-${width}s %-9s %-4s %4d flops" {*}$row]
+    puts $list "# Capture exceptions"
+    set reasons [dict create]
+    foreach entry $legend {
+      lassign $entry label file line text category flops reason
+      puts $list [format "# %-4s %s line %d, %s, %d flops" $label $file $line $category $flops]
+      puts $list "#      $text"
+      dict lappend reasons $reason $label
     }
+    dict for {reason labels} $reasons {
+      puts $list "#"
+      puts $list "# Reason given for [join $labels ", "]:"
+      puts $list [wrapped $reason "#      "]
+    }
+  } else {
+    puts $list "#"
+    puts $list "# The capture constraints hold no exception, so no flop is masked."
   }
+
   puts $list "#"
-  set counts [dict create first-stage 0 held-data 0 gated 0]
-  set also_gated 0
+  set counts [dict create first-stage 0 held-data 0 port 0 other 0]
   foreach row $rows {
-    set categories [split [lindex $row 4] ,]
-    dict incr counts [lindex $categories 0]
-    if {[llength $categories] > 1 && "gated" in $categories} {
-      incr also_gated
+    foreach category [split [lindex $row 3] ,] {
+      dict incr counts $category
     }
   }
-  puts $list [format "# %d flops: %d first-stage, %d held-data, %d gated only. %d held-data flops are" \
-    [llength $rows] [dict get $counts first-stage] [dict get $counts held-data] [dict get $counts gated] $also_gated]
-  puts $list "# also clocked through a gate above."
+  puts $list [format "# %d flops: %d first-stage, %d held-data, %d port, %d other." [llength $rows] \
+    [dict get $counts first-stage] [dict get $counts held-data] [dict get $counts port] [dict get $counts other]]
   puts $list "#"
-  puts $list [format "# %-[expr {$width - 2}]s %-9s %-9s %-17s %s" instance tree exception category reason]
-  foreach row [lsort -integer -index 0 [lsort -index 1 $rows]] {
-    puts $list [format "%-${width}s %-9s %-9s %-17s %s" {*}[lrange $row 1 end]]
+  puts $list [format "# %-[expr {$width - 2}]s %-9s %-9s %-12s %s" instance tree exception category reason]
+  foreach row [lsort -index 0 $rows] {
+    puts $list [format "%-${width}s %-9s %-9s %-12s %s" {*}$row]
   }
   close $list
+  file rename -force $::list_file.next $::list_file
 }
 
 if {[catch list_masks message]} {

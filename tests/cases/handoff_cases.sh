@@ -3,8 +3,8 @@
 # handoff_cases.sh : damaged inputs for the hand-off scripts
 # -----------------------------------------------------------------------------
 # Usage: handoff_cases.sh WORK, with PNR_RUN, CASE_LIBS, CASE_DB, CASE_SPEF,
-# CASE_SDC and CASE_SIGNOFF set. Each case must make its script exit
-# non-zero with the expected FAIL line.
+# CASE_SDC, CASE_SIGNOFF, CASE_CAPTURE_SDC and CASE_CAPTURE_HOLDS set. Each
+# case must make its script exit non-zero with the expected FAIL line.
 set -uo pipefail
 work=$1
 passed=0
@@ -40,19 +40,19 @@ scan_enable() {
 }
 
 capture_masks() {
-  local db=$1 sdc=$2 list=$3
-  CAPTURE_DB=$db CAPTURE_SDC=$sdc CAPTURE_LIBS="$CASE_LIBS" CAPTURE_LIST=$list \
+  local db=$1 holds=$2 list=$3
+  CAPTURE_DB=$db CAPTURE_CONSTRAINTS="$CASE_CAPTURE_SDC $holds" CAPTURE_LIBS="$CASE_LIBS" CAPTURE_LIST=$list \
     $PNR_RUN scripts/list_capture_masks.tcl
 }
 
-# A copy of the constraints folder with one edit to the shift SDC
-edited_sdc() {
-  local folder=$1 expression=$2
+# A copy of the capture hold exceptions with one edit
+edited_holds() {
+  local folder=$1 script=$2
   rm -rf "$folder"
   mkdir -p "$folder"
-  cp "$(dirname "$CASE_SDC")"/* "$folder"/
-  sed -i "$expression" "$folder/$(basename "$CASE_SDC")"
-  ! cmp -s "$CASE_SDC" "$folder/$(basename "$CASE_SDC")"
+  [ -f "$CASE_CAPTURE_HOLDS" ] || return 1
+  sed -f "$script" "$CASE_CAPTURE_HOLDS" > "$folder/holds.tcl"
+  ! cmp -s "$CASE_CAPTURE_HOLDS" "$folder/holds.tcl"
 }
 
 # A database copy with one connection removed
@@ -112,37 +112,41 @@ fi
 # -----------------------------------------------------------------------------
 # Capture masks
 # -----------------------------------------------------------------------------
-if edited_sdc "$work/unmatched" 's|get_pins u_ring\.\*/D|get_pins u_rung.*/D|'; then
+if edited_holds "$work/unmatched" tests/cases/capture_masks_unmatched.sed; then
   expect "pattern matches nothing" '^FAIL  patterns' "$work/unmatched/masks.log" \
-    capture_masks "$CASE_DB" "$work/unmatched/$(basename "$CASE_SDC")" "$work/unmatched/masks.txt"
+    capture_masks "$CASE_DB" "$work/unmatched/holds.tcl" "$work/unmatched/masks.txt"
 else
-  record FAIL "pattern matches nothing: the edit does not apply to $CASE_SDC"
+  record FAIL "pattern matches nothing: the edit does not apply to '$CASE_CAPTURE_HOLDS'"
 fi
 
-if edited_sdc "$work/uncovered" 's|-from $mailbox_answers -to \[get_pins u_ring\.|-from $mailbox_answers -to [get_pins u_estimator.|'; then
-  expect "exception covers no flop" '^FAIL  E[0-9]+ .* 0 scan flops' "$work/uncovered/masks.log" \
-    capture_masks "$CASE_DB" "$work/uncovered/$(basename "$CASE_SDC")" "$work/uncovered/masks.txt"
+if edited_holds "$work/uncovered" tests/cases/capture_masks_macro_pin.sed; then
+  expect "exception covers no flop" "^FAIL  E[0-9]+ .* no scan flop's D pin" "$work/uncovered/masks.log" \
+    capture_masks "$CASE_DB" "$work/uncovered/holds.tcl" "$work/uncovered/masks.txt"
 else
-  record FAIL "exception covers no flop: the edit does not apply to $CASE_SDC"
+  record FAIL "exception covers no flop: the edit does not apply to '$CASE_CAPTURE_HOLDS'"
 fi
 
-if edited_sdc "$work/through" 's|-from $mailbox_answers -to|-from $mailbox_answers -through|'; then
-  expect "exception through pins" '^FAIL  E[0-9]+ .* cannot be resolved' "$work/through/masks.log" \
-    capture_masks "$CASE_DB" "$work/through/$(basename "$CASE_SDC")" "$work/through/masks.txt"
+if edited_holds "$work/through" tests/cases/capture_masks_through.sed; then
+  expect "exception through pins" '^FAIL  E[0-9]+ .* has -through' "$work/through/masks.log" \
+    capture_masks "$CASE_DB" "$work/through/holds.tcl" "$work/through/masks.txt"
 else
-  record FAIL "exception through pins: the edit does not apply to $CASE_SDC"
+  record FAIL "exception through pins: the edit does not apply to '$CASE_CAPTURE_HOLDS'"
 fi
 
-if edited_sdc "$work/eval" 's|^set_false_path -hold -from $mailbox_answers -to \(.*\)$|eval "set_false_path -hold -from {$mailbox_answers} -to {\1}"|'; then
-  expect "exception built by eval" '^FAIL  exception_text' "$work/eval/masks.log" \
-    capture_masks "$CASE_DB" "$work/eval/$(basename "$CASE_SDC")" "$work/eval/masks.txt"
+if edited_holds "$work/eval" tests/cases/capture_masks_eval.sed; then
+  expect "exception built by eval" '^FAIL  E[0-9]+ .* cannot be found' "$work/eval/masks.log" \
+    capture_masks "$CASE_DB" "$work/eval/holds.tcl" "$work/eval/masks.txt"
 else
-  record FAIL "exception built by eval: the edit does not apply to $CASE_SDC"
+  record FAIL "exception built by eval: the edit does not apply to '$CASE_CAPTURE_HOLDS'"
 fi
 
-if damaged_db first_stage_clock "$work/unclocked"; then
+# The damaged database loses the clock of a first stage that release 1.0's
+# file does not except, so the copy adds it.
+if ! edited_holds "$work/unclocked" tests/cases/capture_masks_unclocked.sed; then
+  record FAIL "first stage without a clock: the edit does not apply to '$CASE_CAPTURE_HOLDS'"
+elif damaged_db first_stage_clock "$work/unclocked"; then
   expect "first stage without a clock" '^FAIL  trees' "$work/unclocked/masks.log" \
-    capture_masks "$work/unclocked/rlm_top.odb" "$CASE_SDC" "$work/unclocked/masks.txt"
+    capture_masks "$work/unclocked/rlm_top.odb" "$work/unclocked/holds.tcl" "$work/unclocked/masks.txt"
 else
   record FAIL "first stage without a clock: the case cannot be made, log $work/unclocked/damage.log"
 fi
