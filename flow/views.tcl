@@ -4,6 +4,9 @@
 source flow/common.tcl
 source flow/corners.tcl
 
+# The capture SDC places its port budgets against scan_clk's mean arrival in
+# its own scenes, so the mode is timed here whatever the layout's options.
+set capture_scenes 1
 load_scenes final
 read_spef $build/final/$design.spef
 
@@ -243,9 +246,18 @@ close $pins
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
-# Both modes are read again with the trees built, at all three corners and
+# The modes are read again with the trees built, at all three corners and
 # with the routed parasitics, so the port budgets stand against the routed
 # clock arrivals.
 reread_constraints
-write_sdc -mode func  $views/${design}_func.sdc
-write_sdc -mode shift $views/${design}_shift.sdc
+
+# A fixed layout masks the captures that fail hold. A second read_sdc in a
+# mode adds to its constraints, so the exception file follows the capture
+# SDC. The compact derivative has none.
+if {$::env(CAPTURE_HOLDS) ne ""} {
+  read_sdc -mode capture $::env(CAPTURE_HOLDS)
+}
+
+write_sdc -mode func    $views/${design}_func.sdc
+write_sdc -mode shift   $views/${design}_shift.sdc
+write_sdc -mode capture $views/${design}_capture.sdc

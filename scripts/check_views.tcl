@@ -1,7 +1,11 @@
 # -----------------------------------------------------------------------------
 # check_views.tcl : ports, clocks, modes and corners of the hand-off views
 # -----------------------------------------------------------------------------
-lassign $argv views design
+if {[llength $argv] != 3} {
+  puts "usage: check_views.tcl VIEWS DESIGN HOLDS, with HOLDS empty for a level without capture exceptions"
+  exit 1
+}
+lassign $argv views design holds
 
 set modes      {func shift}
 set corners    {ss tt ff}
@@ -354,6 +358,156 @@ foreach mode $modes {
   } else {
     verdict ${mode}_corner_order 0 "$subject clock-to-output missing at a corner"
   }
+}
+
+# -----------------------------------------------------------------------------
+# Capture constraints
+# -----------------------------------------------------------------------------
+# The level's exception file is run in a safe interpreter in which get_pins
+# returns its patterns and set_false_path keeps the pins of a -hold
+# exception. Any other SDC command stops it, and the item fails.
+proc exception_pins {path} {
+  set interp [interp create -safe]
+  interp eval $interp {
+    set held {}
+    proc get_pins {patterns} {
+      return $patterns
+    }
+    proc set_false_path {args} {
+      if {[lsearch -exact $args -hold] >= 0} {
+        foreach option {-from -to} {
+          set position [lsearch -exact $args $option]
+          if {$position >= 0} {
+            lappend ::held {*}[lindex $args $position+1]
+          }
+        }
+      }
+    }
+  }
+  set failed [catch {interp eval $interp [read_file $path]} message]
+  set pins [interp eval $interp {set held}]
+  interp delete $interp
+  if {$failed} {
+    error "$path: $message"
+  }
+  return [lsort -unique $pins]
+}
+
+# The written SDC is read statement by statement, each joined across its
+# continuation lines.
+set statements {}
+set statement  ""
+foreach line [split [read_file $views/${design}_capture.sdc] \n] {
+  if {[string index $line end] eq "\\"} {
+    append statement [string range $line 0 end-1]
+    continue
+  }
+  lappend statements "$statement$line"
+  set statement ""
+}
+
+set capture_clocks {}
+set held_pins {}
+array set case_value {}
+array set scan_en_delay {}
+foreach statement $statements {
+  set fields [words $statement]
+  switch -- [lindex $fields 0] {
+    create_clock {
+      if {[regexp {\s-name\s+(\S+)} $statement -> clock]} {
+        lappend capture_clocks $clock
+      }
+    }
+    set_case_analysis {
+      if {[regexp {\[get_ports \{([^\}]*)\}\]} $statement -> ports]} {
+        foreach port $ports {
+          set case_value($port) [lindex $fields 1]
+        }
+      }
+    }
+    set_input_delay {
+      if {[regexp {\[get_ports \{scan_en\}\]$} $statement]} {
+        foreach side {-max -min} {
+          if {[lsearch -exact $fields $side] >= 0} {
+            set scan_en_delay($side) [list [lindex $fields 1] \
+              [regexp {\-clock \[get_clocks \{scan_clk\}\]} $statement] \
+              [regexp {\-reference_pin \[get_pins} $statement]]
+          }
+        }
+      }
+    }
+    set_false_path {
+      if {[lsearch -exact $fields -hold] >= 0} {
+        foreach {-> pins} [regexp -all -inline {get_pins \{([^\}]*)\}} $statement] {
+          lappend held_pins {*}$pins
+        }
+      }
+    }
+  }
+}
+set capture_clocks [lsort $capture_clocks]
+set held_pins [lsort -unique $held_pins]
+
+verdict capture_clocks [expr {$capture_clocks eq [list $scan_clock]}] \
+  "clocks [expr {$capture_clocks eq {} ? {none} : [join $capture_clocks {, }]}]"
+
+set value [expr {[info exists case_value(test_mode)] ? $case_value(test_mode) : "none"}]
+verdict capture_test_mode [expr {$value eq "1"}] "test_mode held at $value"
+
+set pass 1
+set text ""
+if {[info exists case_value(scan_en)]} {
+  set pass 0
+  append text "held at $case_value(scan_en), "
+}
+foreach side {-max -min} {
+  if {![info exists scan_en_delay($side)]} {
+    set pass 0
+    append text "no $side input delay, "
+    continue
+  }
+  lassign $scan_en_delay($side) delay on_clock referenced
+  if {!$on_clock || !$referenced} {
+    set pass 0
+  }
+  append text "$side $delay ps" \
+    [expr {$on_clock ? "" : " not on $scan_clock"}] \
+    [expr {$referenced ? "" : " without a reference pin"}] ", "
+}
+verdict capture_scan_en $pass "scan_en [string trimright $text {, }]"
+
+set readable 1
+if {$holds eq ""} {
+  set expected {}
+  set source "no exception file"
+} elseif {[catch {exception_pins $holds} expected]} {
+  set readable 0
+} else {
+  set source [file tail $holds]
+}
+if {!$readable} {
+  verdict capture_holds 0 "cannot run the exception file, $expected"
+} else {
+  set missing {}
+  foreach pin $expected {
+    if {[lsearch -exact -sorted $held_pins $pin] < 0} {
+      lappend missing $pin
+    }
+  }
+  set extra {}
+  foreach pin $held_pins {
+    if {[lsearch -exact -sorted $expected $pin] < 0} {
+      lappend extra $pin
+    }
+  }
+  set text "[llength $held_pins] pins without hold checks, [llength $expected] in $source"
+  if {[llength $missing]} {
+    append text ", missing [join [lrange $missing 0 2] {, }]"
+  }
+  if {[llength $extra]} {
+    append text ", extra [join [lrange $extra 0 2] {, }]"
+  }
+  verdict capture_holds [expr {$missing eq {} && $extra eq {}}] $text
 }
 
 # -----------------------------------------------------------------------------

@@ -212,11 +212,11 @@ power-split:
 # release 1.0's, which it must equal for a drop-in. The comparison's failure
 # on a moved pin is shown by fast-lef.
 lp-views: lp-source
-	$(LP_MAKE) views-release HANDOFF_SIGNOFF=$(LP_SIGNOFF)
+	$(LP_MAKE) views-release HANDOFF_SIGNOFF=$(LP_SIGNOFF) CAPTURE_HOLDS=$(capture_holds_lp)
 
 lp-lef: lp-source
 	@$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef
-	@$(LP_MAKE) $(LP_BUILD)/views/$(DESIGN).lef
+	@$(LP_MAKE) CAPTURE_HOLDS=$(capture_holds_lp) $(LP_BUILD)/views/$(DESIGN).lef
 	tclsh scripts/compare_lef.tcl $(BUILD)/views/$(DESIGN).lef $(LP_BUILD)/views/$(DESIGN).lef
 
 # -----------------------------------------------------------------------------

@@ -124,7 +124,7 @@ LP_ECO_VIEW_FILES = $(addprefix $(LP_ECO_FINAL)/$(DESIGN),.odb .def .v .gds .spe
 
 lp-eco-views: lp-eco
 	$(MAKE) --no-print-directory views-release BUILD=$(LP_ECO_BUILD) HANDOFF_SIGNOFF=$(LP_ECO_SIGNOFF) \
-	  FLOW_OPTIONS="$(LP_OPTIONS)" $(addprefix -o ,$(LP_ECO_VIEW_FILES))
+	  FLOW_OPTIONS="$(LP_OPTIONS)" CAPTURE_HOLDS=$(capture_holds_lp-eco) $(addprefix -o ,$(LP_ECO_VIEW_FILES))
 
 # -----------------------------------------------------------------------------
 # Hold disabled against release 2.1

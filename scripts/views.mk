@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # views.mk : hand-off views of the routed block
 # -----------------------------------------------------------------------------
-.PHONY: views views-release
+.PHONY: views views-release views-capture-case
 
 # This file is read ahead of the Makefile's own settings, so prerequisites
 # name their files directly and recipes use the settings.
@@ -10,7 +10,7 @@ VIEW_LOGS      = $(VIEWS_DIR)/logs
 VIEW_FINAL     = $(BUILD)/final/$(DESIGN)
 VIEW_MODES     = func shift
 VIEW_CORNERS   = ss tt ff
-VIEW_SESSION   = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _pins.txt _func.sdc _shift.sdc)
+VIEW_SESSION   = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _pins.txt _func.sdc _shift.sdc _capture.sdc)
 VIEW_COPIES    = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef) $(VIEWS_DIR)/pin_order.cfg
 VIEW_LIBERTY   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
                    $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
@@ -21,17 +21,54 @@ VIEW_LIBS_ff   = $(LIB_FILES_FF)
 VIEW_SDC_func  = $(SDC_FILE)
 VIEW_SDC_shift = $(SDC_SHIFT)
 
+# Every level's views rule names its capture hold exceptions in
+# CAPTURE_HOLDS (capture_holds_LEVEL of scripts/capture.mk), empty for the
+# compact derivative. Without it the file follows the name of the layout
+# folder, as scripts/handoff.mk sets it for the capture masks.
+
 # Release 1.0's views in $(BUILD)/views, then release 1.1's, made by the
 # same rules from the ECO layout, and the 1.1 GHz grade's, the low-power
 # build's, its hold ECO's and the compact derivative's in their own folders.
-views: views-release views-eco fast-views lp-views lp-eco-views compact-views
+views: views-release views-eco fast-views lp-views lp-eco-views compact-views views-capture-case
 
 # The scan_en report and the capture masks go with the netlist
 # (scripts/handoff.mk).
 views-release: $(VIEW_COPIES) $(VIEW_SESSION) $(VIEW_LIBERTY) scan-enable-report capture-masks
 	@mkdir -p $(VIEW_LOGS)
-	@tclsh scripts/check_views.tcl $(VIEWS_DIR) $(DESIGN) > $(VIEW_LOGS)/check.log 2>&1; \
+	@tclsh scripts/check_views.tcl $(VIEWS_DIR) $(DESIGN) "$(CAPTURE_HOLDS)" > $(VIEW_LOGS)/check.log 2>&1; \
 	  status=$$?; cat $(VIEW_LOGS)/check.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Damaged capture constraints
+# -----------------------------------------------------------------------------
+# The view check must fail on release 1.0's capture SDC with scan_en held by
+# case analysis, and with one pin dropped from its hold exception. Each case
+# is checked in a folder of links to the views, with only the capture SDC
+# edited, and must fail at the item that its name gives.
+VIEW_CAPTURE_CASES = tests/cases/views_capture_scan_en.sed tests/cases/views_capture_holds.sed
+VIEW_CASE_DIR      = $(VIEW_LOGS)/capture_cases
+
+views-capture-case: views-release
+	@status=0; \
+	for case in $(VIEW_CAPTURE_CASES); do \
+	  item=$$(basename $$case .sed | sed 's/^views_//'); \
+	  folder=$(VIEW_CASE_DIR)/$$item; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  for file in $(VIEWS_DIR)/$(DESIGN)*; do ln -s $$(realpath $$file) $$folder/; done; \
+	  rm $$folder/$(DESIGN)_capture.sdc; \
+	  sed -f $$case $(VIEWS_DIR)/$(DESIGN)_capture.sdc > $$folder/$(DESIGN)_capture.sdc; \
+	  if cmp -s $(VIEWS_DIR)/$(DESIGN)_capture.sdc $$folder/$(DESIGN)_capture.sdc; then \
+	    echo "FAIL  $$case changes nothing in the capture SDC"; status=1; continue; \
+	  fi; \
+	  if tclsh scripts/check_views.tcl $$folder $(DESIGN) "$(CAPTURE_HOLDS)" > $$folder/check.log 2>&1; then \
+	    echo "FAIL  $$case: the view check passed, log in $$folder/check.log"; status=1; \
+	  elif line=$$(grep -m 1 "^FAIL  $$item " $$folder/check.log); then \
+	    echo "PASS  $$case: $$line"; \
+	  else \
+	    echo "FAIL  $$case: the view check failed without a FAIL line for $$item, log in $$folder/check.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Final stage files
@@ -48,11 +85,11 @@ $(VIEWS_DIR)/pin_order.cfg: flow/pin_order.cfg
 # -----------------------------------------------------------------------------
 # Abstract, pin list and constraints
 # -----------------------------------------------------------------------------
-$(VIEW_SESSION) &: $(VIEW_FINAL).odb $(VIEW_FINAL).spef $(wildcard constraints/*) \
+$(VIEW_SESSION) &: $(VIEW_FINAL).odb $(VIEW_FINAL).spef $(wildcard constraints/* constraints/capture/*) \
                    flow/common.tcl flow/corners.tcl flow/views.tcl
 	@mkdir -p $(VIEW_LOGS)
 	@echo "views: flow/views.tcl, log in $(VIEW_LOGS)/views.log"
-	@VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views.log 2>&1 \
+	@VIEWS_DIR=$(VIEWS_DIR) CAPTURE_HOLDS=$(CAPTURE_HOLDS) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views.log 2>&1 \
 	  || { rm -f $(VIEW_SESSION); tail -n 40 $(VIEW_LOGS)/views.log; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -83,7 +120,7 @@ ECO_VIEW_FILES = $(addprefix $(BUILD)/eco/final/$(DESIGN),.odb .def .v .gds .spe
 .PHONY: views-eco
 views-eco: eco
 	$(MAKE) --no-print-directory views-release BUILD=$(BUILD)/eco HANDOFF_SIGNOFF=signoff/$(DESIGN)_eco.toml \
-	  $(addprefix -o ,$(ECO_VIEW_FILES))
+	  CAPTURE_HOLDS=$(capture_holds_eco) $(addprefix -o ,$(ECO_VIEW_FILES))
 
 # -----------------------------------------------------------------------------
 # Free M7 tracks
@@ -100,10 +137,10 @@ M7_CASE             = tests/cases/lef_m7_margins_blocked.sed
 
 m7-tracks: eco eco-source lp-source lp-eco-source
 	@$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef
-	@$(MAKE) --no-print-directory BUILD=$(BUILD)/eco $(addprefix -o ,$(ECO_VIEW_FILES)) \
-	  $(BUILD)/eco/views/$(DESIGN).lef
-	@$(FAST_MAKE) $(FAST_BUILD)/views/$(DESIGN).lef
-	@$(LP_MAKE) $(LP_BUILD)/views/$(DESIGN).lef
+	@$(MAKE) --no-print-directory BUILD=$(BUILD)/eco CAPTURE_HOLDS=$(capture_holds_eco) \
+	  $(addprefix -o ,$(ECO_VIEW_FILES)) $(BUILD)/eco/views/$(DESIGN).lef
+	@$(FAST_MAKE) CAPTURE_HOLDS=$(capture_holds_fast) $(FAST_BUILD)/views/$(DESIGN).lef
+	@$(LP_MAKE) CAPTURE_HOLDS=$(capture_holds_lp) $(LP_BUILD)/views/$(DESIGN).lef
 	@status=0; \
 	for layout in $(M7_TRACK_LAYOUTS); do \
 	  mkdir -p $$layout/views/logs; \
