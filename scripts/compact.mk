@@ -16,11 +16,13 @@
 # starting utilization that the placement check holds it to, and
 # routability-driven placement, which cleared the one overflowing edge of the
 # first global route, where lane cells had spread into the rows north of
-# group 2's block.
+# group 2's block. It is the one open base, so the capture mode's scenes join
+# its repairs after the clock tree (option capture).
 COMPACT_BUILD     := $(BUILD)/compact
 COMPACT_CORE      := 163.296x100.44
 COMPACT_OPTIONS   ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1 spares=1 \
-                     scan_en_slew=1 core=$(COMPACT_CORE) density=0.72 utilization=59.0 routability=1
+                     scan_en_slew=1 core=$(COMPACT_CORE) density=0.72 utilization=59.0 routability=1 \
+                     capture=1
 COMPACT_SIGNOFF   := signoff/$(DESIGN)_compact.toml
 COMPACT_RTL_FILES  = $(LP_ECO_RTL_FILES)
 
@@ -128,7 +130,7 @@ compact-gate-drivers: lp-eco-source
 # outline of its own, so it is not compared with release 1.0's; the
 # placement check holds its pin edges and order.
 compact-views: lp-eco-source
-	$(COMPACT_MAKE) views-release HANDOFF_SIGNOFF=$(COMPACT_SIGNOFF)
+	$(COMPACT_MAKE) views-release HANDOFF_SIGNOFF=$(COMPACT_SIGNOFF) CAPTURE_HOLDS=$(capture_holds_compact)
 
 # Free M7 tracks over the derivative's die, at least a third of its tracks.
 # The count must also fail on its abstract with M7 blocked over the die
@@ -138,7 +140,7 @@ COMPACT_M7_CASE     := tests/cases/lef_m7_margins_blocked_compact.sed
 COMPACT_M7_LOGS      = $(COMPACT_BUILD)/views/logs
 
 compact-m7-tracks: lp-eco-source
-	@$(COMPACT_MAKE) $(COMPACT_BUILD)/views/$(DESIGN).lef
+	@$(COMPACT_MAKE) CAPTURE_HOLDS=$(capture_holds_compact) $(COMPACT_BUILD)/views/$(DESIGN).lef
 	@mkdir -p $(COMPACT_M7_LOGS)
 	@sed -f $(COMPACT_M7_CASE) $(COMPACT_BUILD)/views/$(DESIGN).lef > $(COMPACT_M7_LOGS)/m7_margins_blocked.lef
 	@cmp -s $(COMPACT_BUILD)/views/$(DESIGN).lef $(COMPACT_M7_LOGS)/m7_margins_blocked.lef \
