@@ -309,18 +309,21 @@ CI_STEPS      := function units sweep flow check exceptions scan xreset equivale
 CI_LP_STEPS   := lp-function lp-flow lp-check lp-early lp-eco-function
 CI_FAST_STEPS := fast-function fast-flow fast-check fast-early compact-flow compact-check compact-early
 
+# One verdict line a step, and its time in seconds in times.txt
 define ci_lane
 	for step in $(1); do \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > $(BUILD)/ci/$$step.log 2>&1; then \
 	    echo "PASS  $$step"; \
 	  else \
 	    echo "FAIL  $$step (log $(BUILD)/ci/$$step.log)"; tail -n 30 $(BUILD)/ci/$$step.log; \
 	  fi; \
+	  echo "$$step $$(( $$(date +%s) - start ))" >> $(BUILD)/ci/times.txt; \
 	done
 endef
 
 ci:
-	@mkdir -p $(BUILD)/ci
+	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/times.txt
 	@$(MAKE) --no-print-directory eco-source lp-source lp-eco-source > $(BUILD)/ci/sources.log 2>&1 \
 	  || { cat $(BUILD)/ci/sources.log; echo "ci: the patched sources cannot be made"; exit 1; }
 	@{ $(call ci_lane,$(CI_LP_STEPS)); } > $(BUILD)/ci/lp_lane.txt 2>&1 & lp_lane=$$!; \
@@ -329,6 +332,7 @@ ci:
 	wait $$lp_lane $$fast_lane; \
 	lanes="$(BUILD)/ci/main_lane.txt $(BUILD)/ci/fast_lane.txt $(BUILD)/ci/lp_lane.txt"; \
 	cat $$lanes; \
+	echo "ci: step times in seconds"; cat $(BUILD)/ci/times.txt; \
 	passed=$$(cat $$lanes | grep -c '^PASS  '); \
 	failed=$$(cat $$lanes | grep -c '^FAIL  '); \
 	expected=$(words $(CI_STEPS) $(CI_FAST_STEPS) $(CI_LP_STEPS)); \
