@@ -83,10 +83,12 @@ proc source_net {net} {
     if {$driver eq ""} {
       break
     }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master]} {
+    # By the cell's function, since repair may place clock inverters
+    # (CKINVDC) in the scan_en tree
+    set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+    if {[get_property $cell is_inverter]} {
       incr inversions
-    } elseif {![string match BUF* $master]} {
+    } elseif {![get_property $cell is_buffer]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
