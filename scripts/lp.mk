@@ -116,12 +116,14 @@ GATE_STAGE     ?= cts
 GATE_BUILD     ?= $(LP_BUILD)
 GATE_WORK       = $(GATE_BUILD)/macro_gates
 GATE_SPEF       = $(if $(filter final,$(GATE_STAGE)),$(GATE_BUILD)/final/$(DESIGN).spef)
-GATE_RUNS       = $(if $(filter place,$(GATE_STAGE)),ss_func,ss_func tt_func ff_func ss_shift tt_shift ff_shift)
+GATE_RUNS       = $(if $(filter place,$(GATE_STAGE)),ss_func,ss_func tt_func ff_func ss_shift tt_shift ff_shift \
+                    ss_capture tt_capture ff_capture)
 gate_libs_ss    = $(LIB_FILES)
 gate_libs_tt    = $(LIB_FILES_TT)
 gate_libs_ff    = $(LIB_FILES_FF)
 gate_sdc_func   = $(SDC_FILE)
 gate_sdc_shift  = $(SDC_SHIFT)
+gate_sdc_capture = $(SDC_CAPTURE)
 
 .PHONY: macro-gates
 lp-macro-gates: lp-source
@@ -133,7 +135,8 @@ macro-gates:
 	for run in $(GATE_RUNS); do \
 	  corner=$${run%_*}; mode=$${run#*_}; \
 	  case $$corner in ss) libs="$(gate_libs_ss)";; tt) libs="$(gate_libs_tt)";; ff) libs="$(gate_libs_ff)";; esac; \
-	  case $$mode in func) sdc=$(gate_sdc_func);; shift) sdc=$(gate_sdc_shift);; esac; \
+	  case $$mode in func) sdc=$(gate_sdc_func);; shift) sdc=$(gate_sdc_shift);; \
+	    capture) sdc=$(gate_sdc_capture);; esac; \
 	  GATE_CORNER=$$corner GATE_MODE=$$mode GATE_LIBS="$$libs" GATE_SDC=$$sdc \
 	    GATE_DB=$(GATE_BUILD)/$(GATE_STAGE)/$(DESIGN).odb GATE_SPEF="$(GATE_SPEF)" \
 	    GATE_TREE=$(if $(filter place,$(GATE_STAGE)),0,1) \
