@@ -28,19 +28,19 @@ rlm_top-eco,synth_cells,50522
 rlm_top-eco,timed_endpoints,35406
 rlm_top-eco,wire_length_um,366620
 rlm_top_compact,bench_grid_cycles,256
-rlm_top_compact,cell_area_um2,8683.18
+rlm_top_compact,cell_area_um2,8691.09
 rlm_top_compact,core_area_um2,16401.5
 rlm_top_compact,die_area_um2,17559.5
 rlm_top_compact,excepted_endpoints,4889
-rlm_top_compact,exceptions,40
-rlm_top_compact,hold_slack_ns,0.008336
+rlm_top_compact,exceptions,42
+rlm_top_compact,hold_slack_ns,0.008876
 rlm_top_compact,max_delays_ns,19.3908
 rlm_top_compact,period_ns,1
-rlm_top_compact,power_mw,33.1789
-rlm_top_compact,setup_slack_ns,0.027216
+rlm_top_compact,power_mw,33.0801
+rlm_top_compact,setup_slack_ns,0.025883
 rlm_top_compact,synth_cells,51161
-rlm_top_compact,timed_endpoints,35568
-rlm_top_compact,wire_length_um,341988
+rlm_top_compact,timed_endpoints,62003
+rlm_top_compact,wire_length_um,341534
 rlm_top_fast,bench_grid_cycles,256
 rlm_top_fast,cell_area_um2,8826.7
 rlm_top_fast,core_area_um2,18295.7
