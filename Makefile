@@ -299,15 +299,17 @@ proofs:
 # them. Sign-off's function checks run on the sources alone, the early run
 # on the placed DEF.
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
-CI_STEPS      := function units sweep flow check exceptions scan xreset equivalence early eco \
-                 documents
+CI_STEPS      := function flow check exceptions scan xreset equivalence early documents
 
-# The low-power build's steps with the function of its hold ECO, and the
-# grade's steps, share no build files with the others, so each runs in a
-# lane of its own once the patched copies exist, and reports at the end. The
-# compact derivative's steps follow the grade's in its lane.
-CI_LP_STEPS   := lp-function lp-flow lp-check lp-early lp-eco-function
-CI_FAST_STEPS := fast-function fast-flow fast-check fast-early compact-flow compact-check compact-early
+# The low-power build's steps with the function of its hold ECO, the grade's
+# and the compact derivative's share no build files with the others, so each
+# runs in a lane of its own once the patched copies exist, and reports at the
+# end. The unit benches, the sweep and the ECO's function checks read only
+# the sources and fill the shorter lanes. Each early sign-off times nine mode
+# and corner pairs.
+CI_LP_STEPS      := lp-function lp-flow lp-check lp-early lp-eco-function eco
+CI_FAST_STEPS    := fast-function fast-flow fast-check fast-early units sweep
+CI_COMPACT_STEPS := compact-flow compact-check compact-early
 
 # One verdict line a step, and its time in seconds in times.txt
 define ci_lane
@@ -328,14 +330,15 @@ ci:
 	  || { cat $(BUILD)/ci/sources.log; echo "ci: the patched sources cannot be made"; exit 1; }
 	@{ $(call ci_lane,$(CI_LP_STEPS)); } > $(BUILD)/ci/lp_lane.txt 2>&1 & lp_lane=$$!; \
 	{ $(call ci_lane,$(CI_FAST_STEPS)); } > $(BUILD)/ci/fast_lane.txt 2>&1 & fast_lane=$$!; \
+	{ $(call ci_lane,$(CI_COMPACT_STEPS)); } > $(BUILD)/ci/compact_lane.txt 2>&1 & compact_lane=$$!; \
 	{ $(call ci_lane,$(CI_STEPS)); } > $(BUILD)/ci/main_lane.txt 2>&1; \
-	wait $$lp_lane $$fast_lane; \
-	lanes="$(BUILD)/ci/main_lane.txt $(BUILD)/ci/fast_lane.txt $(BUILD)/ci/lp_lane.txt"; \
+	wait $$lp_lane $$fast_lane $$compact_lane; \
+	lanes="$(BUILD)/ci/main_lane.txt $(BUILD)/ci/fast_lane.txt $(BUILD)/ci/compact_lane.txt $(BUILD)/ci/lp_lane.txt"; \
 	cat $$lanes; \
 	echo "ci: step times in seconds"; cat $(BUILD)/ci/times.txt; \
 	passed=$$(cat $$lanes | grep -c '^PASS  '); \
 	failed=$$(cat $$lanes | grep -c '^FAIL  '); \
-	expected=$(words $(CI_STEPS) $(CI_FAST_STEPS) $(CI_LP_STEPS)); \
+	expected=$(words $(CI_STEPS) $(CI_FAST_STEPS) $(CI_COMPACT_STEPS) $(CI_LP_STEPS)); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $$expected ]
 

@@ -33,6 +33,8 @@ released records, the specification, the patches and the scripts (N1 to
 N3). The plan for the compact derivative, release 2.2's function at
 1.0 GHz in a slot 10% smaller, was reviewed against the requirements, the
 specification, the flow scripts, the Makefile and the records (C1 to C6).
+The plan for a timed capture mode in every build was reviewed against the
+sign-off command's rules and the released records (K1 to K5).
 Each
 finding below gives the failing case, its severity, the fix now in the RLM
 block specification and the bench run (``+test=NAME``) or flow check that
@@ -685,3 +687,61 @@ The findings are listed below.
        (specification, section 20.8).
      - run 36 (8,216 tracks after the first pass against run 27's 9,072,
        and one track at the end)
+   * - K1
+     - No hold repair was ever made on the captures behind the shift
+       exceptions. The trees are matched on mean latency, so a path from
+       one tree's earliest register to another's latest can see 121 ps at
+       SS, and every layout would fail capture hold. Repairing release 1.0
+       changes the frozen base under the T312 ECO.
+     - high
+     - Capture is timed in all six configurations. The five fixed bases
+       keep their DEFs and flow, and their capture constraints add hold
+       exceptions at exactly the captures that fail there, generated from
+       the first analysis by ``scripts/gen_capture_exceptions.py``, with
+       their flops on the mask list. Only the compact derivative is
+       repaired and laid out again (specification, section 21.4).
+     - run 40 (first analysis: 8, 8, 3, 0, 0 and 3 failing first stages,
+       no other class), ``make capture-exceptions-check-L`` and
+       ``make capture-masks-L`` in ``make signoff``
+   * - K2
+     - Repairing the low-power base adds cells under the metal-only ECO,
+       and its spares could not cover about 200 failing sites. The grade's
+       base has the same problem.
+     - high
+     - As K1. The hold ECO's layout repairs capture hold only on its
+       change's own nets with spare delay cells, or masks the flop.
+     - run 40 (no capture fails on the low-power base or the hold ECO, so
+       no spare is used), the hold ECO's sign-off in three modes (run 43)
+   * - K3
+     - Functional inputs bounded as in shift would be taken as
+       asynchronous by the crossing check in a mode where scan_en is
+       free, and the removed hold would hide a race when the tester
+       changes them after the capture edge.
+     - medium
+     - In capture every functional input, the resets among them, and
+       every output is timed against scan_clk with the tester's times of
+       specification section 21.3 and keeps its hold check. The crossing
+       entries that describe func name it. A locked capture port row was
+       not taken, because the locked port rows name func.
+     - sign-off's crossings check in run 40 (13 of 13 in three modes), the
+       sign-off runs in capture (run 43)
+   * - K4
+     - The tester's scan_en window, restated against the mean arrival,
+       leaves about -0.27 ns of setup at the latest SE or TE pin at SS,
+       and no flow step times the scan_en tree.
+     - medium
+     - scan_en's budget counts from the mean arrival, late edge 8.5 ns and
+       early edge 0.3 ns (specification, section 21.2), and the
+       integration notes give the port window for each corner. The
+       compact build takes the capture scenes in its setup repair after
+       the clock tree. The grade's fixed tree needs a late edge of 7.5 ns.
+     - setup and hold at every SE and TE pin in the capture sign-off
+       (run 40: the grade -736 ps at 8.5 ns, the compact derivative
+       -233.8 ps before its repair; run 42)
+   * - K5
+     - The early sign-off reads nine mode and corner pairs instead of six,
+       and the grade's lane already carries two early runs.
+     - low
+     - CI's lanes are balanced again from measured times to stay near 20
+       minutes.
+     - CI's time on a clean clone (run 43)

@@ -29,7 +29,7 @@ core_clk   1.0 GHz     baseband PLL                        south
 fe1_clk    491.52 MHz  FR1 front end, with its pilots      west
 fe2_clk    737.28 MHz  FR2 front end, with its pilots      east
 ring_clk   100 MHz     register ring                       south
-scan_clk   100 MHz     tester, shift mode only             south
+scan_clk   100 MHz     tester, shift and capture           south
 =========  ==========  ==================================  ==================
 
 The frequencies are the highest at which the block is timed. Each functional
@@ -72,10 +72,12 @@ scan_in     in    8      chain inputs
 scan_out    out   8      chain outputs
 ==========  ====  =====  ====================================================
 
-The block is timed in two modes. In func mode test_mode and scan_en are 0. In
-shift mode both are 1 and scan_clk drives every flop at up to 100 MHz. A
-capture cycle (test_mode 1, scan_en 0) is not a timed mode, because the hold
-of paths between the four trees is only removed with scan_en at 1.
+The block is timed in three modes. In func mode test_mode and scan_en are
+0. In shift mode both are 1 and scan_clk drives every flop at up to 100 MHz.
+From release 2.5 a capture cycle (test_mode 1, scan_en 0) is timed too, as
+the mode ``capture``: scan_clk clocks all four trees, every flop captures its
+D input, and scan_en and every functional port are timed against scan_clk.
+ATPG uses the capture mode's timing (section 4.2).
 
 The eight chains are stitched by location after placement, balanced to
 within one flop, and ordered by clock domain with a lockup latch at each
@@ -87,57 +89,88 @@ gives the flops of each chain in order and is handed over with the netlist.
 ------------------
 
 scan_en reaches the SE pin of every scan flop and the test enable of every
-clock gate, 8,534 loads behind a tree of 484 buffers and inverters. Both modes
-hold it by case analysis, so no timing report covers its tree.
-``make scan-enable-report`` times the tree from the port on the final layout
-with the case removed, one corner a session, and writes
-``build/views/rlm_top_scan_enable.rpt``. In run 7 the worst slew of the tree
-is 261.2 ps at SS, within the library's 320 ps. The times below are measured
-from the scan_clk edge at the block's port, with the port's driving cell.
-scan_en must settle the given time before a shift edge (after a rise) or
-before the capture edge (after a fall), and must not change within the given
-hold time after a scan_clk edge.
+clock gate, 8,534 loads behind a tree of 484 buffers and inverters (run 7).
+In the capture mode it is a timed input, budgeted from the mean arrival of
+scan_clk at the registers (RLM block specification, section 21.2): it must
+not change earlier than 0.3 ns and must settle no later than 8.5 ns after the
+mean arrival of a capture edge. The grade's fixed tree needs 7.5 ns as its
+late edge. Added to the mean arrival at each corner, the budget gives the
+tester's window at the port, measured from the scan_clk edge at the block's
+port, as below. The mean arrivals are those of the first capture analysis
+(run 40), and the compact derivative's those of its capture layout (run 42).
 
-======  ==================  ==================  ==================
-Corner  Before shift edge   Before capture      Hold after an edge
-                            edge
-======  ==================  ==================  ==================
-SS      974.4 ps            933.9 ps            301.7 ps
-TT      654.5 ps            647.3 ps            215.8 ps
-FF      476.4 ps            483.8 ps            169.7 ps
-======  ==================  ==================  ==================
+===================  ======  =============  ===========  ============
+Build                Corner  Mean arrival   Earliest     Latest
+                                            change       settling
+===================  ======  =============  ===========  ============
+release 1.0          SS      302.5 ps       0.60 ns      8.80 ns
+                     TT      217.8 ps       0.52 ns      8.72 ns
+                     FF      170.1 ps       0.47 ns      8.67 ns
+release 1.1          SS      303.2 ps       0.60 ns      8.80 ns
+                     TT      218.3 ps       0.52 ns      8.72 ns
+                     FF      170.4 ps       0.47 ns      8.67 ns
+low-power base,      SS      283.3 ps       0.58 ns      8.78 ns
+hold ECO             TT      203.5 ps       0.50 ns      8.70 ns
+                     FF      159.0 ps       0.46 ns      8.66 ns
+1.1 GHz grade        SS      298.8 ps       0.60 ns      7.80 ns
+                     TT      214.7 ps       0.51 ns      7.71 ns
+                     FF      167.4 ps       0.47 ns      7.67 ns
+compact derivative   SS      277.8 ps       0.58 ns      8.78 ns
+                     TT      199.8 ps       0.50 ns      8.70 ns
+                     FF      156.3 ps       0.46 ns      8.66 ns
+===================  ======  =============  ===========  ============
 
-The latest load at SS is reached 932.4 ps after the port, and the settling
-times include the SE setup of the load but no credit for the clock's
-insertion delay. With a 10 ns scan period, a tester that changes scan_en
-between 0.31 and 9.0 ns after a scan_clk edge meets these times at every
-corner.
+A tester that changes scan_en between 0.6 and 7.6 ns after a scan_clk edge
+meets every build at every corner. The sign-off times setup and hold at every
+SE and TE pin in this window. ``make scan-enable-report`` still writes
+``build/views/rlm_top_scan_enable.rpt``, which gives the tree's loads,
+arrivals and slews at each corner with the case removed from the shift
+constraints.
+
+The functional inputs, the four resets among them, must be applied between
+1.0 and 5.0 ns after a scan_clk edge, and the functional outputs are strobed
+5.0 ns before the next edge. The chain ports keep their shift times.
 
 4.2 Capture masks
 -----------------
 
-A capture cycle clocks all four trees from scan_clk and is timed in neither
-mode. The shift constraints remove hold between the trees at the first
-synchronizer stages and at the captures of held data, because scan_en blocks
-every D input in shift. The values that these flops capture in a capture
-cycle are therefore unchecked, and ATPG must mask them.
-``make capture-masks`` reads the shift constraints' exceptions on the final
-netlist and writes the flops to ``build/views/rlm_top_capture_masks.txt``,
-which goes with the netlist. In run 7 it lists 1,311 scan flops, as below.
+Until release 2.4 no mode timed a capture cycle. The shift constraints
+remove hold between the trees at the synchronizers' first stages and at the
+captures of held data, because scan_en blocks every D input in shift, so
+ATPG had to mask every flop behind those paths. Release 1.0 listed 1,311
+flops. The later builds listed 20 more, the T312 registers of the core bank
+(``t312_enable_value`` and eight ``t312_value`` bits of each group, and the
+two ``t312_request`` bits), which capture the ring mailbox's write data, and
+the grade and the compact derivative 4 more again, the hold registers of
+release 2.2 (``hold_enable_value`` of each group and the two
+``hold_release`` bits).
 
-=============  =====  ======================================================
-Category       Flops  Excepted paths
-=============  =====  ======================================================
-first stage    24     into the first stages of the synchronizers of all four
-                      trees
-held data      61     from the buffer handover words into the estimator
-held data      1,193  from the ring mailbox requests into the three register
-                      banks
-held data      33     from the banks' mailbox answers into the ring node
-=============  =====  ======================================================
+In the capture mode every capture is timed. A layout that can no longer
+change takes no repair, and its capture constraints remove hold only at the
+captures that fail there at some corner, which ATPG must mask. Every such
+capture is a synchronizer's first stage, whose capturing tree reaches its
+flops later than the launching tree. ``make capture-masks-LEVEL`` writes
+the list of each build to ``build/capture/LEVEL/capture_masks.txt``, and the
+views of each build carry it as ``rlm_top_capture_masks.txt``.
 
-The mailbox requests also reach the enables of 40 clock gates in the banks.
-The flops behind these gates are already in the list.
+===================  ============  ============
+Build                Before (2.4)  Release 2.5
+===================  ============  ============
+release 1.0          1,311         8
+release 1.1          1,331         8
+1.1 GHz grade        1,335         3
+low-power base       1,331         0
+hold ECO             1,331         0
+compact derivative   1,335         0
+===================  ============  ============
+
+The eight flops of releases 1.0 and 1.1 are the first stages of the FR1
+handshake's acknowledge and busy levels, of the FR2 handshake's acknowledge,
+busy and reset levels, of the FR2 mailbox's request and source reset levels
+and of the core mailbox's acknowledge. The grade's three are the first
+stages of the core and FR1 mailboxes' acknowledges and of the FR2
+handshake's reset level. Each list gives every flop's exception, class and
+reason.
 
 5. Register ring
 ================
@@ -244,7 +277,9 @@ Liberty       ``rlm_top_shift_ss.lib``,    timing model of the routed block in
               ``rlm_top_shift_tt.lib``,    shift mode, one corner a file
               ``rlm_top_shift_ff.lib``
 SDC           ``rlm_top_func.sdc``,        constraints of each mode as the
-              ``rlm_top_shift.sdc``        routed block is timed
+              ``rlm_top_shift.sdc``,       routed block is timed, the capture
+              ``rlm_top_capture.sdc``      mode's with the build's hold
+                                           exceptions
 pins          ``rlm_top_pins.txt``,        every port with its direction, edge,
               ``pin_order.cfg``            layer and pin centre, and the pin
                                            order file of the layout
@@ -300,8 +335,10 @@ the unexcepted path. None of them names a scan path. Every figure of the
 models rests on the typical-only view of the ``fakeregfile_128x64`` macro and
 is therefore an estimate.
 
-The SDC files are written from a layout session in which both modes are read
-with the trees built and the routed parasitics. They are flat lists of the
+The SDC files are written from a layout session in which the three modes
+are read with the trees built and the routed parasitics, the capture mode
+followed by the build's file of capture hold exceptions (section 4.2). There
+is no Liberty view of the capture mode. They are flat lists of the
 project's constraints, in which each port budget is placed against the clock
 arrival of one register clock pin inside the block (``-reference_pin``), as
 in the block's own sign-off. At the top, the Liberty views stand in for the
@@ -314,8 +351,11 @@ scan_clk (shift) as clock pins, the three views of a mode differ, the
 clock-to-output of ``ind1_valid`` and of the latest scan_out fall from SS
 through TT to FF, every scan_in pin has setup and hold against scan_clk and
 every scan_out pin an early and a late arc from it, and the LEF has every
-port of the pin list on its layer with VDD and VSS on M9. In run 7 it passed
-45 items.
+port of the pin list on its layer with VDD and VSS on M9. From release 2.5
+it also requires the capture SDC to have scan_clk as its only clock,
+test_mode held at 1, scan_en timed with both delays, and hold exceptions at
+exactly the pins of the build's exception file. Release 1.0's views passed
+49 items.
 
 9. What the top provides
 ========================

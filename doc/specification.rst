@@ -916,13 +916,15 @@ name it.
 9.2 Modes
 ---------
 
-The two timed modes are listed below.
+The three timed modes are listed below. The capture mode is timed from
+release 2.5 (section 21).
 
 =======  =========  =======  ===========================================
 Mode     test_mode  scan_en  Use
 =======  =========  =======  ===========================================
 func     0          0        normal operation
 shift    1          1        scan load and unload on scan_clk
+capture  1          timed    capture cycle on scan_clk
 =======  =========  =======  ===========================================
 
 ``test_mode`` is static. In shift mode every clock gate is open through its
@@ -3043,7 +3045,8 @@ Target                              Value
 ==================================  ==============================================
 core clock                          1,000 ps
 setup                               SS with 5% OCV, uncertainty 3% of each period
-hold                                SS, TT and FF, func and shift
+hold                                SS, TT and FF, func and shift, and capture
+                                    from release 2.5 (section 21)
 skew                                80 ps in each functional domain
 insertion delay                     350 ps in each functional domain
 clock-pin slew                      60 ps at TT at every register, clock gate
@@ -3076,3 +3079,146 @@ commit whose clean-checkout ``make signoff`` passes every step with
 SIGNOFF PASS for all six configurations (run 39). CI runs the derivative's
 flow to placement, its placement check and its early sign-off after the
 grade's steps, in the grade's lane.
+
+21. The capture mode
+====================
+
+21.1 Mode
+---------
+
+From release 2.5 a capture cycle (test_mode 1, scan_en 0) is the third timed
+mode, ``capture``, in every configuration, at SS, TT and FF. scan_clk runs at
+100 MHz with 300 ps of setup and 10 ps of hold uncertainty and reaches all
+four trees through the clock muxes. test_mode is held at 1 and the
+functional clock ports at 0 by case analysis, as in shift. scan_en is not
+held. It is a timed input, so its tree is timed to every scan flop's SE pin
+and every clock gate's test enable, and both inputs of every scan flop's mux
+are timed. The macros are clocked from scan_clk through their own trees'
+leaves and are timed by their Liberty view as in func. The constraints are
+``constraints/rlm_top_capture.sdc``, and the grade's
+``constraints/rlm_top_fast_capture.sdc`` changes only scan_en's late edge
+(section 21.2).
+
+21.2 scan_en budget
+-------------------
+
+scan_en is budgeted from the mean clock arrival at the registers, like every
+other port. It falls before the capture edge and rises after it. Its two
+edges are derived below.
+
+============  ==========  =====================================================
+Edge          From mean   Derivation
+============  ==========  =====================================================
+late (max)    8.5 ns      10.0 ns less 0.3 ns of setup uncertainty, about
+                          1.0 ns for the scan_en tree and its 5% OCV (0.93 ns
+                          to the latest load at SS in run 7), and about 0.2 ns
+                          for a clock gate's earlier clock and its test-enable
+                          setup (98.6 ps at SS)
+early (min)   0.3 ns      the latest register clock after the mean (44 ps at
+                          SS in run 7), the 10 ps hold uncertainty and the SE
+                          hold, with no credit for the tree's own delay
+============  ==========  =====================================================
+
+The grade's layout is fixed, and its setup repair strung the scan_en tree
+through up to 14 stages, which reach the latest test enable 1.75 ns after
+the port at SS. At 8.5 ns it missed setup by 736 ps at 4,533 loads (run 40),
+so its late edge is 7.5 ns, 1.0 ns earlier than the other builds'. The
+integration notes turn the budget into the tester's window at the port for
+each build and corner.
+
+21.3 Tester times
+-----------------
+
+In a capture cycle the tester applies every functional input, the four
+reset ports among them, between 1.0 and 5.0 ns after a scan_clk edge, so the
+value sampled at a capture edge is held for at least 1.0 ns after it. It
+strobes every functional output 5.0 ns before the next edge, and an output
+may change from the edge on. The chain ports keep their shift times of 5.0
+ns. Every port keeps its hold check, because the crossing check searches
+this mode and would take an input freed from its clock for an unlisted
+crossing. The crossing entries that describe the functional mode name it.
+
+=================================  ===========  ===========
+Ports                              Input delay  Output delay
+=================================  ===========  ===========
+functional inputs and resets       1.0 to 5.0   --
+functional outputs                 --           0 to 5.0
+scan_in, scan_out                  0 to 5.0     0 to 5.0
+scan_en                            0.3 to 8.5   --
+=================================  ===========  ===========
+
+The delays are in ns from the mean arrival of scan_clk. The grade's scan_en
+row reads 0.3 to 7.5.
+
+21.4 Capture hold on the fixed layouts
+--------------------------------------
+
+The trees are matched under scan_clk on their mean latency at the muxes
+(section 11), not on the ends of their spread, and the captures of the
+synchronizers' first stages and of held data are near-direct paths between
+trees. Run 40 timed the six signed-off layouts in the new mode before any
+flow change. Hold failed only at first stages, where the capturing tree's
+mean was later than the launching one's, as below (worst slack over the
+corners, at FF in each case).
+
+======================  ================  ========  ===========
+Layout                  Failing captures  Worst     Setup at SS
+======================  ================  ========  ===========
+release 1.0 (run 7)     8                 -25.7 ps  +192.2 ps
+release 1.1 (run 10)    8                 -25.3 ps  +165.1 ps
+low-power base (28)     0                 +1.7 ps   +186.3 ps
+hold ECO (run 29)       0                 +1.5 ps   +186.2 ps
+grade (run 33)          3                 -8.6 ps   +266.0 ps
+compact (run 38)        3                 -7.0 ps   -233.8 ps
+======================  ================  ========  ===========
+
+The grade's setup is at its 7.5 ns edge, and the compact derivative's setup
+miss is at clock-gate test enables at 8.5 ns. Release 1.0, its ECO, the
+low-power base, its hold ECO and the grade can no longer change, so they
+take no capture repair. Their capture constraints add hold exceptions at
+exactly the captures that fail at some corner, one
+``set_false_path -hold -to`` a class, generated by
+``scripts/gen_capture_exceptions.py`` into ``constraints/capture/`` from the
+analysis of ``scripts/report_capture_analysis.tcl``. That analysis runs on
+the sign-off parasitics with the timer and settings of sign-off and gave
+exactly sign-off's failing endpoints on the first analysis of each layout.
+ATPG masks the excepted flops. The hold ECO's layout has no failing capture,
+so no spare delay cell is used for capture and its change is unchanged.
+
+21.5 The compact derivative
+---------------------------
+
+The compact derivative is the one base still open. The option ``capture``
+adds the scenes ss_capture, tt_capture and ff_capture to its timing from the
+clock tree on, so the hold repair and the setup repair after the tree and on
+the global routes see the capture mode. Its capture constraints carry no
+hold exception, and its mask list is empty. The outline, bands, spares and
+density are those of section 20.
+
+21.6 Verification and sign-off
+------------------------------
+
+The checks of the capture mode are listed below. Each was seen to fail on
+the damaged inputs given.
+
+================================  ==================================  ======================================
+Make target                       Holds                               Damage seen to fail
+================================  ==================================  ======================================
+``capture-exceptions-check-L``    the committed exceptions of a       a pin added, a pin removed
+                                  fixed layout equal those generated  (``make capture-exceptions-cases``)
+                                  from a new analysis of the rebuilt
+                                  layout, and the compact derivative
+                                  has no failing capture
+``capture-masks-L``               every capture exception is a hold   a clock gate's enable, a macro pin,
+                                  exception to scan flops' D pins,    set_max_delay, -from, -through, an
+                                  and the list holds exactly their    exception built by eval, a flop
+                                  flops                               removed from or added to the list
+                                                                      (``make capture-masks-cases``)
+``views``                         the capture SDC's clock,            scan_en held, an excepted pin dropped
+                                  test_mode, timed scan_en and        (``make views-capture-case``)
+                                  excepted pins
+================================  ==================================  ======================================
+
+``make signoff`` signs off the six configurations in three modes, nine mode
+and corner pairs each, and after each sign-off run compares the level's
+exceptions with a new analysis of its rebuilt layout and lists its masks.
