@@ -673,3 +673,35 @@ gives the bits below and the outcomes where requests meet.
 Release 2.2, the grade from release 2.3 and the derivative read the same
 identifier, so the part number tells them apart. ``TIMEBASE`` and
 ``Gn_BUDGET`` count 1,000 core cycles per us, as in release 2.2.
+
+16. Release 2.5: the capture mode
+=================================
+
+Release 2.5 times a capture cycle in every build (RLM block specification,
+section 21). ATPG uses the capture mode's constraints and masks only the
+flops of each build's list (section 4.2). The top and the tester see the
+changes below.
+
+===============================  ==================================================
+Item                             Change in release 2.5
+===============================  ==================================================
+Capture SDC                      ``rlm_top_capture.sdc`` among each build's views,
+                                 with the build's hold exceptions
+scan_en in a capture cycle       the window of section 4.1, 0.6 to 7.6 ns after
+                                 the scan_clk edge at the port for every build
+Functional ports in capture      applied 1.0 to 5.0 ns after a scan_clk edge,
+                                 strobed 5.0 ns before the next
+Capture masks                    8 flops in releases 1.0 and 1.1, 3 in the grade,
+                                 none in the low-power builds and the compact
+                                 derivative
+Compact derivative               a new layout (run 41) with the same outline,
+                                 pins, bands and function, new masks, Liberty
+                                 views and SPEF, 916 free M7 tracks and 0.51% of
+                                 IR drop (run 42), 33.1 mW of workload power
+Release 1.0, 1.1, the grade and  layouts, masks, LEF and Liberty views unchanged
+the low-power builds
+===============================  ==================================================
+
+The capture SDC names registers inside the block through ``-reference_pin``
+as the other two do, and has no Liberty view of its own. A top that times
+its capture cycle flat reads the build's netlist, SPEF and capture SDC.

@@ -3181,7 +3181,7 @@ exactly the captures that fail at some corner, one
 ``scripts/gen_capture_exceptions.py`` into ``constraints/capture/`` from the
 analysis of ``scripts/report_capture_analysis.tcl``. That analysis runs on
 the sign-off parasitics with the timer and settings of sign-off and gave
-exactly sign-off's failing endpoints on the first analysis of each layout.
+exactly sign-off's failing endpoints on the first analysis of each fixed layout.
 ATPG masks the excepted flops. The hold ECO's layout has no failing capture,
 so no spare delay cell is used for capture and its change is unchanged.
 
