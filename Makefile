@@ -402,6 +402,11 @@ ci-documents:
 # its hold ECO and the compact derivative in the other. The steps that read
 # both chains' results come last.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
+
+# Each timing session of a sign-off run holds about 2 GB, and a run times
+# nine mode and corner pairs, so the two chains' runs take six jobs each to
+# stay within the machine's memory.
+SIGNOFF_JOBS  := 6
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 SIGNOFF_CHAIN_A := layout run capture check scan xreset exceptions clocks cells \
                    eco-layout eco-run eco-capture eco-check eco-scan eco-xreset eco-exceptions eco-clocks \
@@ -463,7 +468,7 @@ signoff-sources:
 signoff-layout: final $(BUILD)/final/$(DESIGN).spef
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json \
 	  || { echo "verdict is not PASS"; exit 1; }
 
@@ -499,7 +504,7 @@ ECO_STAGE     := eco/final
 signoff-eco-layout: eco
 
 signoff-eco-run: eco-source
-	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
 	@grep -q '"verdict": "PASS"' $(ECO_SIGNOFF_OUT)/report.json \
 	  || { echo "verdict is not PASS"; exit 1; }
 

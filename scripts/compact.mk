@@ -166,7 +166,7 @@ COMPACT_SIGNOFF_OUT := $(BUILD)/signoff/compact
 signoff-compact-layout: compact-layout
 
 signoff-compact-run: lp-eco-source
-	signoff run $(COMPACT_SIGNOFF) -j 8 --out $(COMPACT_SIGNOFF_OUT)
+	signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF_OUT)
 	@grep -q '"verdict": "PASS"' $(COMPACT_SIGNOFF_OUT)/report.json \
 	  || { echo "verdict is not PASS"; exit 1; }
 

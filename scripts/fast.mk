@@ -114,7 +114,7 @@ FAST_SIGNOFF_OUT := $(BUILD)/signoff/fast
 signoff-fast-layout: fast-layout
 
 signoff-fast-run: lp-eco-source
-	signoff run $(FAST_SIGNOFF) -j 8 --out $(FAST_SIGNOFF_OUT)
+	signoff run $(FAST_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT)
 	@grep -q '"verdict": "PASS"' $(FAST_SIGNOFF_OUT)/report.json \
 	  || { echo "verdict is not PASS"; exit 1; }
 

@@ -235,7 +235,7 @@ LP_SIGNOFF_OUT := $(BUILD)/signoff/lp
 signoff-lp-layout: lp-layout
 
 signoff-lp-run: lp-source
-	signoff run $(LP_SIGNOFF) -j 8 --out $(LP_SIGNOFF_OUT)
+	signoff run $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF_OUT)
 	@grep -q '"verdict": "PASS"' $(LP_SIGNOFF_OUT)/report.json \
 	  || { echo "verdict is not PASS"; exit 1; }
 

@@ -147,7 +147,7 @@ LP_ECO_SIGNOFF_OUT := $(BUILD)/signoff/lp_eco
 signoff-lp-eco-layout: lp-eco lp-eco-synth
 
 signoff-lp-eco-run: lp-eco-source
-	signoff run $(LP_ECO_SIGNOFF) -j 8 --out $(LP_ECO_SIGNOFF_OUT)
+	signoff run $(LP_ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(LP_ECO_SIGNOFF_OUT)
 	@grep -q '"verdict": "PASS"' $(LP_ECO_SIGNOFF_OUT)/report.json \
 	  || { echo "verdict is not PASS"; exit 1; }
 
