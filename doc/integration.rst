@@ -354,7 +354,7 @@ every scan_out pin an early and a late arc from it, and the LEF has every
 port of the pin list on its layer with VDD and VSS on M9. From release 2.5
 it also requires the capture SDC to have scan_clk as its only clock,
 test_mode held at 1, scan_en timed with both delays, and hold exceptions at
-exactly the pins of the build's exception file. Release 1.0's views passed
+exactly the pins of the build's exception file. On run 7's layout it passed
 49 items.
 
 9. What the top provides

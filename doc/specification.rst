@@ -1717,27 +1717,32 @@ streams are now held not ready there.
 ``rlm_top_compact``. It makes the three patched copies first (step
 ``sources``), because every later build reads them and each copy rule
 deletes its folder and makes it again. It then runs two chains of builds
-that share no files side by side, each layout and sign-off run at its
-pinned eight threads, so that about sixteen threads run at most. One chain
-holds release 1.0, its ECO and the grade, and the other the low-power
-base, its hold ECO and the compact derivative. The steps that read both
-chains' results come last, listed below.
+that share no files side by side, each layout at its pinned eight threads
+and each sign-off run at six jobs, since a run of nine mode and corner
+pairs holds about 2 GB a timing session. One chain holds release 1.0, its
+ECO and the grade, and the other the low-power base, its hold ECO and the
+compact derivative. Each level's sign-off run is followed by its capture
+step (section 21.6). The steps that read both chains' results come last,
+listed below.
 
 * ``lp-lef``, ``lp-gate-drivers``
 * ``power-split``, ``fast-power-split``, ``compact-power-split``
 * ``sweep``
 * ``m7-tracks``, ``compact-m7-tracks``
+* ``capture-cases``
 
 Each step runs even when an earlier one fails, and its time is kept. The
 chains do not start without the patched copies. The last line counts the
-63 steps, and a step that did not run counts as failed.
+70 steps, and a step that did not run counts as failed.
 
-CI makes the patched copies and then runs 24 steps in three lanes side by
-side. The main lane holds twelve steps, release 1.0's with the sweep, the
-ECO's function and the documents. A second lane holds the low-power
-build's four steps and the hold ECO's function, and a third the grade's
-four steps followed by the compact derivative's three
-(``compact-flow``, ``compact-check`` and ``compact-early``).
+CI makes the patched copies and then runs 24 steps in four lanes side by
+side, balanced from the step times that CI keeps. The main lane holds
+release 1.0's seven steps with sign-off's function checks and the
+documents. A second lane holds the grade's four steps, the unit
+testbenches and the sweep, a third the low-power build's four steps, the
+hold ECO's function and the ECO's function, and a fourth the compact
+derivative's three (``compact-flow``, ``compact-check`` and
+``compact-early``).
 
 15. Release 1.1 ECO
 ===================
