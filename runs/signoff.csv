@@ -45,15 +45,15 @@ rlm_top_fast,bench_grid_cycles,256
 rlm_top_fast,cell_area_um2,8826.7
 rlm_top_fast,core_area_um2,18295.7
 rlm_top_fast,die_area_um2,19517.6
-rlm_top_fast,excepted_endpoints,4889
-rlm_top_fast,exceptions,40
-rlm_top_fast,hold_slack_ns,0.008714
+rlm_top_fast,excepted_endpoints,4892
+rlm_top_fast,exceptions,43
+rlm_top_fast,hold_slack_ns,0.000669
 rlm_top_fast,max_delays_ns,20.2999
 rlm_top_fast,period_ns,0.909091
 rlm_top_fast,power_mw,33.9322
 rlm_top_fast,setup_slack_ns,0.020983
 rlm_top_fast,synth_cells,52431
-rlm_top_fast,timed_endpoints,35596
+rlm_top_fast,timed_endpoints,62059
 rlm_top_fast,wire_length_um,351212
 rlm_top_lp,bench_grid_cycles,256
 rlm_top_lp,cell_area_um2,8677.23
@@ -74,12 +74,12 @@ rlm_top_lp-eco,cell_area_um2,8677.23
 rlm_top_lp-eco,core_area_um2,18295.7
 rlm_top_lp-eco,die_area_um2,19517.6
 rlm_top_lp-eco,excepted_endpoints,4885
-rlm_top_lp-eco,exceptions,40
-rlm_top_lp-eco,hold_slack_ns,0.007851
+rlm_top_lp-eco,exceptions,42
+rlm_top_lp-eco,hold_slack_ns,0.001545
 rlm_top_lp-eco,max_delays_ns,19.3908
 rlm_top_lp-eco,period_ns,1
 rlm_top_lp-eco,power_mw,33.1004
 rlm_top_lp-eco,setup_slack_ns,0.027493
 rlm_top_lp-eco,synth_cells,51161
-rlm_top_lp-eco,timed_endpoints,35580
+rlm_top_lp-eco,timed_endpoints,62027
 rlm_top_lp-eco,wire_length_um,347599
