@@ -17,15 +17,15 @@ rlm_top-eco,bench_grid_cycles,256
 rlm_top-eco,cell_area_um2,8584.91
 rlm_top-eco,core_area_um2,18295.7
 rlm_top-eco,die_area_um2,19517.6
-rlm_top-eco,excepted_endpoints,4877
-rlm_top-eco,exceptions,40
-rlm_top-eco,hold_slack_ns,0.007659
+rlm_top-eco,excepted_endpoints,4885
+rlm_top-eco,exceptions,43
+rlm_top-eco,hold_slack_ns,0.000658
 rlm_top-eco,max_delays_ns,19.3908
 rlm_top-eco,period_ns,1
 rlm_top-eco,power_mw,65.7024
 rlm_top-eco,setup_slack_ns,0.025179
 rlm_top-eco,synth_cells,50522
-rlm_top-eco,timed_endpoints,35406
+rlm_top-eco,timed_endpoints,61685
 rlm_top-eco,wire_length_um,366620
 rlm_top_compact,bench_grid_cycles,256
 rlm_top_compact,cell_area_um2,8691.09
