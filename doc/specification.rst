@@ -3189,6 +3189,11 @@ the sign-off parasitics with the timer and settings of sign-off and gave
 exactly sign-off's failing endpoints on the first analysis of each fixed layout.
 ATPG masks the excepted flops. The hold ECO's layout has no failing capture,
 so no spare delay cell is used for capture and its change is unchanged.
+With the exceptions, the worst capture hold of the fixed layouts, at FF,
+is +0.35 ps in release 1.0, +0.66 ps in release 1.1, +0.67 ps in the grade,
++1.70 ps in the low-power base and +1.54 ps in its hold ECO (sign-off runs
+with ``--record`` before release 2.5). These captures are timed and meet
+hold, so they are not masked, but the margin is small.
 
 21.5 The compact derivative
 ---------------------------

@@ -94,3 +94,32 @@ Every check below passed on the final layout.
 
 The power split against the low-power base needs release 1.1's sign-off
 run for its damaged cases and is run by ``make signoff`` (record 43).
+
+The fixed layouts in three modes
+================================
+
+The five fixed layouts were then signed off once each with their
+generated exceptions, ``signoff run signoff/L.toml --record`` into their
+``make signoff`` folders, two or three side by side (release 1.0 and the
+ECO at six jobs). Each gave SIGNOFF PASS, and its row of
+``runs/signoff.csv`` took the new figures: the timed endpoints grew by about
+26,000, and the exceptions by the capture mode's two case analyses and one
+hold exception where the level has one. Their capture steps
+(``make signoff-capture`` and the others) passed, each committed exception
+file equal to a new analysis.
+
+===================  ========  ==========  ============  ===========
+Level                Checks    Timed       Exceptions    Worst hold
+                     passed    endpoints                 (capture FF)
+===================  ========  ==========  ============  ===========
+release 1.0          28        61,391      43            +0.35 ps
+release 1.1          29        61,685      43            +0.66 ps
+grade                28        62,059      43            +0.67 ps
+low-power base       28        62,009      42            +1.70 ps
+hold ECO             29        62,027      42            +1.54 ps
+===================  ========  ==========  ============  ===========
+
+Three runs side by side at eight jobs each ran out of memory: two were
+killed by the system, and their leftover timing sessions had to be stopped
+by hand. Each timing session holds about 2 GB, so ``make signoff`` now runs
+its sign-off runs at six jobs.

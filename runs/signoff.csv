@@ -60,14 +60,14 @@ rlm_top_lp,cell_area_um2,8677.23
 rlm_top_lp,core_area_um2,18295.7
 rlm_top_lp,die_area_um2,19517.6
 rlm_top_lp,excepted_endpoints,4877
-rlm_top_lp,exceptions,40
-rlm_top_lp,hold_slack_ns,0.007851
+rlm_top_lp,exceptions,42
+rlm_top_lp,hold_slack_ns,0.001697
 rlm_top_lp,max_delays_ns,19.3908
 rlm_top_lp,period_ns,1
 rlm_top_lp,power_mw,33.0998
 rlm_top_lp,setup_slack_ns,0.027459
 rlm_top_lp,synth_cells,50639
-rlm_top_lp,timed_endpoints,35568
+rlm_top_lp,timed_endpoints,62009
 rlm_top_lp,wire_length_um,346654
 rlm_top_lp-eco,bench_grid_cycles,256
 rlm_top_lp-eco,cell_area_um2,8677.23
