@@ -101,7 +101,7 @@ The fixed layouts in three modes
 The five fixed layouts were then signed off once each with their
 generated exceptions, ``signoff run signoff/L.toml --record`` into their
 ``make signoff`` folders, two or three side by side (release 1.0 and the
-ECO at six jobs). Each gave SIGNOFF PASS, and its row of
+ECO and the low-power base at six jobs). Each gave SIGNOFF PASS, and its row of
 ``runs/signoff.csv`` took the new figures: the timed endpoints grew by about
 26,000, and the exceptions by the capture mode's two case analyses and one
 hold exception where the level has one. Their capture steps
