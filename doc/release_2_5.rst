@@ -13,7 +13,9 @@ specification, section 21). The compact derivative, the one base that can
 still change, is laid out again with the capture mode in its repairs, and
 the five fixed layouts keep their DEFs and mask only the flops whose
 capture fails there. ATPG's mask lists, 1,311 to 1,335 flops a build,
-fall to at most 8.
+fall to at most 8. Release 2.5 is commit 359bada of this repository, and
+``make signoff`` on a clean checkout of it passed all 70 steps with SIGNOFF
+PASS for all six configurations in three modes in 118.4 minutes (run 43).
 
 1. Changes at the block's boundary
 ==================================
@@ -102,7 +104,8 @@ setup, +8.9 ps of hold and 33.080 mW (run 42).
 * ``make signoff`` runs a capture step after each level's sign-off run and
   the damaged cases of the comparison and the mask lists at the end. CI
   runs in four lanes, the compact derivative's steps in a lane of their
-  own.
+  own, and passed all 24 steps on a clean clone of commit 359bada in 12.2
+  minutes (run 43).
 
 6. Open items
 =============

@@ -61,7 +61,9 @@ Runs 40 to 42 build release 2.5, the capture mode. Run 40's row gives the
 worst capture hold over the six signed-off layouts before any change
 (release 1.0 at FF), run 41's the compact derivative's new layout from the
 flow's own timer on extracted wires, and run 42's that layout signed off in
-three modes.
+three modes. Run 43 rebuilt all six layouts from a clean checkout, each
+identical to its run, with every step passed, and its row gives the
+derivative.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
@@ -104,6 +106,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 40    capture analysis     --         --        -25.7   --      --          --     --          `040_capture_first_analysis.rst`_
 41    GDS, capture repair  +16.9      0         +9.1    0       0           --     --          `041_compact_capture_layout.rst`_
 42    sign-off, PASS       +25.9      0         +8.9    0       0           59628  10938       `042_compact_capture_signoff.rst`_
+43    clean release, PASS  +25.9      0         +8.9    0       0           59628  10938       `043_release_2_5.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -156,3 +159,4 @@ with every configuration signed off. Its row gives the grade.
 .. _040_capture_first_analysis.rst: 040_capture_first_analysis.rst
 .. _041_compact_capture_layout.rst: 041_compact_capture_layout.rst
 .. _042_compact_capture_signoff.rst: 042_compact_capture_signoff.rst
+.. _043_release_2_5.rst: 043_release_2_5.rst
