@@ -75,3 +75,10 @@ stamp held a copy of ``flow/corners.tcl`` that differed from the committed
 one in comments only, and was stopped before it wrote a database. It
 overwrote the stage's log and its ``cts.rpt`` and ``macro_clocks.rpt``;
 the database, the DEF and the slack reports of the stage are this run's.
+
+.. image:: ../doc/images/rlm_top_compact_capture.png
+   :width: 600
+   :alt: Routed layout of rlm_top_compact, run 41
+
+The picture is drawn by ``flow/image.tcl`` from run 41's final DEF, in the
+layout's final stage.
