@@ -321,11 +321,13 @@ module rlm_core_regs
     .clk         (clk),
     .enable      (mb_start),
     .test_enable (scan_en),
-    .rst         (rst),
+    .rst         (1'b0),
     .gclk        (answer_clock)
   );
 
-  // Read data is a held mailbox word and carries no reset
+  // Read data is a held mailbox word and carries no reset. Its gate opens
+  // only at an access's start, never for the bank's reset, since the node
+  // may still sample the word after the bank's reset has begun.
   always_ff @(posedge answer_clock) begin
     mb_rdata <= (mb_write || refused) ? 32'd0 : read_word;
   end

@@ -123,9 +123,11 @@ module rlm_estimator
   logic [2:0]                   fetch_resource;
   // Every resource is measured, enabled or not.
   // verilator lint_off UNUSEDSIGNAL
-  res_cfg_t                     fetch_cfg1;
-  res_cfg_t                     fetch_cfg2;
+  res_cfg_t [RESOURCES-1:0]     grant_cfg;
+  res_cfg_t [RESOURCES-1:0]     grid_cfg;
+  res_cfg_t                     fetch_cfg;
   // verilator lint_on UNUSEDSIGNAL
+  logic                         grid_cfg_clock;
   logic                         fetch_seq_type;
   logic [9:0]                   fetch_id;
   logic [2:0]                   fetch_ssb_index;
@@ -176,12 +178,31 @@ module rlm_estimator
     fetch_last_of_resource = fetch_last_run || (look_following.resource != look.resource);
 
     fetch_resource  = look.resource;
-    fetch_cfg1      = res_cfg1[fetch_resource];
-    fetch_cfg2      = res_cfg2[fetch_resource];
-    fetch_seq_type  = grid_group ? fetch_cfg2.seq_type : fetch_cfg1.seq_type;
-    fetch_id        = grid_group ? fetch_cfg2.id : fetch_cfg1.id;
-    fetch_ssb_index = grid_group ? fetch_cfg2.ssb_index : fetch_cfg1.ssb_index;
-    fetch_m0        = grid_group ? fetch_cfg2.m0 : fetch_cfg1.m0;
+    fetch_cfg       = grid_cfg[fetch_resource];
+    fetch_seq_type  = fetch_cfg.seq_type;
+    fetch_id        = fetch_cfg.id;
+    fetch_ssb_index = fetch_cfg.ssb_index;
+    fetch_m0        = fetch_cfg.m0;
+  end
+
+  // The granted group's eight resource settings are taken once, at the
+  // grant, and every run of the grid is prepared from them, so a ring write
+  // to a resource register while the grid is read cannot split a resource
+  // between its old and new settings. The grant comes only after the last
+  // run of the previous grid has been fetched. The registers carry no reset
+  // and are read only after a grant.
+  assign grant_cfg = grant_group ? res_cfg2 : res_cfg1;
+
+  rlm_clock_gate u_gate_grid_cfg (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (scan_en),
+    .rst         (1'b0),
+    .gclk        (grid_cfg_clock)
+  );
+
+  always_ff @(posedge grid_cfg_clock) begin
+    grid_cfg <= grant_cfg;
   end
 
   always_ff @(posedge clk) begin

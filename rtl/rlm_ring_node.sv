@@ -219,7 +219,10 @@ module rlm_ring_node
     end
   end
 
-  // Mailbox words are held while the bank reads them and carry no reset
+  // Mailbox words are held while the bank reads them and carry no reset.
+  // The access gate opens only when an access starts, never for the ring
+  // reset, since a bank may still sample the words after the node's reset
+  // has begun.
   logic access_clock;
   logic result_clock;
 
@@ -227,7 +230,7 @@ module rlm_ring_node
     .clk         (clk),
     .enable      (access_start),
     .test_enable (scan_en),
-    .rst         (rst),
+    .rst         (1'b0),
     .gclk        (access_clock)
   );
 
