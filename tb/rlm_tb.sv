@@ -63,14 +63,17 @@ module rlm_tb;
     end
   end
 
-  bit fe1_clock_hold;
+  // A test may run fe1_clk slower for its own phase, never faster.
+  bit  fe1_clock_hold;
+  real fe1_period;
 
   initial begin
     fe1_clk        = 1'b0;
     fe1_clock_hold = 1'b0;
+    fe1_period     = FE1_PERIOD;
     #(0.1 + 0.001 * $urandom_range(1000));
     forever begin
-      #(FE1_PERIOD / 2.0);
+      #(fe1_period / 2.0);
       if (!fe1_clock_hold || fe1_clk) fe1_clk = ~fe1_clk;
     end
   end
@@ -1097,6 +1100,106 @@ module rlm_tb;
         end
       join
       drain();
+      resource_rewrite_in_grid();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Resource settings rewritten while their occasion's grid is read
+    // ---------------------------------------------------------------------------
+    // One two-run occasion of group 2 resource 3, with the write of G2_RES3
+    // sent lead ns before the last beat is taken. The block may measure it
+    // with the old or the new settings, never with both.
+    task automatic rewrite_in_grid(resource_cfg_t new_setting, real lead, output int setting);
+      occasion          occ;
+      expected_occasion expected;
+      channel_t         channel[RESOURCES];
+      resource_cfg_t    rewritten[RESOURCES];
+      beat_t            beats[$];
+      realtime          ring_edge;
+      realtime          send;
+      int               rings;
+      logic [1:0]       status;
+      logic [31:0]      answer;
+
+      // clean QPSK, at the ceiling under the old settings
+      channel[3]             = link(0.0, 0.0, 9000.0);
+      channel[3].noise_power = 0.0;
+      occ = new();
+      occ.add_run(3, 1, 1, 200);
+      occ.add_run(3, 1, 2, 200);
+      occ.generate_pilots(groups[1].cfg, channel);
+      occ.build_beats(beats);
+      rewritten    = groups[1].cfg;
+      rewritten[3] = new_setting;
+      expected = new(occ, groups[1].cfg);
+      expected.allow_rewrite(occ, rewritten);
+      groups[1].occasions.push_back(expected);
+
+      // all but the last beat stored
+      set_hold_last(1, 1'b1);
+      source_send(1, beats);
+      while (u_source2.pending.size() > 1 || fe2_pilot_valid === 1'b1) @(posedge fe2_clk);
+
+      // The write's header leaves two ring edges after it is issued. The last
+      // beat is offered at the first fe2 edge after its release and taken at
+      // the next, so it is released 1.5 fe2 periods ahead.
+      @(posedge ring_clk);
+      ring_edge = $realtime;
+      rings     = 0;
+      while (ring_edge + (rings + 2) * ring_period + lead - 1.5 * FE2_PERIOD < $realtime + 1.0) rings++;
+      send = ring_edge + (rings + 2) * ring_period;
+      fe2_take_time.delete();
+      record_takes = 1'b1;
+      fork
+        begin
+          #(ring_edge + rings * ring_period + 1.0 - $realtime);
+          u_ring_driver.access(CMD_WRITE, SPACE_CORE, 6'(CORE_G2_RES0 + 3), resource_word(new_setting),
+                               status, answer);
+          if (status != STS_ACK) fail($sformatf("G2_RES3 write in a grid answered %0d", status));
+          else board.apply_write(SPACE_CORE, 6'(CORE_G2_RES0 + 3), resource_word(new_setting));
+        end
+        begin
+          #(send + lead - 1.5 * FE2_PERIOD - $realtime);
+          set_hold_last(1, 1'b0);
+        end
+      join
+      wait_resolved(1);
+      record_takes = 1'b0;
+      if (u_ring_driver.access_sent_time > send + 0.001 || u_ring_driver.access_sent_time < send - 0.001
+          || fe2_take_time.size() != 1 || fe2_take_time[0] - send > lead + FE2_PERIOD
+          || fe2_take_time[0] - send < lead - FE2_PERIOD)
+        fail($sformatf("G2_RES3 write aimed %0.1f ns before the last beat missed", lead));
+      setting = expected.setting[3];
+    endtask
+
+    // The write is swept over the last beat in 3 ns steps, since the two
+    // runs are fetched only a few core cycles apart, and the sweep must cross
+    // the moment at which the grid takes the settings.
+    task automatic resource_rewrite_in_grid();
+      resource_cfg_t old_setting;
+      resource_cfg_t new_setting;
+      real           first_lead;
+      real           last_lead;
+      int            setting;
+      int            outcomes[4];
+
+      old_setting = csirs(20, 40);
+      new_setting = csirs(923, 40);
+      first_lead  = 92.0;
+      last_lead   = 50.0;
+      outcomes    = '{0, 0, 0, 0};
+      set_resource(1, 3, old_setting);
+      for (real lead = first_lead; lead >= last_lead; lead -= 3.0) begin
+        rewrite_in_grid(new_setting, lead, setting);
+        outcomes[setting + 1]++;
+        set_resource(1, 3, old_setting);
+      end
+      note($sformatf("G2_RES3 written %0.0f to %0.0f ns before the last beat: %0d grids with the old settings, %0d with the new, %0d with neither",
+                     first_lead, last_lead, outcomes[SETTING_OLD + 1], outcomes[SETTING_NEW + 1],
+                     outcomes[SETTING_NEITHER + 1]));
+      if (outcomes[SETTING_OLD + 1] == 0 || outcomes[SETTING_NEW + 1] == 0)
+        fail("G2_RES3 sweep did not cross the moment the grid takes its settings");
+      drain();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1725,6 +1828,133 @@ module rlm_tb;
           end
         end
       join
+      drain();
+      ring_reset_at_read_start();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Ring reset as a read of the fe1 bank leaves the node
+    // ---------------------------------------------------------------------------
+    // Group 1 disabled with three beats discarded, so that a stray CLEAR
+    // shows in COUNTS and a stray CTRL write in CTRL
+    task automatic discard_three_beats();
+      channel_t channel[RESOURCES];
+      write_register(SPACE_FE1, FE_CTRL, 32'h0);
+      write_register(SPACE_FE1, FE_CLEAR, 32'h1);
+      foreach (channel[r]) channel[r] = link(10.0);
+      send_occasion(0, simple_occasion('{0}, 3), channel);
+      source_wait_idle(0);
+      check_register(SPACE_FE1, FE_COUNTS, 32'h0003_0000, '1, "three beats discarded");
+    endtask
+
+    // Time from a moment to the next rising edge of a clock, from one of its
+    // edges and its period
+    function automatic real to_next_edge(realtime known_edge, realtime period, realtime moment);
+      return known_edge + period * $ceil((moment - known_edge) / period) - moment;
+    endfunction
+
+    // The read's data bytes, free in a read, spell a write of CLEAR or CTRL
+    // with bit 0 set. Node edge 0 samples H, the access starts at edge 6 and
+    // its request rises at edge 7, and the ring reset falls between edges 5
+    // and 6. At half rate fe1 can take the mailbox word after edge 8, inside
+    // the node's reset, so the send edge is chosen for eight phases of the
+    // first fe1 edge after edge 7.
+    task automatic ring_reset_at_read_start();
+      int  unchanged;
+      real earliest;
+      real latest;
+
+      discard_three_beats();
+      fe1_period = 2.0 * FE1_PERIOD;
+      unchanged  = 0;
+      earliest   = 100.0;
+      latest     = 0.0;
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        logic [7:0]  register_byte;
+        logic [31:0] control;
+        logic [31:0] state;
+        logic [31:0] counts;
+        logic [31:0] clear;
+        packet_t     packet;
+        realtime     fe1_edge;
+        realtime     fe1_step;
+        realtime     ring_edge;
+        realtime     send;
+        real         target;
+        real         phase;
+        real         error;
+        real         best;
+        int          rings;
+
+        // D1 names CLEAR in the first eight attempts, CTRL in the others
+        register_byte = (attempt < 8) ? {2'b00, FE_CLEAR} : {2'b00, FE_CTRL};
+        packet = u_ring_driver.make_packet(CMD_READ, STS_NONE, RING_NODE, SPACE_FE1, FE_STATUS,
+                                           {8'h00, 8'h01, register_byte, 8'h43});
+
+        // of the next 24 send edges, the one nearest the phase
+        @(posedge fe1_clk);
+        fe1_edge = $realtime;
+        @(posedge fe1_clk);
+        fe1_step = $realtime - fe1_edge;
+        fe1_edge = $realtime;
+        @(posedge ring_clk);
+        ring_edge = $realtime;
+        target    = (attempt % 8 + 0.5) * fe1_step / 8.0;
+        best      = fe1_step;
+        rings     = 0;
+        for (int candidate = 0; candidate < 24; candidate++) begin
+          send  = ring_edge + (candidate + 2) * ring_period;
+          phase = to_next_edge(fe1_edge, fe1_step, send + 8 * ring_period);
+          error = (phase > target) ? phase - target : target - phase;
+          if (error < best) begin
+            best  = error;
+            rings = candidate;
+          end
+        end
+        send  = ring_edge + (rings + 2) * ring_period;
+        phase = to_next_edge(fe1_edge, fe1_step, send + 8 * ring_period);
+        if (phase < earliest) earliest = phase;
+        if (phase > latest) latest = phase;
+
+        fork
+          begin
+            #(ring_edge + rings * ring_period + 1.0 - $realtime);
+            u_ring_driver.send_partial(packet, 6);
+          end
+          begin
+            // released clear of edge 8
+            #(send + 6.5 * ring_period - $realtime);
+            assert_resets(1'b0, 1'b0, 1'b0, 1'b1);
+            #(RING_RESET_MIN + 3.0);
+            release_resets(1'b0, 1'b0, 1'b0, 1'b1);
+            repeat (3) @(posedge ring_clk);
+            u_ring_driver.judge_cuts = 1'b1;
+          end
+        join
+        if (u_ring_driver.sent_time > send + 0.001 || u_ring_driver.sent_time < send - 0.001)
+          fail($sformatf("fe1 read aimed at %0.3f ns left at %0.3f ns", send, u_ring_driver.sent_time));
+
+        // ring_in_valid is low for this cycle before the next packet
+        @(posedge ring_clk);
+        u_ring_driver.judge = 1'b1;
+        read_register(SPACE_FE1, FE_CTRL, control);
+        read_register(SPACE_FE1, FE_STATUS, state);
+        read_register(SPACE_FE1, FE_COUNTS, counts);
+        read_register(SPACE_FE1, FE_CLEAR, clear);
+        if (control != 32'h0 || state != 32'h0 || counts != 32'h0003_0000 || clear != 32'h0) begin
+          fail($sformatf("fe1 read cut by a ring reset (D1 %02h, fe1 edge %0.2f ns after node edge 7) changed the bank: CTRL %08h STATUS %08h COUNTS %08h CLEAR %08h",
+                         register_byte, phase, control, state, counts, clear));
+          discard_three_beats();
+        end else begin
+          unchanged++;
+        end
+      end
+      fe1_period = FE1_PERIOD;
+      note($sformatf("fe1 read cut by a ring reset: bank unchanged in %0d of 16, fe1 edge %0.2f to %0.2f ns after node edge 7",
+                     unchanged, earliest, latest));
+
+      write_register(SPACE_FE1, FE_CTRL, 32'h1);
+      check_both_groups();
       drain();
     endtask
 

@@ -48,11 +48,20 @@ package rlm_tb_pkg;
   int                               qin        = int'(QIN_DEFAULT);
   logic [BLER_POINTS*BLER_W-1:0]    bler_table = BLER_DEFAULT;
 
+  // Settings that measured a resource of an occasion
+  localparam int SETTING_UNKNOWN = -1;
+  localparam int SETTING_OLD     = 0;
+  localparam int SETTING_NEW     = 1;
+  localparam int SETTING_NEITHER = 2;
+
   // ---------------------------------------------------------------------------
   // One occasion expected at the indication stream
   // ---------------------------------------------------------------------------
   class expected_occasion;
     accum_t acc[RESOURCES];
+    accum_t rewritten[RESOURCES];
+    bit     either;
+    int     setting[RESOURCES];
     int     order[$];
     int     next;
 
@@ -65,7 +74,16 @@ package rlm_tb_pkg;
           order.push_back(source.runs[r].resource);
         end
       end
-      next = 0;
+      foreach (setting[r]) setting[r] = SETTING_UNKNOWN;
+      either = 1'b0;
+      next   = 0;
+    endfunction
+
+    // Settings written while the occasion is measured, which the block may
+    // use in place of the old ones
+    function void allow_rewrite(occasion source, resource_cfg_t cfg[RESOURCES]);
+      source.accumulate(cfg, rewritten);
+      either = 1'b1;
     endfunction
   endclass
 
@@ -281,9 +299,47 @@ package rlm_tb_pkg;
         return;
       end
       occ = occasions[0];
-      process_resource(occ, occ.order[occ.next], 1'b1, word);
+      if (occ.either && !choose_setting(occ, occ.order[occ.next], word))
+        take_block_word(occ.order[occ.next], word);
+      else
+        process_resource(occ, occ.order[occ.next], 1'b1, word);
       occ.next++;
       if (occ.next == occ.order.size()) finish_occasion(cycle);
+    endfunction
+
+    // A resource measured across a write of its settings must fit the old
+    // or the new ones bit for bit, so only filter setting 0 is judged.
+    function bit choose_setting(expected_occasion occ, int resource, logic [31:0] word);
+      int sample;
+      int old_sample;
+      int new_sample;
+      bit floor;
+      sample     = int'($signed(word[15:0]));
+      old_sample = fixed_point_sinr(occ.acc[resource], floor);
+      new_sample = fixed_point_sinr(occ.rewritten[resource], floor);
+      if (mapper.shift != 0) begin
+        fail($sformatf("%s resource %0d measured across a write needs filter setting 0", name(), resource));
+      end else if (sample == old_sample) begin
+        occ.setting[resource] = SETTING_OLD;
+        return 1'b1;
+      end else if (sample == new_sample) begin
+        occ.acc[resource]     = occ.rewritten[resource];
+        occ.setting[resource] = SETTING_NEW;
+        return 1'b1;
+      end else begin
+        fail($sformatf("%s resource %0d sample %0d/256 dB fits neither setting: old %0d/256 dB, new %0d/256 dB",
+                       name(), resource, sample, old_sample, new_sample));
+      end
+      occ.setting[resource] = SETTING_NEITHER;
+      return 1'b0;
+    endfunction
+
+    // The block's own word, for a report that has already failed, keeps the
+    // filter and flags in step with the block.
+    function void take_block_word(int resource, logic [31:0] word);
+      void'(mapper.update(resource, int'($signed(word[15:0]))));
+      mapper.flag_out[resource] = word[24];
+      mapper.flag_in[resource]  = word[23];
     endfunction
 
     // Model-only resolution of the oldest occasion, for a stalled stream
