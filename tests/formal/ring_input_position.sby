@@ -16,6 +16,9 @@ memory
 flatten
 formalff -declockgate
 opt_clean
+# The mailbox words load only when an access starts, so their enables become
+# feedback muxes, which the common start then reaches too.
+dffunmap
 # Common start of both copies
 write_json flat.json
 exec -expect-return 0 -- python3 prepare_miter.py flat.json start.json
