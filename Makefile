@@ -50,7 +50,9 @@ MACRO_LEF     := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 # -----------------------------------------------------------------------------
 # Sources
 # -----------------------------------------------------------------------------
-RTL_FILES     ?= rtl/rlm_pkg.sv $(filter-out rtl/rlm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The release is built from the patched copy that carries release 1.1's
+# T312 function (scripts/eco.mk).
+RTL_FILES     ?= $(ECO_RTL_FILES)
 SDC_FILE      ?= constraints/rlm_top_func.sdc
 SDC_SHIFT     ?= constraints/rlm_top_shift.sdc
 SDC_CAPTURE   ?= constraints/rlm_top_capture.sdc
@@ -301,14 +303,13 @@ proofs:
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_STEPS      := function flow check exceptions scan xreset equivalence early documents
 
-# The low-power build's steps with the function of its hold ECO, the grade's
-# and the compact derivative's share no build files with the others, so each
-# runs in a lane of its own once the patched copies exist, and reports at the
-# end. The unit benches, the sweep and the ECO's function checks read only
-# the sources and fill the shorter lanes. Each early sign-off times nine mode
-# and corner pairs.
-CI_LP_STEPS      := lp-function lp-flow lp-check lp-early lp-eco-function eco
-CI_FAST_STEPS    := fast-function fast-flow fast-check fast-early units sweep
+# The low-power build's, the grade's and the compact derivative's steps
+# share no build files with the others, so each runs in a lane of its own
+# once the patched copies exist, and reports at the end. The unit benches
+# and the sweep read only the sources and fill the shorter lanes. Each early
+# sign-off times nine mode and corner pairs.
+CI_LP_STEPS      := lp-function lp-flow lp-check lp-early units
+CI_FAST_STEPS    := fast-function fast-flow fast-check fast-early sweep
 CI_COMPACT_STEPS := compact-flow compact-check compact-early
 
 # One verdict line a step, and its time in seconds in times.txt
@@ -376,10 +377,6 @@ ci-exceptions: $(BUILD)/place/$(DESIGN).odb
 ci-early: $(EARLY_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) -j 4 --out $(BUILD)/signoff/early
 
-# The ECO's function checks run on the patched copy of the sources.
-ci-eco: eco-source
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco_function
-
 ci-documents:
 	@for file in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
 	  python3 -m docutils --halt=warning $$file /dev/null || { echo "$$file does not parse"; exit 1; }; \
@@ -389,34 +386,29 @@ ci-documents:
 # Sign-off
 # -----------------------------------------------------------------------------
 # Each level is built through the final stage, then judged by the sign-off
-# command and the project's own checks on the final layout. An ECO is made on
-# its base's layout and judged the same way under its own configuration.
-# Each step runs even when an earlier one fails, and the last line counts
-# them. A run passes only with the verdict SIGNOFF PASS, since the command
-# also exits 0 when every miss is pending.
+# command and the project's own checks on the final layout. Each step runs
+# even when an earlier one fails, and the last line counts them. A run
+# passes only with the verdict SIGNOFF PASS, since the command also exits 0
+# when every miss is pending.
 #
 # The patched copies are made first, since every later build reads them and
 # each copy rule deletes its folder. Then two chains of builds that share no
-# files run side by side, each layout and sign-off run at its pinned eight
-# threads: release 1.0, its ECO and the grade in one, the low-power base,
-# its hold ECO and the compact derivative in the other. The steps that read
-# both chains' results come last.
+# files run side by side, each layout at its pinned eight threads: the
+# release and the grade in one, the low-power build and the compact
+# derivative in the other. The steps that read both chains' results come
+# last. The ECOs of releases 1.1 and 2.2 are laid out from their own
+# commit, since every level is now a layout of its own.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 
 # Each timing session of a sign-off run holds about 2 GB, and a run times
 # nine mode and corner pairs, so the two chains' runs take six jobs each to
 # stay within the machine's memory.
 SIGNOFF_JOBS  := 6
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 SIGNOFF_CHAIN_A := layout run capture check scan xreset exceptions clocks cells \
-                   eco-layout eco-run eco-capture eco-check eco-scan eco-xreset eco-exceptions eco-clocks \
-                   eco-cells \
                    fast-layout fast-run fast-capture fast-check fast-lef fast-gate-drivers fast-scan \
                    fast-xreset fast-exceptions fast-clocks fast-cells
 SIGNOFF_CHAIN_B := lp-layout lp-run lp-capture lp-check lp-scan lp-xreset lp-exceptions lp-clocks \
-                   lp-clocks-damaged lp-cells gating-proof \
-                   lp-eco-layout lp-eco-run lp-eco-capture lp-eco-check lp-eco-scan lp-eco-xreset \
-                   lp-eco-exceptions lp-eco-clocks lp-eco-cells hold-proof \
+                   lp-clocks-damaged lp-cells gating-proof hold-proof \
                    compact-layout compact-run compact-capture compact-check compact-scan compact-xreset \
                    compact-exceptions compact-clocks compact-cells compact-gate-drivers
 SIGNOFF_JOINT := lp-lef lp-gate-drivers power-split fast-power-split compact-power-split \
@@ -424,9 +416,7 @@ SIGNOFF_JOINT := lp-lef lp-gate-drivers power-split fast-power-split compact-pow
 SIGNOFF_STEPS := sources $(SIGNOFF_CHAIN_A) $(SIGNOFF_CHAIN_B) $(SIGNOFF_JOINT)
 
 .PHONY: signoff signoff-sources signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
-        signoff-exceptions signoff-clocks signoff-cells signoff-m7-tracks \
-        signoff-eco-layout signoff-eco-run signoff-eco-check signoff-eco-scan signoff-eco-xreset \
-        signoff-eco-exceptions signoff-eco-clocks signoff-eco-cells
+        signoff-exceptions signoff-clocks signoff-cells signoff-m7-tracks
 
 # One verdict line a step, and its time in seconds in times.txt
 define signoff_chain
@@ -495,42 +485,6 @@ signoff-cells: check-cells
 
 # The free M7 tracks of the three releases' abstracts
 signoff-m7-tracks: m7-tracks
-
-# -----------------------------------------------------------------------------
-# Sign-off of the ECO
-# -----------------------------------------------------------------------------
-ECO_STAGE     := eco/final
-
-signoff-eco-layout: eco
-
-signoff-eco-run: eco-source
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
-	@grep -q '"verdict": "PASS"' $(ECO_SIGNOFF_OUT)/report.json \
-	  || { echo "verdict is not PASS"; exit 1; }
-
-signoff-eco-check:
-	$(MAKE) check CHECK_STAGE=$(ECO_STAGE)
-
-signoff-eco-scan:
-	$(MAKE) check-scan SCAN_STAGE=$(ECO_STAGE) SCAN_CHAINS=$(BUILD)/$(ECO_STAGE)/chains.rpt \
-	  SCAN_WORK=$(BUILD)/check_scan_eco
-
-signoff-eco-xreset: eco-source
-	$(MAKE) check-xreset RTL_FILES="$(ECO_RTL_FILES)" XRESET_WORK=$(BUILD)/check_xreset_eco
-
-signoff-eco-exceptions: $(BUILD)/$(ECO_STAGE)/$(DESIGN).odb
-	@mkdir -p $(BUILD)/check
-	CHECK_DEF=$(BUILD)/$(ECO_STAGE)/$(DESIGN).def CHECK_SDC=$(SDC_SHIFT) \
-	  openroad -threads 4 -no_init -no_splash -exit scripts/check_shift_exceptions.tcl \
-	  > $(BUILD)/check/eco_shift_exceptions.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|SHIFT)' $(BUILD)/check/eco_shift_exceptions.log; exit $$status
-
-signoff-eco-clocks:
-	$(MAKE) check-clocks CLOCK_STAGE=$(ECO_STAGE) CLOCK_SPEF=$(BUILD)/$(ECO_STAGE)/$(DESIGN).spef \
-	  CLOCK_WORK=$(BUILD)/check_clocks_eco
-
-signoff-eco-cells:
-	$(MAKE) check-cells CLOCK_STAGE=$(ECO_STAGE) CELLS_WORK=$(BUILD)/check_cells_eco
 
 # -----------------------------------------------------------------------------
 # Housekeeping

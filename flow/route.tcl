@@ -101,14 +101,21 @@ report_scenes $reports/slack_global_repaired.rpt
 # sees no slew on the scan_en tree, so it can shrink a driver there below
 # its wire. A variant repairs the scan_en tree once more on the finished
 # global routes, with scan_en freed (option scan_en_slew).
+#
+# Joining a repair buffer to the bound of its loads can move it far from its
+# driver, whose net then spans the distance: one inverter of the grade's
+# tree drove 123 um this way at 409 ps. With scan_en_slew=2 the tree is
+# repaired again on the legal places.
 if {[flow_option scan_en_slew 0]} {
   global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  repair_design {*}[design_repair_options]
-  reread_constraints
-  join_bounds
-  detailed_placement
-  check_placement
+  for {set pass 0} {$pass < [flow_option scan_en_slew 0]} {incr pass} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}[design_repair_options]
+    reread_constraints
+    join_bounds
+    detailed_placement
+    check_placement
+  }
   global_route -end_incremental
   estimate_parasitics -global_routing
 }

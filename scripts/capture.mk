@@ -1,44 +1,38 @@
 # -----------------------------------------------------------------------------
-# capture.mk : the capture mode's analysis and the fixed layouts' exceptions
+# capture.mk : the capture mode's analysis and the levels' exceptions
 # -----------------------------------------------------------------------------
 .PHONY: capture-analysis capture-exceptions capture-exceptions-cases
 
-# The six levels. Each is named by its layout folder, its final database and
-# DEF, the folder of its sign-off run (whose parasitics the analysis reads)
-# and, for the five fixed layouts, the file of capture hold exceptions that
-# its capture constraints add. The compact derivative is repaired instead and
-# has no such file.
-CAPTURE_LEVELS       := release eco fast lp lp-eco compact
-CAPTURE_FIXED        := release eco fast lp lp-eco
+# The four levels. Each is named by its layout folder, its final database
+# and DEF, the folder of its sign-off run (whose parasitics the analysis
+# reads) and, for the release and the grade, which are not repaired in the
+# capture mode, the file of capture hold exceptions that its capture
+# constraints add. The low-power build and the compact derivative are
+# repaired instead and have no such file.
+CAPTURE_LEVELS       := release fast lp compact
+CAPTURE_FIXED        := release fast
+CAPTURE_REPAIRED     := lp compact
 CAPTURE_DIR           = $(BUILD)/capture
 
 capture_layout_release = $(BUILD)
-capture_layout_eco     = $(BUILD)/eco
 capture_layout_fast    = $(BUILD)/fast
 capture_layout_lp      = $(BUILD)/lp
-capture_layout_lp-eco  = $(BUILD)/lp_eco
 capture_layout_compact = $(BUILD)/compact
 
 capture_signoff_release = $(BUILD)/signoff/full
-capture_signoff_eco     = $(BUILD)/signoff/eco
 capture_signoff_fast    = $(BUILD)/signoff/fast
 capture_signoff_lp      = $(BUILD)/signoff/lp
-capture_signoff_lp-eco  = $(BUILD)/signoff/lp_eco
 capture_signoff_compact = $(BUILD)/signoff/compact
 
 capture_holds_release  = constraints/capture/rlm_top.tcl
-capture_holds_eco      = constraints/capture/rlm_top_eco.tcl
 capture_holds_fast     = constraints/capture/rlm_top_fast.tcl
-capture_holds_lp       = constraints/capture/rlm_top_lp.tcl
-capture_holds_lp-eco   = constraints/capture/rlm_top_lp_eco.tcl
+capture_holds_lp       =
 capture_holds_compact  =
 
 # The grade's capture SDC sets its own late edge of scan_en.
 capture_sdc_release    = $(SDC_CAPTURE)
-capture_sdc_eco        = $(SDC_CAPTURE)
 capture_sdc_fast       = $(FAST_SDC_CAPTURE)
 capture_sdc_lp         = $(SDC_CAPTURE)
-capture_sdc_lp-eco     = $(SDC_CAPTURE)
 capture_sdc_compact    = $(SDC_CAPTURE)
 
 capture_libs_SS        = $(LIB_FILES)
@@ -77,13 +71,13 @@ capture-analysis-%:
 	exit $$status
 
 # -----------------------------------------------------------------------------
-# Exceptions of the fixed layouts
+# Exceptions of the layouts without capture repair
 # -----------------------------------------------------------------------------
-# make capture-exceptions writes the committed exception files of the five
-# fixed layouts from their analyses. make capture-exceptions-check-LEVEL
-# writes the level's file again under $(CAPTURE_DIR) from a new analysis and
-# fails unless its commands equal the committed file's; for the compact
-# derivative it fails on any failing capture.
+# make capture-exceptions writes the committed exception files of the
+# layouts without capture repair from their analyses. make
+# capture-exceptions-check-LEVEL writes the level's file again under
+# $(CAPTURE_DIR) from a new analysis and fails unless its commands equal the
+# committed file's; for a repaired layout it fails on any failing capture.
 capture-exceptions: $(addprefix capture-exceptions-write-,$(CAPTURE_FIXED))
 
 capture-exceptions-write-%: capture-analysis-%
@@ -91,14 +85,14 @@ capture-exceptions-write-%: capture-analysis-%
 	python3 scripts/gen_capture_exceptions.py $* $(capture_layout_$*)/final/$(DESIGN).def \
 	  $(capture_holds_$*) $(CAPTURE_DIR)/$*/SS.tsv $(CAPTURE_DIR)/$*/TT.tsv $(CAPTURE_DIR)/$*/FF.tsv
 
-capture-exceptions-check-compact: capture-analysis-compact
-	@failing=$$(cat $(CAPTURE_DIR)/compact/SS.tsv $(CAPTURE_DIR)/compact/TT.tsv $(CAPTURE_DIR)/compact/FF.tsv \
+$(addprefix capture-exceptions-check-,$(CAPTURE_REPAIRED)): capture-exceptions-check-%: capture-analysis-%
+	@failing=$$(cat $(CAPTURE_DIR)/$*/SS.tsv $(CAPTURE_DIR)/$*/TT.tsv $(CAPTURE_DIR)/$*/FF.tsv \
 	  | grep -vc '^#'); \
 	if [ "$$failing" = 0 ]; then \
 	  echo "PASS  capture: no capture fails setup or hold at SS, TT or FF, and no exception is needed"; \
 	else \
 	  echo "FAIL  capture: $$failing endpoints fail in capture"; \
-	  grep -hv '^#' $(CAPTURE_DIR)/compact/SS.tsv $(CAPTURE_DIR)/compact/TT.tsv $(CAPTURE_DIR)/compact/FF.tsv | head -20; \
+	  grep -hv '^#' $(CAPTURE_DIR)/$*/SS.tsv $(CAPTURE_DIR)/$*/TT.tsv $(CAPTURE_DIR)/$*/FF.tsv | head -20; \
 	  exit 1; \
 	fi
 
@@ -107,7 +101,7 @@ capture-exceptions-check-%: capture-analysis-%
 	  $(CAPTURE_DIR)/$*/exceptions.tcl $(CAPTURE_DIR)/$*/SS.tsv $(CAPTURE_DIR)/$*/TT.tsv $(CAPTURE_DIR)/$*/FF.tsv
 	@scripts/compare_capture_exceptions.sh $(capture_holds_$*) $(CAPTURE_DIR)/$*/exceptions.tcl
 
-# The comparison seen to fail on damaged copies of release 1.0's committed
+# The comparison seen to fail on damaged copies of the release's committed
 # file: a pin added, and a pin taken out. It reads the analysis of
 # capture-exceptions-check-release.
 CAPTURE_EXCEPTION_CASES := tests/cases/capture_holds_pin_added.sed tests/cases/capture_holds_pin_removed.sed
@@ -134,26 +128,20 @@ capture-exceptions-cases:
 # Sign-off steps
 # -----------------------------------------------------------------------------
 # After each level's sign-off run: its analysis on that run's parasitics, the
-# fixed layouts' exceptions compared with the committed files (the compact
+# other layouts' exceptions compared with the committed files (the compact
 # derivative must have no failing capture), and the level's mask list with
 # the exceptions check.
-.PHONY: signoff-capture signoff-eco-capture signoff-fast-capture signoff-lp-capture \
-        signoff-lp-eco-capture signoff-compact-capture signoff-capture-cases
+.PHONY: signoff-capture signoff-fast-capture signoff-lp-capture signoff-compact-capture \
+        signoff-capture-cases
 
 signoff-capture:
 	$(MAKE) --no-print-directory capture-exceptions-check-release capture-masks-release
-
-signoff-eco-capture:
-	$(MAKE) --no-print-directory capture-exceptions-check-eco capture-masks-eco
 
 signoff-fast-capture:
 	$(MAKE) --no-print-directory capture-exceptions-check-fast capture-masks-fast
 
 signoff-lp-capture:
 	$(MAKE) --no-print-directory capture-exceptions-check-lp capture-masks-lp
-
-signoff-lp-eco-capture:
-	$(MAKE) --no-print-directory capture-exceptions-check-lp-eco capture-masks-lp-eco
 
 signoff-compact-capture:
 	$(MAKE) --no-print-directory capture-exceptions-check-compact capture-masks-compact

@@ -199,7 +199,7 @@ signoff-compact-gate-drivers: compact-gate-drivers
 # damaged cases need ungated macro clocks, so they take release 1.1's run.
 signoff-compact-power-split:
 	$(MAKE) power-split POWER_BEFORE=$(LP_SIGNOFF_OUT) POWER_AFTER=$(COMPACT_SIGNOFF_OUT) \
-	  POWER_CASES=$(ECO_SIGNOFF_OUT) POWER_WORK=$(BUILD)/power_split_compact
+	  POWER_CASES=$(SIGNOFF_OUT) POWER_WORK=$(BUILD)/power_split_compact
 
 signoff-compact-m7-tracks: compact-m7-tracks
 

@@ -11,14 +11,15 @@
 # release's. Its layout options are the low-power build's (the passage
 # between the macro rows, tie cells in the group bounds, slew repaired after
 # hold repair, and spare cells), and the last slew repair also sees the
-# scan_en tree. Release 2.0's layout of the grade, from
-# release 1.1's RTL, is built from its own commit.
+# scan_en tree, twice, the second time on the places that the bounds gave
+# its buffers. Release 2.0's layout of the grade, from release 1.1's RTL, is
+# built from its own commit.
 FAST_BUILD     := $(BUILD)/fast
 FAST_SDC       := constraints/rlm_top_fast_func.sdc
 FAST_SDC_CAPTURE := constraints/rlm_top_fast_capture.sdc
 FAST_SOURCES   := $(wildcard constraints/*.tcl) constraints/rlm_top_func.sdc
 FAST_OPTIONS   ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1 spares=1 \
-                  scan_en_slew=1
+                  scan_en_slew=2
 FAST_SIGNOFF   := signoff/$(DESIGN)_fast.toml
 FAST_RTL_FILES  = $(LP_ECO_RTL_FILES)
 
@@ -149,7 +150,7 @@ signoff-fast-gate-drivers: fast-gate-drivers
 # The damaged cases need ungated macro clocks, so they take release 1.1's run.
 signoff-fast-power-split:
 	$(MAKE) power-split POWER_BEFORE=$(LP_SIGNOFF_OUT) POWER_AFTER=$(FAST_SIGNOFF_OUT) \
-	  POWER_CASES=$(ECO_SIGNOFF_OUT) POWER_WORK=$(BUILD)/power_split_fast
+	  POWER_CASES=$(SIGNOFF_OUT) POWER_WORK=$(BUILD)/power_split_fast
 
 # -----------------------------------------------------------------------------
 # Continuous integration of the grade

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# gen_capture_exceptions.py : capture hold exceptions of a fixed layout
+# gen_capture_exceptions.py : capture hold exceptions of a layout
 # -----------------------------------------------------------------------------
 # Reads the capture analysis of one layout at SS, TT and FF (the tables of
 # scripts/report_capture_analysis.tcl) and writes the hold exceptions that
@@ -25,35 +25,32 @@ CLASSES = {
         "capture_hold_first_stages",
         "Synchronizer first stages whose capture hold fails in this layout at some corner. "
         "In a capture cycle scan_clk clocks the source and the first stage from different "
-        "trees. The layout is fixed and takes no capture repair, so ATPG masks these flops.",
+        "trees. The layout takes no capture repair, so ATPG masks these flops.",
     ),
     "held-data": (
         "capture_hold_held_data",
         "Captures of held data (run descriptors, mailbox requests and answers) whose hold "
         "fails in this layout at some corner. In a capture cycle scan_clk clocks the holding "
-        "and the capturing register from different trees. The layout is fixed and takes no "
+        "and the capturing register from different trees. The layout takes no "
         "capture repair, so ATPG masks these flops.",
     ),
     "port": (
         "capture_hold_input_ports",
         "Flops whose capture of a functional input fails hold in this layout at some corner "
-        "with the tester's hold time. The layout is fixed and takes no capture repair, so "
+        "with the tester's hold time. The layout takes no capture repair, so "
         "ATPG masks these flops.",
     ),
     "other": (
         "capture_hold_other",
         "Flops whose capture hold from another tree fails in this layout at some corner. "
-        "The layout is fixed and takes no capture repair, so ATPG masks these flops.",
+        "The layout takes no capture repair, so ATPG masks these flops.",
     ),
 }
 
 
 LEVELS = {
-    "release": "release 1.0",
-    "eco": "release 1.1, the T312 ECO",
+    "release": "the release",
     "fast": "the 1.1 GHz grade",
-    "lp": "the low-power base",
-    "lp-eco": "the low-power hold ECO",
 }
 
 
@@ -108,7 +105,7 @@ def main():
         fail("usage: gen_capture_exceptions.py LEVEL DEF OUT SS.tsv TT.tsv FF.tsv")
     level, def_path, out_path = sys.argv[1:4]
     if level not in LEVELS:
-        fail("%s is not a fixed layout: %s" % (level, ", ".join(LEVELS)))
+        fail("%s is not a level with capture exceptions: %s" % (level, ", ".join(LEVELS)))
     tables = dict(zip(CORNERS, sys.argv[4:7]))
     if not os.path.isfile(def_path):
         fail("%s is missing" % def_path)

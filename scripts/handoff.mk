@@ -53,8 +53,8 @@ $(SCAN_ENABLE_REPORT): $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_CONSTRAINTS) $(HA
 # every level run here with BUILD set to the level's folder, so the default
 # file follows that folder's name.
 CAPTURE_MASKS        = $(HANDOFF_DIR)/$(DESIGN)_capture_masks.txt
-capture_holds_folder = $(if $(filter compact,$(1)),, \
-                         $(if $(filter eco fast lp lp_eco,$(1)),constraints/capture/$(DESIGN)_$(1).tcl, \
+capture_holds_folder = $(if $(filter compact lp,$(1)),, \
+                         $(if $(filter fast,$(1)),constraints/capture/$(DESIGN)_$(1).tcl, \
                            constraints/capture/$(DESIGN).tcl))
 CAPTURE_HOLDS       ?= $(strip $(call capture_holds_folder,$(notdir $(BUILD))))
 

@@ -5,30 +5,34 @@
         lp-views lp-lef lp-hold-risks lp-path-classes lp-congestion-map lp-macro-gates \
         lp-gate-drivers power-split
 
-# The build is release 1.1's patched copy of the sources with the gating
-# patch of lp/ applied on top, built by the release's stage rules in a folder
-# of its own at release 1.0's core period, with the grade's floorplan options
-# (the passage between the macro rows and tie cells in the group bounds).
-# Slew is repaired again after the hold repair on the global routes, since a
-# delay cell there once drove two macro data pins from 26 um away at 343 ps.
+# The build is release 1.1's patched copy of the sources with the patches of
+# lp/ and the hold patches of eco/ applied on top (scripts/lp_eco.mk), built
+# by the release's stage rules in a folder of its own at release 1.0's core
+# period, with the grade's floorplan options (the passage between the macro
+# rows and tie cells in the group bounds) and spare cells. Slew is repaired
+# again after the hold repair on the global routes, since a delay cell there
+# once drove two macro data pins from 26 um away at 343 ps. The repairs also
+# time the capture mode (option capture), since without them scan_en missed
+# the clock gates' test enables by 370 ps at SS in capture.
 LP_BUILD       := $(BUILD)/lp
 LP_SRC         := $(LP_BUILD)/src
 LP_PATCHES     := $(sort $(wildcard lp/*.patch))
-LP_OPTIONS     ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1 spares=1
+LP_OPTIONS     ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1 spares=1 capture=1
 LP_SIGNOFF     := signoff/$(DESIGN)_lp.toml
 LP_RTL_FILES   := $(patsubst $(ECO_SRC)/%,$(LP_SRC)/%,$(ECO_RTL_FILES))
 
 LP_MAKE         = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) \
-                  RTL_FILES="$(LP_RTL_FILES)" FLOW_OPTIONS="$(LP_OPTIONS)"
+                  RTL_FILES="$(LP_ECO_RTL_FILES)" FLOW_OPTIONS="$(LP_OPTIONS)"
 
 # -----------------------------------------------------------------------------
 # Patched sources
 # -----------------------------------------------------------------------------
 # Release 1.1's patched copy, then every patch of lp/ in name order. A hunk
-# that needs fuzz fails, as does a reject.
+# that needs fuzz fails, as does a reject. The copy's stamp is read as well
+# as its patch log, which stays the same when a source changes elsewhere.
 lp-source: $(LP_SRC)/patched
 
-$(LP_SRC)/inputs.sha: $(ECO_SRC)/patched $(LP_PATCHES) FORCE
+$(LP_SRC)/inputs.sha: $(ECO_SRC)/patched $(ECO_SRC)/inputs.sha $(LP_PATCHES) FORCE
 	$(call stamp,$(LP_PATCHES))
 
 $(LP_SRC)/patched: $(LP_SRC)/inputs.sha
@@ -49,16 +53,16 @@ $(LP_RTL_FILES): $(LP_SRC)/patched
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
-lp-synth: lp-source
+lp-synth: lp-eco-source
 	$(LP_MAKE) synth
 
-lp-place: lp-source
+lp-place: lp-eco-source
 	$(LP_MAKE) place
 
-lp-cts: lp-source
+lp-cts: lp-eco-source
 	$(LP_MAKE) cts
 
-lp-layout: lp-source
+lp-layout: lp-eco-source
 	$(LP_MAKE) final $(LP_BUILD)/final/$(DESIGN).spef
 
 # -----------------------------------------------------------------------------
@@ -68,7 +72,7 @@ lp-layout: lp-source
 # final one at sign-off.
 LP_STAGE       ?= place
 
-lp-check: lp-source
+lp-check: lp-eco-source
 	$(LP_MAKE) check CHECK_STAGE=$(LP_STAGE)
 	@$(LP_MAKE) lp-spare-case CHECK_STAGE=$(LP_STAGE)
 
@@ -91,21 +95,21 @@ lp-spare-case:
 	  || { tail -n 30 $(SPARE_CASE_WORK)/check.log; echo "the check failed on the damaged layout for another reason"; exit 1; }
 	@grep -h '^removed' $(SPARE_CASE_WORK)/damage.log
 
-lp-equivalence: lp-source
+lp-equivalence: lp-eco-source
 	$(LP_MAKE) equivalence
 
-lp-early: lp-source
+lp-early: lp-eco-source
 	$(LP_MAKE) $(LP_BUILD)/place/$(DESIGN).def
 	signoff run $(LP_SIGNOFF) --early $(LP_BUILD)/place/$(DESIGN).def -j 4 --out $(BUILD)/signoff/lp_early
 
-lp-path-classes: lp-source
+lp-path-classes: lp-eco-source
 	$(LP_MAKE) report-path-classes CLASS_STAGE=$(LP_STAGE) \
 	  $(if $(filter final,$(LP_STAGE)),CLASS_SPEF=$(LP_BUILD)/final/$(DESIGN).spef)
 
-lp-hold-risks: lp-source
+lp-hold-risks: lp-eco-source
 	$(LP_MAKE) hold-risks
 
-lp-congestion-map: lp-source
+lp-congestion-map: lp-eco-source
 	$(LP_MAKE) congestion-map
 
 # Macro clock gates, one session a corner and mode: the gate's enable setup,
@@ -126,7 +130,7 @@ gate_sdc_shift  = $(SDC_SHIFT)
 gate_sdc_capture = $(SDC_CAPTURE)
 
 .PHONY: macro-gates
-lp-macro-gates: lp-source
+lp-macro-gates: lp-eco-source
 	@$(MAKE) --no-print-directory macro-gates GATE_BUILD=$(LP_BUILD)
 
 macro-gates:
@@ -151,7 +155,7 @@ macro-gates:
 	exit $$status
 
 # Every macro clock pin of the final netlist driven by its bank's gate, and
-# the check seen to fail on release 1.1's final netlist, whose macro clocks
+# the check seen to fail on the release's final netlist, whose macro clocks
 # are not gated.
 GATE_DRIVERS_WORK = $(LP_BUILD)/check
 gate_drivers      = GATE_CORNER=ss GATE_MODE=func GATE_LIBS="$(LIB_FILES)" GATE_SDC=$(SDC_FILE) \
@@ -159,12 +163,12 @@ gate_drivers      = GATE_CORNER=ss GATE_MODE=func GATE_LIBS="$(LIB_FILES)" GATE_
                     $(PNR_TOOL) -threads 4 -no_init -no_splash -exit scripts/report_macro_gates.tcl \
                     > $(GATE_DRIVERS_WORK)/$(2).log 2>&1
 
-lp-gate-drivers: lp-source
+lp-gate-drivers: lp-eco-source
 	@mkdir -p $(GATE_DRIVERS_WORK)
-	@$(call gate_drivers,$(ECO_FINAL)/$(DESIGN).odb,gate_drivers_release_1_1) \
-	  && { cat $(GATE_DRIVERS_WORK)/gate_drivers_release_1_1.log; echo "the check passed release 1.1's ungated macros"; exit 1; } \
-	  || grep -E '^FAIL  macro_gates' $(GATE_DRIVERS_WORK)/gate_drivers_release_1_1.log \
-	  || { tail -n 5 $(GATE_DRIVERS_WORK)/gate_drivers_release_1_1.log; echo "the check failed on release 1.1 for another reason"; exit 1; }
+	@$(call gate_drivers,$(BUILD)/final/$(DESIGN).odb,gate_drivers_release) \
+	  && { cat $(GATE_DRIVERS_WORK)/gate_drivers_release.log; echo "the check passed the release's ungated macros"; exit 1; } \
+	  || grep -E '^FAIL  macro_gates' $(GATE_DRIVERS_WORK)/gate_drivers_release.log \
+	  || { tail -n 5 $(GATE_DRIVERS_WORK)/gate_drivers_release.log; echo "the check failed on the release for another reason"; exit 1; }
 	@$(call gate_drivers,$(LP_BUILD)/final/$(DESIGN).odb,gate_drivers); status=$$?; \
 	  grep -E '^(PASS|FAIL|Error)' $(GATE_DRIVERS_WORK)/gate_drivers.log; exit $$status
 
@@ -195,10 +199,11 @@ proofs-lp:
 # -----------------------------------------------------------------------------
 # Power split
 # -----------------------------------------------------------------------------
-# Release 1.1's sign-off against the low-power build's, part by part, with the
-# macro clock pins counted from the macro's Liberty view and the activity.
-# The report must also fail on damaged copies of release 1.1's inputs.
-POWER_BEFORE   ?= $(BUILD)/signoff/eco
+# The release's sign-off against the low-power build's, part by part, with
+# the macro clock pins counted from the macro's Liberty view and the
+# activity. The report must also fail on damaged copies of the release's
+# inputs.
+POWER_BEFORE   ?= $(BUILD)/signoff/full
 POWER_AFTER    ?= $(BUILD)/signoff/lp
 POWER_CASES    ?= $(POWER_BEFORE)
 POWER_WORK      = $(BUILD)/power_split
@@ -214,10 +219,10 @@ power-split:
 # The release's view rules on the build's folder, then its abstract against
 # release 1.0's, which it must equal for a drop-in. The comparison's failure
 # on a moved pin is shown by fast-lef.
-lp-views: lp-source
+lp-views: lp-eco-source
 	$(LP_MAKE) views-release HANDOFF_SIGNOFF=$(LP_SIGNOFF) CAPTURE_HOLDS=$(capture_holds_lp)
 
-lp-lef: lp-source
+lp-lef: lp-eco-source
 	@$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef
 	@$(LP_MAKE) CAPTURE_HOLDS=$(capture_holds_lp) $(LP_BUILD)/views/$(DESIGN).lef
 	tclsh scripts/compare_lef.tcl $(BUILD)/views/$(DESIGN).lef $(LP_BUILD)/views/$(DESIGN).lef
@@ -234,7 +239,7 @@ LP_SIGNOFF_OUT := $(BUILD)/signoff/lp
 
 signoff-lp-layout: lp-layout
 
-signoff-lp-run: lp-source
+signoff-lp-run: lp-eco-source
 	signoff run $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF_OUT)
 	@grep -q '"verdict": "PASS"' $(LP_SIGNOFF_OUT)/report.json \
 	  || { echo "verdict is not PASS"; exit 1; }
@@ -242,28 +247,28 @@ signoff-lp-run: lp-source
 signoff-lp-check:
 	$(MAKE) lp-check LP_STAGE=final
 
-signoff-lp-scan: lp-source
+signoff-lp-scan: lp-eco-source
 	$(LP_MAKE) check-scan SCAN_STAGE=final
 
-signoff-lp-xreset: lp-source
-	$(MAKE) check-xreset RTL_FILES="$(LP_RTL_FILES)" XRESET_KIT=$(LP_SRC)/sim/kit_cells.sv \
+signoff-lp-xreset: lp-eco-source
+	$(MAKE) check-xreset RTL_FILES="$(LP_ECO_RTL_FILES)" XRESET_KIT=$(LP_ECO_SRC)/sim/kit_cells.sv \
 	  XRESET_WORK=$(BUILD)/check_xreset_lp
 
-signoff-lp-exceptions: lp-source
+signoff-lp-exceptions: lp-eco-source
 	@mkdir -p $(LP_BUILD)/check
 	CHECK_DEF=$(LP_BUILD)/final/$(DESIGN).def CHECK_SDC=$(SDC_SHIFT) \
 	  openroad -threads 4 -no_init -no_splash -exit scripts/check_shift_exceptions.tcl \
 	  > $(LP_BUILD)/check/final_shift_exceptions.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SHIFT)' $(LP_BUILD)/check/final_shift_exceptions.log; exit $$status
 
-signoff-lp-clocks: lp-source
+signoff-lp-clocks: lp-eco-source
 	$(LP_MAKE) check-clocks
 
-signoff-lp-cells: lp-source
+signoff-lp-cells: lp-eco-source
 	$(LP_MAKE) check-cells
 
 # The clock-pin slew items seen to fail on the base's slowed gate net
-signoff-lp-clocks-damaged: lp-source
+signoff-lp-clocks-damaged: lp-eco-source
 	$(LP_MAKE) check-clocks-damaged
 
 signoff-lp-lef: lp-lef
@@ -279,7 +284,7 @@ signoff-gating-proof: gating-proof
 # -----------------------------------------------------------------------------
 .PHONY: ci-lp-function ci-lp-flow ci-lp-check ci-lp-early
 
-ci-lp-function: lp-source
+ci-lp-function: lp-eco-source
 	signoff run $(LP_SIGNOFF) --only lock,design,bench -j 4 --out $(BUILD)/signoff/lp_function
 
 ci-lp-flow: lp-place

@@ -29,7 +29,7 @@ VIEW_SDC_shift = $(SDC_SHIFT)
 # Release 1.0's views in $(BUILD)/views, then release 1.1's, made by the
 # same rules from the ECO layout, and the 1.1 GHz grade's, the low-power
 # build's, its hold ECO's and the compact derivative's in their own folders.
-views: views-release views-eco fast-views lp-views lp-eco-views compact-views views-capture-case
+views: views-release fast-views lp-views compact-views views-capture-case
 
 # The scan_en report and the capture masks go with the netlist
 # (scripts/handoff.mk).
@@ -110,35 +110,19 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_FINAL).odb $(VIEW_FINAL).spef $(wildcard co
 	  || { rm -f $@; tail -n 40 $(VIEW_LOGS)/timing_model_$*.log; exit 1; }
 
 # -----------------------------------------------------------------------------
-# Views of the ECO layout
-# -----------------------------------------------------------------------------
-# The same rules run on the ECO's folder. Its final files are made by the
-# ECO rules, so the inner make takes them as they are and never reaches for
-# the release stages under that folder.
-ECO_VIEW_FILES = $(addprefix $(BUILD)/eco/final/$(DESIGN),.odb .def .v .gds .spef)
-
-.PHONY: views-eco
-views-eco: eco
-	$(MAKE) --no-print-directory views-release BUILD=$(BUILD)/eco HANDOFF_SIGNOFF=signoff/$(DESIGN)_eco.toml \
-	  CAPTURE_HOLDS=$(capture_holds_eco) $(addprefix -o ,$(ECO_VIEW_FILES))
-
-# -----------------------------------------------------------------------------
 # Free M7 tracks
 # -----------------------------------------------------------------------------
-# The abstracts of release 1.0, release 1.1, the grade and the low-power
-# build, each counted on the M7 grid of its own final DEF. The count must
-# also fail on release 1.0's abstract with M7 blocked over the die margins
-# again.
+# The abstracts of the release, the grade and the low-power build, each
+# counted on the M7 grid of its own final DEF. The count must also fail on
+# the release's abstract with M7 blocked over the die margins again.
 .PHONY: m7-tracks
 
 M7_TRACKS_REQUIRED := 921
-M7_TRACK_LAYOUTS    = $(BUILD) $(BUILD)/eco $(BUILD)/fast $(BUILD)/lp
+M7_TRACK_LAYOUTS    = $(BUILD) $(BUILD)/fast $(BUILD)/lp
 M7_CASE             = tests/cases/lef_m7_margins_blocked.sed
 
-m7-tracks: eco eco-source lp-source lp-eco-source
+m7-tracks: eco-source lp-source lp-eco-source
 	@$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef
-	@$(MAKE) --no-print-directory BUILD=$(BUILD)/eco CAPTURE_HOLDS=$(capture_holds_eco) \
-	  $(addprefix -o ,$(ECO_VIEW_FILES)) $(BUILD)/eco/views/$(DESIGN).lef
 	@$(FAST_MAKE) CAPTURE_HOLDS=$(capture_holds_fast) $(FAST_BUILD)/views/$(DESIGN).lef
 	@$(LP_MAKE) CAPTURE_HOLDS=$(capture_holds_lp) $(LP_BUILD)/views/$(DESIGN).lef
 	@status=0; \

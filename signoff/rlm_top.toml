@@ -1,8 +1,10 @@
 # -----------------------------------------------------------------------------
 # rlm_top.toml : sign-off configuration of the flat level
 # -----------------------------------------------------------------------------
+# The release carries release 1.1's T312 function, from the patched copy of
+# the sources.
 include = "signoff/rlm_top.limits.toml"
-design  = "design.json"
+design  = "eco/design.json"
 
 [files]
 synth = "build/synth/rlm_top.v"
@@ -20,8 +22,8 @@ sdc  = ["constraints/rlm_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/rlm_top_shift.sdc"]
 
-# The layout is fixed, so its capture constraints add the hold exceptions
-# generated from its capture analysis.
+# The layout is not repaired in the capture mode, so its capture
+# constraints add the hold exceptions generated from its capture analysis.
 [[mode]]
 name = "capture"
 sdc  = ["constraints/rlm_top_capture.sdc", "constraints/capture/rlm_top.tcl"]

@@ -25,8 +25,8 @@ sdc  = ["constraints/rlm_top_fast_func.sdc"]
 name = "shift"
 sdc  = ["constraints/rlm_top_shift.sdc"]
 
-# The layout is fixed, so its capture constraints add the hold exceptions
-# generated from its capture analysis.
+# The layout is not repaired in the capture mode, so its capture
+# constraints add the hold exceptions generated from its capture analysis.
 [[mode]]
 name = "capture"
 sdc  = ["constraints/rlm_top_fast_capture.sdc", "constraints/capture/rlm_top_fast.tcl"]

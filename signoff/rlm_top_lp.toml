@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 include = "signoff/rlm_top_lp.limits.toml"
 name    = "rlm_top_lp"
-design  = "design_lp.json"
+design  = "design_lp_eco.json"
 
 # The low-power build's folder, which a trial layout may replace (-D layout=...)
 [vars]
@@ -25,11 +25,9 @@ sdc  = ["constraints/rlm_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/rlm_top_shift.sdc"]
 
-# The layout is fixed, so its capture constraints add the hold exceptions
-# generated from its capture analysis.
 [[mode]]
 name = "capture"
-sdc  = ["constraints/rlm_top_capture.sdc", "constraints/capture/rlm_top_lp.tcl"]
+sdc  = ["constraints/rlm_top_capture.sdc"]
 
 # -----------------------------------------------------------------------------
 # Scan port budgets
