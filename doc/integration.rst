@@ -47,9 +47,9 @@ Each domain has its own active-low asynchronous reset port: ``core_rst_n``,
 ``fe1_rst_n``, ``fe2_rst_n`` and ``ring_rst_n``. The block synchronizes each
 one in its own domain, so the top needs no reset synchronizer. Each reset can
 be asserted alone or with others, at any time, and released in any order. It
-must be held low for at least its minimum length (RLM block interface,
-section 7.2), 50 ns for core_rst_n, fe1_rst_n and fe2_rst_n and 20 ns for
-ring_rst_n, with every clock running.
+must be held low, with every clock running, for at least the minimum length
+that the RLM block interface, section 7.2, gives in periods of the clocks it
+depends on.
 
 A reset of the core domain returns every core setting to its reset value, so
 software must write the core bank again afterwards. Both groups are then

@@ -269,16 +269,20 @@ otherwise:
   dropped because the core is seen in reset
 
 While the group's ``CTRL.enable`` bit is 0, ready is high outside reset and
-every beat is discarded. Since ``CTRL.enable`` resets to 0, this is the state
-after a front-end reset. The front-end bank counts as listed below.
+every beat is discarded. A beat taken while the group is disabled drops the
+occasion in progress, and unless it is flagged ``last``, beats are discarded
+after the enable is set up to and including the next beat flagged ``last``.
+The dropped occasion's earlier beats are not counted as discarded. Since
+``CTRL.enable`` resets to 0, this is the state after a front-end reset. The
+front-end bank counts as listed below.
 
 =================  ===========================================================
 Counter            Counts
 =================  ===========================================================
 ``COUNTS[15:0]``   handovers to the core (requests raised), wrapping
 ``COUNTS[31:16]``  discarded beats, saturating: beats taken while disabled,
-                   beats skipped after a reset or an error, and the erroring
-                   beat itself
+                   beats skipped after a reset, an error or a beat taken while
+                   disabled, and the erroring beat itself
 ``STATUS[31:16]``  protocol errors, saturating
 =================  ===========================================================
 
@@ -357,9 +361,10 @@ Bits     Content
 23       above Qin
 22       floor, set when this measurement fell to the floor (zero power,
          fewer than two pairs or zero signal), not set by the clamp at
-         -30 dB
-21:16    occasion sequence number of the group mod 64, counting the
-         group's mapped occasions from 0 after the core reset
+         -30 dB. Where the exact S^2 is positive but the SINR lies below
+         -30 dB, the flag may be set or clear.
+21:16    occasion number, the number of the group's occasions mapped
+         before this one, mod 64, from 0 after the core reset
 15:0     filtered SINR, signed Q8.8 dB
 =======  ===========================================================
 
@@ -482,8 +487,8 @@ An access in flight ends with ERROR if the target domain is reset before it
 completes, and a reset seen in the same cycle as the completion wins. It also
 ends with ERROR if its register is not mapped or if it writes a read-only
 register. A cut access returns no data, and a write cut by a reset may or may
-not have taken effect. D0 to D3 are rewritten only for a read answered with
-ACK. The node learns of a bank's reset up to about three ring_clk periods
+not have taken effect, and acts, if at all, as it was written. D0 to D3 are
+rewritten only for a read answered with ACK. The node learns of a bank's reset up to about three ring_clk periods
 after the reset begins and after it ends, and answers by its own view.
 
 The master repeats a request until it gets ACK or ERROR. Only one master can
@@ -664,8 +669,9 @@ Bits     Field       Content
 26:16    m0          sequence index of the resource's first pilot
 =======  ==========  =====================================================
 
-Setting the enable bit restarts the resource's layer-1 filter at its next
-measurement and clears its kept flags. A resource that is present in an occasion is measured and
+Changing the enable bit from 0 to 1 restarts the resource's layer-1 filter at
+its next measurement and clears its kept flags. A write that leaves it at 1
+does neither. A resource that is present in an occasion is measured and
 reported whether or not it is enabled.
 
 6.3 BLER table
@@ -757,28 +763,38 @@ ring_rst_n
    ``ring_out_valid`` is low, and packets inside the node are lost. After the
    reset the node forwards nothing until ``ring_in_valid`` has been low for
    one cycle. A mailbox access in flight is withdrawn and its result is never
-   reported. A write cut this way may or may not take effect, so a cut
-   ``CLEAR`` write may or may not release a hold. The register banks keep
-   their contents, the hold enables and holds among them, and pilots and
-   indications go on.
+   reported. A write cut this way may or may not take effect, as it was
+   written, so a cut ``CLEAR`` write may or may not release a hold. The
+   register banks keep their contents, the hold enables and holds among
+   them, and pilots and indications go on.
 
 7.2 Minimum reset lengths
 -------------------------
 
 Each reset port must be held low for at least the time listed below, with
-every clock running. The derivation is given in the RLM block specification,
-section 9.5. A shorter pulse at a bank's reset can let a ring write take
-effect after the node has answered it with ERROR, and a shorter ring reset
-may be missed.
+every clock running. The minima are given in periods of the clocks that the
+reset depends on, so that they hold at every clock rate up to those of
+section 2.1. The last column gives them at the rates of section 2.1. The
+derivation is given in the RLM block specification, section 9.5. A shorter
+pulse at a bank's reset can let a ring write take effect after the node
+has answered it with ERROR. A shorter ring reset may be missed, or can
+let a late answer of a bank end the node's next access or leave the mailbox
+busy.
 
-============  =========
-Reset         Minimum
-============  =========
-core_rst_n    50 ns
-fe1_rst_n     50 ns
-fe2_rst_n     50 ns
-ring_rst_n    20 ns
-============  =========
+============  =================================================  ============
+Reset         Minimum                                            Listed rates
+============  =================================================  ============
+core_rst_n    the larger of 50 ns and                            50.0 ns
+              4 ring_clk periods + 2 core_clk periods
+fe1_rst_n     the larger of 50 ns and                            50.0 ns
+              4 ring_clk periods + 2 fe1_clk periods
+fe2_rst_n     the larger of 50 ns and                            50.0 ns
+              4 ring_clk periods + 2 fe2_clk periods
+ring_rst_n    the largest of 2 ring_clk periods,                 20.0 ns
+              1 ring_clk period + 5 core_clk periods,
+              1 ring_clk period + 4 fe1_clk periods and
+              1 ring_clk period + 4 fe2_clk periods
+============  =================================================  ============
 
 The same lengths hold when resets overlap, and the resets can be released in
 any order.
@@ -821,7 +837,9 @@ must accept both.
      - The decision is taken first, and the strobe's period boundary
        evaluates it.
    * - Two decisions of one group before a period boundary
-     - The newer replaces the older, and only the newer is evaluated.
+     - The newer replaces the older, and only the newer is evaluated. A
+       decision of none replaces an older one too, and the boundary then
+       issues nothing.
    * - A T310 expiry and an indication at the same strobe
      - The timer step comes first. The expiry clears both counts and stops
        T310, and the indication then counts from zero and may start T310
@@ -884,11 +902,17 @@ must accept both.
        enable applies to expiries from the next cycle on.
    * - A ring write to a resource register or the BLER table while its
        group's occasion is measured
-     - Order free. That occasion may be measured or mapped with the old or
-       the new settings. Software changes these settings with the group
-       disabled where it needs a clean switch.
-   * - A resource's enable bit set, or the group's front-end reset seen,
-       while a result of that group is inside the mapping pipeline
+     - Order free. That occasion may be measured with the old or the new
+       settings. The estimator takes the sequence type, ID, SSB index and m0
+       of the group's resources at the occasion's grant, so the whole
+       occasion is measured with the settings held then, and a later write
+       applies from the next grant. Each resource of that occasion is mapped
+       with the old or the new table, and once one resource has taken the
+       new table, the later ones do. Software changes these settings with
+       the group disabled where it needs a clean switch.
+   * - A resource's enable bit changed from 0 to 1, or the group's
+       front-end reset seen, while a result of that group is inside the
+       mapping pipeline
      - Order free. The result may count before or after the change.
    * - Disabling a group in the core CTRL while its occasion is pending or
        read

@@ -255,7 +255,8 @@ no result or decision of the grid reaches the mapper.
 -----------------
 
 On a grant the estimator takes the granted group's descriptors, run count and
-beat count, and reads the buffer run by run, ``LANES`` pilots (``LANES``/2
+beat count, and the sequence type, ID, SSB index and m0 of the group's eight
+resources, and reads the buffer run by run, ``LANES`` pilots (``LANES``/2
 beats) per read. A read never mixes two runs. The last read of a run may be
 partial, and its unused lanes are zeroed, which also zeroes their pairs. A run
 with a beat count that is not a multiple of ``LANES``/2 therefore wastes part
@@ -305,7 +306,11 @@ section 5.2.1:
 The unnormalized symbol of sequence index m is
 u(m) = (1 - 2c(2m)) + j(1 - 2c(2m + 1)), so that \|u\|^2 = 2. Each resource has a
 sequence type, an ID, an SSB index and a start index m0, set in its
-``Gn_RESk`` register.
+``Gn_RESk`` register. Every run of a grid is prepared from the copy of these
+settings taken at the grant (section 4.2), so a ring write to a resource
+register while the grid is read applies from the next grant. A grant comes
+only after the last run of the previous grid has been fetched, so that run
+keeps the settings of its own grid.
 
 ======================  ==============================================  =====================
 Sequence type           c_init                                          Pilot j uses m
@@ -425,7 +430,8 @@ order:
   resource of one run of one beat always reads the floor.
 * N <= 0 or an SINR above 30 dB gives the ceiling, +30.0 dB.
 * Any other value is clamped to [-30, +30] dB. A value clamped at -30 dB does
-  not set the floor flag.
+  not set the floor flag, unless the windows of section 5.3 round E to zero
+  or below, which can happen only for an SINR below -30 dB.
 
 5.3 Fixed-point method
 ----------------------
@@ -495,8 +501,9 @@ exceeded. With four entries of the mantissa table raised by 0.25 dB
 ------------------
 
 Each group and resource has a filter state F in signed Q8.8 dB. The first
-measurement after the core's reset, after the group's front-end reset or
-after the resource's enable bit was set loads F = x. Every later measurement x
+measurement after the core's reset, after the group's front-end reset or after
+the resource's enable bit changed from 0 to 1 loads F = x. A write that leaves
+the enable bit at 1 does not restart the filter. Every later measurement x
 updates F = F + ((x - F) >>> k), an arithmetic shift that rounds toward minus
 infinity, with k the group's filter setting (0 to 7). The state is held behind
 a clock gate.
@@ -541,16 +548,17 @@ kept results of the enabled resources that have a filter state:
 * Out of sync when every such resource is below Qout and at least one exists.
 * In sync when any such resource is above Qin.
 * In sync wins if both hold, which is impossible while Qin < Qout.
-* No decision otherwise.
+* A decision of none otherwise.
 
 A resource whose result arrives while it is not enabled is measured and
-reported but takes no part in the decision. The last resource of the
-occasion counts with the flags of its new result. A resource with zero power
-counts with the floor value. The mapper never stalls and takes results in
-consecutive cycles. Setting a resource's enable bit clears its kept flags and
-its filter state. While a group's front-end reset is seen in the core domain
-(``clear_group``), the group's filter states and flags are cleared and the
-group's results in the pipeline are dropped, so a partial occasion of that
+reported but takes no part in the decision. The last resource of the occasion
+counts with the flags of its new result. A resource with zero power counts
+with the floor value. The mapper never stalls and takes results in consecutive
+cycles. Changing a resource's enable bit from 0 to 1 clears its kept flags and
+restarts its filter at its next measurement (section 5.4). A write that leaves
+it at 1 does neither. While a group's front-end reset is seen in the core
+domain (``clear_group``), the group's filter states and flags are cleared and
+the group's results in the pipeline are dropped, so a partial occasion of that
 group gives no decision.
 
 5.7 Measurement reports
@@ -558,9 +566,11 @@ group gives no decision.
 
 For every resource result the mapper forms a report word with the resource,
 the two flags, the floor flag of this measurement, the occasion sequence
-number of the group and the filtered SINR. The occasion number counts the
-group's occasions whose last resource has been mapped, from 0 after the core
-reset. A front-end reset does not restart it. The word format is given in the
+number of the group and the filtered SINR. The occasion number is the number
+of the group's occasions mapped before this one, mod 64, from 0 after the
+core reset, where an occasion counts as mapped once its last resource has
+been mapped. Every report of one occasion therefore carries the same number.
+A front-end reset does not restart it. The word format is given in the
 RLM block interface, section 4.
 
 6. Decision budget
@@ -876,12 +886,14 @@ a read answered with ACK, the data bytes.
 The node has one mailbox with three states: idle, busy (an access in flight)
 and held (a result waiting for the repeated request). It reaches the core bank
 and the two front-end banks through the four-phase handshakes ``u_mb_core``,
-``u_mb_fe1`` and ``u_mb_fe2``. Address, write flag and write data are held in
-registers without reset while the access is in flight, and the bank answers
-with read data and an error flag that it holds until its next access. Every
-bank reads the mailbox word only in its start cycle. Packet formats, the
-register map and the answer to every request are given in the RLM block
-interface, sections 5 and 6.
+``u_mb_fe1`` and ``u_mb_fe2``. Space, address, write flag and write data are
+held in registers without reset that load only when an access starts. The bank
+answers with an error flag and with read data, which also loads only at an
+access's start. Neither the mailbox words nor the read data load during a
+reset, because the other domain may still sample them after the reset has
+begun. Every bank reads the mailbox word only in its start cycle. Packet
+formats, the register map and the answer to every request are given in the RLM
+block interface, sections 5 and 6.
 
 Each setting register is written by the ring only and each status register by
 the core or front-end logic only, so no register has two writers. A setting
@@ -954,9 +966,12 @@ each side's reset level and the destination's busy level across, from launch
 registers so that no crossing level can glitch. The handshake follows three
 rules at a reset:
 
-* The destination's request synchronizer and edge reference reset high, so a
-  request raised before a destination reset never gives a start. A start
-  needs a request that rises after both sides are out of reset.
+* A request raised before a destination reset gives no start if the source
+  has withdrawn it by the time the destination leaves reset. One that is
+  still high then gives a start, because the destination's view of the
+  source's reset resets high and holds the edge reference low (section 9.5).
+  Otherwise a start needs a request that rises after both sides are out of
+  reset.
 * The reset level sent back to the source is held after the destination's
   reset until the request is seen low. A source that missed a short reset
   still sees it and withdraws its request, so no request is left without an
@@ -969,14 +984,16 @@ rules at a reset:
 9.4 Resets
 ----------
 
-Each domain has an active-low asynchronous reset port and an ``rlm_reset_sync``
-that releases it synchronously (``u_core_rst_sync`` with three stages,
-``u_fe1_rst_sync``, ``u_fe2_rst_sync`` and ``u_ring_rst_sync`` with two). The
-synchronizer samples the port level in its first stage. ASAP7 scan flops have
-no reset pin, so every register resets synchronously, and each clock gate ORs
-its domain's reset into the enable so that gated registers see the reset.
-Descriptor and mailbox data registers carry no reset. Every handshake returns
-to idle when either side is reset.
+Each domain has an active-low asynchronous reset port and an
+``rlm_reset_sync`` that releases it synchronously (``u_core_rst_sync`` with
+three stages, ``u_fe1_rst_sync``, ``u_fe2_rst_sync`` and ``u_ring_rst_sync``
+with two). The synchronizer samples the port level in its first stage. ASAP7
+scan flops have no reset pin, so every register resets synchronously, and the
+clock gate of a register with a reset ORs its domain's reset into the enable
+so that the register sees it. The descriptors, the mailbox words, the banks'
+read data and the estimator's copy of the resource settings carry no reset,
+and their clock gates open only when they load. Every handshake returns to
+idle when either side is reset.
 
 A reset of one domain alone acts as described below. The resulting behaviour
 at the ports is given in the RLM block interface, section 7.
@@ -1010,8 +1027,9 @@ ring_rst_n
    and packets inside the node are lost. After the reset the node forwards
    nothing until ``ring_in_valid`` has been low for one cycle. A mailbox
    access in flight is withdrawn and its result is never reported, and a
-   write cut this way may or may not take effect. The register banks keep
-   their contents, and measurement and indications go on.
+   write cut this way may or may not take effect, as it was written. The
+   register banks keep their contents, and measurement and indications go
+   on.
 
 9.5 Minimum reset lengths
 -------------------------
@@ -1039,33 +1057,61 @@ the latency of the reset and not its length. A port pulse is captured when it
 spans one period of its clock plus the sampling window. Every register clears
 on the first edge at which its domain's reset is high, so no pipeline needs a
 longer pulse. The core sees a front-end reset through a front-end launch
-register, whose level lasts at least one front-end period (1.36 ns or more),
-longer than the core's period and sampling window.
+register whose level lasts as long as that reset, far longer than a core
+period. A core reset that ends before an ingest unit has withdrawn its
+handover request gives a start (section 9.3), but the reset has disabled
+both groups, so the core acknowledges the handover without a grant.
 
-The longest need comes from the ring. The node learns of a bank's reset
-through a launch register in the bank domain and the node's two-stage
-synchronizer, which takes up to about three ring_clk periods after the bank's
-reset begins. A request that the node raises in that time must reach the bank
-while the bank is still in reset. A bank that has already left reset takes it
-as a new access and can complete a write that the node then answers with
-ERROR. That needs a bank reset of about 33 ns, and the minimum is set at five
-ring_clk periods. The 33 ns is an estimate, because the launch register and
-the crossing of the request into the bank add a few cycles of the bank's own
-clock, whose number depends on the phases of the asynchronous clocks.
+The longest need comes from the ring. The bank sets the launch register of
+its reset level (``u_mb_*``) at the first edge of its clock after its reset
+begins. The node's two-stage synchronizer takes that level up to two
+ring_clk periods later, and the request register falls one ring_clk period
+after that, so a request is withdrawn up to three ring_clk periods after the
+launch register is set. A request that is still high when the bank leaves
+reset starts an access there (section 9.3), and the bank can complete a write
+that the node answers with ERROR. The withdrawal must therefore reach the
+bank before the first edge of the bank's clock after its reset ends. That
+edge follows the end of the bank's reset by one period, as the launch
+register follows its start, so the depth of the bank's reset synchronizer,
+three stages on core_clk and two on the front-end clocks, drops out. Its
+first stage can, however, take the port's fall up to one period of the
+bank's clock later than the port's rise. The need is therefore three
+ring_clk periods plus one period of the bank's clock and the sampling
+windows, 31 to 32 ns at the listed frequencies, for every bank alike. The
+minimum adds one ring_clk period and one period of the bank's clock to it,
+and is never shorter than 50 ns, the length that the reset_min run of the
+bench applies at the listed frequencies.
 
-A ring reset of one ring_clk cycle clears the node and the source side of the
-mailboxes, and every bank, at a period of 2.04 ns or less, sees the mailbox
-request fall. The minimum of two ring_clk periods ensures that the ring's
-synchronizer captures the pulse. The minimum lengths are listed below.
+A ring reset clears the node and the source side of the mailboxes in one
+ring_clk cycle, and a pulse of two ring_clk periods is captured by the ring's
+synchronizer. The banks must also settle an access that the node started
+just before its reset. The reset withdraws the request, but a bank that has
+already seen it can still start the access, and its acknowledge settles at
+most the depth of its request synchronizer plus one period of its clock
+after the request falls. That is four core_clk periods for the core bank
+(``u_mb_core`` has three destination stages) and three periods of a
+front-end clock for the front-end banks. The node samples the acknowledge
+again no sooner than the reset's length less one ring_clk period after the
+request fell. A shorter reset lets a late acknowledge end the node's next
+access without a start in the bank, or leave the mailbox busy until the next
+ring reset. The ring reset therefore also needs one ring_clk period plus that
+settling time, and the minimum adds one period of each bank's clock for the
+sampling windows.
 
-============  ===========  ================================  ========
-Reset         Own stages   Governing need                    Minimum
-============  ===========  ================================  ========
-core_rst_n    3 x 1.0 ns   ring node cuts a core access      50 ns
-fe1_rst_n     2 x 2.03 ns  ring node cuts an fe1 access      50 ns
-fe2_rst_n     2 x 1.36 ns  ring node cuts an fe2 access      50 ns
-ring_rst_n    2 x 10 ns    ring synchronizer captures it     20 ns
-============  ===========  ================================  ========
+The needs are listed below. The minima, in periods of the same clocks, are
+given in the RLM block interface, section 7.2.
+
+============  ===========  ================================  =====================================
+Reset         Own stages   Governing need                    Need
+============  ===========  ================================  =====================================
+core_rst_n    3 x 1.0 ns   ring node cuts a core access      3 ring_clk + 1 core_clk periods
+fe1_rst_n     2 x 2.03 ns  ring node cuts an fe1 access      3 ring_clk + 1 fe1_clk periods
+fe2_rst_n     2 x 1.36 ns  ring node cuts an fe2 access      3 ring_clk + 1 fe2_clk periods
+ring_rst_n    2 x 10 ns    ring synchronizer captures it,    the largest of 1 ring_clk period,
+                           banks settle the last access      1 ring_clk + 4 core_clk periods and
+                                                             1 ring_clk + 3 periods of each
+                                                             front-end clock
+============  ===========  ================================  =====================================
 
 The minimum holds for each reset alone and for any overlap of resets. The
 resets can be released in any order, because every handshake waits until both
@@ -1515,8 +1561,9 @@ The arguments are those below.
 * Mutant 111, ``u_ingest1`` opening without its own acknowledge level, rests
   on the lemma that after its reset the ingest unit sees that level high only
   while it also sees the core busy or in reset. The lemma holds for a
-  front-end reset of 6 fe1_clk periods or more and fails at 4, so the 50 ns
-  minimum of section 9.5 leaves a margin of four.
+  front-end reset of 6 fe1_clk periods or more and fails at 4, so the
+  minimum front-end reset (RLM block interface, section 7.2), about 26
+  fe1_clk periods at 491.52 MHz, leaves a margin of four.
 
 The proofs assume a reset of every domain at power-up, functional mode
 (scan_en at 0, except for mutant 5), the handshake's start rule (section
