@@ -209,7 +209,16 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call pnr_stage,route)
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) flow/final.tcl FORCE
+# Clock pins that routing left at the typical corner's slew limit get a
+# faster driver of the same footprint, on the extracted routes.
+$(BUILD)/clock_eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(SDC_FILE) $(SDC_SOURCES) $(FLOW_COMMON) \
+                               flow/clock_eco.tcl FORCE
+	$(call stamp,$(PNR_SETTINGS) $(LIB_FILES_TT))
+
+$(BUILD)/clock_eco/$(DESIGN).odb: $(BUILD)/clock_eco/inputs.sha
+	$(call pnr_stage,clock_eco)
+
+$(BUILD)/final/inputs.sha: $(BUILD)/clock_eco/$(DESIGN).odb $(FLOW_COMMON) flow/final.tcl FORCE
 	$(call stamp,$(PNR_SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha

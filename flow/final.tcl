@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 source flow/common.tcl
 
-load_stage route 0
+load_stage clock_eco 0
 
 set block [ord::get_db_block]
 set reports $build/final
