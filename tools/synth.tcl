@@ -24,6 +24,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H} -per_port
 
+# Area recovery (SYNTH_VT_PRICE): the share by which the leakiest twin of a
+# cell counts as larger, below the default of 0.04, so that a late path
+# takes a faster threshold before a larger size and keeps its footprint.
+if {[info exists ::env(SYNTH_VT_PRICE)] && $::env(SYNTH_VT_PRICE) ne ""} {
+  set_layout_estimate -figures [list leak_price $::env(SYNTH_VT_PRICE)]
+}
+
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
@@ -46,7 +53,13 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-synthesize -stages $synth_dir/stages
+# A build may ask for a longer search (SYNTH_EFFORT), which trades run time
+# for period and area.
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $synth_dir/stages
 
 write_netlist -flat $synth_dir/$design.v
 
