@@ -98,8 +98,14 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 synth: $(SYNTH_NETLIST)
 
+# A build may ask synthesis for a longer search or a lower price of the
+# faster thresholds (SYNTH_EFFORT, SYNTH_VT_PRICE), to recover area.
+SYNTH_EFFORT  ?=
+SYNTH_VT_PRICE ?=
+export SYNTH_EFFORT SYNTH_VT_PRICE
+
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
-	$(call stamp,$(RTL_FILES) $(LIB_FILES))
+	$(call stamp,$(RTL_FILES) $(LIB_FILES) $(SYNTH_EFFORT) $(SYNTH_VT_PRICE))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: $(SYNTH_SCRIPT), log in $(SYNTH_DIR)/synth.log"

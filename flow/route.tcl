@@ -47,6 +47,18 @@ foreach inst [$block getInsts] {
   lappend pin_keepout [odb::dbObstruction_create $block $m5 $x_low [$box yMin] $x_high [$box yMax]]
 }
 
+# The abstract leaves M7 open over the west and east die margins for the
+# top's buses. A variant blocks M7 there while it routes (option
+# m7_margins), since the grade's router once ran an input's wire up the
+# east margin on M7.
+if {[flow_option m7_margins 0]} {
+  set m7   [[ord::get_db_tech] findLayer M7]
+  set die  [$block getDieArea]
+  set core [$block getCoreArea]
+  lappend pin_keepout [odb::dbObstruction_create $block $m7 [$die xMin] [$die yMin] [$core xMin] [$die yMax]]
+  lappend pin_keepout [odb::dbObstruction_create $block $m7 [$core xMax] [$die yMin] [$die xMax] [$die yMax]]
+}
+
 # The router writes its congestion report only where some gcell edge is
 # over capacity. An empty report is written otherwise, so that the reports
 # that read it tell a clean route from a missing one. A report left by an

@@ -19,11 +19,12 @@ FAST_SDC       := constraints/rlm_top_fast_func.sdc
 FAST_SDC_CAPTURE := constraints/rlm_top_fast_capture.sdc
 FAST_SOURCES   := $(wildcard constraints/*.tcl) constraints/rlm_top_func.sdc
 FAST_OPTIONS   ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1 spares=1 \
-                  scan_en_slew=2
+                  scan_en_slew=2 m7_margins=1
+FAST_EFFORT    ?= high
 FAST_SIGNOFF   := signoff/$(DESIGN)_fast.toml
 FAST_RTL_FILES  = $(LP_ECO_RTL_FILES)
 
-FAST_MAKE       = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) \
+FAST_MAKE       = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) SYNTH_EFFORT=$(FAST_EFFORT) \
                   RTL_FILES="$(FAST_RTL_FILES)" SDC_FILE=$(FAST_SDC) SDC_CAPTURE=$(FAST_SDC_CAPTURE) \
                   SDC_SOURCES="$(FAST_SOURCES)" FLOW_OPTIONS="$(FAST_OPTIONS)"
 
