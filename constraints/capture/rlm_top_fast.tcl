@@ -7,19 +7,23 @@
 # Do not edit: make capture-exceptions writes it again.
 #
 # The pins are exactly the captures whose hold fails at some corner.
-# Failing captures: 3. Setup misses, which are not excepted: SS 0, TT 0, FF 0.
+# Failing captures: 5. Setup misses, which are not excepted: SS 0, TT 0, FF 0.
 
 # -----------------------------------------------------------------------------
-# Class first-stage: 3 flops
+# Class first-stage: 5 flops
 # -----------------------------------------------------------------------------
 # Worst hold slack of each pin, ps, with its corner and source:
-#   u_hand1.u_peer_sync_dst.stage[0]$_SDFF_PP1_/D  -0.4 at FF from u_hand1.src_reset_launch$_DFF_P_/QN
-#   u_mb_core.u_ack_sync.stage[0]$_DFF_P_/D  -8.0 at FF from u_mb_core.acknowledge$_SDFFE_PP0P_/QN
-#   u_mb_fe1.u_ack_sync.stage[0]$_DFF_P_/D  -2.0 at FF from u_mb_fe1.acknowledge$_DFFE_PP_/QN
+#   u_hand1.u_peer_sync_dst.stage[0]$_SDFF_PP1_/D  -0.3 at FF from u_hand1.src_reset_launch$_DFF_P_/QN
+#   u_hand2.u_peer_sync_src.stage[0][0]$_DFF_P_/D  -0.7 at FF from u_hand2.dst_busy_launch$_SDFF_PP0_/QN
+#   u_mb_core.u_ack_sync.stage[0]$_DFF_P_/D  -8.6 at FF from u_mb_core.acknowledge$_SDFFE_PP0P_/QN
+#   u_mb_fe1.u_ack_sync.stage[0]$_DFF_P_/D  -2.5 at FF from u_mb_fe1.acknowledge$_DFFE_PP_/QN
+#   u_mb_fe2.u_ack_sync.stage[0]$_DFF_P_/D  -0.1 at FF from u_mb_fe2.acknowledge$_DFFE_PP_/QN
 set capture_hold_first_stages [get_pins {
   u_hand1.u_peer_sync_dst.stage[0]$_SDFF_PP1_/D
+  u_hand2.u_peer_sync_src.stage[0][0]$_DFF_P_/D
   u_mb_core.u_ack_sync.stage[0]$_DFF_P_/D
   u_mb_fe1.u_ack_sync.stage[0]$_DFF_P_/D
+  u_mb_fe2.u_ack_sync.stage[0]$_DFF_P_/D
 }]
 # Synchronizer first stages whose capture hold fails in this layout at some
 # corner. In a capture cycle scan_clk clocks the source and the first stage
