@@ -9,12 +9,15 @@ RLM block integration notes
 1. Design
 =========
 
-The RLM block is delivered as one hard macro, ``rlm_top``, in ASAP7. It holds
-eight ``fakeregfile_128x64`` macros and 57,976 placed cells (run 7), and it
-runs on four functional clocks and one scan clock. The outline is a 1.6:1
-rectangle, wider than tall, fixed at 176.742 x 110.43 um. Its ports, registers and protocols
-are specified in the RLM block interface, and its design in the RLM block
-specification.
+The RLM block is delivered as a hard macro in ASAP7, ``rlm_top``. The same
+block is also delivered as the 1.1 GHz grade, the low-power build and the
+compact derivative, each a layout of its own (section 17). ``rlm_top`` holds
+eight ``fakeregfile_128x64`` macros and 59,643 standard cells (record 45),
+and it runs on four functional clocks and one scan clock. The outline is a
+1.6:1 rectangle, wider than tall, fixed at 176.742 x 110.43 um, and only
+the compact derivative has a smaller one (section 15). Its ports, registers
+and protocols are specified in the RLM block interface, and its design in
+the RLM block specification.
 
 2. Clocks
 =========
@@ -89,43 +92,41 @@ gives the flops of each chain in order and is handed over with the netlist.
 ------------------
 
 scan_en reaches the SE pin of every scan flop and the test enable of every
-clock gate, 8,534 loads behind a tree of 484 buffers and inverters (run 7).
-In the capture mode it is a timed input, budgeted from the mean arrival of
-scan_clk at the registers (RLM block specification, section 21.2): it must
-not change earlier than 0.3 ns and must settle no later than 8.5 ns after the
-mean arrival of a capture edge. The grade's fixed tree needs 7.5 ns as its
-late edge. Added to the mean arrival at each corner, the budget gives the
-tester's window at the port, measured from the scan_clk edge at the block's
-port, as below. The mean arrivals are those of the first capture analysis
-(run 40), and the compact derivative's those of its capture layout (run 42).
+clock gate, 8,534 loads behind a tree of 484 buffers and inverters in
+release 1.0's layout (run 7). In the capture mode it is a timed input,
+budgeted from the mean arrival of scan_clk at the registers (RLM block
+specification, section 21.2): it must not change earlier than 0.3 ns and
+must settle no later than 8.5 ns after the mean arrival of a capture edge.
+The grade takes no capture repair and keeps 7.5 ns as its late edge. Added
+to the mean arrival at each corner, the budget gives the tester's window at
+the port, measured from the scan_clk edge at the block's port, as below.
+The mean arrivals of release 2.6 are those of the four levels' sign-off
+(record 46).
 
 ===================  ======  =============  ===========  ============
 Build                Corner  Mean arrival   Earliest     Latest
                                             change       settling
 ===================  ======  =============  ===========  ============
-release 1.0          SS      302.5 ps       0.60 ns      8.80 ns
-                     TT      217.8 ps       0.52 ns      8.72 ns
-                     FF      170.1 ps       0.47 ns      8.67 ns
-release 1.1          SS      303.2 ps       0.60 ns      8.80 ns
-                     TT      218.3 ps       0.52 ns      8.72 ns
-                     FF      170.4 ps       0.47 ns      8.67 ns
-low-power base,      SS      283.3 ps       0.58 ns      8.78 ns
-hold ECO             TT      203.5 ps       0.50 ns      8.70 ns
-                     FF      159.0 ps       0.46 ns      8.66 ns
-1.1 GHz grade        SS      298.8 ps       0.60 ns      7.80 ns
-                     TT      214.7 ps       0.51 ns      7.71 ns
-                     FF      167.4 ps       0.47 ns      7.67 ns
-compact derivative   SS      277.8 ps       0.58 ns      8.78 ns
-                     TT      199.8 ps       0.50 ns      8.70 ns
-                     FF      156.3 ps       0.46 ns      8.66 ns
+``rlm_top``          SS      286.1 ps       0.59 ns      8.79 ns
+                     TT      206.4 ps       0.51 ns      8.71 ns
+                     FF      161.8 ps       0.46 ns      8.66 ns
+1.1 GHz grade        SS      284.2 ps       0.58 ns      7.78 ns
+                     TT      204.6 ps       0.50 ns      7.70 ns
+                     FF      160.3 ps       0.46 ns      7.66 ns
+low-power build      SS      284.0 ps       0.58 ns      8.78 ns
+                     TT      204.9 ps       0.50 ns      8.70 ns
+                     FF      160.8 ps       0.46 ns      8.66 ns
+compact derivative   SS      277.7 ps       0.58 ns      8.78 ns
+                     TT      200.2 ps       0.50 ns      8.70 ns
+                     FF      157.0 ps       0.46 ns      8.66 ns
 ===================  ======  =============  ===========  ============
 
 A tester that changes scan_en between 0.6 and 7.6 ns after a scan_clk edge
 meets every build at every corner. The sign-off times setup and hold at every
 SE and TE pin in this window. ``make scan-enable-report`` still writes
-``build/views/rlm_top_scan_enable.rpt``, which gives the tree's loads,
-arrivals and slews at each corner with the case removed from the shift
-constraints.
+``rlm_top_scan_enable.rpt`` among each build's views, which gives the tree's
+loads, arrivals and slews at each corner with the case removed from the
+shift constraints.
 
 The functional inputs, the four resets among them, must be applied between
 1.0 and 5.0 ns after a scan_clk edge, and the functional outputs are strobed
@@ -145,40 +146,51 @@ the grade and the compact derivative 4 more again, the hold registers of
 release 2.2 (``hold_enable_value`` of each group and the two
 ``hold_release`` bits).
 
-In the capture mode every capture is timed. A layout that can no longer
-change takes no repair, and its capture constraints remove hold only at the
-captures that fail there at some corner, which ATPG must mask. Every such
-capture is a synchronizer's first stage, whose capturing tree reaches its
-flops later than the launching tree. ``make capture-masks-LEVEL`` writes
-the list of each build to ``build/capture/LEVEL/capture_masks.txt``, and the
-views of each build carry it as ``rlm_top_capture_masks.txt``.
+In the capture mode every capture is timed. A layout without capture
+repair, from release 2.6 that of ``rlm_top`` and that of the grade, has
+capture constraints that remove hold only at the captures that fail there
+at some corner, which ATPG must mask. Every such capture is a
+synchronizer's first stage, whose capturing tree reaches its flops later
+than the launching tree. The low-power build and the compact derivative
+are repaired in capture and mask no flop. ``make capture-masks-LEVEL``
+writes the list of each build to ``build/capture/LEVEL/capture_masks.txt``,
+and the views of each build carry it as ``rlm_top_capture_masks.txt``. The
+counts of each release are listed below.
 
-===================  ============  ============
-Build                Before (2.4)  Release 2.5
-===================  ============  ============
-release 1.0          1,311         8
-release 1.1          1,331         8
-1.1 GHz grade        1,335         3
-low-power base       1,331         0
-hold ECO             1,331         0
-compact derivative   1,335         0
-===================  ============  ============
+=======================  ============  ===========  ===========
+Build                    Before (2.4)  Release 2.5  Release 2.6
+=======================  ============  ===========  ===========
+``rlm_top``              1,311         8            3
+release 1.1 (ECO)        1,331         8            --
+1.1 GHz grade            1,335         3            5
+low-power build          1,331         0            0
+hold ECO                 1,331         0            --
+compact derivative       1,335         0            0
+=======================  ============  ===========  ===========
 
-The eight flops of releases 1.0 and 1.1 are the first stages of the FR1
-handshake's acknowledge and busy levels, of the FR2 handshake's acknowledge,
-busy and reset levels, of the FR2 mailbox's request and source reset levels
-and of the core mailbox's acknowledge. The grade's three are the first
-stages of the core and FR1 mailboxes' acknowledges and of the FR2
-handshake's reset level. Each list gives every flop's exception, class and
-reason.
+Until release 2.5 ``rlm_top`` was release 1.0's layout, and from release
+2.6 it carries release 1.1's function. The ECOs are not delivered from
+release 2.6. In release 2.6 the three flops of ``rlm_top`` are the first
+stages of the core, FR1 and FR2 mailboxes' acknowledges, and the grade's
+five are those three and the first stages of the FR1 handshake's source
+reset level and of the FR2 handshake's busy level. In release 2.5
+the eight flops of releases 1.0 and 1.1 were the first stages of the FR1
+handshake's acknowledge and busy levels, of the FR2 handshake's
+acknowledge, busy and reset levels, of the FR2 mailbox's request and
+source reset levels and of the core mailbox's acknowledge, and the grade's
+three were the first stages of the core and FR1 mailboxes' acknowledges and
+of the FR2 handshake's reset level. Each list gives every flop's
+exception, class and reason.
 
 5. Register ring
 ================
 
 The block is one node of the 8-bit register ring. Its node number is 1
-(``RING_NODE``), and its ID register (space 3, register 0) reads 0x524C4D03
-in release 2.2 and in the 1.1 GHz grade from release 2.3 (section 14),
-0x524C4D02 in releases 1.1 to 2.1 and 0x524C4D01 in release 1.0.
+(``RING_NODE``), and its ID register (space 3, register 0) reads
+0x524C4D02 in ``rlm_top`` and 0x524C4D03 in the low-power build, the 1.1 GHz
+grade and the compact derivative, which carry release 2.2's function
+(section 17). Releases 1.1 to 2.1 read 0x524C4D02 and release 1.0 read
+0x524C4D01.
 Every byte passes the node with a latency of 7 ring_clk cycles. The ring
 master must send each packet as six contiguous bytes and repeat a request
 until it is answered with ACK or ERROR. The node serves one master at a time.
@@ -243,18 +255,24 @@ The block's supply pins VDD and VSS are its M9 straps, 1.6 um wide at a
 10.8 um pitch, 16 for each net. The top's grid must reach them on M9 or
 above. The block keeps its own static IR drop within 3% of the supply,
 measured from those pins at the typical corner with 2.5 mW for each macro
-(1.43% in run 7, an estimate, since it rests on the macros' stated power and
-Liberty clock-pin power). The top's drop to the pins adds to it, so the
-top's share must be budgeted separately.
+(1.43% in run 7 and 1.37% in the layout of release 2.6, record 46, each an
+estimate, since it rests on the macros' stated power and Liberty clock-pin
+power). The top's drop to the pins adds to it, so the top's share must be
+budgeted separately.
 
 8. Hand-off views
 =================
 
-The hand-off views are written by ``make views`` into ``build/views/`` from
-the final stage of the layout. The GDS, the netlist and the parasitics are
-copies of the final stage's own files. The abstract, the pin list, the
-constraints and the timing models are written from the final database. The
-views are listed below.
+``make views`` writes the hand-off views of each of the four levels from
+the final stage of its layout, into ``build/views/`` for ``rlm_top``,
+``build/fast/views/`` for the 1.1 GHz grade, ``build/lp/views/`` for the
+low-power build and ``build/compact/views/`` for the compact derivative
+(``make fast-views``, ``make lp-views`` and ``make compact-views`` write one
+level alone). From release 2.6 no ECO's views are delivered. The GDS, the
+netlist and the parasitics are copies of the final stage's own files. The
+abstract, the pin list, the constraints and the timing models are written
+from the final database. Every level has the views listed below, with the
+same file names.
 
 ============  ===========================  ===================================
 View          File                         Content
@@ -382,7 +400,7 @@ The top must provide the following:
 Release 1.1 adds T312 as a functional ECO on the layout of release 1.0, so
 the top keeps its placement of the block. The frozen check of the ECO's
 sign-off shows that no port, pin shape, pin order, outline or release cell
-changed (run 10), and the abstract and pin list of ``make views-eco`` are the
+changed (run 10), and the abstract and pin list of ``make views-eco`` were the
 same as release 1.0's. The changes that the top and its software see are
 listed below (RLM block interface, sections 4.2, 6.1 and 6.5).
 
@@ -400,11 +418,13 @@ Scan chains                      1,053 or 1,054 flops each, patterns to be made
 Capture masks, scan_en report    written again from the ECO layout
 ===============================  ==================================================
 
-The timing views of release 1.1 are written by ``make views-eco`` into
-``build/eco/views/`` and pass the same 45 checks. Their numbers differ a
+The timing views of release 1.1 were written by ``make views-eco`` into
+``build/eco/views/`` and passed the same 45 checks. Their numbers differed a
 little from release 1.0's, because the ECO's repair and routing changed some
-loads. Of the figures of sections 4.1 and 4.2, the ECO layout gives the ones
-below at SS (``make views-eco`` on run 10).
+loads. From release 2.6 ``rlm_top`` carries release 1.1's function in a
+layout of its own, and the ECO and its views are built only at their own
+commit (section 17). Of the figures of sections 4.1 and 4.2, the ECO layout
+gave the ones below at SS (``make views-eco`` on run 10).
 
 =====================================  ============  ============
 Figure                                 Release 1.0   Release 1.1
@@ -492,6 +512,8 @@ with both streams and the estimator busy in every cycle. The three builds share 
 the ports, the transfer rules and the scan ports, and the RLM block
 interface does not change for any of them. The identifier reads 0x524C4D02
 in all three, so software and test take the build from the part number.
+From release 2.6 the low-power build carries release 2.2's function, with
+the hold, and reads 0x524C4D03 (section 17).
 
 The low-power build's timing views, scan chains, capture masks and scan_en
 report are written again from its own layout, as for the grade. Its scan_en
@@ -543,7 +565,9 @@ For software the register map gains four bits and the identifier changes.
   (0x524C4D01).
 
 The outcomes where requests meet are those of the RLM block interface,
-sections 6.1, 7.1 and 8.
+sections 6.1, 7.1 and 8. From release 2.6 the hold ECO is no longer
+delivered, and the low-power build carries the hold in a layout of its own
+(section 17).
 
 14. Release 2.3: the grade's next base
 ======================================
@@ -705,3 +729,51 @@ the low-power builds
 The capture SDC names registers inside the block through ``-reference_pin``
 as the other two do, and has no Liberty view of its own. A top that times
 its capture cycle flat reads the build's netlist, SPEF and capture SDC.
+
+17. Release 2.6
+===============
+
+Release 2.6 repairs two behaviours of the RTL in every build and lays every
+build out again, whole, from the repaired RTL (RLM block specification,
+section 22). Nothing changes at the ports: the pins, their edges, layers
+and order, the outlines, the M7 bands, the supply pins, the clocks and the
+port budgets are those of release 2.5. The repaired behaviours are listed
+below.
+
+* A ring write to a ``Gn_RESk`` register that the core bank performs while
+  the group's occasion is read no longer splits its measurement. The
+  estimator takes the group's resource settings at the occasion's grant, so
+  the whole occasion is measured with the old or with the new settings (RLM
+  block interface, section 8).
+* The ring node's mailbox words and the banks' answer registers no longer
+  load during a reset. A ring reset that cuts an access can no longer make a
+  bank perform a read as a write, and a cut write acts, if at all, as it
+  was written (RLM block interface, sections 5.3 and 7.1).
+
+The four deliverables, ``rlm_top``, the 1.1 GHz grade, the low-power build
+and the compact derivative, are listed below. Their workload power and the
+block's own IR drop are sign-off estimates (record 46).
+
+=====================  ============  ===========  =======  =============  =====  ========  =======
+Build                  Function      Identifier   Core     Slot           Masks  Workload  IR drop
+                                                  clock                          power
+=====================  ============  ===========  =======  =============  =====  ========  =======
+``rlm_top``            release 1.1   0x524C4D02   1.0 GHz  release 1.0's  3      65.6 mW   1.37%
+``rlm_top_fast``       release 2.2   0x524C4D03   1.1 GHz  release 1.0's  5      34.3 mW   0.98%
+``rlm_top_lp``         release 2.2   0x524C4D03   1.0 GHz  release 1.0's  0      33.1 mW   0.87%
+``rlm_top_compact``    release 2.2   0x524C4D03   1.0 GHz  section 15     0      33.0 mW   0.59%
+=====================  ============  ===========  =======  =============  =====  ========  =======
+
+``rlm_top`` carries release 1.1's function, T312 included, which release
+2.5 delivered as the ECO ``rlm_top-eco``, so its register map and
+identifier are release 1.1's where release 1.0's layout read 0x524C4D01.
+The low-power build carries release 2.2's function, with the hold after
+radio link failure, which release 2.5 delivered as the hold ECO
+``rlm_top_lp-eco``, and the grade and the compact derivative keep it. The
+two ECOs are not delivered, and their views are no longer written. Every
+layout is new, so every mask is new, and each build's netlist, SPEF,
+Liberty views, SDC, scan chains, capture masks and scan_en report are
+written again from its own layout (section 8). Test patterns must be made
+again for every build. ATPG masks the flops of section 4.2, and the tester
+drives scan_en in the window of section 4.1, which stays 0.6 to 7.6 ns
+after the scan_clk edge.

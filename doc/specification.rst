@@ -1416,14 +1416,18 @@ stall             indication streams held not ready, exact drop counts on both
 reset_core        core reset alone in mid-traffic, first access after it
 reset_fe          front-end resets alone, in each handover phase and mid-run
 reset_ring        ring reset alone, in each phase of a mailbox access, no
-                  partial packet after it
+                  partial packet after it, a ring reset as a read of fe1
+                  STATUS leaves the node, which must leave the bank
+                  unchanged (from release 2.6, section 22.4)
 reset_min         every reset at its minimum length, alone and together, started
                   in each cycle of a transfer
 reset_random      resets from a random start state, assertions live from the
                   release of the first core reset
 ring              reset values, every register, errors, RETRY, framing error
 review            indication period, -12 dB, high SINR, zero power, random
-                  ready on both streams
+                  ready on both streams, a resource's settings rewritten
+                  while its grid is read, measured with the old or the new
+                  settings (from release 2.6, section 22.4)
 noise             noise-only and silent resources, which must give out of sync
                   and start T310, links near the quality levels, T310 stopped
                   by exactly N311 in-sync indications, T312 requests one
@@ -1472,8 +1476,8 @@ a core edge, and the random-start run over seeds 1 to 16, all zeros and
 all ones. From release 2.3 the grade's bench is that of release 2.2's
 patched copy, and its three hold runs (section 18.7) run beside the noise
 and stall runs at every period, ring period and seed, since sign-off runs
-them at one period only. Release 1.1's bench and the low-power build's
-(section 17) run the noise and stall runs at 1.0 ns with the same ring
+them at one period only. Release 1.1's bench and that of the gated copy of
+section 17.1 run the noise and stall runs at 1.0 ns with the same ring
 periods and seeds, and the random-start run at 1.0 ns (410 runs in all).
 ``make signoff`` runs it, and CI runs a short form of 96 runs. The compact
 derivative of section 20 runs the grade's source at 1.0 ns, which the
@@ -1557,7 +1561,9 @@ The arguments are those below.
   handshake's start rule, and mutant 21's proof assumes no more.
 * Mutant 106, the ring node's input position reset to 1, lasts one cycle
   after the node's reset, in which the node is not aligned and its pipeline
-  is empty.
+  is empty. From release 2.6 the mailbox words do not load in the reset, and
+  their enables are turned into feedback multiplexers before the common
+  start is made, so that the start reaches them too (section 22.4).
 * Mutant 111, ``u_ingest1`` opening without its own acknowledge level, rests
   on the lemma that after its reset the ingest unit sees that level high only
   while it also sees the core busy or in reset. The lemma holds for a
@@ -1677,6 +1683,7 @@ Make target               Holds                               Damage seen to fai
 ``eco-source``            patches that apply exactly          a patch that applies only with fuzz
 ``eco``                   every endpoint of the edited        release nets reused by name alone (two
                           database against the new netlist    reset nets of the complement function)
+                          (at commit 871c45c, section 22.3)
 ``proofs``                each surviving mutant unobservable  the carry of bank 0 stuck at 0
                           at its unit's outputs               (``--damaged``)
 ``bench-sweep``           noise, stall and random-start runs  the bench released with 1.1 (52 of 204
@@ -1686,26 +1693,27 @@ Make target               Holds                               Damage seen to fai
                           T312 order                          ``tests/cases``, each time)
 ``bench-hold-damage``     a hold run fails on a hold mask     (the check itself requires the failure,
                           that ignores its enable             ``tests/cases``, each time)
-``m7-tracks``             921 free M7 tracks over the die in  release 1.0's LEF with both margins
-                          each release's abstract             blocked again (897, ``tests/cases``,
-                                                              run by the target each time)
-``fast-lef``              the grade's LEF outline, pins and   release 1.0's LEF with one pin moved by
-                          obstructions equal to release       one M4 track (``tests/cases``, run by
-                          1.0's                               the target each time)
+``m7-tracks``             921 free M7 tracks over the die in  the release's LEF with both margins
+                          the abstracts of the release, the   blocked again (897 on release 1.0's,
+                          grade and the low-power build       ``tests/cases``, run by the target
+                                                              each time)
+``fast-lef``              the grade's LEF outline, pins and   the release's LEF with one pin moved by
+                          obstructions equal to the           one M4 track (``tests/cases``, run by
+                          release's                           the target each time)
 ``check``                 the macro rows' pitch of the        the grade's layout checked without its
-                          layout options                      passage, and release 1.0's with it
+                          layout options                      passage, and the release's with it
 ``congestion-map``        the router's congestion report      a report line that cannot be read
 ``report-path-classes``   (report) its inputs and at least    a missing SDC, an SDC that times no
                           one timed path                      path
 ``gating-proof``          the gated pilot buffer equal to     the write gate opened by ``rd_en``
                           release 1.1's at its ports and      (``tests/cases``, both proofs refuted,
                           macro pins                          run by the target each time)
-``power-split``           (report) every figure, file, pin    nine damaged copies of release 1.1's
+``power-split``           (report) every figure, file, pin    nine damaged copies of the release's
                           group and toggle rate that it       inputs: a missing folder, file, figure,
                           needs, parts adding up              macro row, pin group or rate, a bad
                                                               number, rates changed (run by the
                                                               target each time)
-``lp-gate-drivers``       every macro clock pin driven by     release 1.1's final netlist, whose
+``lp-gate-drivers``       every macro clock pin driven by     the release's final netlist, whose
                           its bank's gate for that port       macro clocks are not gated (run by the
                                                               target each time)
 ``proofs-lp``             the low-power build's seven         mutants 5 and 14 damaged, and mutant
@@ -1747,7 +1755,8 @@ as ``lp-check`` does, and runs that target's damaged case on the
 derivative's layout. ``compact-gate-drivers`` shares the script of
 ``lp-gate-drivers``, and ``signoff-compact-power-split`` splits the
 derivative's power against the low-power base's, with its damaged cases on
-release 1.1's run.
+release 1.1's run. From release 2.6 these damaged cases, and those of the
+grade's split, read the release's sign-off run.
 
 Run 7 found a third weakness: the chain walk followed only cells named BUF,
 INV and HB, and stopped at a clock inverter that repair had put on a chain.
@@ -1759,18 +1768,18 @@ indication valid register without its reset while the streams were held
 ready, because the register reloaded itself at the first clock, so the
 streams are now held not ready there.
 
-``make signoff`` holds six configurations, ``rlm_top``, ``rlm_top-eco``,
-``rlm_top_fast``, ``rlm_top_lp``, ``rlm_top_lp-eco`` and
-``rlm_top_compact``. It makes the three patched copies first (step
+From release 2.6 ``make signoff`` holds four configurations, ``rlm_top``,
+``rlm_top_fast``, ``rlm_top_lp`` and ``rlm_top_compact``, each a layout of
+its own (section 22). It makes the three patched copies first (step
 ``sources``), because every later build reads them and each copy rule
 deletes its folder and makes it again. It then runs two chains of builds
 that share no files side by side, each layout at its pinned eight threads
 and each sign-off run at six jobs, since a run of nine mode and corner
-pairs holds about 2 GB a timing session. One chain holds release 1.0, its
-ECO and the grade, and the other the low-power base, its hold ECO and the
-compact derivative. Each level's sign-off run is followed by its capture
-step (section 21.6). The steps that read both chains' results come last,
-listed below.
+pairs holds about 2 GB a timing session. One chain holds the release and
+the grade, and the other the low-power build, with the gating proof and the
+hold proof after its checks, and the compact derivative. Each level's
+sign-off run is followed by its capture step (section 21.6). The steps that
+read both chains' results come last, listed below.
 
 * ``lp-lef``, ``lp-gate-drivers``
 * ``power-split``, ``fast-power-split``, ``compact-power-split``
@@ -1780,15 +1789,14 @@ listed below.
 
 Each step runs even when an earlier one fails, and its time is kept. The
 chains do not start without the patched copies. The last line counts the
-70 steps, and a step that did not run counts as failed.
+52 steps, and a step that did not run counts as failed.
 
-CI makes the patched copies and then runs 24 steps in four lanes side by
-side, balanced from the step times that CI keeps. The main lane holds
-release 1.0's seven steps with sign-off's function checks and the
-documents. A second lane holds the grade's four steps, the unit
-testbenches and the sweep, a third the low-power build's four steps, the
-hold ECO's function and the ECO's function, and a fourth the compact
-derivative's three (``compact-flow``, ``compact-check`` and
+CI makes the patched copies and then runs 22 steps in four lanes side by
+side, balanced from the step times that CI keeps. The main lane holds the
+release's seven steps with sign-off's function checks and the documents.
+A second lane holds the grade's four steps and the sweep, a third the
+low-power build's four steps and the unit testbenches, and a fourth the
+compact derivative's three (``compact-flow``, ``compact-check`` and
 ``compact-early``).
 
 15. Release 1.1 ECO
@@ -1798,10 +1806,12 @@ derivative's three (``compact-flow``, ``compact-check`` and
 -----------
 
 Release 1.1 adds T312 (section 7.3) to the layout of release 1.0, which the
-top has already placed. The change is made as a functional ECO on release
+top has already placed. The change was made as a functional ECO on release
 1.0's routed database, so release 1.0's RTL, scripts and sign-off
-configuration stay as they are and ``make signoff`` still rebuilds and signs
-off release 1.0 first. The RTL, reference model and testbench changes are the
+configuration stayed as they were, and ``make signoff`` rebuilt and signed
+off release 1.0 first until release 2.5. From release 2.6 the release is
+laid out whole from the patched copy, and the ECO is built only at its own
+commit (section 22.3). The RTL, reference model and testbench changes are the
 patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``, which
 make applies to a copy of the sources in ``build/eco/src``. The copy is
 synthesized with release 1.0's script and settings.
@@ -1874,10 +1884,10 @@ limits. Its frozen check starts from release 1.0's final DEF and keeps the
 ports, pins, pin order, outline, placement and clock trees. The 937 removed
 cells of the old cones and the 42 new registers, which are new sinks of
 their trees, are listed by name as exceptions, with the reason.
-``make signoff`` runs this configuration after release 1.0's and then the
-project's checks on the ECO layout: placement, the scan shift through all
-eight chains, the four-state reset simulation of the patched RTL, the shift
-exception proof, the clock check and the cell check.
+Until release 2.5, ``make signoff`` ran this configuration after release
+1.0's and then the project's checks on the ECO layout: placement, the scan
+shift through all eight chains, the four-state reset simulation of the
+patched RTL, the shift exception proof, the clock check and the cell check.
 
 16. Speed grade at 1.1 GHz
 ==========================
@@ -1892,7 +1902,7 @@ abstract in the same slot of the top. From release 2.3 it carries release
 apart.
 
 Release 2.0's grade, which this section describes, carries the function of
-release 1.1. Its RTL is the copy that the ECO synthesizes, the frozen RTL
+release 1.1. Its RTL is the copy that the ECO synthesized, the frozen RTL
 with ``eco/rtl.patch`` applied, and no timing patch follows it. It keeps
 release 1.1's identifier, and its registers and ports behave in core cycles
 exactly as in release 1.1.
@@ -1988,9 +1998,10 @@ the inner column. Repair of slew keeps 5% of the library's limit in hand,
 because the sign-off extraction reads slews a few ps above the flow's
 estimate. The three changes are the layout options ``row_gap=10.8``,
 ``tie_bounds=1`` and ``slew_margin=5``, which release 2.0's layout uses.
-Without options every stage builds release 1.0's layout. Release 2.0's
-global route ends with no overflow (runs 14 and 15). From release 2.3 the
-grade takes the low-power build's options (section 19.1).
+Without options every stage builds the release's layout, as it built
+release 1.0's. Release 2.0's global route ends with no overflow (runs 14
+and 15). From release 2.3 the grade takes the low-power build's options
+(section 19.1).
 
 16.5 Vt plan and clock trees
 ----------------------------
@@ -2064,7 +2075,9 @@ tie cells in the group bounds and 5% of slew margin (``LP_OPTIONS`` in
 ``scripts/lp.mk``). The level is ``rlm_top_lp``, signed off by
 ``signoff/rlm_top_lp.toml`` under the locked limits of
 ``signoff/rlm_top_lp.limits.toml``. These are release 1.0's limits with a
-goal of at most 45 mW of workload power.
+goal of at most 45 mW of workload power. From release 2.6 the level is laid
+out from release 2.2's patched copy, with the hold, and its repairs also
+time the capture mode (section 22.2).
 
 17.2 Macro clock gating
 -----------------------
@@ -2271,12 +2284,13 @@ The project's checks of section 14 must pass on its final layout:
 placement, the comparison of its LEF with release 1.0's, the macro gate
 drivers, the scan shift through all eight chains, the four-state reset
 simulation of the gated RTL, the shift exception proof, the clock check
-and the cell check. ``make signoff`` builds the low-power build after the
-grade, runs its sign-off configuration and these checks, the power split
-against release 1.1 and the gating proof, and then the bench sweep and the
-count of free M7 tracks on all four abstracts. CI runs the build's bench,
-its flow to placement, the placement check and the early sign-off beside
-the other steps. Run 26 ran ``make signoff`` on a clean checkout of commit
+and the cell check. In release 2.1, ``make signoff`` built the low-power
+build after the grade, ran its sign-off configuration and these checks, the
+power split against release 1.1 and the gating proof, and then the bench
+sweep and the count of free M7 tracks on all four abstracts, and CI ran the
+build's bench, its flow to placement, the placement check and the early
+sign-off beside the other steps. Section 14 gives both as they now stand.
+Run 26 ran ``make signoff`` on a clean checkout of commit
 d5455f2, release 2.1, and passed all 39 steps.
 
 18. Spare cells and the hold after radio link failure
@@ -2537,7 +2551,8 @@ layers and clock trees, and the M7, M8 and M9 wires with the vias V6 to V8.
 Its goals are no cell added, removed or moved and at most 500 nets
 rerouted, about four for each of the roughly 120 changed nets of the plan.
 Sign-off's equivalence proves the ECO's netlist against the patched RTL,
-resynthesized (``make lp-eco-synth``).
+resynthesized (``make lp-eco-synth``). From release 2.6 the ECO and these
+targets are built only at their own commit (section 22.3).
 
 18.7 Verification
 -----------------
@@ -2562,10 +2577,12 @@ section, the proof was decided in 3 s.
 The bench patch adds the runs ``hold_expiry``, ``hold_release`` and
 ``hold_reset``, joined to the existing entries ``review``, ``noise`` and
 ``reset_core`` because a design file holds at most twelve runs. Sign-off
-runs them on the patched RTL and on the ECO's netlists. The mutation check
-of ``rlm_top_lp-eco`` drew the low-power build's mutants and left its seven
-survivors, all in units that the hold patches do not touch, and ``make
-proofs-lp-eco`` proves them unobservable on the patched copy (run 29).
+ran them on the patched RTL and on the ECO's netlists, and runs them on
+the netlists of every level built from that RTL (section 22.2). The
+mutation check of ``rlm_top_lp-eco`` drew the low-power build's mutants and
+left its seven survivors, all in units that the hold patches do not touch,
+and ``make proofs-lp-eco`` proves them unobservable on the patched copy
+(run 29).
 
 19. The 1.1 GHz grade's next base
 =================================
@@ -2796,15 +2813,16 @@ The project's checks of section 14 must pass on the final layout:
 placement with the spares, the comparison of its LEF with release 1.0's,
 the macro gate drivers, the scan shift through all eight chains, the
 four-state reset simulation, the shift exception proof, the clock check,
-the cell check and the power split. ``make signoff`` builds release 1.0,
-the ECO of release 1.1, the low-power base and its hold ECO, with the same
-final DEFs as runs 7, 10, 28 and 29, and then the grade. It signs off
-each of the five under its own configuration, runs the project's checks on
-each layout, and ends with the bench sweep and the count of free M7
-tracks. The release is the first commit whose clean-checkout ``make
-signoff`` passes every step with SIGNOFF PASS for all five
-configurations. CI runs the grade's bench, its flow to placement, the
-placement check and the early sign-off in a lane of their own.
+the cell check and the power split. In release 2.3, ``make signoff`` built
+release 1.0, the ECO of release 1.1, the low-power base and its hold ECO,
+with the same final DEFs as runs 7, 10, 28 and 29, and then the grade. It
+signed off each of the five under its own configuration, ran the project's
+checks on each layout, and ended with the bench sweep and the count of free
+M7 tracks. Release 2.3 was the first commit whose clean-checkout ``make
+signoff`` passed every step with SIGNOFF PASS for all five configurations.
+CI ran the grade's bench, its flow to placement, the placement check and
+the early sign-off in a lane of their own. Section 14 gives ``make
+signoff`` and CI as they now stand.
 
 20. The compact derivative
 ==========================
@@ -2819,8 +2837,8 @@ per bank and spare cells in its base, in a 1.6:1 die of 167.616 x
 outline. Its registers, ports, identifier 0x524C4D03 and transfer rules
 are release 2.2's, as the RLM block interface gives them.
 
-The derivative is built from the patched copy that ``rlm_top_lp-eco`` and
-the grade of section 19 are proved against, made by the same rule (``make
+The derivative is built from the patched copy that the grade of section 19
+is proved against, as ``rlm_top_lp-eco`` was, made by the same rule (``make
 lp-eco-source``, section 19.1). The frozen RTL files stay as they are. The
 level is ``rlm_top_compact``, signed off by ``signoff/rlm_top_compact.toml``
 with the hold ECO's design file and the locked limits of
@@ -3071,7 +3089,8 @@ The derivative is verified on its own source as follows.
   them, at 1.0 ns on the patched copy and on the derivative's netlists.
 * Sign-off's equivalence proves every netlist of the derivative against
   the patched copy. The synthesized netlist is byte-identical to the one
-  that ``make signoff`` writes for the hold ECO's level (run 35).
+  that ``make signoff`` wrote for the hold ECO's level (run 35), and from
+  release 2.6 to the low-power build's (record 45).
 * The mutation check of ``rlm_top_compact`` draws on the source and
   period of the hold ECO's level and leaves that level's seven survivors,
   which ``make proofs-compact`` proves unobservable on the patched copy.
@@ -3123,14 +3142,16 @@ the macro gate drivers, the scan shift through all eight chains, the
 four-state reset simulation, the shift exception proof, the clock check,
 the cell check, the power split and the count of free M7 tracks. The
 derivative's abstract has an outline of its own, so it is not compared
-with release 1.0's. ``make signoff`` builds and signs it off in the chain
-of the low-power base and its hold ECO (section 14). Release 1.0, its ECO,
-the low-power base, its hold ECO and the grade must be rebuilt unchanged,
-with the final DEFs of runs 7, 10, 28, 29 and 33. The release is the first
-commit whose clean-checkout ``make signoff`` passes every step with
-SIGNOFF PASS for all six configurations (run 39). CI runs the derivative's
-flow to placement, its placement check and its early sign-off after the
-grade's steps, in the grade's lane.
+with release 1.0's. In release 2.4, ``make signoff`` built and signed it
+off in the chain of the low-power base and its hold ECO, and release 1.0,
+its ECO, the low-power base, its hold ECO and the grade had to be rebuilt
+unchanged, with the final DEFs of runs 7, 10, 28, 29 and 33. Release 2.4
+was the first commit whose clean-checkout ``make signoff`` passed every
+step with SIGNOFF PASS for all six configurations (run 39). CI ran the
+derivative's flow to placement, its placement check and its early sign-off
+after the grade's steps, in the grade's lane. From release 2.6 every level
+is laid out anew (section 22), and section 14 gives ``make signoff`` and CI
+as they now stand.
 
 21. The capture mode
 ====================
@@ -3171,10 +3192,12 @@ early (min)   0.3 ns      the latest register clock after the mean (44 ps at
                           hold, with no credit for the tree's own delay
 ============  ==========  =====================================================
 
-The grade's layout is fixed, and its setup repair strung the scan_en tree
-through up to 14 stages, which reach the latest test enable 1.75 ns after
-the port at SS. At 8.5 ns it missed setup by 736 ps at 4,533 loads (run 40),
-so its late edge is 7.5 ns, 1.0 ns earlier than the other builds'. The
+The grade's late edge is 7.5 ns, 1.0 ns earlier than the other builds'.
+Its layout of release 2.5 could no longer change, and its setup repair had
+strung the scan_en tree through up to 14 stages, which reached the latest
+test enable 1.75 ns after the port at SS. At 8.5 ns it missed setup by
+736 ps at 4,533 loads (run 40). The grade's layout of release 2.6 takes no
+capture repair either (section 22.2) and keeps the 7.5 ns edge. The
 integration notes turn the budget into the tester's window at the port for
 each build and corner.
 
@@ -3202,16 +3225,16 @@ scan_en                            0.3 to 8.5   --
 The delays are in ns from the mean arrival of scan_clk. The grade's scan_en
 row reads 0.3 to 7.5.
 
-21.4 Capture hold on the fixed layouts
---------------------------------------
+21.4 Capture hold without repair
+--------------------------------
 
 The trees are matched under scan_clk on their mean latency at the muxes
 (section 11), not on the ends of their spread, and the captures of the
 synchronizers' first stages and of held data are near-direct paths between
-trees. Run 40 timed the six signed-off layouts in the new mode before any
-flow change. Hold failed only at first stages, where the capturing tree's
-mean was later than the launching one's, as below (worst slack over the
-corners, at FF in each case).
+trees. Run 40 timed the six layouts signed off in release 2.4 in the new
+mode before any flow change. Hold failed only at first stages, where the
+capturing tree's mean was later than the launching one's, as below (worst
+slack over the corners, at FF in each case).
 
 ======================  ================  ========  ===========
 Layout                  Failing captures  Worst     Setup at SS
@@ -3225,31 +3248,36 @@ compact (run 38)        3                 -7.0 ps   -233.8 ps
 ======================  ================  ========  ===========
 
 The grade's setup is at its 7.5 ns edge, and the compact derivative's setup
-miss is at clock-gate test enables at 8.5 ns. Release 1.0, its ECO, the
-low-power base, its hold ECO and the grade can no longer change, so they
-take no capture repair. Their capture constraints add hold exceptions at
-exactly the captures that fail at some corner, one
+miss is at clock-gate test enables at 8.5 ns. In release 2.5, release 1.0,
+its ECO, the low-power base, its hold ECO and the grade could no longer
+change, so they took no capture repair. From release 2.6 the release and
+the grade are laid out anew but still take no capture repair (section
+22.5). The capture constraints of a layout without capture repair add hold
+exceptions at exactly the captures that fail at some corner, one
 ``set_false_path -hold -to`` a class, generated by
 ``scripts/gen_capture_exceptions.py`` into ``constraints/capture/`` from the
 analysis of ``scripts/report_capture_analysis.tcl``. That analysis runs on
-the sign-off parasitics with the timer and settings of sign-off and gave
-exactly sign-off's failing endpoints on the first analysis of each fixed layout.
-ATPG masks the excepted flops. The hold ECO's layout has no failing capture,
-so no spare delay cell is used for capture and its change is unchanged.
-With the exceptions, the worst capture hold of the fixed layouts, at FF,
-is +0.35 ps in release 1.0, +0.66 ps in release 1.1, +0.67 ps in the grade,
-+1.70 ps in the low-power base and +1.54 ps in its hold ECO (sign-off runs
-with ``--record`` before release 2.5). These captures are timed and meet
-hold, so they are not masked, but the margin is small.
+the sign-off parasitics with the timer and settings of sign-off, and on the
+first analysis of each layout of release 2.5 it gave exactly sign-off's
+failing endpoints. ATPG masks the excepted flops. The hold ECO's layout had
+no failing capture, so no spare delay cell was used for capture and its
+change stayed as it was. With the exceptions, the worst capture hold of
+those layouts, at FF, was +0.35 ps in release 1.0, +0.66 ps in release 1.1,
++0.67 ps in the grade, +1.70 ps in the low-power base and +1.54 ps in its
+hold ECO (sign-off runs with ``--record`` before release 2.5). These
+captures were timed and met hold, so they were not masked, but the margin
+was small.
 
-21.5 The compact derivative
----------------------------
+21.5 Layouts with capture repair
+--------------------------------
 
-The compact derivative is the one base still open. The option ``capture``
-adds the scenes ss_capture, tt_capture and ff_capture to its timing from the
-clock tree on, so the hold repair and the setup repair after the tree and on
-the global routes see the capture mode. Its capture constraints carry no
-hold exception, and its mask list is empty. The outline, bands, spares and
+The option ``capture`` adds the scenes ss_capture, tt_capture and
+ff_capture to a layout's timing from the clock tree on, so the hold repair
+and the setup repair after the tree and on the global routes see the
+capture mode. The compact derivative, the one base still open in release
+2.5, takes it from that release, and the low-power build from release 2.6
+(section 22.2). Their capture constraints carry no hold exception, and
+their mask lists are empty. The derivative's outline, bands, spares and
 density are those of section 20.
 
 21.6 Verification and sign-off
@@ -3262,10 +3290,11 @@ the damaged inputs given.
 Make target                       Holds                               Damage seen to fail
 ================================  ==================================  ======================================
 ``capture-exceptions-check-L``    the committed exceptions of a       a pin added, a pin removed
-                                  fixed layout equal those generated  (``make capture-exceptions-cases``)
-                                  from a new analysis of the rebuilt
-                                  layout, and the compact derivative
-                                  has no failing capture
+                                  layout without capture repair       (``make capture-exceptions-cases``)
+                                  equal those generated from a new
+                                  analysis of the rebuilt layout,
+                                  and a repaired layout has no
+                                  failing capture
 ``capture-masks-L``               every capture exception is a hold   a clock gate's enable, a macro pin,
                                   exception to scan flops' D pins,    set_max_delay, -from, -through, an
                                   and the list holds exactly their    exception built by eval, a flop
@@ -3276,6 +3305,250 @@ Make target                       Holds                               Damage see
                                   excepted pins
 ================================  ==================================  ======================================
 
-``make signoff`` signs off the six configurations in three modes, nine mode
+``make signoff`` signs off the four configurations in three modes, nine mode
 and corner pairs each, and after each sign-off run compares the level's
 exceptions with a new analysis of its rebuilt layout and lists its masks.
+
+22. Release 2.6: the repairs and the four layouts
+=================================================
+
+22.1 Change
+-----------
+
+Release 2.6 repairs two faults of the RTL that every configuration is built
+from. The estimator read a resource's settings from the core registers at
+every run's fetch, so a write that the core bank performed between two runs
+of one resource split its measurement. It now takes the granted group's
+settings once, at the grant (``grid_cfg``, sections 4.2 and 4.3). The ring
+node's mailbox words and the banks' answer registers loaded during a reset,
+so a front-end bank that sampled them after a ring reset had begun could
+perform a cut read as a write. They now load only when an access starts
+(sections 8 and 9.4). The repairs change no port, register, identifier or
+transfer rule.
+
+Every delivered level is laid out again, whole, from the repaired RTL. The
+project therefore delivers four levels, each a new layout, and the ECOs of
+releases 1.1 and 2.2 are no longer built (section 22.3).
+
+22.2 Levels
+-----------
+
+The four levels are listed below. The patched copies are those of sections
+15.1 and 19.1, made by ``make eco-source`` in ``build/eco/src`` and by
+``make lp-eco-source`` in ``build/lp_eco/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 32 24
+
+   * - Level and folder
+     - Function and source
+     - Layout options
+     - Sign-off configuration
+   * - ``rlm_top``, the release, ``build``
+     - release 1.1's, its patched copy
+     - none, release 1.0's flow and options
+     - ``signoff/rlm_top.toml`` with ``eco/design.json``
+   * - ``rlm_top_fast``, the 1.1 GHz grade, ``build/fast``
+     - release 2.2's, its patched copy, synthesized at high effort
+     - ``row_gap=10.8``, ``tie_bounds=1``, ``slew_margin=5``,
+       ``hold_slew_repair=1``, ``spares=1``, ``scan_en_slew=2``,
+       ``m7_margins=1``
+     - ``signoff/rlm_top_fast.toml`` with ``design_fast.json``
+   * - ``rlm_top_lp``, the low-power build, ``build/lp``
+     - release 2.2's, its patched copy
+     - ``row_gap=10.8``, ``tie_bounds=1``, ``slew_margin=5``,
+       ``hold_slew_repair=1``, ``spares=1``, ``capture=1``
+     - ``signoff/rlm_top_lp.toml`` with ``design_lp_eco.json``
+   * - ``rlm_top_compact``, the compact derivative, ``build/compact``
+     - release 2.2's, its patched copy
+     - release 2.5's, those of section 20.1 and ``capture=1``
+     - ``signoff/rlm_top_compact.toml`` with ``design_lp_eco.json``
+
+The release's layout carries the T312 function directly and reads release
+1.1's identifier, 0x524C4D02. The low-power build carries the hold directly
+and reads 0x524C4D03, as the grade and the compact derivative do.
+
+The low-power build's repairs see the capture mode (option ``capture``,
+section 21.5), as the compact derivative's do. Without the option its new
+layout missed capture setup at SS by 369.5 ps at 516 clock-gate test
+enables, with scan_en's late edge at 8.5 ns (record 45). It has no capture
+exception file any more.
+
+The grade repairs the slew of its scan_en tree on the global routes twice
+(``scan_en_slew=2``), the second time after the new buffers were joined to
+their bounds. With one pass, a buffer joined to its loads' bound moved
+120 um and left an INVx1 driving 123 um at 409 ps, and 16 pins exceeded the
+320 ps limit at SS (record 45). The grade's capture constraints keep
+scan_en's late edge at 7.5 ns (section 21.2).
+
+The grade's netlist grew by 84.7 um2 with the grid settings, to 7,543.8
+um2 of cells, and its utilization at the floorplan with spares read 54.3%,
+over the band of section 19.2. Synthesis at high effort recovers the area
+(7,348.5 um2 of cells, 53.2% with spares). A lower price of the faster
+threshold was tried as the means of section 19.2: at no price the netlist
+took 7,437.6 um2 with 35.7% SLVT cells, over the limit of 32%, and at
+prices of 0.01 to 0.03 it took 7,485 to 7,561 um2. The grade's router also
+ran one input's wire up the east die margin on M7, which its abstract must
+leave open, so the grade blocks M7 over both die margins while it routes
+(option ``m7_margins``), and its LEF equals the release's.
+
+A stage ``clock_eco`` runs between routing and the final stage of every
+layout. It extracts the routed database, times func at TT, and gives the
+driver of every clock pin above 58 ps the SLVT cell of the same type and
+size, whose footprint and pins are the same, so no cell moves and no wire
+changes. It fails if a pin stays above 60 ps or its driver has no faster
+threshold. In its first sign-off run the release's layout failed the clock
+item at one register clock pin, ``u_buffer1.bank_read_done[3]``, with
+60.6 ps at TT against 60 ps (record 46). The stage swapped that pin's leaf buffer, and
+the other three layouts needed no swap.
+
+The layouts give the figures below (record 45). The slacks are the flow's
+own, after extraction of the routed layout, and the SLVT share is counted
+in cells, as its limit is.
+
+=======================  ===========  ===========  ===============  ===============
+Figure                   Release      Grade        Low-power build  Compact
+=======================  ===========  ===========  ===============  ===============
+standard cells           59,643       59,772       60,610           60,021
+cell area                8,724.3 um2  8,865.4 um2  8,866.2 um2      8,790.9 um2
+hold cells, area         3.16%        3.20%        3.17%            2.96%
+SLVT cells               8.6%         17.8%        8.4%             8.2%
+setup at SS, func        +17.6 ps     +15.2 ps     +16.2 ps         +16.3 ps
+hold, worst (FF)         +8.0 ps      +8.5 ps      +8.9 ps          +8.7 ps
+capture setup at SS      --           --           +393.2 ps        +322.9 ps
+=======================  ===========  ===========  ===============  ===============
+
+22.3 ECO material outside the build
+-----------------------------------
+
+The ECOs of release 1.1 (T312 on release 1.0's layout, section 15) and of
+release 2.2 (the metal-only hold on the low-power base, section 18) are no
+longer built, and the levels ``rlm_top-eco`` and ``rlm_top_lp-eco`` are no
+longer signed off. Their make rules are kept in ``scripts/eco_layout.mk``
+(``eco-synth``, ``eco``, ``views-eco``) and ``scripts/lp_eco_layout.mk``
+(``lp-eco-synth``, ``lp-eco-cut``, ``lp-eco``, ``lp-eco-views`` and the
+ECO's sign-off steps), which the Makefile does not include. The files
+``flow/eco.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_extract.tcl``,
+``eco/hold_cut.sv``, ``signoff/rlm_top_eco.toml`` and
+``signoff/rlm_top_lp_eco.toml`` stay in the tree. They run at commit
+871c45c, on the RTL before the repairs and the layouts of release 2.5.
+
+The patches of ``eco/`` and ``lp/`` and the rules that make the patched
+copies stay in the build, since the levels are built from them. The
+grade, the low-power build and the compact derivative keep their spare
+modules (section 18.5), so a later change on these layouts can still be
+made in metal.
+
+22.4 Verification
+-----------------
+
+The testbench gains two tests, each at the end of an existing run, since
+the bench holds its twelve runs. Both time their stimulus from clock edges
+and port events only.
+
+* Run ``review``, settings rewritten in a grid. Group 2's resource 3 is set
+  to CSI-RS ID 20 with m0 40, and one occasion of two 200-beat runs of that
+  resource, clean QPSK at amplitude 9000, is sent. ID 923 is written while
+  the grid is read, from 92 to 50 ns before the last beat is taken, in 3 ns
+  steps (15 grids). A report is accepted only if it equals the model's
+  fixed-point result for the old or the new settings (filter setting 0),
+  and the sweep must give both outcomes.
+* Run ``reset_ring``, ring reset at a read's start. fe1_clk runs at half its
+  listed rate (4.069 ns), group 1 is disabled and three beats are
+  discarded. A read of fe1 ``STATUS`` is sent 16 times, with ``ring_rst_n``
+  falling between the node's edges 5 and 6 for 23 ns and the first fe1_clk
+  edge after edge 7 at eight phases, and D1 at 03 and 00. ``CTRL``,
+  ``STATUS``, ``COUNTS`` and ``CLEAR`` must read as before. fe1_clk then
+  returns to its listed rate.
+
+Both tests fail on the RTL before the repairs, in the base copy and in the
+copies of releases 1.1 and 2.2, and pass on the repaired RTL (run 44).
+
+The proof of mutant 106 (section 13) needed a change of its script. The
+mailbox words no longer load in the ring reset, so after the clock gates
+are taken as enables they are enabled flops that keep their power-up
+value. The miter's common start redirects the readers of a mutant flop to
+the original flop in the first step, but an enabled flop keeps its own
+start value, so the two copies differed in the first step without any
+effect of the mutant. ``tests/formal/ring_input_position.sby`` now runs
+``dffunmap`` before the common start is made, which turns the enables into
+feedback multiplexers that the common start reaches. ``make proofs`` proves
+all six survivors again (run 44).
+
+22.5 Capture exceptions
+-----------------------
+
+The release and the grade take no capture repair, so their exception files
+are generated from their new layouts (section 21.4). The low-power build
+and the compact derivative are repaired in capture and have none.
+``scripts/capture.mk`` names the four levels (``CAPTURE_LEVELS``), the two
+with exception files (``CAPTURE_FIXED``, release and grade) and the two
+repaired ones (``CAPTURE_REPAIRED``, low-power build and compact
+derivative), whose check fails on any failing capture. The exceptions, and
+so the flops that ATPG masks, are listed below.
+
+=================  ============  ============  =====================================
+Level              Release 2.5   Release 2.6   First stages excepted in release 2.6
+=================  ============  ============  =====================================
+release            8             3             the acknowledges of the core, FR1
+                                               and FR2 mailboxes
+grade              3             5             the FR1 handshake's source reset
+                                               level, the FR2 handshake's busy
+                                               level, the acknowledges of the
+                                               core, FR1 and FR2 mailboxes
+low-power build    0             0             none, repaired in capture
+compact            0             0             none, repaired in capture
+=================  ============  ============  =====================================
+
+The release's figure of release 2.5 is that of release 1.0's layout. The
+capture slacks with these exceptions are given in section 22.6.
+
+22.6 Sign-off
+-------------
+
+Each level keeps its targets: the release those of section 12, the grade
+those of section 19.7, the low-power build those of section 17.6 and the
+compact derivative those of section 20.10, each with the capture mode of
+section 21. ``make signoff`` signs off the four configurations and runs the
+project's checks on their layouts in 52 steps (section 14). Every level's
+run is followed by its capture step, placement check, scan shift,
+four-state reset simulation, shift exception proof, clock check and cell
+check. The checks that only some levels take are listed below.
+
+=====================  ==========================================================
+Level                  Further checks of ``make signoff``
+=====================  ==========================================================
+release                free M7 tracks of its abstract, the ungated case of the
+                       gate driver check, the damaged cases of the power split
+grade                  LEF equal to the release's, gate drivers, power split
+                       against the low-power build, free M7 tracks
+low-power build        damaged clock case, gating proof, hold proof, LEF equal
+                       to the release's, gate drivers, power split against the
+                       release, free M7 tracks
+compact derivative     gate drivers, power split against the low-power build,
+                       its own count of free M7 tracks
+=====================  ==========================================================
+
+The bench sweep of section 13 and the capture cases of section 21.6 close
+the run. The four sign-off runs give the figures below (record 46), each
+with the verdict SIGNOFF PASS. The release's was its second run, on the
+layout with the clock stage (section 22.2).
+
+============================  ==========  ==========  ===============  ==========
+Figure                        Release     Grade       Low-power build  Compact
+============================  ==========  ==========  ===============  ==========
+setup at SS, func             +28.9 ps    +24.1 ps    +24.6 ps         +29.7 ps
+hold at FF, func and shift    +7.7 ps     +8.2 ps     +8.8 ps          +8.9 ps
+capture setup at SS           +36.6 ps    +714.6 ps   +400.4 ps        +341.3 ps
+capture hold at FF            +1.9 ps     +4.3 ps     +8.8 ps          +8.9 ps
+clock-pin slew at TT          58.9 ps     31.4 ps     36.8 ps          32.4 ps
+workload power at TT          65.61 mW    34.31 mW    33.13 mW         32.96 mW
+static IR drop                1.37%       0.98%       0.87%            0.59%
+mutants caught, all           28 of 30    27 of 30    27 of 30         27 of 30
+mutants caught, control       16 of 20    16 of 20    16 of 20         16 of 20
+estimator cycles per grid     256         256         256              256
+============================  ==========  ==========  ===============  ==========
+
+The grade's setup is against its 909.1 ps period and its capture setup
+against scan_en's 7.5 ns edge.
