@@ -1,4 +1,4 @@
 # -----------------------------------------------------------------------------
 # capture_masks_list_removed.sed : one excepted flop left out of the list
 # -----------------------------------------------------------------------------
-/^u_hand2\.u_ack_sync\.stage\[0\]/d
+/^u_mb_fe2\.u_ack_sync\.stage\[0\]/d

@@ -1,4 +1,4 @@
 # -----------------------------------------------------------------------------
 # capture_masks_unmatched.sed : one exception pin that matches nothing
 # -----------------------------------------------------------------------------
-s/^  u_hand1\.u_ack_sync\./  u_hund1.u_ack_sync./
+s/^  u_mb_fe1\.u_ack_sync\./  u_mb_fu1.u_ack_sync./
