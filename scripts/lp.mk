@@ -13,11 +13,15 @@
 # again after the hold repair on the global routes, since a delay cell there
 # once drove two macro data pins from 26 um away at 343 ps. The repairs also
 # time the capture mode (option capture), since without them scan_en missed
-# the clock gates' test enables by 370 ps at SS in capture.
+# the clock gates' test enables by 370 ps at SS in capture. M7 is blocked
+# over the die margins while it routes (option m7_margins), since its router
+# ran an input's wire up the east margin, which its abstract, equal to the
+# release's, must leave open.
 LP_BUILD       := $(BUILD)/lp
 LP_SRC         := $(LP_BUILD)/src
 LP_PATCHES     := $(sort $(wildcard lp/*.patch))
-LP_OPTIONS     ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1 spares=1 capture=1
+LP_OPTIONS     ?= row_gap=10.8 tie_bounds=1 slew_margin=5 hold_slew_repair=1 spares=1 capture=1 \
+                  m7_margins=1
 LP_SIGNOFF     := signoff/$(DESIGN)_lp.toml
 LP_RTL_FILES   := $(patsubst $(ECO_SRC)/%,$(LP_SRC)/%,$(ECO_RTL_FILES))
 
