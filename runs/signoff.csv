@@ -56,19 +56,19 @@ rlm_top_fast,synth_cells,50375
 rlm_top_fast,timed_endpoints,63431
 rlm_top_fast,wire_length_um,358913
 rlm_top_lp,bench_grid_cycles,256
-rlm_top_lp,cell_area_um2,8866.24
+rlm_top_lp,cell_area_um2,8865.85
 rlm_top_lp,core_area_um2,18295.7
 rlm_top_lp,die_area_um2,19517.6
 rlm_top_lp,excepted_endpoints,4889
 rlm_top_lp,exceptions,42
-rlm_top_lp,hold_slack_ns,0.008784
+rlm_top_lp,hold_slack_ns,0.008978
 rlm_top_lp,max_delays_ns,19.3908
 rlm_top_lp,period_ns,1
-rlm_top_lp,power_mw,33.1252
-rlm_top_lp,setup_slack_ns,0.024577
+rlm_top_lp,power_mw,33.1257
+rlm_top_lp,setup_slack_ns,0.024248
 rlm_top_lp,synth_cells,51547
 rlm_top_lp,timed_endpoints,63451
-rlm_top_lp,wire_length_um,348214
+rlm_top_lp,wire_length_um,348277
 rlm_top_lp-eco,bench_grid_cycles,256
 rlm_top_lp-eco,cell_area_um2,8677.23
 rlm_top_lp-eco,core_area_um2,18295.7
