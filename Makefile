@@ -352,8 +352,8 @@ ci:
 	lanes="$(BUILD)/ci/main_lane.txt $(BUILD)/ci/fast_lane.txt $(BUILD)/ci/compact_lane.txt $(BUILD)/ci/lp_lane.txt"; \
 	cat $$lanes; \
 	echo "ci: step times in seconds"; cat $(BUILD)/ci/times.txt; \
-	passed=$$(cat $$lanes | grep -c '^PASS  '); \
-	failed=$$(cat $$lanes | grep -c '^FAIL  '); \
+	passed=$$(cat $$lanes | grep -cE '^PASS  [[:alnum:]-]+$$'); \
+	failed=$$(cat $$lanes | grep -cE '^FAIL  [[:alnum:]-]+ \(log '); \
 	expected=$(words $(CI_STEPS) $(CI_FAST_STEPS) $(CI_COMPACT_STEPS) $(CI_LP_STEPS)); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $$expected ]
@@ -433,7 +433,9 @@ SIGNOFF_STEPS := sources $(SIGNOFF_CHAIN_A) $(SIGNOFF_CHAIN_B) $(SIGNOFF_JOINT)
 .PHONY: signoff signoff-sources signoff-layout signoff-run signoff-check signoff-scan signoff-xreset \
         signoff-exceptions signoff-clocks signoff-cells signoff-m7-tracks
 
-# One verdict line a step, and its time in seconds in times.txt
+# One verdict line a step, and its time in seconds in times.txt. A failing
+# step's log tail may hold check lines that begin with PASS, so only a bare
+# verdict line (PASS and the step's name) is counted.
 define signoff_chain
 	for step in $(1); do \
 	  start=$$(date +%s); \
@@ -461,7 +463,7 @@ signoff:
 	  cat $$steps/joint.txt; \
 	fi; \
 	results=$$(cat $$steps/sources.txt $$steps/chain_a.txt $$steps/chain_b.txt $$steps/joint.txt 2>/dev/null); \
-	passed=$$(grep -c '^PASS  ' <<< "$$results"); \
+	passed=$$(grep -cE '^PASS  [[:alnum:]-]+$$' <<< "$$results"); \
 	failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
