@@ -3358,7 +3358,8 @@ The four levels are listed below. The patched copies are those of sections
    * - ``rlm_top_lp``, the low-power build, ``build/lp``
      - release 2.2's, its patched copy
      - ``row_gap=10.8``, ``tie_bounds=1``, ``slew_margin=5``,
-       ``hold_slew_repair=1``, ``spares=1``, ``capture=1``
+       ``hold_slew_repair=1``, ``spares=1``, ``capture=1``,
+       ``m7_margins=1``
      - ``signoff/rlm_top_lp.toml`` with ``design_lp_eco.json``
    * - ``rlm_top_compact``, the compact derivative, ``build/compact``
      - release 2.2's, its patched copy
@@ -3391,7 +3392,10 @@ took 7,437.6 um2 with 35.7% SLVT cells, over the limit of 32%, and at
 prices of 0.01 to 0.03 it took 7,485 to 7,561 um2. The grade's router also
 ran one input's wire up the east die margin on M7, which its abstract must
 leave open, so the grade blocks M7 over both die margins while it routes
-(option ``m7_margins``), and its LEF equals the release's.
+(option ``m7_margins``), and its LEF equals the release's. The low-power
+build's router ran the same wire there, and it takes the option too. The
+compact derivative's router runs one wire on M7 in the west margin, and
+its abstract keeps 915 free M7 tracks against the 873 of section 20.6.
 
 A stage ``clock_eco`` runs between routing and the final stage of every
 layout. It extracts the routed database, times func at TT, and gives the
@@ -3410,13 +3414,13 @@ in cells, as its limit is.
 =======================  ===========  ===========  ===============  ===============
 Figure                   Release      Grade        Low-power build  Compact
 =======================  ===========  ===========  ===============  ===============
-standard cells           59,643       59,772       60,610           60,021
-cell area                8,724.3 um2  8,865.4 um2  8,866.2 um2      8,790.9 um2
+standard cells           59,643       59,772       60,603           60,021
+cell area                8,724.3 um2  8,865.4 um2  8,865.9 um2      8,790.9 um2
 hold cells, area         3.16%        3.20%        3.17%            2.96%
 SLVT cells               8.6%         17.8%        8.4%             8.2%
-setup at SS, func        +17.6 ps     +15.2 ps     +16.2 ps         +16.3 ps
-hold, worst (FF)         +8.0 ps      +8.5 ps      +8.9 ps          +8.7 ps
-capture setup at SS      --           --           +393.2 ps        +322.9 ps
+setup at SS, func        +17.6 ps     +15.2 ps     +15.3 ps         +16.3 ps
+hold, worst (FF)         +8.0 ps      +8.5 ps      +8.7 ps          +8.7 ps
+capture setup at SS      --           --           +394.4 ps        +322.9 ps
 =======================  ===========  ===========  ===============  ===============
 
 22.3 ECO material outside the build
@@ -3538,10 +3542,10 @@ layout with the clock stage (section 22.2).
 ============================  ==========  ==========  ===============  ==========
 Figure                        Release     Grade       Low-power build  Compact
 ============================  ==========  ==========  ===============  ==========
-setup at SS, func             +28.9 ps    +24.1 ps    +24.6 ps         +29.7 ps
-hold at FF, func and shift    +7.7 ps     +8.2 ps     +8.8 ps          +8.9 ps
-capture setup at SS           +36.6 ps    +714.6 ps   +400.4 ps        +341.3 ps
-capture hold at FF            +1.9 ps     +4.3 ps     +8.8 ps          +8.9 ps
+setup at SS, func             +28.9 ps    +24.1 ps    +24.2 ps         +29.7 ps
+hold at FF, func and shift    +7.7 ps     +8.2 ps     +9.0 ps          +8.9 ps
+capture setup at SS           +36.6 ps    +714.6 ps   +403.0 ps        +341.3 ps
+capture hold at FF            +1.9 ps     +4.3 ps     +9.0 ps          +8.9 ps
 clock-pin slew at TT          58.9 ps     31.4 ps     36.8 ps          32.4 ps
 workload power at TT          65.61 mW    34.31 mW    33.13 mW         32.96 mW
 static IR drop                1.37%       0.98%       0.87%            0.59%

@@ -13,8 +13,8 @@ grade (``make fast-layout``) and the compact derivative (``make
 compact-layout``). Each ran at eight threads from synthesis, with the
 options of its previous layout. The layouts were judged on their first
 sign-off timing (``signoff run ... --only timing``) and the project's
-checks, and five causes were fixed before the layouts below, each in the
-flow or the synthesis settings.
+checks, and the causes below were fixed before the final layouts, each in
+the flow or the synthesis settings.
 
 Fixes
 =====
@@ -29,7 +29,8 @@ Fixes
 * The low-power build missed capture setup at SS by 369.5 ps at 516
   clock-gate test enables, scan_en's late edge at 8.5 ns, as the compact
   derivative had before release 2.5. With the option ``capture`` its
-  repairs see the capture scenes, and the flow reads +393.2 ps there.
+  repairs see the capture scenes, and the flow reads +394.4 ps there on
+  the final layout.
 * The release missed sign-off's clock-pin slew at TT by 0.6 ps at one
   register (``u_buffer1.bank_read_done[3]``, 60.613 ps), at the far end of a
   leaf net that a BUFx16f drives over 35 by 24 um. The new stage
@@ -48,7 +49,12 @@ Fixes
   run ``fe2_pilot_data[1]`` up the east die margin on M7 (x = 175.568
   um), where the abstract must leave M7 open for the top. The option
   ``m7_margins`` blocks M7 over both margins while the grade routes, and
-  its LEF equals the release's again.
+  its LEF equals the release's again. The low-power build's router had
+  done the same on the same net, which ``make signoff``'s LEF comparison
+  found (record 47), and the low-power build was laid out once more with
+  the option. The compact derivative's router runs one wire on M7 in the
+  west margin, and its abstract keeps 915 free tracks against the 873 it
+  needs, so its layout stands and the wire is listed.
 
 Layouts
 =======
@@ -63,14 +69,14 @@ Figure                     Release         Low-power       Grade           Compa
 =========================  ==============  ==============  ==============  ==============
 overflow, first pass       10,488          7,486           10,479          7,256
 overflow at the end        135 (M6 134)    0               0               0
-setup, global route        +14.9 ps        +17.2 ps        +10.0 ps        +6.6 ps
-setup, extracted           +17.6 ps        +16.2 ps        +15.2 ps        +16.3 ps
-hold, extracted            +8.0 ps         +8.9 ps         +8.5 ps         +8.7 ps
-placed cells               59,643          60,610          59,772          60,021
+setup, global route        +14.9 ps        +17.4 ps        +10.0 ps        +6.6 ps
+setup, extracted           +17.6 ps        +15.3 ps        +15.2 ps        +16.3 ps
+hold, extracted            +8.0 ps         +8.7 ps         +8.5 ps         +8.7 ps
+placed cells               59,643          60,603          59,772          60,021
 hold cells, area           3.16%           3.17%           3.20%           2.96%
 SLVT cells, area           5.41%           5.20%           13.23%          5.08%
 router violations          0               0               0               0
-final DEF (sha256)         92418f7a        bc836eff        7443cd64        0bd3ce4a
+final DEF (sha256)         92418f7a        052bc706        7443cd64        0bd3ce4a
 =========================  ==============  ==============  ==============  ==============
 
 The grade's setup is against its 909.1 ps period. The release's overflow

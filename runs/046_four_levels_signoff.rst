@@ -11,7 +11,8 @@ signoff/L.toml --record -j 6``, into the folders that ``make signoff``
 uses (``build/signoff/full``, ``lp``, ``fast`` and ``compact``), two or
 three side by side. Each final run gave SIGNOFF PASS with 28 checks passed
 and replaced its level's rows of ``runs/signoff.csv``. The project's checks
-on these layouts are those of the clean run in record 47.
+on these layouts are those of the clean run in record 47, and for the
+low-power build's third layout its steps run one by one there.
 
 ::
 
@@ -41,7 +42,10 @@ Runs that failed
 
 * The low-power build's first timing run failed capture setup at SS by
   369.5 ps at 516 clock-gate test enables, which led to the option
-  ``capture`` (record 45).
+  ``capture`` (record 45). Its second layout passed sign-off, but its
+  abstract differed from the release's by an M7 wire in the east die
+  margin (record 47), and the third layout, with the option
+  ``m7_margins``, was signed off again with ``--record``.
 
 Slack
 =====
@@ -54,9 +58,9 @@ Level             Mode      Setup SS   Setup FF   Hold SS    Hold FF
 release           func      +28.9      +272.8     +20.7      +7.7
 release           shift     +4,284.5   +4,541.5   +20.7      +7.7
 release           capture   +36.6      +613.0     +16.8      +1.9
-low-power build   func      +24.6      +276.1     +22.2      +8.8
-low-power build   shift     +4,321.7   +4,519.3   +22.2      +8.8
-low-power build   capture   +400.4     +730.0     +22.2      +8.8
+low-power build   func      +24.2      +276.3     +21.7      +9.0
+low-power build   shift     +4,313.7   +4,517.4   +21.7      +9.0
+low-power build   capture   +403.0     +732.0     +21.7      +9.0
 grade             func      +24.1      +211.5     +26.4      +8.2
 grade             shift     +4,341.1   +4,527.2   +26.4      +8.2
 grade             capture   +714.6     +1,498.5   +26.4      +4.3
@@ -79,10 +83,10 @@ Figure                        Release     Low-power build  Grade       Compact
 ============================  ==========  ===============  ==========  ==========
 timed endpoints               63,089      63,451           63,431      63,423
 exceptions                    43          42               43          42
-placed cells                  59,643      60,610           59,772      60,021
-cell area                     8,724.3     8,866.2          8,865.4     8,790.9
+placed cells                  59,643      60,603           59,772      60,021
+cell area                     8,724.3     8,865.9          8,865.4     8,790.9
                               um2         um2              um2         um2
-wire length                   350,637 um  348,214 um       358,913 um  339,057 um
+wire length                   350,637 um  348,277 um       358,913 um  339,057 um
 clock-pin slew at TT          58.9 ps     36.8 ps          31.4 ps     32.4 ps
 workload power at TT          65.61 mW    33.13 mW         34.31 mW    32.96 mW
 static IR drop                1.37%       0.87%            0.98%       0.59%

@@ -65,6 +65,14 @@ three modes. Run 43 rebuilt all six layouts from a clean checkout, each
 identical to its run, with every step passed, and its row gives the
 derivative.
 
+Runs 44 to 46 build release 2.6, two RTL repairs laid out in the four
+levels. Run 44 made no layout and has no figures. Run 45's row gives the
+grade's layout from the flow's own timer on extracted wires, against its
+909 ps period, and run 46's the grade signed off; the other three levels'
+figures are in their records. Run 47 rebuilt the four layouts from a clean
+checkout, three identical to their final layouts and the low-power build's
+to its second, and its row gives the grade.
+
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
                                                         flow
@@ -107,6 +115,10 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 41    GDS, capture repair  +16.9      0         +9.1    0       0           --     --          `041_compact_capture_layout.rst`_
 42    sign-off, PASS       +25.9      0         +8.9    0       0           59628  10938       `042_compact_capture_signoff.rst`_
 43    clean release, PASS  +25.9      0         +8.9    0       0           59628  10938       `043_release_2_5.rst`_
+44    RTL repairs, bench   --         --        --      --      --          --     --          `044_settings_and_mailbox_repairs.rst`_
+45    GDS, four levels     +15.2      0         +8.5    0       0           59772  11113       `045_four_layouts.rst`_
+46    sign-off, PASS       +24.1      0         +4.3    0       0           59772  11113       `046_four_levels_signoff.rst`_
+47    clean run, 51 of 52  +24.1      0         +4.3    0       0           59772  11113       `047_release_2_6.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -160,3 +172,7 @@ with every configuration signed off. Its row gives the grade.
 .. _041_compact_capture_layout.rst: 041_compact_capture_layout.rst
 .. _042_compact_capture_signoff.rst: 042_compact_capture_signoff.rst
 .. _043_release_2_5.rst: 043_release_2_5.rst
+.. _044_settings_and_mailbox_repairs.rst: 044_settings_and_mailbox_repairs.rst
+.. _045_four_layouts.rst: 045_four_layouts.rst
+.. _046_four_levels_signoff.rst: 046_four_levels_signoff.rst
+.. _047_release_2_6.rst: 047_release_2_6.rst
