@@ -88,5 +88,6 @@ CI
 
 ``.ci/run`` passed all 22 steps on a clean clone of commit b14aeb6 with an
 empty home folder in 15.5 minutes, the first part of it beside the end of
-this run. The commits after it change documents and records and the step
-count of ``make signoff`` and ``make ci``.
+this run. It passed all 22 steps again on commit b8b90ce, with the new step
+count of ``make signoff`` and ``make ci`` and the documents of the release,
+in 14.5 minutes with nothing else running.
