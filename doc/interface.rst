@@ -359,10 +359,10 @@ Bits     Content
 27:25    resource
 24       below Qout
 23       above Qin
-22       floor, set when this measurement fell to the floor (zero power,
-         fewer than two pairs or zero signal), not set by the clamp at
-         -30 dB. Where the exact S^2 is positive but the SINR lies below
-         -30 dB, the flag may be set or clear.
+22       floor, set when this measurement fell to the floor for zero power
+         or fewer than two pairs. Where the exact S^2 is zero, or positive
+         with an SINR below -30 dB, the flag may be set or clear. The clamp
+         at -30 dB sets it in no other case.
 21:16    occasion number, the number of the group's occasions mapped
          before this one, mod 64, from 0 after the core reset
 15:0     filtered SINR, signed Q8.8 dB

@@ -13,12 +13,13 @@ grade ``rlm_top_fast`` and the compact derivative ``rlm_top_compact`` (RLM
 block specification, section 22). ``rlm_top`` now carries release 1.1's T312
 function and ``rlm_top_lp`` release 2.2's hold in layouts of their own, so
 the ECOs of releases 1.1 and 2.2 are no longer built. Release 2.6 is commit
-b14aeb6 of this repository. ``make signoff`` on a clean checkout of commit
-c4ded04 passed 51 of 52 steps in 100.2 minutes, with SIGNOFF PASS for all
-four configurations in three modes (run 47). Its failed step, the
-low-power build's LEF comparison, led to that build's third layout, which
-was signed off and passed each of its steps in the build folder, and CI
-passed all 22 steps on commit b14aeb6.
+b14aeb6 of this repository, and it is not signed off. ``make signoff`` on
+a clean checkout of commit c4ded04 passed 51 of 52 steps in 100.2 minutes,
+with SIGNOFF PASS for all four configurations in three modes (run 47). Its
+failed step, the low-power build's LEF comparison, led to that build's
+third layout, which was signed off and passed each of its steps in the
+build folder, but no clean run has yet passed every step. CI passed all 22
+steps on commit b14aeb6.
 
 1. Changes at the block's boundary
 ==================================
@@ -47,6 +48,8 @@ Every build                      new GDS, netlist, SPEF, Liberty views and scan
                                  chains, with release 2.5's LEF outline and pins
 Capture masks                    ``rlm_top`` 3 flops, the grade 5, the low-power
                                  build and the compact derivative none
+Floor flag                       may be set or clear where the exact S^2 is
+                                 zero (RLM block interface, section 4.2)
 ===============================  ==================================================
 
 2. The repairs
@@ -126,6 +129,9 @@ build is made from them.
   reset.
 * The low-power copies of the sources are made again when a file of the
   copy below them changes, not only its patch log.
+* The bench's test of a ring reset at a read's start holds the reset for
+  its minimum at the running clock periods, 26.3 ns with fe1_clk at half
+  its listed rate.
 
 6. Open items
 =============
@@ -137,7 +143,9 @@ The items below are new in this release.
 * ATPG must mask 3 flops in ``rlm_top`` and 5 in the grade.
 * The reset minima below the listed clock rates are derived in the
   specification, section 9.5, and not simulated. The bench applies the
-  minimum lengths at the listed rates only, and the reset proofs of section
+  minimum lengths at the listed rates, and below them only the ring
+  reset's with fe1_clk at half its rate in run ``reset_ring``. The reset
+  proofs of section
   13 assume a front-end reset of 6 fe1_clk periods and one seen in the core
   for 16 core cycles, which the minima cover only while no front-end clock
   is slower than ring_clk and core_clk runs above about 320 MHz.

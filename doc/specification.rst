@@ -425,9 +425,11 @@ is where the simpler correction Q - T^2/m caps it.
 The reported SINR lies in [-30, +30] dB. The floor and ceiling apply in this
 order:
 
-* P = 0, n = 0, m < 2 or S^2 = 0 gives the floor, -30.0 dB, and sets the floor
-  flag. Two pairs are the least that the division by m - 1 allows, so a
-  resource of one run of one beat always reads the floor.
+* P = 0, n = 0, m < 2 or S^2 = 0 gives the floor, -30.0 dB. The first three
+  set the floor flag. S^2 = 0 sets it where the windows of section 5.3 give
+  E <= 0, which they can fail to do. Two pairs are the least that the
+  division by m - 1 allows, so a resource of one run of one beat always
+  reads the floor.
 * N <= 0 or an SINR above 30 dB gives the ceiling, +30.0 dB.
 * Any other value is clamped to [-30, +30] dB. A value clamped at -30 dB does
   not set the floor flag, unless the windows of section 5.3 round E to zero
@@ -3461,13 +3463,15 @@ and port events only.
 * Run ``reset_ring``, ring reset at a read's start. fe1_clk runs at half its
   listed rate (4.069 ns), group 1 is disabled and three beats are
   discarded. A read of fe1 ``STATUS`` is sent 16 times, with ``ring_rst_n``
-  falling between the node's edges 5 and 6 for 23 ns and the first fe1_clk
-  edge after edge 7 at eight phases, and D1 at 03 and 00. ``CTRL``,
+  falling between the node's edges 5 and 6 and the first fe1_clk edge after
+  edge 7 at eight phases, and D1 at 03 and 00. The reset is held for its
+  minimum of the RLM block interface, section 7.2, at the running clock
+  periods (26.3 ns, one ring_clk period and four fe1_clk periods). ``CTRL``,
   ``STATUS``, ``COUNTS`` and ``CLEAR`` must read as before. fe1_clk then
   returns to its listed rate.
 
 Both tests fail on the RTL before the repairs, in the base copy and in the
-copies of releases 1.1 and 2.2, and pass on the repaired RTL (run 44).
+copies of releases 1.1 and 2.2, and pass on the repaired RTL (runs 44 and 48).
 
 The proof of mutant 106 (section 13) needed a change of its script. The
 mailbox words no longer load in the ring reset, so after the clock gates

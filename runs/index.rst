@@ -71,7 +71,8 @@ grade's layout from the flow's own timer on extracted wires, against its
 909 ps period, and run 46's the grade signed off; the other three levels'
 figures are in their records. Run 47 rebuilt the four layouts from a clean
 checkout, three identical to their final layouts and the low-power build's
-to its second, and its row gives the grade.
+to its second, and its row gives the grade. Run 48 changes one bench test
+and made no layout.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
@@ -119,6 +120,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 45    GDS, four levels     +15.2      0         +8.5    0       0           59772  11113       `045_four_layouts.rst`_
 46    sign-off, PASS       +24.1      0         +4.3    0       0           59772  11113       `046_four_levels_signoff.rst`_
 47    clean run, 51 of 52  +24.1      0         +4.3    0       0           59772  11113       `047_release_2_6.rst`_
+48    bench, reset length  --         --        --      --      --          --     --          `048_ring_reset_length.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -176,3 +178,4 @@ with every configuration signed off. Its row gives the grade.
 .. _045_four_layouts.rst: 045_four_layouts.rst
 .. _046_four_levels_signoff.rst: 046_four_levels_signoff.rst
 .. _047_release_2_6.rst: 047_release_2_6.rst
+.. _048_ring_reset_length.rst: 048_ring_reset_length.rst

@@ -1847,6 +1847,18 @@ module rlm_tb;
       check_register(SPACE_FE1, FE_COUNTS, 32'h0003_0000, '1, "three beats discarded");
     endtask
 
+    // Minimum length of ring_rst_n at the running clock periods: the largest
+    // of 2 ring_clk periods and 1 ring_clk period plus 5 core_clk, 4 fe1_clk
+    // or 4 fe2_clk periods (RLM block interface, section 7.2)
+    function automatic real ring_reset_min();
+      real length;
+      length = 2.0 * ring_period;
+      if (ring_period + 5.0 * core_period > length) length = ring_period + 5.0 * core_period;
+      if (ring_period + 4.0 * fe1_period > length) length = ring_period + 4.0 * fe1_period;
+      if (ring_period + 4.0 * FE2_PERIOD > length) length = ring_period + 4.0 * FE2_PERIOD;
+      return length;
+    endfunction
+
     // Time from a moment to the next rising edge of a clock, from one of its
     // edges and its period
     function automatic real to_next_edge(realtime known_edge, realtime period, realtime moment);
@@ -1863,9 +1875,11 @@ module rlm_tb;
       int  unchanged;
       real earliest;
       real latest;
+      real reset_length;
 
       discard_three_beats();
-      fe1_period = 2.0 * FE1_PERIOD;
+      fe1_period   = 2.0 * FE1_PERIOD;
+      reset_length = ring_reset_min();
       unchanged  = 0;
       earliest   = 100.0;
       latest     = 0.0;
@@ -1922,10 +1936,10 @@ module rlm_tb;
             u_ring_driver.send_partial(packet, 6);
           end
           begin
-            // released clear of edge 8
+            // held for the minimum at the running clock periods
             #(send + 6.5 * ring_period - $realtime);
             assert_resets(1'b0, 1'b0, 1'b0, 1'b1);
-            #(RING_RESET_MIN + 3.0);
+            #(reset_length);
             release_resets(1'b0, 1'b0, 1'b0, 1'b1);
             repeat (3) @(posedge ring_clk);
             u_ring_driver.judge_cuts = 1'b1;
@@ -1950,8 +1964,8 @@ module rlm_tb;
         end
       end
       fe1_period = FE1_PERIOD;
-      note($sformatf("fe1 read cut by a ring reset: bank unchanged in %0d of 16, fe1 edge %0.2f to %0.2f ns after node edge 7",
-                     unchanged, earliest, latest));
+      note($sformatf("fe1 read cut by a ring reset of %0.3f ns: bank unchanged in %0d of 16, fe1 edge %0.2f to %0.2f ns after node edge 7",
+                     reset_length, unchanged, earliest, latest));
 
       write_register(SPACE_FE1, FE_CTRL, 32'h1);
       check_both_groups();
