@@ -13,13 +13,10 @@ grade ``rlm_top_fast`` and the compact derivative ``rlm_top_compact`` (RLM
 block specification, section 22). ``rlm_top`` now carries release 1.1's T312
 function and ``rlm_top_lp`` release 2.2's hold in layouts of their own, so
 the ECOs of releases 1.1 and 2.2 are no longer built. Release 2.6 is commit
-b14aeb6 of this repository, and it is not signed off. ``make signoff`` on
-a clean checkout of commit c4ded04 passed 51 of 52 steps in 100.2 minutes,
-with SIGNOFF PASS for all four configurations in three modes (run 47). Its
-failed step, the low-power build's LEF comparison, led to that build's
-third layout, which was signed off and passed each of its steps in the
-build folder, but no clean run has yet passed every step. CI passed all 22
-steps on commit b14aeb6.
+dd6f76d of this repository, whose layouts are those of commit b14aeb6.
+``make signoff`` on a clean checkout of commit dd6f76d passed all 52 steps
+in 87.8 minutes, with SIGNOFF PASS for all four configurations in three
+modes (run 49), and CI passed all 22 steps on the same commit.
 
 1. Changes at the block's boundary
 ==================================

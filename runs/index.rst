@@ -72,7 +72,9 @@ grade's layout from the flow's own timer on extracted wires, against its
 figures are in their records. Run 47 rebuilt the four layouts from a clean
 checkout, three identical to their final layouts and the low-power build's
 to its second, and its row gives the grade. Run 48 changes one bench test
-and made no layout.
+and made no layout. Run 49 rebuilt the four layouts from a clean checkout,
+each identical to its final layout, with every step passed, and its row
+gives the grade.
 
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cells  Area (um2)  Record
@@ -121,6 +123,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 46    sign-off, PASS       +24.1      0         +4.3    0       0           59772  11113       `046_four_levels_signoff.rst`_
 47    clean run, 51 of 52  +24.1      0         +4.3    0       0           59772  11113       `047_release_2_6.rst`_
 48    bench, reset length  --         --        --      --      --          --     --          `048_ring_reset_length.rst`_
+49    clean release, PASS  +24.1      0         +4.3    0       0           59772  11113       `049_release_2_6_clean_run.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -179,3 +182,4 @@ with every configuration signed off. Its row gives the grade.
 .. _046_four_levels_signoff.rst: 046_four_levels_signoff.rst
 .. _047_release_2_6.rst: 047_release_2_6.rst
 .. _048_ring_reset_length.rst: 048_ring_reset_length.rst
+.. _049_release_2_6_clean_run.rst: 049_release_2_6_clean_run.rst
