@@ -760,7 +760,7 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
                fail($sformatf("node ID after ring reset: status %0d value %08h", status, value));
              check_register(SPACE_CORE, CORE_G1_BUDGET, 32'd1000, 32'h000FFFFF, "after ring reset");
              check_register(SPACE_FE2, FE_CTRL, 32'h1, 32'h1, "after ring reset");
-@@ -1812,21 +2458,22 @@
+@@ -1812,22 +2458,23 @@
        map.push_back('{SPACE_CORE, CORE_G1_BUDGET, 32'd1000, 32'h000FFFFF, 1, 1});
        map.push_back('{SPACE_CORE, CORE_G2_BUDGET, 32'd1000, 32'h000FFFFF, 1, 1});
        map.push_back('{SPACE_CORE, CORE_G1_IND, 32'h00010101, 32'h07FFFFFF, 1, 1});
@@ -769,11 +769,12 @@ diff -ruN a/tb/rlm_tb.sv b/tb/rlm_tb.sv
        map.push_back('{SPACE_CORE, CORE_G2_IND, 32'h00010101, 32'h07FFFFFF, 1, 1});
 -      map.push_back('{SPACE_CORE, CORE_G2_T310, 32'd100, 32'h0000FFFF, 1, 1});
 +      map.push_back('{SPACE_CORE, CORE_G2_T310, 32'd100, 32'h01FFFFFF, 1, 1});
-       map.push_back('{SPACE_CORE, CORE_QLEVEL, {QIN_DEFAULT, QOUT_DEFAULT}, 32'hFFFFFFFF, 1, 1});
+       map.push_back('{SPACE_CORE, CORE_QLEVEL, {16'(QIN_RESET), 16'(QOUT_RESET)}, 32'hFFFFFFFF, 1, 1});
        for (int r = 0; r < 16; r++)
          map.push_back('{SPACE_CORE, 6'(CORE_G1_RES0 + r), 32'h0, 32'h07FF7FFF, 1, 1});
        for (int i = 0; i < 16; i++)
-         map.push_back('{SPACE_CORE, 6'(CORE_BLER0 + i), BLER_DEFAULT[32 * i +: 32], 32'hFFFFFFFF, 1, 1});
+         map.push_back('{SPACE_CORE, 6'(CORE_BLER0 + i), {16'(BLER_RESET[2 * i + 1]), 16'(BLER_RESET[2 * i])},
+                         32'hFFFFFFFF, 1, 1});
 -      map.push_back('{SPACE_CORE, CORE_G1_STATUS, 32'h0, 32'h00FFFF03, 0, 1});
 +      map.push_back('{SPACE_CORE, CORE_G1_STATUS, 32'h0, 32'h00FFFF07, 0, 1});
        map.push_back('{SPACE_CORE, CORE_G1_DROPS, 32'h0, 32'h0000FFFF, 0, 1});

@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # sweep.mk : bench runs over clock periods and seeds
 # -----------------------------------------------------------------------------
-.PHONY: bench-sweep bench-sweep-short bench-order-damage bench-hold-damage ci-sweep signoff-sweep
+.PHONY: bench-sweep bench-sweep-short bench-order-damage bench-hold-damage bench-fault-cases ci-sweep \
+        signoff-sweep
 
 # The benches of release 1.0, release 1.1, the grade and the low-power build,
 # each built once under $(SWEEP_DIR). The script makes eco-source, lp-source
@@ -29,9 +30,14 @@ HOLD_DAMAGE    = tests/cases/hold_mask_without_enable.sed
 bench-hold-damage:
 	$(SWEEP_RUN) --short --damage $(HOLD_DAMAGE) $(SWEEP_DIR)/hold_damage
 
+# Each one-line RTL fault of tests/run_fault_cases.sh must fail its bench run
+# on rlm_top's sources, where the same run passes on the good copy.
+bench-fault-cases:
+	bash tests/run_fault_cases.sh -j $(SWEEP_JOBS) $(BUILD)/fault_cases
+
 # -----------------------------------------------------------------------------
 # CI and sign-off steps
 # -----------------------------------------------------------------------------
-ci-sweep: bench-sweep-short bench-order-damage bench-hold-damage
+ci-sweep: bench-sweep-short bench-order-damage bench-hold-damage bench-fault-cases
 
-signoff-sweep: bench-sweep bench-order-damage bench-hold-damage
+signoff-sweep: bench-sweep bench-order-damage bench-hold-damage bench-fault-cases

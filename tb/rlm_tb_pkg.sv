@@ -44,9 +44,28 @@ package rlm_tb_pkg;
     return value >= -20 * 256 && value <= 11 * 256;
   endfunction
 
-  int                               qout       = int'(QOUT_DEFAULT);
-  int                               qin        = int'(QIN_DEFAULT);
-  logic [BLER_POINTS*BLER_W-1:0]    bler_table = BLER_DEFAULT;
+  // Reset values of QLEVEL and of the BLER table as the RLM block interface
+  // lists them (sections 6.1 and 6.3). They are written out here and not
+  // taken from the RTL's package, so that a wrong reset value in the RTL
+  // fails the reset-value reads of the ring run.
+  localparam int QOUT_RESET = 6554;
+  localparam int QIN_RESET  = 1311;
+  localparam int BLER_RESET [BLER_POINTS] = '{
+    65513, 65475, 65373, 65096, 64356, 62427, 57723, 47910,   // -20 to -13 dB
+    32768, 17625,  7812,  3108,  1179,   439,   162,    60,   // -12 to  -5 dB
+       22,     8,     3,     1,     0,     0,     0,     0,   //  -4 to  +3 dB
+        0,     0,     0,     0,     0,     0,     0,     0    //  +4 to +11 dB
+  };
+
+  function automatic logic [BLER_POINTS*BLER_W-1:0] bler_reset_table();
+    logic [BLER_POINTS*BLER_W-1:0] bits;
+    for (int i = 0; i < BLER_POINTS; i++) bits[i * BLER_W +: BLER_W] = BLER_W'(BLER_RESET[i]);
+    return bits;
+  endfunction
+
+  int                               qout       = QOUT_RESET;
+  int                               qin        = QIN_RESET;
+  logic [BLER_POINTS*BLER_W-1:0]    bler_table = bler_reset_table();
 
   // Settings that measured a resource of an occasion
   localparam int SETTING_UNKNOWN = -1;
