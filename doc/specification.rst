@@ -1394,7 +1394,18 @@ period.
 ================
 
 The reference model and the self-checking testbench are written from this
-specification, independently of the RTL. The bench configures the
+specification, independently of the RTL, but they import the RTL's package
+for its sizes and for codes of the interface: the register addresses, the
+ring's commands, status codes and node number, and the types of the
+indication words. A wrong value there changes the block and the bench
+alike, and a run catches it only where a literal of the bench or the
+block's behaviour depends on it. Of sixteen such one-line faults tried on
+``rlm_top``'s sources, five pass every run: the write command's code, the
+node number, the address of the front-end ``COUNTS`` register, and the word
+types of a T310 expiry and of a measurement report (record 50). The reset
+values that the ring run reads are the bench's own, those of ``QLEVEL`` and
+the BLER table typed in from the RLM block interface, sections 6.1 and 6.3.
+The bench configures the
 block only through the register ring, compares measurement reports with the
 model within 0.25 dB inside [-20, +11] dB and within 0.6 dB outside it, and
 compares decisions and indications exactly. With filter setting 0 a report is
@@ -1489,7 +1500,12 @@ the hold enable, and requires a run to fail on a wrong event or register. ``make
 on a copy of the RTL in which a T312 request is judged on T310 as it stood
 before its cycle's strobe, and requires the noise run to fail at 1.0,
 0.909091 and 0.93 ns on a wrong event or register, where the same runs pass
-on the patched RTL.
+on the patched RTL. ``make bench-fault-cases`` builds ``rlm_top``'s bench on
+a copy of its sources with one line changed by each fault case of
+``tests/run_fault_cases.sh`` and requires the case's run to fail with the
+case's message, where it passes on the good copy. Its one case sets entry
+10 of the BLER table's reset value to 7811, one LSB below the interface's
+7812, and the ring run must fail on the reset value of ``BLER5``.
 
 The workload measures the estimator time per grid from the ports. It holds
 both groups' ``last`` beats until both occasions are stored, releases one
@@ -1695,6 +1711,10 @@ Make target               Holds                               Damage seen to fai
                           T312 order                          ``tests/cases``, each time)
 ``bench-hold-damage``     a hold run fails on a hold mask     (the check itself requires the failure,
                           that ignores its enable             ``tests/cases``, each time)
+``bench-fault-cases``     the ring run fails on a BLER table  a case whose sed script changes no line,
+                          reset value one LSB off             the bench before its reset values were
+                                                              its own (record 50), and the failure
+                                                              itself each time (``tests/cases``)
 ``m7-tracks``             921 free M7 tracks over the die in  the release's LEF with both margins
                           the abstracts of the release, the   blocked again (897 on release 1.0's,
                           grade and the low-power build       ``tests/cases``, run by the target
