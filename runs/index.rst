@@ -124,6 +124,7 @@ Run   Stage reached        WNS (ps)   TNS (ps)  Hold    Over-   DRC count   Cell
 47    clean run, 51 of 52  +24.1      0         +4.3    0       0           59772  11113       `047_release_2_6.rst`_
 48    bench, reset length  --         --        --      --      --          --     --          `048_ring_reset_length.rst`_
 49    clean release, PASS  +24.1      0         +4.3    0       0           59772  11113       `049_release_2_6_clean_run.rst`_
+50    bench, reset values  --         --        --      --      --          --     --          `050_bench_reset_values.rst`_
 ====  ===================  =========  ========  ======  ======  ==========  =====  ==========  ============================
 
 Record 8, `008_hold_closure.rst`_, takes the three known hold risks in turn
@@ -183,3 +184,4 @@ with every configuration signed off. Its row gives the grade.
 .. _047_release_2_6.rst: 047_release_2_6.rst
 .. _048_ring_reset_length.rst: 048_ring_reset_length.rst
 .. _049_release_2_6_clean_run.rst: 049_release_2_6_clean_run.rst
+.. _050_bench_reset_values.rst: 050_bench_reset_values.rst
