@@ -1399,8 +1399,8 @@ for its sizes and for codes of the interface: the register addresses, the
 ring's commands, status codes and node number, and the types of the
 indication words. A wrong value there changes the block and the bench
 alike, and a run catches it only where a literal of the bench or the
-block's behaviour depends on it. Of sixteen such one-line faults tried on
-``rlm_top``'s sources, five pass every run: the write command's code, the
+block's behaviour depends on it. Of sixteen one-line faults of the
+package's constants tried on ``rlm_top``'s sources, five pass every run: the write command's code, the
 node number, the address of the front-end ``COUNTS`` register, and the word
 types of a T310 expiry and of a measurement report (record 50). The reset
 values that the ring run reads are the bench's own, those of ``QLEVEL`` and
